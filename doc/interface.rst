@@ -1,0 +1,565 @@
+Interface
+=========
+
+This page gives what the RX and TX crypto engines, context memory, the payload
+tap and the register master see at the ports of ``tcc_top``. It is written so
+that the block can be verified from it. Sizes and field positions are given
+once, here. Bit 0 is the least significant bit of a field.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 937.5 MHz (1.067 ns) in function mode, 100 MHz in scan shift.
+   * - ``rst_n``
+     - in
+     - Core reset, active low. Asserted asynchronously, released through a
+       synchronizer.
+   * - ``apb_pclk``
+     - in
+     - APB clock, 100 MHz, asynchronous to ``clk``.
+   * - ``apb_presetn``
+     - in
+     - APB reset, active low. Asserted asynchronously, released through a
+       synchronizer.
+
+Each reset must be held low for at least 40 ns, and for at least 16 rising
+edges of ``clk`` and 4 rising edges of ``apb_pclk``. That covers the
+synchronizers, the partitions' own reset register, the deepest pipeline (the
+scanner's four stages and the bank's five) and one round trip of the register
+crossing. The two resets may be asserted together or alone, in any order.
+
+A core reset alone (``rst_n`` low, ``apb_presetn`` high):
+
+* invalidates every cached context without a write-back, so dirty record state
+  in the cache is lost, and voids every outstanding lookup tag. The engines
+  are reset with ``rst_n`` and must drop their outstanding tags;
+* lowers ``ctx_link_up``, clears both link credit counts and drops any fill
+  in progress (context memory must drop its own state for the link when it
+  sees ``ctx_link_up`` low);
+* frees every scanner slot and clears every counter;
+* keeps the APB configuration registers. Their values are sent to the core
+  again after the reset ends, before ``ctx_link_up`` rises;
+* ends any APB access to a counter that is waiting for the core: it completes
+  with ``apb_pslverr`` high. Counter reads during the reset complete with
+  ``apb_pslverr`` high and ``apb_prdata`` zero.
+
+An APB reset alone returns the configuration registers to their reset values,
+drops an access in progress, and sends the reset values to the core. Lookups,
+updates, the link and the scanner go on unaffected, and counters keep
+counting.
+
+No port accepts a transfer while the logic behind it is in reset:
+``rx_lkp_ready``, ``tx_lkp_ready``, ``rx_upd_ready`` and ``tx_upd_ready`` are
+low, ``ctx_link_up`` is low, no credit is sent, payload words are ignored and
+``apb_pready`` is low while ``apb_presetn`` is low. The first transfer may be
+made in the first cycle in which the ready (or ``ctx_link_up``) is high again.
+
+Lookups
+-------
+
+Both engines have the same lookup port, with prefix ``rx_lkp_`` or ``tx_lkp_``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``valid``
+     - 1
+     - in
+     - A lookup is offered. Once raised it must stay high, with the fields
+       unchanged, until the cycle in which ``ready`` is high.
+   * - ``ready``
+     - 1
+     - out
+     - The lookup is accepted in a cycle where ``valid`` and ``ready`` are
+       both high.
+   * - ``conn``
+     - 24
+     - in
+     - Connection ID. Bits 1:0 select the bank, bits 6:2 the set.
+   * - ``seq``
+     - 32
+     - in
+     - TCP sequence number of the segment's first payload byte.
+   * - ``len``
+     - 16
+     - in
+     - Payload length of the segment in bytes.
+   * - ``tag``
+     - 4
+     - in
+     - Request tag, echoed in the response.
+
+A context is named by its connection ID and its direction: an RX lookup and a
+TX lookup of one connection ID use two different contexts. An engine may have
+at most 16 lookups outstanding (a tag is outstanding from acceptance until its
+beat 1 is delivered). The block never refuses a lookup for lack of response
+space, because responses have no ready.
+
+Responses
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port (``rx_rsp_``, ``tx_rsp_``)
+     - Width
+     - Description
+   * - ``valid``
+     - 1
+     - A beat is delivered this cycle. The engine must take it.
+   * - ``beat``
+     - 1
+     - 0 for the first beat, 1 for the second. Beat 1 follows beat 0 in the
+       next cycle.
+   * - ``tag``
+     - 4
+     - The lookup's tag.
+   * - ``status``
+     - 2
+     - See below; the same on both beats.
+   * - ``data``
+     - 1024
+     - Round keys and GHASH key.
+   * - ``side``
+     - 256
+     - Sideband on beat 0, zero on beat 1.
+
+All response outputs are zero in a cycle without ``valid``.
+
+Round key *i* is the 128-bit word ``w[4i..4i+3]`` of the AES key expansion in
+FIPS-197 (Advanced Encryption Standard, section 5.2), with its first byte in
+bits 127:120. Beat 0 carries round keys 0 to 7, round key *i* in
+``data[128*i+127:128*i]``. Beat 1 carries round keys 8 to 14 in
+``data[128*(i-8)+127:128*(i-8)]`` and the GHASH key in ``data[1023:896]``. An
+AES-128 context has round keys 0 to 10, and the places of 11 to 14 are zero.
+
+.. list-table:: Sideband, beat 0
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 95:0
+     - Static IV
+   * - 159:96
+     - Record sequence number
+   * - 175:160
+     - Offset into the record
+   * - 207:176
+     - TCP sequence number of the next record header
+   * - 208
+     - Key size: 1 for AES-256, 0 for AES-128
+   * - 209
+     - Resync flag after this lookup
+   * - 255:210
+     - Zero
+
+.. list-table:: Status
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Meaning
+   * - 0
+     - hit
+     - TX lookups, and RX lookups in sequence on a flow that is not in resync.
+   * - 1
+     - out of order
+     - RX only: the segment's ``seq`` differs from the expected sequence
+       number and the flow was not in resync. The flow enters resync.
+   * - 2
+     - resync
+     - RX only: the flow is in resync, whatever ``seq`` is.
+
+Every RX lookup sets the context's expected sequence number to ``seq + len``
+(modulo 2\ :sup:`32`). The sideband's fields are the context's state as the
+lookup found it, before its own change of the expected sequence number, and
+with the resync flag as it stands after the lookup. TX lookups change no
+state but the pin count.
+
+Latency and order
+~~~~~~~~~~~~~~~~~
+
+Call the edge of ``clk`` that ends the cycle in which a lookup is accepted E1,
+so the engine launched it at E0. A hit's beat 0 is valid in the cycle that
+E5 starts, so the engine captures it at E6, or at E7 when the lookup waited
+one cycle for its engine's issue slot. This holds whenever the lookup finds
+its bank's queue empty and the bank free. The RX port issues on even cycles
+and the TX port on odd cycles after reset, one lookup each in two cycles.
+
+With both engines offering a lookup every cycle, every lookup a hit, and the
+RX and TX lookups in different banks, the block delivers one hit a cycle (one
+beat 0 a cycle over both response ports). With random banks the rate is lower
+only by bank conflicts.
+
+Responses to one engine stay in acceptance order for lookups of the same
+context, and may return in any order across contexts. A miss is answered once
+its context has been filled, after every earlier lookup of that context.
+
+Pins
+~~~~
+
+Every hit pins its context: the pin count rises by one when the hit's
+response is sent. Every record-advance update that is applied releases one
+pin. A pinned context is never evicted. The engine must send exactly one
+update for every hit response, and may send it at any time after beat 0.
+
+Record-advance updates
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port (``rx_upd_``, ``tx_upd_``)
+     - Width
+     - Description
+   * - ``valid``, ``ready``
+     - 1, 1
+     - Handshake, as for lookups.
+   * - ``conn``
+     - 24
+     - Connection ID; the direction is the port's.
+   * - ``rec_seq``
+     - 64
+     - New record sequence number.
+   * - ``next_hdr``
+     - 32
+     - TCP sequence number of the next record header.
+   * - ``offset``
+     - 16
+     - Offset into the record.
+   * - ``ghash``
+     - 128
+     - Partial GHASH of the record in progress.
+   * - ``flags``
+     - 4
+     - Bit 0: write the fields above into the context. Bits 3:1 are ignored.
+
+An update to a context that is resident and pinned releases one pin and, with
+flag bit 0 set, writes the record sequence number, offset, next header and
+partial GHASH. An update to a context that is not resident, or that has no
+pin, is dropped and counted. An update never changes the expected sequence
+number or the resync flag.
+
+A lookup accepted 16 or more cycles after an update of its context, on the
+same engine, sees that update. For a lookup accepted earlier, or within 16
+cycles, the order is free: its sideband holds the state before or after the
+update.
+
+Context link
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``ctx_out_valid``
+     - 1
+     - out
+     - A message is sent this cycle, costing one credit.
+   * - ``ctx_out_type``
+     - 2
+     - out
+     - 0 fill request, 1 write-back.
+   * - ``ctx_out_conn``, ``ctx_out_dir``
+     - 24, 1
+     - out
+     - The context: connection ID and direction (0 RX, 1 TX).
+   * - ``ctx_out_line``
+     - 7
+     - out
+     - Cache line of the fill request, to be returned with the fill.
+   * - ``ctx_out_data``
+     - 512
+     - out
+     - Record state of a write-back; zero for a fill request.
+   * - ``ctx_out_credit``
+     - 1
+     - in
+     - Returns one outbound credit a cycle.
+   * - ``ctx_in_valid``
+     - 1
+     - in
+     - A fill beat arrives, costing one inbound credit.
+   * - ``ctx_in_beat``
+     - 1
+     - in
+     - 0 for the key beat, 1 for the state beat.
+   * - ``ctx_in_conn``, ``ctx_in_dir``, ``ctx_in_line``
+     - 24, 1, 7
+     - in
+     - As sent in the fill request.
+   * - ``ctx_in_data``
+     - 512
+     - in
+     - The beat's data.
+   * - ``ctx_in_credit``
+     - 1
+     - out
+     - Returns one inbound credit a cycle.
+   * - ``ctx_link_up``
+     - 1
+     - out
+     - Low from core reset until both credit counts are zero and every link
+       buffer is empty.
+
+When ``ctx_link_up`` rises, both sides hold zero credits. Context memory then
+grants outbound credits (at most 15 outstanding) and the block grants one
+inbound credit for each beat of its fill buffer (two). Neither side sends or
+returns anything while ``ctx_link_up`` is low.
+
+A fill answers a fill request with its key beat and then its state beat, with
+no other fill's beat between them. The key beat holds the raw key in bits
+255:0 (AES-256, first key byte in bits 255:248; an AES-128 key is in bits
+255:128 and bits 127:0 are ignored), the GHASH key in bits 383:256 and the key
+size in bit 384 (1 for AES-256). The state beat holds the record state:
+
+.. list-table:: Record state
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 95:0
+     - Static IV
+   * - 191:128
+     - Record sequence number
+   * - 207:192
+     - Offset into the record
+   * - 255:224
+     - TCP sequence number of the next record header
+   * - 383:256
+     - Partial GHASH
+   * - 384
+     - Key size; the fill's key beat sets it, whatever the state beat holds
+   * - 479:448
+     - Expected TCP sequence number of the next RX segment
+   * - 480
+     - Resync flag
+   * - others
+     - Kept as filled and written back unchanged
+
+Each bank sends its fill requests and write-backs in one ordered queue, and
+the link keeps that order, so a write-back of a context always leaves before a
+later fill request of the same context. A context is written back when it is
+evicted after any change of its state since its fill (an RX lookup changes the
+expected sequence number, so RX contexts are written back whenever they are
+evicted). A miss on a context whose write-back has not yet left waits until it
+has.
+
+Replacement
+~~~~~~~~~~~
+
+Each bank has 32 sets of four ways. A miss takes the least recently used way
+(three-bit tree LRU, updated by every hit and fill) that is unpinned, has no
+lookup waiting in the bank's miss table and no fill in flight. A miss that
+finds no such way waits in the miss table and tries again. A lookup of a
+context whose fill is in flight waits behind it and is answered after the
+fill, in order.
+
+Payload tap and resync
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port (``rx_pay_``)
+     - Width
+     - Description
+   * - ``valid``
+     - 1
+     - A payload word this cycle; there is no ready.
+   * - ``data``
+     - 512
+     - Payload bytes; byte *i* is ``data[8*i+7:8*i]``, at TCP sequence
+       number ``seq + i``.
+   * - ``conn``
+     - 24
+     - Connection ID of the RX flow.
+   * - ``seq``
+     - 32
+     - TCP sequence number of byte 0.
+   * - ``bytes``
+     - 7
+     - Valid bytes, 1 to 64, from byte 0 up.
+   * - ``sop``, ``eop``
+     - 1, 1
+     - First and last word of a segment; not used by the scanner.
+
+An RX lookup with status *out of order* sends a resync start for its flow to
+the scanner. The scanner takes the flow into one of its 64 slots, or refuses
+it when all are in use. A flow whose start was refused, or whose context was
+evicted and filled again while in resync, sends a new start on its next RX
+lookup. A flow that already has a slot and is started again keeps its slot
+and begins a new chain.
+
+For each payload word of a flow with a slot, the scanner looks for TLS record
+headers. A header at sequence number *p* is plausible when byte *p* is 20 to
+24, bytes *p+1* and *p+2* are 3, and the length *L* in bytes *p+3* (high) and
+*p+4* (low) is 17 to 16,640. Its next header is at *p + 5 + L*. A word can be
+checked at every position whose five bytes are in the word, or in the word
+and the last four bytes of the flow's previous word when the new word starts
+where the previous one ended.
+
+The scanner keeps one chain for each slot:
+
+* With no chain, the plausible header at the lowest position of the word
+  starts a chain of one.
+* With a chain, the header expected at its next-header position extends it by
+  one when that position can be checked in this word and is plausible.
+  Several headers can extend it in one word.
+* The chain breaks when the expected position can be checked in this word
+  and is not plausible, or when the word starts beyond it. A chain that
+  breaks in a word is not restarted in the same word.
+* When the chain reaches *N* headers (register SCAN_CHAIN), the scanner
+  confirms a boundary at the next-header position and frees the slot.
+
+A confirmation clears the flow's resync flag and sets its next record header
+to the confirmed position and its offset to zero, if the context is resident;
+otherwise it is dropped and counted as a dropped update. The next in-sequence
+RX lookup then gets status *hit*. The confirmation reaches the context within
+32 cycles of the payload word that completed the chain; the order between it
+and a lookup of the same flow within that time is free.
+
+A slot is also freed when its flow is evicted from the cache, and when no
+payload word of its flow has arrived for the idle time in register SCAN_IDLE.
+The scanner takes one payload word every cycle.
+
+Registers
+---------
+
+The registers are 32 bits wide, at byte addresses on ``apb_paddr`` (APB3,
+``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata``,
+``apb_prdata``, ``apb_pready``, ``apb_pslverr``). Counters count in the core
+domain, wrap at 2\ :sup:`32`, and are cleared by a core reset. A counter read
+waits (``apb_pready`` low) for the crossing to the core and back, at most 12
+cycles of ``apb_pclk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ID
+     - RO
+     - 0x7CC0_0001
+     - Block identifier
+   * - 0x004
+     - SCAN_CHAIN
+     - RW
+     - 3
+     - Bits 2:0: chained headers that confirm a boundary, N; 0 acts as 1
+   * - 0x008
+     - SCAN_IDLE
+     - RW
+     - 0x0100
+     - Bits 15:0: slot idle time in units of 256 core cycles; 0 disables
+   * - 0x00C
+     - STATUS
+     - RO
+     - 0
+     - Bit 0: core out of reset; bit 1: ``ctx_link_up``
+   * - 0x010
+     - HITS
+     - RO
+     - 0
+     - Lookups answered (both engines)
+   * - 0x014
+     - MISSES
+     - RO
+     - 0
+     - Lookups that missed (counted once each)
+   * - 0x018
+     - EVICTIONS
+     - RO
+     - 0
+     - Valid contexts replaced
+   * - 0x01C
+     - WRITE_BACKS
+     - RO
+     - 0
+     - Write-backs sent
+   * - 0x020
+     - UPDATES_DROPPED
+     - RO
+     - 0
+     - Updates and confirmations dropped
+   * - 0x024
+     - RESYNC_STARTS
+     - RO
+     - 0
+     - Resync starts sent to the scanner
+   * - 0x028
+     - RESYNC_TAKEN
+     - RO
+     - 0
+     - Starts taken
+   * - 0x02C
+     - RESYNC_REFUSED
+     - RO
+     - 0
+     - Starts refused
+   * - 0x030
+     - RESYNC_CONFIRMED
+     - RO
+     - 0
+     - Boundaries confirmed
+   * - 0x034
+     - RESYNC_TIMEOUTS
+     - RO
+     - 0
+     - Slots freed by the idle time
+   * - 0x038
+     - FILLS
+     - RO
+     - 0
+     - Fills written into the cache
+   * - 0x040
+     - COUNTER_CLEAR
+     - WO
+     - 0
+     - Writing 1 to bit 0 clears every counter
+
+A write to a read-only register, and any access to an address not listed,
+completes with ``apb_pslverr`` high and changes nothing. Reads of unlisted
+addresses return zero. SCAN_CHAIN and SCAN_IDLE act in the core within 12
+cycles of ``apb_pclk`` after the write completes.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Description
+   * - ``scan_en``
+     - 1
+     - Shift enable; also the test enable of every clock gate.
+   * - ``test_mode``
+     - 1
+     - Held high in test; bypasses the reset synchronizers.
+   * - ``scan_in``, ``scan_out``
+     - 9
+     - Chains 0 to 7 run through the top's core flops and the matching chain
+       of each partition; chain 8 holds the APB domain.
+
+In function mode ``scan_en`` and ``test_mode`` are low.
