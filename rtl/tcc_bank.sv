@@ -74,4 +74,494 @@ module tcc_bank
   output logic ev_rs_start
 );
 
+  // register the partition reset once more
+  logic rst_delayed_n;
+  logic rst_local_n;
+
+  always_ff @(posedge clk) begin
+    rst_delayed_n <= rst_n;
+  end
+
+  assign rst_local_n = test_mode ? rst_n : rst_delayed_n;
+
+  // tie the scan outputs low; chains are stitched in the layout
+  assign scan_out = '0;
+
+  // tags
+  logic [4:0] replay_set;
+  logic [4:0] read_set;
+  logic [CTAG_W:0] compare_key;
+  logic [WAYS-1:0] match;
+  logic [WAYS-1:0][WAY_ENTRY_W-1:0] ways;
+  logic update_tag_request;
+  logic [4:0] update_tag_set;
+  logic update_tag_granted;
+  logic [CTAG_W:0] update_key;
+
+  // line state of the compared set
+  logic [WAYS-1:0] way_valid;
+  logic [WAYS-1:0] way_filling;
+  logic [WAYS-1:0] way_resync;
+  logic [WAYS-1:0] way_slot;
+  logic [WAYS-1:0] way_pinned;
+  logic victim_found;
+  logic [1:0] victim_way;
+  logic victim_valid;
+  logic victim_dirty;
+  logic victim_resync;
+  logic victim_slot;
+  logic [SETS*WAYS-1:0] waiting_lines;
+  logic [WAYS-1:0] way_starting;
+
+  // lookup in its compare cycle
+  logic compare_valid;
+  logic compare_replay;
+  logic [1:0] compare_index;
+  logic [CONN_W-1:0] lookup_conn;
+  logic lookup_eng;
+  logic [SEQ_W-1:0] lookup_seq;
+  logic [LEN_W-1:0] lookup_len;
+  logic [TAG_W-1:0] lookup_tag;
+  logic [CONN_W-1:0] compare_conn;
+  logic compare_eng;
+  logic hit;
+  logic allocate;
+  logic [1:0] lookup_way;
+  logic [LINE_W-1:0] compare_line;
+  logic [WAY_ENTRY_W-1:0] allocate_entry;
+  logic insert;
+  logic insert_has_line;
+  logic [1:0] insert_way;
+  logic insert_filled;
+  logic [1:0] insert_index;
+  logic retire;
+  logic [1:0] push_entry;
+  logic [CONN_W-1:0] victim_conn;
+  logic victim_dir;
+  logic cancel;
+  logic flow_waiting;
+  logic retry_failed;
+  logic wake;
+
+  // miss table
+  logic [1:0] replay_index;
+  logic [3:0][CONN_W-1:0] entry_conn;
+  logic [3:0][SEQ_W-1:0] entry_seq;
+  logic [3:0][LEN_W-1:0] entry_len;
+  logic [3:0][TAG_W-1:0] entry_tag;
+  logic [3:0] entry_eng;
+  logic [3:0][1:0] entry_way;
+
+  // hit in its result cycle
+  logic result_hit;
+  logic [LINE_W-1:0] result_line;
+  logic result_eng;
+  logic [TAG_W-1:0] result_tag;
+  logic [CONN_W-1:0] result_conn;
+  logic [SEQ_W-1:0] result_seq;
+  logic [SEQ_W-1:0] result_next;
+  logic result_resync;
+  logic result_slot;
+  logic sequence_write;
+  logic [63:0] sequence_data;
+  logic hit_dirty;
+  logic hit_resync;
+  logic start_wanted;
+
+  // updates
+  logic update_comparing;
+  logic [1:0] update_way;
+  logic [1:0] decide_way;
+  logic pin_decrement;
+  logic make_dirty;
+  logic confirm;
+  logic update_read;
+  logic update_write;
+  logic update_confirm;
+  logic [LINE_W-1:0] update_line;
+  logic [3:0][63:0] update_data;
+  logic update_read_granted;
+  logic update_write_granted;
+  logic update_holding;
+  logic update_finished;
+
+  // memories and fills
+  logic fill_valid;
+  logic [LINE_W-1:0] fill_write_line;
+  logic [FILL_WORD_W-1:0] fill_write_word;
+  logic [FILL_W-1:0] fill_write_data;
+  logic [63:0] carry_data;
+  logic fill_done;
+  logic fill_resync;
+  logic [7:0][63:0] state_data;
+  logic [BEAT_W-1:0] key_data;
+
+  // write-back and resync
+  logic write_back_available;
+  logic context_leaving;
+  logic tail_read;
+  logic cancel_available;
+  logic start_pending;
+  logic [LINE_W-1:0] started_line;
+  logic slot_taken;
+  logic [LINE_W-1:0] slot_line;
+
+  // compare for the update or the lookup that owns the cycle
+  assign compare_key = update_comparing ? update_key : {compare_conn[CONN_W-1:7], compare_eng};
+
+  assign decide_way = update_comparing ? update_way : lookup_way;
+
+  // wake waiting misses on events that can give them a victim
+  assign wake = pin_decrement || retire || fill_done || update_finished || ev_write_back || (rs_valid && rs_ready);
+
+  // mark lines of the set with an outstanding start
+  for (genvar w = 0; w < WAYS; w++) begin : g_started
+    assign way_starting[w] = start_pending && started_line == {read_set, 2'(w)};
+  end
+
+  tcc_bank_tags u_tags (
+    .clk(clk),
+    .rst_local_n(rst_local_n),
+    .iss_valid(iss_valid),
+    .iss_replay(iss_replay),
+    .iss_set(iss_conn[6:2]),
+    .replay_set(replay_set),
+    .update_request(update_tag_request),
+    .update_set(update_tag_set),
+    .update_granted(update_tag_granted),
+    .allocate(allocate),
+    .allocate_way(lookup_way),
+    .allocate_entry(allocate_entry),
+    .compare_key(compare_key),
+    .read_set(read_set),
+    .match(match),
+    .ways(ways)
+  );
+
+  tcc_bank_lines u_lines (
+    .clk(clk),
+    .rst_local_n(rst_local_n),
+    .waiting_lines(waiting_lines),
+    .holding(update_holding),
+    .holding_line(update_line),
+    .set(read_set),
+    .way_valid(way_valid),
+    .way_filling(way_filling),
+    .way_resync(way_resync),
+    .way_slot(way_slot),
+    .way_pinned(way_pinned),
+    .victim_found(victim_found),
+    .victim_way(victim_way),
+    .victim_valid(victim_valid),
+    .victim_dirty(victim_dirty),
+    .victim_resync(victim_resync),
+    .victim_slot(victim_slot),
+    .decide_way(decide_way),
+    .count_down(update_comparing),
+    .pin_increment(hit),
+    .pin_decrement(pin_decrement),
+    .allocate(allocate),
+    .make_dirty(make_dirty),
+    .confirm(confirm),
+    .touch(hit),
+    .hit_line(result_line),
+    .hit_dirty(hit_dirty),
+    .hit_resync(hit_resync),
+    .fill_done(fill_done),
+    .fill_line(fill_write_line),
+    .fill_resync(fill_resync),
+    .slot_taken(slot_taken),
+    .slot_line(slot_line)
+  );
+
+  tcc_bank_miss_table u_miss_table (
+    .clk(clk),
+    .rst_local_n(rst_local_n),
+    .scan_en(scan_en),
+    .iss_valid(iss_valid),
+    .iss_replay(iss_replay),
+    .iss_eng(iss_eng),
+    .req_replay(req_replay),
+    .req_replay_eng(req_replay_eng),
+    .stop(stop),
+    .replay_index(replay_index),
+    .replay_set(replay_set),
+    .compare_replay(compare_replay),
+    .compare_eng(compare_eng),
+    .compare_index(compare_index),
+    .lookup_conn(lookup_conn),
+    .lookup_eng(lookup_eng),
+    .lookup_seq(lookup_seq),
+    .lookup_len(lookup_len),
+    .lookup_tag(lookup_tag),
+    .flow_waiting(flow_waiting),
+    .waiting_lines(waiting_lines),
+    .insert_index(insert_index),
+    .insert(insert),
+    .insert_has_line(insert_has_line),
+    .insert_way(insert_way),
+    .insert_filled(insert_filled),
+    .place(allocate && compare_replay),
+    .place_way(lookup_way),
+    .retire(retire),
+    .retry_failed(retry_failed),
+    .wake(wake),
+    .fill_done(fill_done),
+    .fill_line(fill_write_line),
+    .entry_conn(entry_conn),
+    .entry_seq(entry_seq),
+    .entry_len(entry_len),
+    .entry_tag(entry_tag),
+    .entry_eng(entry_eng),
+    .entry_way(entry_way)
+  );
+
+  tcc_bank_lookup u_lookup (
+    .clk(clk),
+    .rst_local_n(rst_local_n),
+    .scan_en(scan_en),
+    .iss_valid(iss_valid),
+    .iss_replay(iss_replay),
+    .iss_eng(iss_eng),
+    .iss_conn(iss_conn),
+    .iss_seq(iss_seq),
+    .iss_len(iss_len),
+    .iss_tag(iss_tag),
+    .replay_index(replay_index),
+    .entry_conn(entry_conn),
+    .entry_seq(entry_seq),
+    .entry_len(entry_len),
+    .entry_tag(entry_tag),
+    .entry_eng(entry_eng),
+    .compare_valid(compare_valid),
+    .compare_replay(compare_replay),
+    .compare_index(compare_index),
+    .lookup_conn(lookup_conn),
+    .lookup_eng(lookup_eng),
+    .lookup_seq(lookup_seq),
+    .lookup_len(lookup_len),
+    .lookup_tag(lookup_tag),
+    .compare_conn(compare_conn),
+    .compare_eng(compare_eng),
+    .set(read_set),
+    .match(match),
+    .ways(ways),
+    .way_valid(way_valid),
+    .way_filling(way_filling),
+    .way_resync(way_resync),
+    .way_slot(way_slot),
+    .victim_found(victim_found),
+    .victim_way(victim_way),
+    .victim_valid(victim_valid),
+    .victim_dirty(victim_dirty),
+    .victim_slot(victim_slot),
+    .way_starting(way_starting),
+    .flow_waiting(flow_waiting),
+    .insert_index(insert_index),
+    .write_back_available(write_back_available),
+    .context_leaving(context_leaving),
+    .cancel_available(cancel_available),
+    .hit(hit),
+    .allocate(allocate),
+    .decide_way(lookup_way),
+    .compare_line(compare_line),
+    .allocate_entry(allocate_entry),
+    .insert(insert),
+    .insert_has_line(insert_has_line),
+    .insert_way(insert_way),
+    .insert_filled(insert_filled),
+    .retire(retire),
+    .retry_failed(retry_failed),
+    .push_entry(push_entry),
+    .victim_conn(victim_conn),
+    .victim_dir(victim_dir),
+    .cancel(cancel),
+    .result_hit(result_hit),
+    .result_line(result_line),
+    .result_eng(result_eng),
+    .result_tag(result_tag),
+    .result_conn(result_conn),
+    .result_seq(result_seq),
+    .result_next(result_next),
+    .result_resync(result_resync),
+    .result_slot(result_slot),
+    .ev_hit(ev_hit),
+    .ev_miss(ev_miss),
+    .ev_evict(ev_evict)
+  );
+
+  tcc_bank_result u_result (
+    .clk(clk),
+    .rst_local_n(rst_local_n),
+    .scan_en(scan_en),
+    .result_hit(result_hit),
+    .result_eng(result_eng),
+    .result_tag(result_tag),
+    .result_seq(result_seq),
+    .result_next(result_next),
+    .result_resync(result_resync),
+    .result_slot(result_slot),
+    .state_data(state_data),
+    .key_data(key_data),
+    .sequence_write(sequence_write),
+    .sequence_data(sequence_data),
+    .hit_dirty(hit_dirty),
+    .hit_resync(hit_resync),
+    .start_wanted(start_wanted),
+    .rsp_valid(rsp_valid),
+    .rsp_beat(rsp_beat),
+    .rsp_eng(rsp_eng),
+    .rsp_tag(rsp_tag),
+    .rsp_status(rsp_status),
+    .rsp_data(rsp_data),
+    .rsp_side(rsp_side)
+  );
+
+  tcc_bank_update u_update (
+    .clk(clk),
+    .rst_local_n(rst_local_n),
+    .scan_en(scan_en),
+    .upd_valid(upd_valid),
+    .upd_ready(upd_ready),
+    .upd_dir(upd_dir),
+    .upd_confirm(upd_confirm),
+    .upd_conn(upd_conn),
+    .upd_rec_seq(upd_rec_seq),
+    .upd_next_hdr(upd_next_hdr),
+    .upd_offset(upd_offset),
+    .upd_ghash(upd_ghash),
+    .upd_flags(upd_flags),
+    .tag_request(update_tag_request),
+    .tag_set(update_tag_set),
+    .tag_granted(update_tag_granted),
+    .compare_key(update_key),
+    .comparing(update_comparing),
+    .set(read_set),
+    .match(match),
+    .way_valid(way_valid),
+    .way_filling(way_filling),
+    .way_pinned(way_pinned),
+    .decide_way(update_way),
+    .pin_decrement(pin_decrement),
+    .make_dirty(make_dirty),
+    .confirm(confirm),
+    .state_read(update_read),
+    .state_write(update_write),
+    .state_confirm(update_confirm),
+    .state_line(update_line),
+    .state_data(update_data),
+    .state_read_granted(update_read_granted),
+    .state_write_granted(update_write_granted),
+    .word3_kept(state_data[3][31:16]),
+    .word4_kept(state_data[4][15:0]),
+    .holding(update_holding),
+    .finished(update_finished),
+    .ev_upd_drop(ev_upd_drop)
+  );
+
+  tcc_bank_fill u_fill (
+    .clk(clk),
+    .rst_local_n(rst_local_n),
+    .scan_en(scan_en),
+    .fill_we(fill_we),
+    .fill_line(fill_line),
+    .fill_word(fill_word),
+    .fill_data(fill_data),
+    .fill_last(fill_last),
+    .write_valid(fill_valid),
+    .write_line(fill_write_line),
+    .write_word(fill_write_word),
+    .write_data(fill_write_data),
+    .carry_data(carry_data),
+    .done(fill_done),
+    .done_resync(fill_resync)
+  );
+
+  tcc_bank_keys u_keys (
+    .clk(clk),
+    .compare_read(compare_valid),
+    .compare_line(compare_line),
+    .result_read(result_hit),
+    .result_line(result_line),
+    .fill_valid(fill_valid),
+    .fill_line(fill_write_line),
+    .fill_word(fill_write_word),
+    .fill_data(fill_write_data),
+    .read_data(key_data)
+  );
+
+  tcc_bank_state u_state (
+    .clk(clk),
+    .compare_read(compare_valid),
+    .compare_line(compare_line),
+    .result_line(result_line),
+    .sequence_write(sequence_write),
+    .sequence_data(sequence_data),
+    .tail_read(tail_read),
+    .fill_valid(fill_valid),
+    .fill_line(fill_write_line),
+    .fill_word(fill_write_word),
+    .fill_data(fill_write_data),
+    .carry_data(carry_data),
+    .update_read(update_read),
+    .update_write(update_write),
+    .update_confirm(update_confirm),
+    .update_line(update_line),
+    .update_data(update_data),
+    .update_read_granted(update_read_granted),
+    .update_write_granted(update_write_granted),
+    .read_data(state_data)
+  );
+
+  tcc_bank_write_back u_write_back (
+    .clk(clk),
+    .rst_local_n(rst_local_n),
+    .scan_en(scan_en),
+    .compare_conn(compare_conn),
+    .compare_eng(compare_eng),
+    .available(write_back_available),
+    .context_leaving(context_leaving),
+    .push(allocate),
+    .push_dirty(victim_dirty),
+    .push_entry(push_entry),
+    .victim_conn(victim_conn),
+    .victim_dir(victim_dir),
+    .victim_line(compare_line),
+    .victim_resync(victim_resync),
+    .tail_read(tail_read),
+    .state_data(state_data),
+    .entry_conn(entry_conn),
+    .entry_eng(entry_eng),
+    .entry_way(entry_way),
+    .wbq_valid(wbq_valid),
+    .wbq_ready(wbq_ready),
+    .wbq_data(wbq_data),
+    .wbq_last(wbq_last),
+    .ev_write_back(ev_write_back)
+  );
+
+  tcc_bank_resync u_resync (
+    .clk(clk),
+    .rst_local_n(rst_local_n),
+    .cancel(cancel),
+    .cancel_conn(victim_conn),
+    .allocate(allocate),
+    .allocate_line(compare_line),
+    .cancel_available(cancel_available),
+    .start_wanted(start_wanted),
+    .start_conn(result_conn),
+    .start_line(result_line),
+    .start_pending(start_pending),
+    .started_line(started_line),
+    .rs_valid(rs_valid),
+    .rs_ready(rs_ready),
+    .rs_cancel(rs_cancel),
+    .rs_conn(rs_conn),
+    .ans_valid(ans_valid),
+    .ans_taken(ans_taken),
+    .slot_taken(slot_taken),
+    .slot_line(slot_line),
+    .ev_rs_start(ev_rs_start)
+  );
+
 endmodule
