@@ -1,0 +1,60 @@
+# Cache bank partition
+include = "signoff/tcc_bank.limits.toml"
+design = "designs/tcc_bank.json"
+
+[files]
+synth = "build/tcc_bank/synth/tcc_bank.v"
+def = "build/tcc_bank/pnr/final.def"
+gds = "build/tcc_bank/pnr/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/tcc_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tcc_bank.shift.sdc"]
+
+# port budgets, derived in the constraints document
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.775]
+output_ns = [0.0, 0.775]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+# SRAMs, with the project's own models
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["models/fakeram_32x46.sv"]
+
+# the scanner's register file, which the testbench simulates around the bank
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after global placement"
