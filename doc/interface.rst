@@ -215,6 +215,12 @@ response is sent. Every record-advance update that is applied releases one
 pin. A pinned context is never evicted. The engine must send exactly one
 update for every hit response, and may send it at any time after beat 0.
 
+The pin count is five bits wide. An engine must keep, for each context, at
+most 24 lookups that are outstanding or answered and not yet released by an
+update that the block has accepted. The remaining seven counts cover the
+updates that the top and the bank can hold before they are applied. Beyond
+31 the count saturates, and the line can then be released early.
+
 Record-advance updates
 ----------------------
 
@@ -321,6 +327,17 @@ When ``ctx_link_up`` rises, both sides hold zero credits. Context memory then
 grants outbound credits (at most 15 outstanding) and the block grants one
 inbound credit for each beat of its fill buffer (two). Neither side sends or
 returns anything while ``ctx_link_up`` is low.
+
+Context memory counts every ``ctx_in_credit`` pulse that arrives with
+``ctx_link_up`` high, and the block sends none before the first cycle in which
+``ctx_link_up`` is high. When context memory sees ``ctx_link_up`` low, it
+applies every write-back it has taken, drops every fill request that it has
+not answered and any fill in progress, and forgets its credits. It must see
+``ctx_link_up`` low within four cycles, and whatever it sent before then must
+arrive within four more, so that it arrives while the block is still in
+reset. Context memory may answer messages of different contexts in any order,
+but must apply a write-back before it answers any later fill request of the
+same context.
 
 A fill answers a fill request with its key beat and then its state beat, with
 no other fill's beat between them. The key beat holds the raw key in bits

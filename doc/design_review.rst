@@ -1,0 +1,116 @@
+Design review
+=============
+
+The plan was reviewed once, before design work, by reviewers who were given
+only the requirements and the plan. Each row is a fault they showed with a
+failing case. The plan was then changed as the fix column says. The last
+column names the test or run that covers the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - An RX lookup accepted in an odd cycle waits one cycle for its issue
+       slot; with the tag read behind the bank input register the first beat
+       reached the engine at E8.
+     - high
+     - The tag SRAMs sample the set straight from the bank's pins, so the
+       pipeline takes six cycles and the slot wait fits in the seventh.
+     - Testbench run ``test=latency`` (figure ``bench_hit_latency_cycles``,
+       both dispatch phases, RX and TX); placed timing of the issue path.
+   * - Flow A misses with three segments queued for one bank. With a
+       two-entry miss table and stop seen two cycles late, A3 finds no entry
+       after its tag read and is lost or overtakes A1 and A2.
+     - high
+     - Four-entry miss table; stop raised while the free entries are no more
+       than the lookups still in flight; a miss with no victim or write-back
+       entry keeps its entry and retries.
+     - Bank pipeline model in :doc:`protocol_model`; testbench run
+       ``test=miss`` (back-to-back segments of a new flow, dirty victims).
+   * - With RX at full rate, bank 0 replays a filled miss in the slot that RX
+       gives bank 1, and the engine receives the OR of two responses. A fill
+       write in a key-read cycle is a port conflict.
+     - high
+     - Replays and fill-write pairs are requested from the dispatchers and
+       granted with slots under the same rule as lookups.
+     - Testbench check that every beat 0 is followed by its beat 1 and every
+       response matches the model; runs ``test=workload`` and ``test=miss``.
+   * - RX sends one flow in bank 0 every even cycle; TX is barred from bank 0
+       in every odd cycle, its bank 0 queue fills and TX stops.
+     - medium
+     - A turn flag per bank and queue-not-empty flags exchanged between the
+       dispatchers; the engine that issued last skips the bank once.
+     - Testbench run ``test=fairness`` (TX progress within a bound).
+   * - X misses and takes way 2 of set s while Y's tag read of s is already
+       sampled. Y rewrites the row from its stale copy, X's tag is lost, and
+       a later lookup hits the line that X's fill wrote.
+     - high
+     - The last tag row written is held in a register until the write lands;
+       reads of that set take it and writes are built from it.
+     - Bank pipeline model; testbench run ``test=miss`` (two misses and a hit
+       in one set on consecutive lookups, keys checked).
+   * - Segments 1 and 2 of a flow hit two cycles apart; only the engine's
+       later update advanced the expected sequence, so segment 2 mismatched
+       and the flow fell into resync.
+     - high
+     - Every RX hit writes sequence plus length into the expected-sequence
+       word in its second bank cycle, in a state SRAM that updates never
+       write.
+     - Testbench run ``test=resync`` (in-order segments give no start, one
+       out-of-order segment gives exactly one).
+   * - The kit's SRAM models OR a write into the old data, so a tag or a
+       schedule written over a used line simulates wrongly.
+     - medium
+     - The project models all four SRAMs itself.
+     - Testbench run ``test=miss`` (a line rewritten with a different key).
+   * - 64 flows enter resync and close or are evicted before N headers; no
+       slot is ever freed and the next flow never resyncs.
+     - high
+     - Resync cancel on eviction, an answer to every start with a resend on
+       the next lookup, the resync flag kept in the written-back state, and
+       an idle timeout.
+     - Testbench run ``test=scanner`` (64 slots taken, flows evicted and
+       idled, a 65th flow resyncs).
+   * - Ways 0 to 2 pinned, X fills way 3, Y misses in the same set before X
+       replays, evicts X, and X gets Y's keys or the two trade way 3.
+     - high
+     - Each miss-table entry counts as a pin until its replay hits.
+     - Bank pipeline model; testbench run ``test=pins``.
+   * - A core reset mid-fill leaves context memory one credit ahead, and
+       outbound credits restart while write-backs are outstanding.
+     - medium
+     - ``ctx_link_up`` is low from reset until credits and buffers are clear,
+       and both sides start from zero credits; a core reset voids the
+       engines' tags.
+     - Testbench reset runs with a credit-checking context-memory model.
+   * - A word of zero-length records holds 13 headers, a chain 13 selections
+       deep, about 2.6 ns against 0.89 ns.
+     - high
+     - Plausible lengths are 17 to 16,640 bytes, so at most three headers a
+       word; the slot is read one stage early.
+     - Placed timing of the scanner; testbench run ``test=scanner`` (three
+       minimum-length records in a word, a header across two words).
+   * - The bank could not reach 56% utilization with 37% of its free area in
+       pin channels.
+     - medium
+     - The output register is placed in the key channels and the write-back
+       buffer in the upper key channels; the bank shrinks to about
+       155 x 125 um.
+     - Floorplan check in CI and the placed congestion map.
+   * - The top's 13,000-cell estimate cannot hold its contents.
+     - medium
+     - The top is carried at its measured size, without padding or cutting
+       function.
+     - Cell counts of the first synthesis of every level, in the run records.
+   * - Moving the context link's pins to the east third for the revised chip
+       floorplan would add a moved buffer and a repeater on about 1,080
+       signals, near the whole 12% ECO allowance.
+     - medium
+     - The link's registers are placed in the middle third, halfway between
+       both revisions' pins, so the ECO moves only pins and port buffers.
+     - A trial of the moved pins on the placed top, and the ECO's frozen
+       check.

@@ -1,0 +1,454 @@
+Protocol models
+===============
+
+The cache's protocol is checked with two Murphi models, run by the Rumur model
+checker. The message model follows two contexts that share one cache line
+through the bank, the ordered fill-request and write-back queue, the context
+link with its credits, the expander and context memory, across core resets.
+The bank pipeline model follows one bank cycle by cycle, with its tag SRAM
+row, the tag row register, the per-way flops, the miss table, the write-back
+buffer, stop, replays, fill pairs and updates. Both run at the smallest size
+at which requests collide, with one write-back buffer entry (``WB_DEPTH`` = 1).
+
+The models are in ``model/murphi``. What they found is listed as decisions
+for the specification, findings on the plan, and one testbench case for each
+counterexample in ``tests/cases/protocol_*.txt``.
+
+Running the models
+------------------
+
+You need Debian's ``rumur`` package (``apt-get install rumur``). From the
+repository root, run::
+
+   make model
+
+This runs ``make -C model/murphi model``. For every run, ``run_model.sh``
+sets the run's constants in a copy of the model, generates the verifier with
+Rumur, compiles it with ``cc -O2 -mcx16`` and runs it on two threads with a
+limit of five minutes. It prints a line for every step and one result line
+for every run, and the last line counts the runs that passed and failed.
+Logs, traces and generated files go to ``build/model`` (``OUT=`` moves them).
+A run fails when the verifier cannot be generated or built, when it is
+stopped at the time limit, or when its log has no state count. ``make model``
+is not part of CI.
+
+There are two kinds of run. The models as specified must pass: no invariant,
+assertion or liveness property fails, every ``cover`` property is reached,
+and no state is stuck. The broken variants each set one constant that undoes
+one rule of the design, and must fail with the message named in the
+Makefile. They show that every check can fail, and their counterexamples are
+the testbench cases below.
+
+.. list-table:: Runs as specified, from one ``make model`` (Rumur 2025.02.02, two threads, 4 min 15 s for all 16 runs)
+   :header-rows: 1
+
+   * - Run
+     - Model and constants
+     - States
+     - Rules fired
+     - Time
+   * - ``protocol``
+     - message model, up to two core resets
+     - 264,981
+     - 1,513,679
+     - 8 s
+   * - ``protocol_no_reset``
+     - message model, ``RESETS`` = 0
+     - 87,172
+     - 442,594
+     - 3 s
+   * - ``bank_pipeline``
+     - bank model, oldest ready entry replays
+     - 131,272
+     - 1,631,679
+     - 60 s
+   * - ``bank_head_replay``
+     - bank model, the head entry replays, ``MISS_ENTRIES`` = 2
+     - 6,775
+     - 75,745
+     - 4 s
+
+The message model is run twice because a reset reaches a quiescent state from
+anywhere, so with resets allowed the liveness properties hold trivially
+before the last reset. The run without resets checks them on every path.
+
+Message model
+-------------
+
+``protocol.m`` has one bank with one set of one way, so contexts A and B
+evict each other. Context A is an RX context, whose every hit writes its
+record state, and context B is a TX context, written only by updates that
+have flag bit 0 set. Each context has its own engine with up to three
+lookups outstanding.
+
+.. list-table:: Message model
+   :header-rows: 1
+
+   * - Part
+     - What the model holds
+   * - Engines
+     - Lookups with a per-context order number, updates owed per context.
+       A lookup is accepted only while the miss table has a free entry.
+   * - Bank
+     - The line (invalid, filling or valid, with pins, dirty bit and keys
+       written), a four-entry miss table, and the ordered queue of fill
+       requests and write-backs. A write-back holds the write-back buffer
+       entry until it leaves the bank.
+   * - Outbound link
+     - Three outbound credits (15 in the design), credits in flight, and
+       messages in context memory's buffer.
+   * - Inbound link
+     - Two inbound credits for the two-beat fill buffer, fill beats in
+       flight, and the fill buffer. The block's credits, ``ctx_link_up`` low
+       and ``ctx_link_up`` high travel to context memory in one ordered
+       channel.
+   * - Expander
+     - Takes the key beat (the line's keys are written) and then the state
+       beat (the line becomes valid), and returns one inbound credit for
+       each beat.
+   * - Context memory
+     - The record state of each context, one fill at a time, messages of
+       different contexts served in any order.
+   * - Core reset
+     - Clears the bank, the engines' tags and the block's credits, and
+       lowers ``ctx_link_up``. It ends only once context memory has seen
+       ``ctx_link_up`` low and everything that memory sent before then has
+       arrived and been dropped.
+
+Record state is abstracted to one bit for each copy (the line, a write-back,
+a fill beat, context memory): fresh or stale. A write to the line makes every
+other copy of that context stale. After a core reset, context memory's state
+is the latest by definition, since the block's dirty state is lost.
+
+.. list-table:: Message model checks
+   :header-rows: 1
+
+   * - Check
+     - Property
+   * - Unexpected message
+     - A key or state beat for a line that is not filling for its context, a
+       beat or credit without a free place, a credit while the link is down,
+       and an update that finds no pinned line are errors.
+   * - Ownership
+     - A context that is valid in the cache has no write-back in flight, and
+       a context has at most one write-back in flight.
+   * - Data
+     - Every response and every fill carries fresh record state.
+   * - Order
+     - Responses of a context come in the order of its lookups.
+   * - Credits
+     - While the link is up on both sides, credits held, in flight and in use
+       add up to three outbound and two inbound.
+   * - Deadlock
+     - From every state, a state with no lookup outstanding and a state with
+       the link up on both sides can be reached, and no state is stuck.
+
+The message model leaves out:
+
+* more than one way and more than one bank. At one way the rule that a miss
+  waits while its context's write-back is still in the buffer never takes
+  effect, because the context that took the way must be filled first;
+* the expander's sharing between banks and its 20 fill words, which are
+  collapsed into the two beats;
+* dispatch, pipeline timing, stop and replay requests, since a lookup is
+  handled in one step;
+* the top's link queue, which is merged with the bank's queue;
+* resync, the scanner, APB and the counters.
+
+Bank pipeline model
+-------------------
+
+``bank_pipeline.m`` has one bank with one set of two ways (one row of a tag
+SRAM), four contexts, a four-entry miss table and one write-back buffer
+entry. The contexts are a scalar set, so states that differ only by a
+renaming of contexts are stored once. Every rule is one clock cycle. The
+environment chooses, for the cycle, what is issued, whether the engine sends
+an update, and whether the write-back leaves the bank.
+
+.. list-table:: Cycles of an issue in cycle t
+   :header-rows: 1
+
+   * - Cycle
+     - Lookup or replay
+     - Fill pair
+   * - t
+     - Issue. The tag SRAM samples the row at the end of the cycle.
+     - Issue.
+   * - t+1
+     - Compare with the tag row register's bypass, way select and victim
+       selection from the flops. Flops and miss table are written and the
+       key and state SRAMs read at the end of the cycle. A miss loads the new
+       row into the tag row register.
+     - First word written.
+   * - t+2
+     - Beat 1's key read. A hit writes state SRAM 7.
+     - Second word written. The last pair makes the line valid.
+
+The bank cannot be issued to in the cycle after an issue. The tag row
+register writes its row in the first cycle without a lookup or replay issue.
+An update is taken when ``upd_ready`` (registered) is high, reads its tags in
+a later cycle without an issue, a landing row or a fill pair, and releases
+its pin and writes state SRAMs 2 to 5 in the next cycle. Stop is computed
+from the miss table, registered at the bank and again at the dispatcher, and
+bars new lookups only. ``req_replay`` is registered and is low while a replay
+is in flight.
+
+.. list-table:: Bank pipeline model checks
+   :header-rows: 1
+
+   * - Check
+     - Property
+   * - Keys (DR-5)
+     - Both beats and the sideband of a hit come from the hit context's
+       fill. A valid or filling line keeps its tag, and no context has two
+       lines.
+   * - Filled lines (DR-9)
+     - A victim has no lookup waiting in the miss table.
+   * - Miss table (DR-2)
+     - No lookup finds the miss table full, and the fourth entry is used.
+   * - Ports
+     - At most one access to the tag SRAM, to each key SRAM and to each state
+       SRAM in a cycle.
+   * - Pins
+     - No pin count passes its limit, and no update finds its line unpinned.
+   * - Lost lookups and deadlock
+     - From every state, a state with an empty miss table and no lookup in
+       its compare can be reached, and no state is stuck.
+   * - Coverage
+     - A ``cover`` property for each of: full miss table, stop seen by the
+       dispatcher, compare through the row register, update held behind a
+       fill pair, miss waiting for the write-back buffer, every way pinned,
+       filled line kept for its waiting lookups.
+
+Order is not checked as a separate property in this model, because the rule
+that a lookup joins behind every entry of its context is what keeps it. The
+message model checks order.
+
+The bank pipeline model leaves out:
+
+* more than one set, so the set compare of the tag row register is not
+  checked;
+* the second tag SRAM and the three-bit tree LRU of four ways;
+* the two engines' issue phases and the turn flag. Issues come from one
+  source that may issue in any cycle in which the bank is free, which covers
+  both engines' slots, and a lookup may be issued while a replay is
+  requested, as the other engine's dispatcher can;
+* the eight key fill pairs, collapsed into one;
+* the link, the expander and context memory, replaced by an in-order queue of
+  fill requests, and the order of write-backs and fill requests, which the
+  message model covers;
+* TX hits (every context writes state SRAM 7 on a hit), the response beats
+  after the key reads, resync, confirmations and the event outputs;
+* pin counts above two and more than two updates owed for a context.
+
+Broken variants
+---------------
+
+.. list-table:: Broken variants (``make model``)
+   :header-rows: 1
+
+   * - Run
+     - Constant
+     - What is broken
+     - Failure shown
+   * - ``protocol_memory_order``
+     - ``MEMORY_KEEPS_ORDER``
+     - Context memory may serve a fill request before an earlier write-back
+       of the same context.
+     - fill carries stale record state
+   * - ``protocol_short_reset``
+     - ``RESET_WAITS``
+     - The reset may end before context memory has seen the link go down.
+     - outbound credits conserved
+   * - ``protocol_credit_apart``
+     - ``CREDITS_WITH_LINK``
+     - Context memory samples credits apart from ``ctx_link_up``.
+     - inbound credits conserved
+   * - ``bank_no_row_bypass``
+     - ``ROW_BYPASS``
+     - No tag row register.
+     - live lines keep their tags
+   * - ``bank_row_landing``
+     - ``BYPASS_WHILE_LANDING``
+     - The register stops bypassing in the cycle its row is written.
+     - live lines keep their tags
+   * - ``bank_no_entry_pins``
+     - ``ENTRY_PINS``
+     - Miss-table entries do not pin their line.
+     - victim has waiting lookups
+   * - ``bank_waiting_entry_way``
+     - ``WAIT_TAKES_WAY``
+     - An entry that waited without a line keeps no way when its context is
+       allocated.
+     - victim has waiting lookups
+   * - ``bank_stop_late``
+     - ``STOP_FREE`` = 0
+     - Stop rises only when no entry is free.
+     - miss table overflow
+   * - ``bank_stop_planned``
+     - ``STOP_FREE`` = 2
+     - The plan's threshold.
+     - cover "miss table full" not hit
+   * - ``bank_update_no_hold``
+     - ``UPDATE_HOLD``
+     - An update reads its tags in any cycle without an issue.
+     - state SRAM port conflict
+   * - ``bank_update_uncounted``
+     - ``UPDATE_COUNTED``
+     - The engine counts an update as applied once the bank has taken it.
+     - pin count overflow
+   * - ``bank_head_replay_four``
+     - ``HEAD_REPLAY``
+     - Only the head entry replays, with four entries at two ways.
+     - liveness "every lookup answered" violated
+
+Decisions for the specification
+-------------------------------
+
+These rules were needed to make the models pass, and the specification does
+not state them yet. They belong in the interface specification's sections
+Context link, Pins and Replacement, and in the bank's own specification.
+
+1. Context memory samples ``ctx_in_credit`` together with ``ctx_link_up`` and
+   counts every credit that arrives with ``ctx_link_up`` high. The block
+   sends no credit before the cycle in which ``ctx_link_up`` is high.
+2. When context memory sees ``ctx_link_up`` low, it applies every write-back
+   it has taken, drops every fill request it has not answered and any fill
+   in progress, and forgets all credits. The specification must give the
+   longest time context memory may take to see ``ctx_link_up`` low. The
+   minimum core reset (16 cycles) must cover that time plus the link's delay
+   in both directions, so that everything memory sent before it saw the link
+   go down arrives while the block is still in reset.
+3. Context memory may answer messages of different contexts in any order, but
+   applies a write-back before it answers any later fill request of the same
+   context.
+4. The pin count (five bits) must not pass 31. An engine must therefore
+   keep the lookups of one context that are outstanding, or answered and
+   without an applied update, within a stated bound. An update counts as
+   applied only when the bank has read its tags, so the bound must leave room
+   for the updates that the top and the bank can hold (24 leaves room for
+   seven).
+5. Miss-table entries are matched by context (connection ID and direction).
+   A lookup joins behind any entry of its context, also one that waits
+   without a line, and when an entry is given a line every entry of its
+   context takes that way, so that all of them pin it.
+6. The tag row register bypasses reads of its set up to and including the
+   cycle in which its row is written, because the data read in that cycle
+   was sampled before the write. Its write takes the tag SRAM port in the
+   first cycle without a lookup or replay issue, ahead of an update.
+7. An update reads its tags only in a cycle with no lookup or replay issue,
+   no tag row write, and no fill pair on the pins or in the bank's fill word
+   register. It releases its pin and writes state SRAMs 2 to 5 at the end of
+   the next cycle. Its pin release is then never seen by a victim selection
+   before its state write has landed.
+8. Stop rises while at most one miss-table entry is free. With the registers
+   at the bank and the dispatcher, one lookup issued before the dispatcher
+   sees stop can still reach its compare, so one free entry is enough. The
+   plan's two never lets the fourth entry be used.
+9. For a granted replay, the bank replays the oldest entry of that engine
+   that can proceed: its line is valid, or it has no line and its set has an
+   eligible way and the write-back buffer has room. ``req_replay`` is raised
+   while such an entry exists and no replay is in flight. A replay granted
+   when none can proceed replays the oldest entry, which keeps its entry
+   and sends no response.
+10. A victim is an invalid way if there is one, otherwise the least
+    recently used way among the valid ways with no pins, no miss-table entry
+    and no fill in flight, whose write-back (if dirty) fits in the write-back
+    buffer. A miss whose context is still in the write-back buffer waits.
+
+Findings on the plan
+--------------------
+
+The models found these faults and gaps in the plan and the interface
+specification. The last three were found by reasoning while writing the
+models and are not modelled.
+
+* The interface specification puts no bound on the updates an engine may
+  leave unsent (Pins: "at any time after beat 0"). With 16 tags and
+  unanswered updates, one context's pin count can pass 31, wrap, and leave a
+  pinned line evictable. Decision 4 closes it.
+* Replaying only the head entry for an engine is deadlock-free only while
+  the miss table holds no more entries than a set has ways. The full design
+  meets this with no margin (four and four). The model shows the deadlock at
+  two ways and four entries: a miss that waits without a line at the head,
+  with lines taken behind it by later misses that count as pins. Decision 9
+  removes the limit and lets other flows' misses be answered while one
+  waits.
+* The plan's join rule (a lookup joins when its line is filling or has
+  entries) misses a context that waits without a line. Decision 5 is needed
+  for DR-9 to hold.
+* The plan gives no rule for when an update writes the state SRAMs. It can
+  collide with the state words of a fill pair (decision 7).
+* Stop is raised one entry early (decision 8). This wastes an entry and
+  leaves miss-table logic that no test can reach, against the coverage
+  target.
+* The interface specification does not say how context memory counts a
+  credit sent as the link comes up, or how soon it must react to
+  ``ctx_link_up`` low (decisions 1 and 2).
+* A confirmation must clear the resync flag (bit 480), which is in state
+  SRAM 7 with the expected sequence number. The state SRAMs have no write
+  mask, so both a confirmation and an RX hit rewrite that word from a copy
+  each read earlier, and one can undo the other (a lost confirmation leaves
+  the flow in resync for good). Keeping the resync flag of each line in a
+  flop, written into bit 480 on a write-back and loaded from fill word 19,
+  avoids it. The bank-top contract also says updates write state SRAMs 2 to
+  5 only, which a confirmation cannot keep.
+* An update writes the next header and the offset into state word 3, whose
+  bits 223:208 are to be kept as filled. Without a write mask the bank must
+  read the word first or the specification must make those bits zero.
+* A set whose ways are kept pinned by another engine's steady hits can hold
+  a miss for as long as those hits go on. Its engine's queue for that bank
+  fills and the engine's lookup port stalls. The models check only that an
+  answer stays reachable, not that it comes within a bound.
+
+Counterexamples and testbench cases
+-----------------------------------
+
+Each case file gives the sequence of messages or cycles that broke a model
+and the testbench case that covers it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Found by
+     - The testbench case must check
+   * - ``protocol_link_up_credit``
+     - message model (first version), ``protocol_credit_apart``
+     - Two inbound credits counted after the link comes up, and two fills
+       back to back.
+   * - ``protocol_short_reset``
+     - ``protocol_short_reset``
+     - No more messages than credits granted after a minimum-length core
+       reset during credit grants.
+   * - ``protocol_write_back_order``
+     - ``protocol_memory_order``
+     - Every fill of a context after its earlier write-backs, with a
+       reordering context-memory model.
+   * - ``protocol_tag_row_bypass``
+     - bank model (first version), ``bank_no_row_bypass``,
+       ``bank_row_landing``
+     - One fill request and in-order answers for two lookups of a new
+       context two cycles apart.
+   * - ``protocol_filled_line_pins``
+     - ``bank_no_entry_pins``
+     - A just-filled line kept until its waiting lookup is answered.
+   * - ``protocol_waiting_entry_way``
+     - bank model (first version), ``bank_waiting_entry_way``
+     - A context's second waiting lookup answered before its line is
+       evicted.
+   * - ``protocol_stop_delay``
+     - ``bank_stop_late``
+     - No lost lookup, all four entries used, with misses every second
+       cycle.
+   * - ``protocol_update_fill_conflict``
+     - bank model (first version), ``bank_update_no_hold``
+     - An update during another line's state fill words lands, and the fill
+       is intact.
+   * - ``protocol_pin_limit``
+     - bank model (first version), ``bank_update_uncounted``
+     - No eviction of a pinned context with updates held back to the bound.
+   * - ``protocol_head_of_line``
+     - ``bank_head_replay_four``
+     - Every lookup answered when ways are released one at a time to new
+       misses while an older miss waits.

@@ -1,0 +1,86 @@
+# Protocol models
+
+OUT ?= $(abspath ../../build/model)
+THREADS ?= 2
+LIMIT ?= 300
+
+export OUT THREADS LIMIT
+
+RUN := ./run_model.sh
+
+PASSING := protocol protocol_no_reset bank_pipeline bank_head_replay
+FAILING := protocol_memory_order protocol_short_reset protocol_credit_apart \
+  bank_no_row_bypass bank_row_landing bank_no_entry_pins bank_waiting_entry_way \
+  bank_stop_late bank_stop_planned bank_update_no_hold \
+  bank_update_uncounted bank_head_replay_four
+
+.PHONY: model check faults clean $(PASSING) $(FAILING)
+
+# run every model, then every broken variant that its checks must catch
+model:
+	@mkdir -p $(OUT)
+	@rm -f $(OUT)/*.result
+	@$(MAKE) --no-print-directory -k check faults; \
+	status=$$?; \
+	passed=$$(cat $(OUT)/*.result 2>/dev/null | grep -c -v " FAIL"); \
+	failed=$$(cat $(OUT)/*.result 2>/dev/null | grep -c " FAIL"); \
+	missing=$$(( $(words $(PASSING) $(FAILING)) - passed - failed )); \
+	echo "model: $$passed passed, $$(( failed + missing )) failed"; \
+	test $$status -eq 0 && test $$missing -eq 0
+
+check: $(PASSING)
+
+faults: $(FAILING)
+
+# models as specified
+protocol:
+	@$(RUN) $@ protocol pass
+
+protocol_no_reset:
+	@$(RUN) $@ protocol pass RESETS=0
+
+bank_pipeline:
+	@$(RUN) $@ bank_pipeline pass
+
+bank_head_replay:
+	@$(RUN) $@ bank_pipeline pass HEAD_REPLAY=true MISS_ENTRIES=2
+
+# broken variants, each with the failure it must show
+protocol_memory_order:
+	@$(RUN) $@ protocol "fill carries stale record state" MEMORY_KEEPS_ORDER=false
+
+protocol_short_reset:
+	@$(RUN) $@ protocol 'credits conserved" failed|credit overflow|unexpected' RESET_WAITS=false
+
+protocol_credit_apart:
+	@$(RUN) $@ protocol 'credits conserved" failed|every lookup answered" violated' CREDITS_WITH_LINK=false
+
+bank_no_row_bypass:
+	@$(RUN) $@ bank_pipeline 'live lines keep their tags" failed|one line per context" failed|another context' ROW_BYPASS=false
+
+bank_row_landing:
+	@$(RUN) $@ bank_pipeline 'live lines keep their tags" failed|one line per context" failed|another context' BYPASS_WHILE_LANDING=false
+
+bank_no_entry_pins:
+	@$(RUN) $@ bank_pipeline "victim has waiting lookups" ENTRY_PINS=false
+
+bank_waiting_entry_way:
+	@$(RUN) $@ bank_pipeline "victim has waiting lookups" WAIT_TAKES_WAY=false
+
+bank_stop_late:
+	@$(RUN) $@ bank_pipeline "miss table overflow" STOP_FREE=0
+
+bank_stop_planned:
+	@$(RUN) $@ bank_pipeline 'cover "miss table full" not hit' STOP_FREE=2
+
+bank_update_no_hold:
+	@$(RUN) $@ bank_pipeline "state SRAM port conflict" UPDATE_HOLD=false
+
+bank_update_uncounted:
+	@$(RUN) $@ bank_pipeline "pin count overflow" UPDATE_COUNTED=false
+
+bank_head_replay_four:
+	@$(RUN) $@ bank_pipeline 'liveness property "every lookup answered" violated' HEAD_REPLAY=true
+
+clean:
+	rm -rf $(OUT)

@@ -1,0 +1,794 @@
+-- Context cache message protocol
+
+const
+  CONTEXTS: 2;
+  LOOKUPS: 3;
+  MISS_ENTRIES: 4;
+  WB_DEPTH: 1;
+  QUEUE_DEPTH: 2;
+  MEMORY_SLOTS: 3;
+  FILL_BEATS: 2;
+  PIN_LIMIT: 3;
+  RESETS: 2;
+  SIGNALS: FILL_BEATS + 2 * RESETS + 1;
+
+  MEMORY_KEEPS_ORDER: true;
+  RESET_WAITS: true;
+  CREDITS_WITH_LINK: true;
+
+type
+  context_t: 0..CONTEXTS-1;
+  order_t: 0..3;
+  entry_t: 0..MISS_ENTRIES-1;
+  entry_count_t: 0..MISS_ENTRIES;
+  queue_count_t: 0..QUEUE_DEPTH;
+  slot_count_t: 0..MEMORY_SLOTS;
+  beat_count_t: 0..FILL_BEATS;
+  pin_t: 0..PIN_LIMIT;
+
+  line_state_t: enum { INVALID, FILLING, VALID };
+  signal_t: enum { CREDIT, DOWN, UP };
+
+  message_t: record
+    write_back: boolean;
+    context: context_t;
+    fresh: boolean;
+  end;
+
+  beat_t: record
+    state_beat: boolean;
+    context: context_t;
+    fresh: boolean;
+  end;
+
+  entry_record_t: record
+    context: context_t;
+    order: order_t;
+  end;
+
+var
+  -- engines
+  issued: array [context_t] of order_t;
+  answered: array [context_t] of order_t;
+  owed: array [context_t] of pin_t;
+
+  -- one set of one way
+  line: record
+    state: line_state_t;
+    context: context_t;
+    keys: boolean;
+    pins: pin_t;
+    dirty: boolean;
+    fresh: boolean;
+  end;
+
+  -- miss table, oldest first
+  entries: array [entry_t] of entry_record_t;
+  entry_count: entry_count_t;
+
+  -- ordered fill-request and write-back queue
+  queue: array [0..QUEUE_DEPTH-1] of message_t;
+  queue_count: queue_count_t;
+
+  -- outbound link
+  out_credits: slot_count_t;
+  out_credit_wire: slot_count_t;
+  to_memory: array [0..MEMORY_SLOTS-1] of message_t;
+  to_memory_count: slot_count_t;
+
+  -- inbound link
+  in_ungranted: beat_count_t;
+  signals: array [0..SIGNALS-1] of signal_t;
+  signal_count: 0..SIGNALS;
+  from_memory: array [0..FILL_BEATS-1] of beat_t;
+  from_memory_count: beat_count_t;
+  fill_buffer: array [0..FILL_BEATS-1] of beat_t;
+  fill_count: beat_count_t;
+
+  -- context memory
+  memory: array [context_t] of boolean;
+  memory_up: boolean;
+  memory_ungranted: slot_count_t;
+  memory_in_credits: beat_count_t;
+  fill_active: boolean;
+  fill_context: context_t;
+  fill_next_state: boolean;
+
+  -- core reset
+  link_up: boolean;
+  in_reset: boolean;
+  resets: 0..RESETS;
+
+-- helpers
+
+function outstanding(c: context_t): order_t;
+begin
+  return (issued[c] + 4 - answered[c]) % 4;
+end;
+
+function is_rx(c: context_t): boolean;
+begin
+  return c = 0;
+end;
+
+function holds(c: context_t): boolean;
+begin
+  return line.state != INVALID & line.context = c;
+end;
+
+function waiting(c: context_t): boolean;
+begin
+  for i: entry_t do
+    if i < entry_count & entries[i].context = c then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function write_back_queued(c: context_t): boolean;
+begin
+  for i: 0..QUEUE_DEPTH-1 do
+    if i < queue_count & queue[i].write_back & queue[i].context = c then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function write_back_on_link(c: context_t): boolean;
+begin
+  for i: 0..MEMORY_SLOTS-1 do
+    if i < to_memory_count & to_memory[i].write_back & to_memory[i].context = c then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function write_backs_queued(): queue_count_t;
+var n: queue_count_t;
+begin
+  n := 0;
+  for i: 0..QUEUE_DEPTH-1 do
+    if i < queue_count & queue[i].write_back then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- a miss may take the way once it is free or evictable
+function can_allocate(c: context_t): boolean;
+begin
+  if holds(c) | write_back_queued(c) then
+    return false;
+  end;
+  if line.state = INVALID then
+    return true;
+  end;
+  return line.state = VALID & line.pins = 0 & !waiting(line.context)
+         & (!line.dirty | write_backs_queued() < WB_DEPTH);
+end;
+
+function first_of_context(i: entry_t): boolean;
+begin
+  for j: entry_t do
+    if j < i & entries[j].context = entries[i].context then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+function ready(i: entry_t): boolean;
+var c: context_t;
+begin
+  c := entries[i].context;
+  if !first_of_context(i) then
+    return false;
+  end;
+  return (line.state = VALID & line.context = c) | can_allocate(c);
+end;
+
+-- copies of a context other than the line go stale on a write
+procedure write_line();
+var c: context_t;
+begin
+  c := line.context;
+  memory[c] := false;
+  for i: 0..QUEUE_DEPTH-1 do
+    if i < queue_count & queue[i].write_back & queue[i].context = c then
+      queue[i].fresh := false;
+    end;
+  end;
+  for i: 0..MEMORY_SLOTS-1 do
+    if i < to_memory_count & to_memory[i].write_back & to_memory[i].context = c then
+      to_memory[i].fresh := false;
+    end;
+  end;
+  for i: 0..FILL_BEATS-1 do
+    if i < from_memory_count & from_memory[i].state_beat & from_memory[i].context = c then
+      from_memory[i].fresh := false;
+    end;
+    if i < fill_count & fill_buffer[i].state_beat & fill_buffer[i].context = c then
+      fill_buffer[i].fresh := false;
+    end;
+  end;
+end;
+
+procedure push_queue(write_back: boolean; c: context_t; fresh: boolean);
+begin
+  if queue_count = QUEUE_DEPTH then
+    error "bank queue overflow";
+  end;
+  queue[queue_count].write_back := write_back;
+  queue[queue_count].context := c;
+  if write_back then
+    queue[queue_count].fresh := fresh;
+  end;
+  queue_count := queue_count + 1;
+end;
+
+procedure pop_queue();
+begin
+  for i: 0..QUEUE_DEPTH-2 do
+    if i + 1 < queue_count then
+      queue[i] := queue[i + 1];
+    end;
+  end;
+  queue_count := queue_count - 1;
+  undefine queue[queue_count];
+end;
+
+function first_on_link(i: 0..MEMORY_SLOTS-1): boolean;
+begin
+  if !MEMORY_KEEPS_ORDER then
+    return true;
+  end;
+  for j: 0..MEMORY_SLOTS-1 do
+    if j < i & to_memory[j].context = to_memory[i].context then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+procedure remove_to_memory(i: 0..MEMORY_SLOTS-1);
+begin
+  for j: 0..MEMORY_SLOTS-2 do
+    if j >= i & j + 1 < to_memory_count then
+      to_memory[j] := to_memory[j + 1];
+    end;
+  end;
+  to_memory_count := to_memory_count - 1;
+  undefine to_memory[to_memory_count];
+end;
+
+procedure pop_from_memory();
+begin
+  for i: 0..FILL_BEATS-2 do
+    if i + 1 < from_memory_count then
+      from_memory[i] := from_memory[i + 1];
+    end;
+  end;
+  from_memory_count := from_memory_count - 1;
+  undefine from_memory[from_memory_count];
+end;
+
+procedure pop_fill_buffer();
+begin
+  for i: 0..FILL_BEATS-2 do
+    if i + 1 < fill_count then
+      fill_buffer[i] := fill_buffer[i + 1];
+    end;
+  end;
+  fill_count := fill_count - 1;
+  undefine fill_buffer[fill_count];
+  in_ungranted := in_ungranted + 1;
+end;
+
+procedure push_signal(event: signal_t);
+begin
+  signals[signal_count] := event;
+  signal_count := signal_count + 1;
+end;
+
+procedure pop_signal();
+begin
+  for i: 0..SIGNALS-2 do
+    if i + 1 < signal_count then
+      signals[i] := signals[i + 1];
+    end;
+  end;
+  signal_count := signal_count - 1;
+  undefine signals[signal_count];
+end;
+
+function inbound_credits_on_wire(): beat_count_t;
+var n: beat_count_t;
+begin
+  n := 0;
+  for i: 0..SIGNALS-1 do
+    if i < signal_count & signals[i] = CREDIT then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function down_pending(): boolean;
+begin
+  for i: 0..SIGNALS-1 do
+    if i < signal_count & signals[i] = DOWN then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+procedure remove_entry(i: entry_t);
+begin
+  for j: entry_t do
+    if j >= i & j + 1 < entry_count then
+      entries[j] := entries[j + 1];
+    end;
+  end;
+  entry_count := entry_count - 1;
+  undefine entries[entry_count];
+end;
+
+procedure answer(c: context_t; order: order_t);
+begin
+  assert order = answered[c] "response out of order";
+  assert line.fresh "response carries stale record state";
+  answered[c] := (answered[c] + 1) % 4;
+  if issued[c] = answered[c] then
+    issued[c] := 0;
+    answered[c] := 0;
+  end;
+end;
+
+procedure hit(c: context_t; order: order_t);
+begin
+  if line.pins = PIN_LIMIT then
+    error "pin count overflow";
+  end;
+  line.pins := line.pins + 1;
+  owed[c] := owed[c] + 1;
+  if is_rx(c) then
+    line.dirty := true;
+    write_line();
+  end;
+  answer(c, order);
+end;
+
+-- victim selection and fill request
+procedure allocate(c: context_t);
+begin
+  if line.state = VALID then
+    assert !waiting(line.context) "victim has waiting lookups";
+    if line.dirty then
+      push_queue(true, line.context, line.fresh);
+    end;
+  end;
+  line.state := FILLING;
+  line.context := c;
+  line.keys := false;
+  line.pins := 0;
+  line.dirty := false;
+  undefine line.fresh;
+  push_queue(false, c, false);
+end;
+
+procedure clear_block();
+begin
+  line.state := INVALID;
+  undefine line.context;
+  undefine line.keys;
+  line.pins := 0;
+  undefine line.dirty;
+  undefine line.fresh;
+  undefine entries;
+  entry_count := 0;
+  undefine queue;
+  queue_count := 0;
+  undefine fill_buffer;
+  fill_count := 0;
+  out_credits := 0;
+  in_ungranted := 0;
+  for c: context_t do
+    issued[c] := 0;
+    answered[c] := 0;
+    owed[c] := 0;
+  end;
+end;
+
+startstate "core reset released"
+begin
+  clear_block();
+  undefine to_memory;
+  to_memory_count := 0;
+  out_credit_wire := 0;
+  undefine signals;
+  signal_count := 0;
+  undefine from_memory;
+  from_memory_count := 0;
+  for c: context_t do
+    memory[c] := true;
+  end;
+  memory_up := false;
+  memory_ungranted := 0;
+  memory_in_credits := 0;
+  fill_active := false;
+  undefine fill_context;
+  undefine fill_next_state;
+  link_up := false;
+  in_reset := true;
+  resets := 0;
+end;
+
+-- engines
+
+ruleset c: context_t do
+
+  rule "lookup"
+    !in_reset & entry_count < MISS_ENTRIES
+    & outstanding(c) < LOOKUPS & outstanding(c) + owed[c] < PIN_LIMIT
+  ==>
+  var order: order_t;
+  begin
+    order := issued[c];
+    issued[c] := (issued[c] + 1) % 4;
+    if line.state = VALID & line.context = c & !waiting(c) then
+      hit(c, order);
+    else
+      if entry_count = MISS_ENTRIES then
+        error "miss table overflow";
+      end;
+      entries[entry_count].context := c;
+      entries[entry_count].order := order;
+      entry_count := entry_count + 1;
+      if first_of_context(entry_count - 1) & can_allocate(c) then
+        allocate(c);
+      end;
+    end;
+  end;
+
+  ruleset write: boolean do
+    rule "update"
+      !in_reset & owed[c] > 0
+    ==>
+    begin
+      owed[c] := owed[c] - 1;
+      if line.state = VALID & line.context = c & line.pins > 0 then
+        line.pins := line.pins - 1;
+        if write then
+          line.dirty := true;
+          write_line();
+        end;
+      else
+        error "update dropped";
+      end;
+    end;
+  end;
+
+end;
+
+-- replays
+
+ruleset i: entry_t do
+  rule "replay"
+    !in_reset & i < entry_count & ready(i)
+  ==>
+  var c: context_t;
+  var order: order_t;
+  begin
+    c := entries[i].context;
+    order := entries[i].order;
+    if line.state = VALID & line.context = c then
+      remove_entry(i);
+      hit(c, order);
+    else
+      allocate(c);
+    end;
+  end;
+end;
+
+-- outbound link
+
+rule "send to context memory"
+  link_up & out_credits > 0 & queue_count > 0
+==>
+begin
+  if to_memory_count = MEMORY_SLOTS then
+    error "context memory buffer overflow";
+  end;
+  to_memory[to_memory_count] := queue[0];
+  to_memory_count := to_memory_count + 1;
+  out_credits := out_credits - 1;
+  pop_queue();
+end;
+
+rule "grant outbound credit"
+  memory_up & memory_ungranted > 0
+==>
+begin
+  memory_ungranted := memory_ungranted - 1;
+  out_credit_wire := out_credit_wire + 1;
+end;
+
+rule "receive outbound credit"
+  out_credit_wire > 0
+==>
+begin
+  out_credit_wire := out_credit_wire - 1;
+  if link_up then
+    if out_credits = MEMORY_SLOTS then
+      error "outbound credit overflow";
+    end;
+    out_credits := out_credits + 1;
+  end;
+end;
+
+-- context memory
+
+-- Memory may serve messages out of order, but never overtakes an earlier
+-- message of the same context.
+ruleset i: 0..MEMORY_SLOTS-1 do
+
+  rule "apply write-back"
+    memory_up & i < to_memory_count & to_memory[i].write_back & first_on_link(i)
+  ==>
+  begin
+    memory[to_memory[i].context] := to_memory[i].fresh;
+    remove_to_memory(i);
+    memory_ungranted := memory_ungranted + 1;
+  end;
+
+  rule "take fill request"
+    memory_up & i < to_memory_count & !to_memory[i].write_back & first_on_link(i)
+    & !fill_active
+  ==>
+  begin
+    fill_active := true;
+    fill_context := to_memory[i].context;
+    fill_next_state := false;
+    remove_to_memory(i);
+    memory_ungranted := memory_ungranted + 1;
+  end;
+
+end;
+
+rule "send fill beat"
+  memory_up & fill_active & memory_in_credits > 0
+==>
+begin
+  from_memory[from_memory_count].state_beat := fill_next_state;
+  from_memory[from_memory_count].context := fill_context;
+  if fill_next_state then
+    from_memory[from_memory_count].fresh := memory[fill_context];
+    fill_active := false;
+    undefine fill_context;
+    undefine fill_next_state;
+  else
+    undefine from_memory[from_memory_count].fresh;
+    fill_next_state := true;
+  end;
+  from_memory_count := from_memory_count + 1;
+  memory_in_credits := memory_in_credits - 1;
+end;
+
+-- inbound link
+
+rule "grant inbound credit"
+  link_up & in_ungranted > 0
+==>
+begin
+  in_ungranted := in_ungranted - 1;
+  push_signal(CREDIT);
+end;
+
+rule "receive fill beat"
+  from_memory_count > 0
+==>
+begin
+  if link_up then
+    if fill_count = FILL_BEATS then
+      error "fill beat without credit";
+    end;
+    fill_buffer[fill_count] := from_memory[0];
+    fill_count := fill_count + 1;
+  end;
+  pop_from_memory();
+end;
+
+-- expander and fill writes
+
+rule "write keys"
+  fill_count > 0 & !fill_buffer[0].state_beat
+==>
+begin
+  if !(line.state = FILLING & line.context = fill_buffer[0].context & !line.keys) then
+    error "unexpected key beat";
+  end;
+  line.keys := true;
+  pop_fill_buffer();
+end;
+
+rule "write state"
+  fill_count > 0 & fill_buffer[0].state_beat
+==>
+begin
+  if !(line.state = FILLING & line.context = fill_buffer[0].context & line.keys) then
+    error "unexpected state beat";
+  end;
+  assert fill_buffer[0].fresh "fill carries stale record state";
+  line.state := VALID;
+  line.fresh := fill_buffer[0].fresh;
+  undefine line.keys;
+  pop_fill_buffer();
+end;
+
+-- core reset
+
+rule "core reset"
+  resets < RESETS
+==>
+begin
+  resets := resets + 1;
+  clear_block();
+  link_up := false;
+  in_reset := true;
+  push_signal(DOWN);
+end;
+
+-- The block's credits and ctx_link_up reach context memory through the same
+-- registers, so memory sees them in the order they were sent.
+rule "context memory takes inbound credit"
+  signal_count > 0 & signals[0] = CREDIT
+==>
+begin
+  if !memory_up then
+    error "inbound credit while the link is down";
+  end;
+  if memory_in_credits = FILL_BEATS then
+    error "inbound credit overflow";
+  end;
+  memory_in_credits := memory_in_credits + 1;
+  pop_signal();
+end;
+
+-- a memory that samples credits apart from ctx_link_up
+ruleset i: 0..SIGNALS-1 do
+  rule "context memory takes a credit ahead of the link state"
+    !CREDITS_WITH_LINK & i > 0 & i < signal_count & signals[i] = CREDIT
+  ==>
+  begin
+    if memory_up then
+      memory_in_credits := memory_in_credits + 1;
+    end;
+    for j: 0..SIGNALS-2 do
+      if j >= i & j + 1 < signal_count then
+        signals[j] := signals[j + 1];
+      end;
+    end;
+    signal_count := signal_count - 1;
+    undefine signals[signal_count];
+  end;
+end;
+
+-- Context memory keeps the write-backs it has taken and drops the rest. The
+-- block's dirty lines are lost, so what memory then holds is the latest state.
+rule "context memory sees link down"
+  signal_count > 0 & signals[0] = DOWN
+==>
+begin
+  for i: 0..MEMORY_SLOTS-1 do
+    if i < to_memory_count & to_memory[i].write_back then
+      memory[to_memory[i].context] := to_memory[i].fresh;
+    end;
+  end;
+  undefine to_memory;
+  to_memory_count := 0;
+  fill_active := false;
+  undefine fill_context;
+  undefine fill_next_state;
+  memory_ungranted := 0;
+  memory_in_credits := 0;
+  memory_up := false;
+  for c: context_t do
+    memory[c] := true;
+  end;
+  pop_signal();
+end;
+
+-- The reset lasts until memory has seen the link go down and everything it
+-- sent before then has arrived and been dropped.
+rule "core reset ends"
+  in_reset
+  & (RESET_WAITS -> (!down_pending() & !memory_up & from_memory_count = 0 & out_credit_wire = 0))
+==>
+begin
+  in_reset := false;
+  link_up := true;
+  in_ungranted := FILL_BEATS;
+  push_signal(UP);
+end;
+
+rule "context memory sees link up"
+  signal_count > 0 & signals[0] = UP
+==>
+begin
+  memory_up := true;
+  memory_ungranted := MEMORY_SLOTS;
+  pop_signal();
+end;
+
+-- properties
+
+invariant "outbound credits conserved"
+  (link_up & memory_up & !down_pending())
+  -> out_credits + out_credit_wire + to_memory_count + memory_ungranted = MEMORY_SLOTS;
+
+invariant "inbound credits conserved"
+  (link_up & memory_up & !down_pending())
+  -> in_ungranted + inbound_credits_on_wire() + memory_in_credits
+     + from_memory_count + fill_count = FILL_BEATS;
+
+invariant "one owner"
+  forall c: context_t do
+    (line.state = VALID & line.context = c)
+    -> !(write_back_queued(c) | write_back_on_link(c))
+  end;
+
+invariant "one write-back in flight"
+  forall c: context_t do
+    !(write_back_queued(c) & write_back_on_link(c))
+  end;
+
+function fill_request_queued(c: context_t): boolean;
+begin
+  for i: 0..QUEUE_DEPTH-1 do
+    if i < queue_count & !queue[i].write_back & queue[i].context = c then
+      return true;
+    end;
+  end;
+  for i: 0..MEMORY_SLOTS-1 do
+    if i < to_memory_count & !to_memory[i].write_back & to_memory[i].context = c then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+cover "write-back and fill request of one context in flight"
+  exists c: context_t do
+    (write_back_queued(c) | write_back_on_link(c)) & fill_request_queued(c)
+  end;
+
+cover "fill served ahead of an earlier write-back"
+  fill_active & to_memory_count > 0 & to_memory[0].write_back;
+
+-- The reset covers are met at once in the run without resets.
+cover "core reset with a fill on the link"
+  RESETS = 0 | in_reset & (fill_active | from_memory_count > 0);
+
+cover "core reset with a write-back at memory"
+  RESETS = 0 | in_reset & memory_up & exists i: 0..MEMORY_SLOTS-1 do
+    i < to_memory_count & to_memory[i].write_back
+  end;
+
+cover "lookups of both contexts waiting"
+  exists c: context_t do exists d: context_t do
+    c != d & waiting(c) & waiting(d)
+  end end;
+
+cover "every outbound credit in use"
+  link_up & memory_up & out_credits = 0 & out_credit_wire = 0 & memory_ungranted = 0;
+
+liveness "every lookup answered"
+  forall c: context_t do outstanding(c) = 0 end;
+
+liveness "link comes up"
+  link_up & memory_up;
