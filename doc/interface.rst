@@ -455,6 +455,25 @@ A slot is also freed when its flow is evicted from the cache, and when no
 payload word of its flow has arrived for the idle time in register SCAN_IDLE.
 The scanner takes one payload word every cycle.
 
+These details are fixed as follows:
+
+* A slot is freed by the idle time between *T* and 9\ *T*/8 after its last
+  payload word, start or restart, where *T* is SCAN_IDLE times 256 cycles. At
+  most one slot is freed in a cycle.
+* When the previous word held fewer than four bytes, only its own bytes count
+  for a header across the two words.
+* Lowering SCAN_CHAIN below a chain's current length makes the chain confirm
+  at its next header.
+* A start is answered two cycles after it is taken. A restart is answered
+  *taken*. Payload words that reach the scanner within three cycles before a
+  cancel or restart of their flow are dropped by a cancel, and count only for
+  the byte history after a restart. A new slot sees the words from the cycle
+  after its start.
+* ``bytes`` of 0 or above 64 is not allowed.
+* A flow whose slot was freed by the idle time keeps its resync flag in the
+  bank, and no new start is sent for it until its context is evicted and
+  filled again. This is a known limitation of the present design.
+
 Registers
 ---------
 
