@@ -96,7 +96,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=both_resets",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

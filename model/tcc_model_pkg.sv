@@ -1,0 +1,887 @@
+// Context cache reference model
+
+`timescale 1ns/1ps
+
+package tcc_model_pkg;
+
+  import tcc_pkg::*;
+
+  // error accounting
+  int unsigned error_count = 0;
+  int unsigned printed_errors = 0;
+
+  function automatic void report_error(string text);
+    error_count++;
+    if (printed_errors < 60) begin
+      printed_errors++;
+      $display("ERROR at %0t ps: %s", $time, text);
+    end
+  endfunction
+
+  // counter registers, by word address
+  localparam int COUNTER_FIRST = 4;
+  localparam int COUNTER_LAST = 14;
+  localparam int HITS = 4;
+  localparam int MISSES = 5;
+  localparam int EVICTIONS = 6;
+  localparam int WRITE_BACKS = 7;
+  localparam int UPDATES_DROPPED = 8;
+  localparam int RESYNC_STARTS = 9;
+  localparam int RESYNC_TAKEN = 10;
+  localparam int RESYNC_REFUSED = 11;
+  localparam int RESYNC_CONFIRMED = 12;
+  localparam int RESYNC_TIMEOUTS = 13;
+  localparam int FILLS = 14;
+
+  function automatic string counter_name(int index);
+    case (index)
+      HITS: return "HITS";
+      MISSES: return "MISSES";
+      EVICTIONS: return "EVICTIONS";
+      WRITE_BACKS: return "WRITE_BACKS";
+      UPDATES_DROPPED: return "UPDATES_DROPPED";
+      RESYNC_STARTS: return "RESYNC_STARTS";
+      RESYNC_TAKEN: return "RESYNC_TAKEN";
+      RESYNC_REFUSED: return "RESYNC_REFUSED";
+      RESYNC_CONFIRMED: return "RESYNC_CONFIRMED";
+      RESYNC_TIMEOUTS: return "RESYNC_TIMEOUTS";
+      FILLS: return "FILLS";
+      default: return "?";
+    endcase
+  endfunction
+
+  // record state fields
+  localparam int STATE_RESYNC = 480;
+  localparam int STATE_KEY_SIZE = 384;
+
+  // scanner timing
+  localparam int CONFIRM_CYCLES = 32;
+  localparam int UPDATE_CYCLES = 16;
+  localparam int IDLE_UNIT = 256;
+  localparam int IDLE_MARGIN = 64;
+  localparam int SCANNER_SLOTS = 64;
+
+  // AES S-box, built from the field inverse
+  logic [7:0] sbox_table [256];
+  bit sbox_built = 0;
+
+  function automatic logic [7:0] gf_multiply(logic [7:0] a, logic [7:0] b);
+    logic [7:0] product;
+    logic [7:0] x;
+    product = 8'h00;
+    x = a;
+    for (int i = 0; i < 8; i++) begin
+      if (b[i]) product = product ^ x;
+      x = {x[6:0], 1'b0} ^ (x[7] ? 8'h1b : 8'h00);
+    end
+    return product;
+  endfunction
+
+  function automatic logic [7:0] rotate_byte(logic [7:0] b, int n);
+    logic [15:0] doubled;
+    doubled = {b, b};
+    return doubled[15-n -: 8];
+  endfunction
+
+  function automatic void build_sbox();
+    logic [7:0] inverse;
+    for (int v = 0; v < 256; v++) begin
+      inverse = 8'h00;
+      for (int u = 1; u < 256; u++) begin
+        if (v != 0 && gf_multiply(8'(v), 8'(u)) == 8'h01) inverse = 8'(u);
+      end
+      sbox_table[v] = inverse ^ rotate_byte(inverse, 1) ^ rotate_byte(inverse, 2)
+                    ^ rotate_byte(inverse, 3) ^ rotate_byte(inverse, 4) ^ 8'h63;
+    end
+    sbox_built = 1;
+  endfunction
+
+  function automatic logic [31:0] sub_word(logic [31:0] w);
+    return {sbox_table[w[31:24]], sbox_table[w[23:16]], sbox_table[w[15:8]], sbox_table[w[7:0]]};
+  endfunction
+
+  // Expand a key by FIPS-197 section 5.2. Round key r is {w[4r], .., w[4r+3]}
+  // and lands in bits 128r+127:128r; unused round keys stay zero.
+  function automatic logic [1919:0] round_keys(logic [255:0] key, bit aes256);
+    logic [31:0] w [60];
+    logic [31:0] temp;
+    logic [7:0] rcon;
+    logic [1919:0] keys;
+    int nk;
+    int total;
+    if (!sbox_built) build_sbox();
+    nk = aes256 ? 8 : 4;
+    total = aes256 ? 60 : 44;
+    rcon = 8'h01;
+    keys = '0;
+    for (int i = 0; i < 60; i++) w[i] = 32'h0;
+    for (int i = 0; i < nk; i++) w[i] = key[255-32*i -: 32];
+    for (int i = nk; i < total; i++) begin
+      temp = w[i-1];
+      if (i % nk == 0) begin
+        temp = sub_word({temp[23:0], temp[31:24]}) ^ {rcon, 24'h0};
+        rcon = {rcon[6:0], 1'b0} ^ (rcon[7] ? 8'h1b : 8'h00);
+      end else if (nk > 6 && i % nk == 4) begin
+        temp = sub_word(temp);
+      end
+      w[i] = w[i-nk] ^ temp;
+    end
+    for (int r = 0; r < total / 4; r++) begin
+      keys[128*r +: 128] = {w[4*r], w[4*r+1], w[4*r+2], w[4*r+3]};
+    end
+    return keys;
+  endfunction
+
+  function automatic void key_beats(input logic [255:0] key, input logic [127:0] ghash, input bit aes256,
+                                    output logic [BEAT_W-1:0] beat0, output logic [BEAT_W-1:0] beat1);
+    logic [1919:0] keys;
+    keys = round_keys(key, aes256);
+    beat0 = keys[1023:0];
+    beat1 = {ghash, keys[1919:1024]};
+  endfunction
+
+  // Check the expansion against FIPS-197 Appendix A (A.1 and A.3).
+  function automatic bit aes_self_test();
+    logic [1919:0] keys;
+    bit ok;
+    ok = 1;
+    keys = round_keys({128'h2b7e151628aed2a6abf7158809cf4f3c, 128'h0}, 0);
+    if (keys[128*1 +: 128] !== 128'ha0fafe1788542cb123a339392a6c7605) ok = 0;
+    if (keys[128*10 +: 128] !== 128'hd014f9a8c9ee2589e13f0cc8b6630ca6) ok = 0;
+    if (keys[1919:1408] !== '0) ok = 0;
+    keys = round_keys(256'h603deb1015ca71be2b73aef0857d77811f352c073b6108d72d9810a30914dff4, 1);
+    if (keys[128*2 +: 128] !== 128'h9ba354118e6925afa51a8b5f2067fcde) ok = 0;
+    if (keys[128*14 +: 128] !== 128'hfe4890d1e6188d0b046df344706c631e) ok = 0;
+    return ok;
+  endfunction
+
+  // sideband of a lookup
+  function automatic logic [SIDE_W-1:0] sideband_of(logic [STATE_W-1:0] state, bit resync_after);
+    logic [SIDE_W-1:0] side;
+    side = '0;
+    side[95:0] = state[95:0];
+    side[159:96] = state[191:128];
+    side[175:160] = state[207:192];
+    side[207:176] = state[255:224];
+    side[208] = state[STATE_KEY_SIZE];
+    side[209] = resync_after;
+    return side;
+  endfunction
+
+  function automatic int unsigned context_id(logic [CONN_W-1:0] conn, bit direction);
+    return {7'h0, direction, conn};
+  endfunction
+
+  function automatic string context_name(logic [CONN_W-1:0] conn, bit direction);
+    return $sformatf("%s conn 0x%06h (bank %0d set %0d)", direction ? "TX" : "RX", conn, conn[1:0], conn[6:2]);
+  endfunction
+
+  // Name the first differing 128-bit word of two beats.
+  function automatic string beat_difference(logic [BEAT_W-1:0] seen, logic [BEAT_W-1:0] expected);
+    for (int i = 0; i < 8; i++) begin
+      if (seen[128*i +: 128] !== expected[128*i +: 128]) begin
+        return $sformatf("word %0d is %032h, expected %032h", i, seen[128*i +: 128], expected[128*i +: 128]);
+      end
+    end
+    return "equal";
+  endfunction
+
+  // a change of record state that may land late
+  class state_event;
+    bit is_confirm;
+    logic [RSEQ_W-1:0] rec_seq;
+    logic [SEQ_W-1:0] next_hdr;
+    logic [OFFSET_W-1:0] offset;
+    logic [GHASH_W-1:0] ghash;
+    longint deadline;
+
+    function logic [STATE_W-1:0] apply(logic [STATE_W-1:0] state);
+      logic [STATE_W-1:0] result;
+      result = state;
+      if (is_confirm) begin
+        result[STATE_RESYNC] = 1'b0;
+        result[255:224] = next_hdr;
+        result[207:192] = '0;
+      end else begin
+        result[191:128] = rec_seq;
+        result[207:192] = offset;
+        result[255:224] = next_hdr;
+        result[383:256] = ghash;
+      end
+      return result;
+    endfunction
+  endclass
+
+  class lookup_record;
+    bit direction;
+    logic [TAG_W-1:0] tag;
+    logic [CONN_W-1:0] conn;
+    logic [SEQ_W-1:0] seq;
+    logic [LEN_W-1:0] len;
+    longint launch_edge;
+    longint accept_cycle;
+    bit may_miss;
+  endclass
+
+  class context_entry;
+    logic [CONN_W-1:0] conn;
+    bit direction;
+    bit resident;
+    bit filled;
+    int line;
+    int generation;
+    logic [BEAT_W-1:0] beat0;
+    logic [BEAT_W-1:0] beat1;
+    logic [STATE_W-1:0] state;
+    state_event pending[$];
+    bit dirty;
+    bit written_back;
+    bit write_back_owed;
+    logic [STATE_W-1:0] evicted_state;
+    state_event evicted_pending[$];
+    lookup_record lookups[$];
+    int pins[$];
+    bit start_owed;
+    longint fill_cycle;
+    int fill_requests;
+    int responses;
+    int last_status;
+    logic [SIDE_W-1:0] last_side;
+
+    function new(logic [CONN_W-1:0] conn_value, bit direction_value);
+      conn = conn_value;
+      direction = direction_value;
+      resident = 0;
+      filled = 0;
+      line = -1;
+      generation = 0;
+      beat0 = '0;
+      beat1 = '0;
+      state = '0;
+      dirty = 0;
+      written_back = 0;
+      write_back_owed = 0;
+      evicted_state = '0;
+      start_owed = 0;
+      fill_cycle = -1;
+      fill_requests = 0;
+      responses = 0;
+      last_status = -1;
+      last_side = '0;
+    endfunction
+  endclass
+
+  class scanner_slot;
+    logic [CONN_W-1:0] conn;
+    bit has_chain;
+    int chain_length;
+    logic [SEQ_W-1:0] next_position;
+    bit has_previous;
+    logic [SEQ_W-1:0] previous_end;
+    logic [31:0] previous_tail;
+    longint last_activity;
+  endclass
+
+  class tcc_model;
+    context_entry contexts[int unsigned];
+    int unsigned line_owner[int unsigned];
+    int line_set[int unsigned];
+    lookup_record outstanding[2][16];
+    bit tag_busy[2][16];
+    longint unsigned counter[16];
+    longint unsigned possible_misses;
+    longint unsigned fill_request_total;
+    scanner_slot slots[$];
+    int scan_chain;
+    int scan_idle;
+    bit core_in_reset;
+    int confirmations_sent;
+    bit verbose;
+
+    function new();
+      scan_chain = 3;
+      scan_idle = 16'h0100;
+      core_in_reset = 1;
+      verbose = 0;
+      clear_counters();
+      for (int d = 0; d < 2; d++) for (int t = 0; t < 16; t++) tag_busy[d][t] = 0;
+    endfunction
+
+    function void clear_counters();
+      for (int i = 0; i < 16; i++) counter[i] = 0;
+      possible_misses = 0;
+      fill_request_total = 0;
+    endfunction
+
+    function context_entry entry(logic [CONN_W-1:0] conn, bit direction);
+      int unsigned id;
+      id = context_id(conn, direction);
+      if (!contexts.exists(id)) contexts[id] = new(conn, direction);
+      return contexts[id];
+    endfunction
+
+    function bit is_resident(logic [CONN_W-1:0] conn, bit direction);
+      context_entry ctx;
+      ctx = entry(conn, direction);
+      return ctx.resident && ctx.filled;
+    endfunction
+
+    // Give the state as the last answered lookup left it, with every event applied.
+    function logic [STATE_W-1:0] latest_state(logic [CONN_W-1:0] conn, bit direction);
+      context_entry ctx;
+      logic [STATE_W-1:0] state;
+      ctx = entry(conn, direction);
+      state = ctx.state;
+      foreach (ctx.pending[i]) state = ctx.pending[i].apply(state);
+      return state;
+    endfunction
+
+    function int pins_held(logic [CONN_W-1:0] conn, bit direction);
+      context_entry ctx;
+      ctx = entry(conn, direction);
+      return ctx.pins.size();
+    endfunction
+
+    function int outstanding_lookups();
+      int count;
+      count = 0;
+      for (int d = 0; d < 2; d++) for (int t = 0; t < 16; t++) count += tag_busy[d][t];
+      return count;
+    endfunction
+
+    function int write_backs_owed();
+      int count;
+      count = 0;
+      foreach (contexts[id]) count += contexts[id].write_back_owed;
+      return count;
+    endfunction
+
+    function bit has_slot(logic [CONN_W-1:0] conn);
+      return find_slot(conn) >= 0;
+    endfunction
+
+    // resets and configuration
+    function void core_reset();
+      foreach (contexts[id]) begin
+        contexts[id].resident = 0;
+        contexts[id].filled = 0;
+        contexts[id].pending.delete();
+        contexts[id].evicted_pending.delete();
+        contexts[id].lookups.delete();
+        contexts[id].pins.delete();
+        contexts[id].dirty = 0;
+        contexts[id].written_back = 0;
+        contexts[id].write_back_owed = 0;
+        contexts[id].start_owed = 0;
+      end
+      line_owner.delete();
+      for (int d = 0; d < 2; d++) for (int t = 0; t < 16; t++) tag_busy[d][t] = 0;
+      slots.delete();
+      clear_counters();
+      core_in_reset = 1;
+    endfunction
+
+    function void core_released();
+      core_in_reset = 0;
+    endfunction
+
+    function void apb_reset();
+      scan_chain = 3;
+      scan_idle = 16'h0100;
+    endfunction
+
+    // lookups
+    function void lookup_accepted(bit direction, logic [TAG_W-1:0] tag, logic [CONN_W-1:0] conn,
+                                  logic [SEQ_W-1:0] seq, logic [LEN_W-1:0] len,
+                                  longint launch_edge, longint accept_cycle);
+      lookup_record lookup;
+      context_entry ctx;
+      if (tag_busy[direction][tag]) begin
+        report_error($sformatf("%s tag %0d reused while outstanding", direction ? "TX" : "RX", tag));
+      end
+      lookup = new();
+      lookup.direction = direction;
+      lookup.tag = tag;
+      lookup.conn = conn;
+      lookup.seq = seq;
+      lookup.len = len;
+      lookup.launch_edge = launch_edge;
+      lookup.accept_cycle = accept_cycle;
+      ctx = entry(conn, direction);
+      lookup.may_miss = !(ctx.resident && ctx.filled);
+      if (ctx.lookups.size() > 0 && ctx.lookups[$].may_miss) lookup.may_miss = 1;
+      ctx.lookups.push_back(lookup);
+      outstanding[direction][tag] = lookup;
+      tag_busy[direction][tag] = 1;
+    endfunction
+
+    function void predict(bit direction, logic [STATE_W-1:0] state, logic [SEQ_W-1:0] seq,
+                          output logic [STATUS_W-1:0] status, output bit resync_after);
+      if (direction) begin
+        status = ST_HIT;
+        resync_after = state[STATE_RESYNC];
+      end else if (state[STATE_RESYNC]) begin
+        status = ST_RESYNC;
+        resync_after = 1;
+      end else if (seq != state[479:448]) begin
+        status = ST_OUT_OF_ORDER;
+        resync_after = 1;
+      end else begin
+        status = ST_HIT;
+        resync_after = 0;
+      end
+    endfunction
+
+    // Check one response. Responses of different contexts may come in any
+    // order, so only the order within the context is held. Pending updates
+    // and confirmations may or may not have landed unless their deadline has
+    // passed, so the state after each prefix of them is tried.
+    function void check_response(bit direction, logic [TAG_W-1:0] tag, logic [STATUS_W-1:0] status,
+                                 logic [BEAT_W-1:0] data0, logic [SIDE_W-1:0] side,
+                                 logic [BEAT_W-1:0] data1, longint cycle);
+      lookup_record lookup;
+      context_entry ctx;
+      logic [STATE_W-1:0] candidate;
+      logic [STATE_W-1:0] first_candidate;
+      logic [STATUS_W-1:0] expected_status;
+      logic [STATUS_W-1:0] first_status;
+      bit resync_after;
+      bit first_resync;
+      int required;
+      int matched;
+      string name;
+
+      if (!tag_busy[direction][tag]) begin
+        report_error($sformatf("%s response with tag %0d, which is not outstanding", direction ? "TX" : "RX", tag));
+        return;
+      end
+      lookup = outstanding[direction][tag];
+      tag_busy[direction][tag] = 0;
+      ctx = entry(lookup.conn, direction);
+      name = context_name(lookup.conn, direction);
+      counter[HITS]++;
+      if (lookup.may_miss || ctx.fill_cycle > lookup.accept_cycle) possible_misses++;
+
+      // acceptance order within the context
+      if (ctx.lookups.size() == 0 || ctx.lookups[0] != lookup) begin
+        report_error($sformatf("%s tag %0d: response overtakes an earlier lookup of %s", direction ? "TX" : "RX", tag, name));
+        foreach (ctx.lookups[i]) if (ctx.lookups[i] == lookup) ctx.lookups.delete(i);
+      end else begin
+        void'(ctx.lookups.pop_front());
+      end
+
+      if (!(ctx.resident && ctx.filled)) begin
+        report_error($sformatf("%s tag %0d answered while %s is not filled in the cache", direction ? "TX" : "RX", tag, name));
+        return;
+      end
+      if (ctx.written_back) begin
+        report_error($sformatf("%s tag %0d answered after %s was written back", direction ? "TX" : "RX", tag, name));
+      end
+
+      // keys
+      if (data0 !== ctx.beat0) begin
+        report_error($sformatf("%s tag %0d %s beat 0 keys: %s", direction ? "TX" : "RX", tag, name, beat_difference(data0, ctx.beat0)));
+      end
+      if (data1 !== ctx.beat1) begin
+        report_error($sformatf("%s tag %0d %s beat 1 keys: %s", direction ? "TX" : "RX", tag, name, beat_difference(data1, ctx.beat1)));
+      end
+
+      // status and sideband
+      required = 0;
+      foreach (ctx.pending[i]) if (ctx.pending[i].deadline <= lookup.accept_cycle) required = i + 1;
+      matched = -1;
+      candidate = ctx.state;
+      for (int k = 0; k <= ctx.pending.size(); k++) begin
+        if (k > 0) candidate = ctx.pending[k-1].apply(candidate);
+        if (k >= required) begin
+          predict(direction, candidate, lookup.seq, expected_status, resync_after);
+          if (k == required) begin
+            first_candidate = candidate;
+            first_status = expected_status;
+            first_resync = resync_after;
+          end
+          if (matched < 0 && status === expected_status && side === sideband_of(candidate, resync_after)) begin
+            matched = k;
+          end
+        end
+      end
+      if (matched < 0) begin
+        report_error($sformatf("%s tag %0d %s seq 0x%08h: status %0d side %064h, expected status %0d side %064h",
+                               direction ? "TX" : "RX", tag, name, lookup.seq, status, side,
+                               first_status, sideband_of(first_candidate, first_resync)));
+        matched = required;
+      end
+
+      // commit the events the block has shown, then the lookup's own change
+      for (int k = 0; k < matched; k++) begin
+        ctx.state = ctx.pending[0].apply(ctx.state);
+        void'(ctx.pending.pop_front());
+      end
+      predict(direction, ctx.state, lookup.seq, expected_status, resync_after);
+      if (!direction) begin
+        ctx.state[479:448] = lookup.seq + SEQ_W'(lookup.len);
+        ctx.state[STATE_RESYNC] = resync_after;
+        ctx.dirty = 1;
+        if (expected_status == ST_OUT_OF_ORDER || (expected_status == ST_RESYNC && ctx.start_owed)) begin
+          scanner_start(lookup.conn, cycle);
+        end
+      end
+      if (verbose) begin
+        $display("  model %0d: %s tag %0d %s status %0d, %0d events pending", cycle, direction ? "TX" : "RX", tag,
+                 name, expected_status, ctx.pending.size());
+      end
+      ctx.pins.push_back(ctx.generation);
+      ctx.responses++;
+      ctx.last_status = status;
+      ctx.last_side = side;
+    endfunction
+
+    // updates
+    function void update_accepted(bit direction, logic [CONN_W-1:0] conn, logic [RSEQ_W-1:0] rec_seq,
+                                  logic [SEQ_W-1:0] next_hdr, logic [OFFSET_W-1:0] offset,
+                                  logic [GHASH_W-1:0] ghash, logic [FLAGS_W-1:0] flags,
+                                  longint cycle, bit expect_drop);
+      context_entry ctx;
+      state_event change;
+      int generation;
+      ctx = entry(conn, direction);
+      if (!(ctx.resident && ctx.filled) || ctx.pins.size() == 0) begin
+        if (!expect_drop) begin
+          report_error($sformatf("update for %s finds it not cached or unpinned: a pinned context was evicted",
+                                 context_name(conn, direction)));
+        end
+        counter[UPDATES_DROPPED]++;
+        return;
+      end
+      if (expect_drop) begin
+        report_error($sformatf("bench sent an unpinned update to %s while it holds pins", context_name(conn, direction)));
+        return;
+      end
+      generation = ctx.pins.pop_front();
+      if (generation != ctx.generation) begin
+        report_error($sformatf("%s was evicted and filled again while pinned", context_name(conn, direction)));
+      end
+      if (ctx.written_back) begin
+        report_error($sformatf("update for %s after its write-back: it was evicted while pinned", context_name(conn, direction)));
+      end
+      if (flags[0]) begin
+        change = new();
+        change.is_confirm = 0;
+        change.rec_seq = rec_seq;
+        change.next_hdr = next_hdr;
+        change.offset = offset;
+        change.ghash = ghash;
+        change.deadline = cycle + UPDATE_CYCLES;
+        ctx.pending.push_back(change);
+        ctx.dirty = 1;
+      end
+    endfunction
+
+    // context link
+    function void fill_request(logic [CONN_W-1:0] conn, bit direction, int line, longint cycle);
+      context_entry ctx;
+      context_entry victim;
+      int unsigned place;
+      int lines_in_set;
+      ctx = entry(conn, direction);
+      place = conn[1:0] * 128 + line;
+      fill_request_total++;
+      if (ctx.resident) begin
+        report_error($sformatf("fill request for %s, which is already cached", context_name(conn, direction)));
+        return;
+      end
+      if (ctx.write_back_owed) begin
+        report_error($sformatf("fill request for %s before its write-back left", context_name(conn, direction)));
+      end
+      if (ctx.lookups.size() == 0) begin
+        report_error($sformatf("fill request for %s with no lookup waiting", context_name(conn, direction)));
+      end
+      if (line_set.exists(place) && line_set[place] != conn[6:2]) begin
+        report_error($sformatf("line %0d of bank %0d used for sets %0d and %0d", line, conn[1:0], line_set[place], conn[6:2]));
+      end
+      line_set[place] = conn[6:2];
+      lines_in_set = 0;
+      foreach (line_set[p]) if (p / 128 == conn[1:0] && line_set[p] == conn[6:2]) lines_in_set++;
+      if (lines_in_set > WAYS) begin
+        report_error($sformatf("bank %0d set %0d uses %0d lines", conn[1:0], conn[6:2], lines_in_set));
+      end
+      if (line_owner.exists(place)) begin
+        victim = contexts[line_owner[place]];
+        if (!victim.filled) begin
+          report_error($sformatf("%s evicts %s while its fill is in flight", context_name(conn, direction),
+                                 context_name(victim.conn, victim.direction)));
+        end
+        if (victim.pins.size() > 0) begin
+          report_error($sformatf("%s evicts %s, which holds %0d pins", context_name(conn, direction),
+                                 context_name(victim.conn, victim.direction), victim.pins.size()));
+        end
+        counter[EVICTIONS]++;
+        evict(victim);
+      end
+      line_owner[place] = context_id(conn, direction);
+      ctx.resident = 1;
+      ctx.filled = 0;
+      ctx.line = line;
+      ctx.generation++;
+      ctx.fill_requests++;
+      if (verbose) $display("  model %0d: fill request %s line %0d", cycle, context_name(conn, direction), line);
+    endfunction
+
+    function void evict(context_entry victim);
+      int slot;
+      victim.resident = 0;
+      victim.filled = 0;
+      if (victim.written_back) begin
+        victim.written_back = 0;
+      end else if (victim.dirty) begin
+        victim.write_back_owed = 1;
+        victim.evicted_state = victim.state;
+        victim.evicted_pending = victim.pending;
+      end
+      victim.pending.delete();
+      victim.start_owed = 0;
+      if (!victim.direction) begin
+        slot = find_slot(victim.conn);
+        if (slot >= 0) slots.delete(slot);
+      end
+    endfunction
+
+    // Match written-back state. Every update was applied before eviction
+    // because it held a pin; a confirmation may have been dropped.
+    function void check_written_state(context_entry ctx, logic [STATE_W-1:0] base, state_event events[$],
+                                       logic [STATE_W-1:0] data);
+      logic [STATE_W-1:0] candidate;
+      int required;
+      int matched;
+      required = 0;
+      foreach (events[i]) if (!events[i].is_confirm) required = i + 1;
+      matched = -1;
+      candidate = base;
+      for (int k = 0; k <= events.size(); k++) begin
+        if (k > 0) candidate = events[k-1].apply(candidate);
+        if (k >= required && matched < 0 && candidate === data) matched = k;
+      end
+      if (matched < 0) begin
+        candidate = base;
+        foreach (events[i]) candidate = events[i].apply(candidate);
+        report_error($sformatf("write-back of %s: state %0128h, expected %0128h",
+                               context_name(ctx.conn, ctx.direction), data, candidate));
+        return;
+      end
+      for (int k = matched; k < events.size(); k++) counter[UPDATES_DROPPED] += events[k].is_confirm;
+    endfunction
+
+    // The order of a victim's write-back and the fill request that replaced
+    // it is free, so a write-back of a context still cached is taken as the
+    // first half of its eviction.
+    function void write_back(logic [CONN_W-1:0] conn, bit direction, logic [STATE_W-1:0] data, longint cycle);
+      context_entry ctx;
+      ctx = entry(conn, direction);
+      counter[WRITE_BACKS]++;
+      if (ctx.write_back_owed) begin
+        check_written_state(ctx, ctx.evicted_state, ctx.evicted_pending, data);
+        ctx.write_back_owed = 0;
+        ctx.evicted_pending.delete();
+        ctx.state = data;
+      end else if (ctx.resident && ctx.filled && !ctx.written_back) begin
+        if (!ctx.dirty) begin
+          report_error($sformatf("write-back of %s, whose state did not change", context_name(conn, direction)));
+        end
+        check_written_state(ctx, ctx.state, ctx.pending, data);
+        ctx.written_back = 1;
+      end else begin
+        report_error($sformatf("unexpected write-back of %s", context_name(conn, direction)));
+      end
+      if (verbose) $display("  model %0d: write-back %s", cycle, context_name(conn, direction));
+    endfunction
+
+    function void fill_delivered(logic [CONN_W-1:0] conn, bit direction, int line,
+                                 logic [LINK_W-1:0] key_beat, logic [LINK_W-1:0] state_beat, longint cycle);
+      context_entry ctx;
+      bit aes256;
+      ctx = entry(conn, direction);
+      if (!ctx.resident || ctx.filled || ctx.line != line) begin
+        report_error($sformatf("fill of %s line %0d does not answer a request", context_name(conn, direction), line));
+        return;
+      end
+      aes256 = key_beat[384];
+      key_beats(key_beat[255:0], key_beat[383:256], aes256, ctx.beat0, ctx.beat1);
+      ctx.state = state_beat;
+      ctx.state[STATE_KEY_SIZE] = aes256;
+      ctx.pending.delete();
+      ctx.dirty = 0;
+      ctx.filled = 1;
+      ctx.fill_cycle = cycle;
+      ctx.start_owed = !direction && ctx.state[STATE_RESYNC];
+      counter[FILLS]++;
+    endfunction
+
+    // scanner
+    function int find_slot(logic [CONN_W-1:0] conn);
+      foreach (slots[i]) if (slots[i].conn == conn) return i;
+      return -1;
+    endfunction
+
+    function int chain_target();
+      return (scan_chain == 0) ? 1 : scan_chain;
+    endfunction
+
+    // Free slots idle beyond the limit. The block counts idle time in units
+    // of 256 cycles, so a slot is only taken as freed once the margin passes.
+    function void expire_idle(longint cycle);
+      longint limit;
+      if (scan_idle == 0) return;
+      limit = longint'(scan_idle) * IDLE_UNIT + IDLE_MARGIN;
+      for (int i = slots.size() - 1; i >= 0; i--) begin
+        if (cycle - slots[i].last_activity >= limit) begin
+          if (verbose) $display("  model %0d: slot of conn 0x%06h idles out", cycle, slots[i].conn);
+          slots.delete(i);
+          counter[RESYNC_TIMEOUTS]++;
+        end
+      end
+    endfunction
+
+    function void scanner_start(logic [CONN_W-1:0] conn, longint cycle);
+      int slot;
+      scanner_slot fresh;
+      context_entry ctx;
+      ctx = entry(conn, 0);
+      expire_idle(cycle);
+      counter[RESYNC_STARTS]++;
+      slot = find_slot(conn);
+      if (slot >= 0) begin
+        slots[slot].has_chain = 0;
+        slots[slot].last_activity = cycle;
+        counter[RESYNC_TAKEN]++;
+        ctx.start_owed = 0;
+      end else if (slots.size() < SCANNER_SLOTS) begin
+        fresh = new();
+        fresh.conn = conn;
+        fresh.has_chain = 0;
+        fresh.chain_length = 0;
+        fresh.next_position = '0;
+        fresh.has_previous = 0;
+        fresh.previous_end = '0;
+        fresh.previous_tail = '0;
+        fresh.last_activity = cycle;
+        slots.push_back(fresh);
+        counter[RESYNC_TAKEN]++;
+        ctx.start_owed = 0;
+      end else begin
+        counter[RESYNC_REFUSED]++;
+        ctx.start_owed = 1;
+      end
+      if (verbose) $display("  model %0d: resync start conn 0x%06h, %0d slots in use", cycle, conn, slots.size());
+    endfunction
+
+    function void confirm(logic [CONN_W-1:0] conn, logic [SEQ_W-1:0] position, longint cycle);
+      context_entry ctx;
+      state_event change;
+      ctx = entry(conn, 0);
+      counter[RESYNC_CONFIRMED]++;
+      confirmations_sent++;
+      if (verbose) $display("  model %0d: confirm conn 0x%06h at 0x%08h", cycle, conn, position);
+      if (!(ctx.resident && ctx.filled)) begin
+        counter[UPDATES_DROPPED]++;
+        return;
+      end
+      change = new();
+      change.is_confirm = 1;
+      change.next_hdr = position;
+      change.deadline = cycle + CONFIRM_CYCLES;
+      ctx.pending.push_back(change);
+    endfunction
+
+    function void payload_word(logic [CONN_W-1:0] conn, logic [SEQ_W-1:0] seq, int bytes,
+                               logic [PAY_W-1:0] data, longint cycle);
+      int slot;
+      scanner_slot flow;
+      logic [7:0] window [68];
+      int window_length;
+      logic [SEQ_W-1:0] window_start;
+      logic [SEQ_W-1:0] word_end;
+      int target;
+      bit broke;
+      bit done;
+      int offset;
+      int length;
+
+      if (core_in_reset) return;
+      expire_idle(cycle);
+      slot = find_slot(conn);
+      if (slot < 0) return;
+      flow = slots[slot];
+      flow.last_activity = cycle;
+      target = chain_target();
+
+      // bytes checkable in this word, with the tail of a contiguous previous word
+      window_length = 0;
+      if (flow.has_previous && flow.previous_end == seq) begin
+        for (int i = 0; i < 4; i++) window[i] = flow.previous_tail[8*i +: 8];
+        window_length = 4;
+        window_start = seq - 4;
+      end else begin
+        window_start = seq;
+      end
+      for (int i = 0; i < bytes; i++) window[window_length + i] = data[8*i +: 8];
+      window_length += bytes;
+      word_end = seq + SEQ_W'(bytes);
+
+      broke = 0;
+      done = 0;
+      if (!flow.has_chain) begin
+        for (int p = 0; p + 4 < window_length && !flow.has_chain; p++) begin
+          if (plausible(window, p, length)) begin
+            flow.has_chain = 1;
+            flow.chain_length = 1;
+            flow.next_position = window_start + SEQ_W'(p + 5 + length);
+          end
+        end
+        if (flow.has_chain && flow.chain_length >= target) begin
+          confirm(conn, flow.next_position, cycle);
+          slots.delete(slot);
+          done = 1;
+        end
+      end
+      while (flow.has_chain && !done) begin
+        offset = int'(flow.next_position - window_start);
+        if (offset < 0) begin
+          flow.has_chain = 0;
+          broke = 1;
+        end else if (offset + 4 >= window_length) begin
+          break;
+        end else if (plausible(window, offset, length)) begin
+          flow.chain_length++;
+          flow.next_position = flow.next_position + SEQ_W'(5 + length);
+          if (flow.chain_length >= target) begin
+            confirm(conn, flow.next_position, cycle);
+            slots.delete(slot);
+            done = 1;
+          end
+        end else begin
+          flow.has_chain = 0;
+          broke = 1;
+        end
+      end
+      if (verbose) begin
+        $display("  model %0d: word conn 0x%06h seq 0x%08h bytes %0d, chain %0d next 0x%08h%s", cycle, conn, seq, bytes,
+                 flow.has_chain ? flow.chain_length : 0, flow.next_position, broke ? ", broken" : "");
+      end
+      if (done) return;
+
+      // keep the last four bytes for a header across the word boundary
+      flow.previous_end = word_end;
+      flow.has_previous = (window_length >= 4);
+      if (flow.has_previous) begin
+        for (int i = 0; i < 4; i++) flow.previous_tail[8*i +: 8] = window[window_length - 4 + i];
+      end
+    endfunction
+
+    function bit plausible(logic [7:0] window [68], int p, output int length);
+      length = {window[p+3], window[p+4]};
+      return window[p] >= 20 && window[p] <= 24 && window[p+1] == 8'h03 && window[p+2] == 8'h03
+             && length >= 17 && length <= 16640;
+    endfunction
+  endclass
+
+endpackage

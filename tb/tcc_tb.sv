@@ -1,0 +1,1767 @@
+// Context cache top-level testbench
+
+`timescale 1ns/1ps
+
+module tcc_tb;
+
+  import tcc_pkg::*;
+  import tcc_model_pkg::*;
+  import tcc_tb_pkg::*;
+
+  // register map
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_SCAN_CHAIN = 12'h004;
+  localparam logic [11:0] ADDR_SCAN_IDLE = 12'h008;
+  localparam logic [11:0] ADDR_STATUS = 12'h00C;
+  localparam logic [11:0] ADDR_COUNTER_CLEAR = 12'h040;
+  localparam logic [31:0] ID_VALUE = 32'h7CC0_0001;
+  localparam int COUNTER_WAIT_LIMIT = 12;
+
+  // clocks and resets
+  real period_ns = 1.067;
+  real apb_period_ns = 10.0;
+  real apb_phase_ns = 0.0;
+  logic clk = 1'b0;
+  logic apb_pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic apb_presetn = 1'b0;
+  string test_name = "workload";
+  int unsigned seed = 1;
+  longint timeout_ns = 0;
+
+  // block ports
+  logic rx_lkp_valid;
+  logic rx_lkp_ready;
+  logic [CONN_W-1:0] rx_lkp_conn;
+  logic [SEQ_W-1:0] rx_lkp_seq;
+  logic [LEN_W-1:0] rx_lkp_len;
+  logic [TAG_W-1:0] rx_lkp_tag;
+  logic tx_lkp_valid;
+  logic tx_lkp_ready;
+  logic [CONN_W-1:0] tx_lkp_conn;
+  logic [SEQ_W-1:0] tx_lkp_seq;
+  logic [LEN_W-1:0] tx_lkp_len;
+  logic [TAG_W-1:0] tx_lkp_tag;
+  logic rx_rsp_valid;
+  logic rx_rsp_beat;
+  logic [TAG_W-1:0] rx_rsp_tag;
+  logic [STATUS_W-1:0] rx_rsp_status;
+  logic [BEAT_W-1:0] rx_rsp_data;
+  logic [SIDE_W-1:0] rx_rsp_side;
+  logic tx_rsp_valid;
+  logic tx_rsp_beat;
+  logic [TAG_W-1:0] tx_rsp_tag;
+  logic [STATUS_W-1:0] tx_rsp_status;
+  logic [BEAT_W-1:0] tx_rsp_data;
+  logic [SIDE_W-1:0] tx_rsp_side;
+  logic rx_upd_valid;
+  logic rx_upd_ready;
+  logic [CONN_W-1:0] rx_upd_conn;
+  logic [RSEQ_W-1:0] rx_upd_rec_seq;
+  logic [SEQ_W-1:0] rx_upd_next_hdr;
+  logic [OFFSET_W-1:0] rx_upd_offset;
+  logic [GHASH_W-1:0] rx_upd_ghash;
+  logic [FLAGS_W-1:0] rx_upd_flags;
+  logic tx_upd_valid;
+  logic tx_upd_ready;
+  logic [CONN_W-1:0] tx_upd_conn;
+  logic [RSEQ_W-1:0] tx_upd_rec_seq;
+  logic [SEQ_W-1:0] tx_upd_next_hdr;
+  logic [OFFSET_W-1:0] tx_upd_offset;
+  logic [GHASH_W-1:0] tx_upd_ghash;
+  logic [FLAGS_W-1:0] tx_upd_flags;
+  logic rx_pay_valid;
+  logic [PAY_W-1:0] rx_pay_data;
+  logic [CONN_W-1:0] rx_pay_conn;
+  logic [SEQ_W-1:0] rx_pay_seq;
+  logic [PAY_BYTES_W-1:0] rx_pay_bytes;
+  logic rx_pay_sop;
+  logic rx_pay_eop;
+  logic ctx_out_valid;
+  logic [1:0] ctx_out_type;
+  logic [CONN_W-1:0] ctx_out_conn;
+  logic ctx_out_dir;
+  logic [LINE_W-1:0] ctx_out_line;
+  logic [LINK_W-1:0] ctx_out_data;
+  logic ctx_out_credit;
+  logic ctx_in_valid;
+  logic ctx_in_beat;
+  logic [CONN_W-1:0] ctx_in_conn;
+  logic ctx_in_dir;
+  logic [LINE_W-1:0] ctx_in_line;
+  logic [LINK_W-1:0] ctx_in_data;
+  logic ctx_in_credit;
+  logic ctx_link_up;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [TOP_CHAINS-1:0] scan_in = '0;
+  logic [TOP_CHAINS-1:0] scan_out;
+
+  tcc_top dut (.*);
+
+  tcc_engine #(.DIRECTION(1'b0)) rx_engine (
+    .clk(clk),
+    .rst_n(rst_n),
+    .lkp_valid(rx_lkp_valid),
+    .lkp_ready(rx_lkp_ready),
+    .lkp_conn(rx_lkp_conn),
+    .lkp_seq(rx_lkp_seq),
+    .lkp_len(rx_lkp_len),
+    .lkp_tag(rx_lkp_tag),
+    .rsp_valid(rx_rsp_valid),
+    .rsp_beat(rx_rsp_beat),
+    .rsp_tag(rx_rsp_tag),
+    .rsp_status(rx_rsp_status),
+    .rsp_data(rx_rsp_data),
+    .rsp_side(rx_rsp_side),
+    .upd_valid(rx_upd_valid),
+    .upd_ready(rx_upd_ready),
+    .upd_conn(rx_upd_conn),
+    .upd_rec_seq(rx_upd_rec_seq),
+    .upd_next_hdr(rx_upd_next_hdr),
+    .upd_offset(rx_upd_offset),
+    .upd_ghash(rx_upd_ghash),
+    .upd_flags(rx_upd_flags)
+  );
+
+  tcc_engine #(.DIRECTION(1'b1)) tx_engine (
+    .clk(clk),
+    .rst_n(rst_n),
+    .lkp_valid(tx_lkp_valid),
+    .lkp_ready(tx_lkp_ready),
+    .lkp_conn(tx_lkp_conn),
+    .lkp_seq(tx_lkp_seq),
+    .lkp_len(tx_lkp_len),
+    .lkp_tag(tx_lkp_tag),
+    .rsp_valid(tx_rsp_valid),
+    .rsp_beat(tx_rsp_beat),
+    .rsp_tag(tx_rsp_tag),
+    .rsp_status(tx_rsp_status),
+    .rsp_data(tx_rsp_data),
+    .rsp_side(tx_rsp_side),
+    .upd_valid(tx_upd_valid),
+    .upd_ready(tx_upd_ready),
+    .upd_conn(tx_upd_conn),
+    .upd_rec_seq(tx_upd_rec_seq),
+    .upd_next_hdr(tx_upd_next_hdr),
+    .upd_offset(tx_upd_offset),
+    .upd_ghash(tx_upd_ghash),
+    .upd_flags(tx_upd_flags)
+  );
+
+  tcc_ctx_memory context_memory (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ctx_out_valid(ctx_out_valid),
+    .ctx_out_type(ctx_out_type),
+    .ctx_out_conn(ctx_out_conn),
+    .ctx_out_dir(ctx_out_dir),
+    .ctx_out_line(ctx_out_line),
+    .ctx_out_data(ctx_out_data),
+    .ctx_out_credit(ctx_out_credit),
+    .ctx_in_valid(ctx_in_valid),
+    .ctx_in_beat(ctx_in_beat),
+    .ctx_in_conn(ctx_in_conn),
+    .ctx_in_dir(ctx_in_dir),
+    .ctx_in_line(ctx_in_line),
+    .ctx_in_data(ctx_in_data),
+    .ctx_in_credit(ctx_in_credit),
+    .ctx_link_up(ctx_link_up)
+  );
+
+  tcc_payload payload (
+    .clk(clk),
+    .rst_n(rst_n),
+    .rx_pay_valid(rx_pay_valid),
+    .rx_pay_data(rx_pay_data),
+    .rx_pay_conn(rx_pay_conn),
+    .rx_pay_seq(rx_pay_seq),
+    .rx_pay_bytes(rx_pay_bytes),
+    .rx_pay_sop(rx_pay_sop),
+    .rx_pay_eop(rx_pay_eop)
+  );
+
+  tcc_apb_master apb (
+    .apb_pclk(apb_pclk),
+    .apb_presetn(apb_presetn),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr)
+  );
+
+  // cycle count
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Check the link stays down through a core reset.
+  int core_reset_cycles = 0;
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      core_reset_cycles++;
+      if (ctx_link_up !== 1'b0) begin
+        report_error($sformatf("ctx_link_up is %b during core reset", ctx_link_up));
+      end
+    end else begin
+      core_reset_cycles = 0;
+    end
+  end
+
+  // no-contention latency by engine and launch phase
+  int latency_seen [2][2];
+
+  // flows
+  logic [SEQ_W-1:0] flow_next_seq [int unsigned];
+
+  function automatic logic [SEQ_W-1:0] next_seq(logic [CONN_W-1:0] conn);
+    logic [STATE_W-1:0] state;
+    if (flow_next_seq.exists(int'(conn))) return flow_next_seq[int'(conn)];
+    if (model.is_resident(conn, 1'b0)) begin
+      state = model.latest_state(conn, 1'b0);
+      return state[479:448];
+    end
+    return context_memory.expected_seq(conn, 1'b0);
+  endfunction
+
+  function automatic logic [LEN_W-1:0] random_length();
+    return LEN_W'(random_range(1, 9000));
+  endfunction
+
+  function automatic void rx_in_order(logic [CONN_W-1:0] conn, logic [LEN_W-1:0] len = 0, longint earliest = 0);
+    logic [SEQ_W-1:0] seq;
+    if (len == 0) len = random_length();
+    seq = next_seq(conn);
+    rx_engine.queue_lookup(conn, seq, len, earliest);
+    flow_next_seq[int'(conn)] = seq + SEQ_W'(len);
+  endfunction
+
+  function automatic void rx_out_of_order(logic [CONN_W-1:0] conn, logic [LEN_W-1:0] len = 0, longint earliest = 0);
+    logic [SEQ_W-1:0] seq;
+    if (len == 0) len = random_length();
+    seq = next_seq(conn) + SEQ_W'(random_range(1, 100000));
+    rx_engine.queue_lookup(conn, seq, len, earliest);
+    flow_next_seq[int'(conn)] = seq + SEQ_W'(len);
+  endfunction
+
+  function automatic void tx_lookup(logic [CONN_W-1:0] conn, longint earliest = 0);
+    logic [SEQ_W-1:0] seq;
+    seq = random32();
+    tx_engine.queue_lookup(conn, seq, random_length(), earliest);
+  endfunction
+
+  // Give a fresh key to a context in context memory.
+  function automatic void new_key(logic [CONN_W-1:0] conn, bit direction, bit aes256);
+    logic [255:0] key;
+    logic [127:0] ghash;
+    key = random256();
+    ghash = random128();
+    context_memory.set_key(conn, direction, key, ghash, aes256);
+  endfunction
+
+  function automatic logic [CONN_W-1:0] random_conn(int index_low, int index_high);
+    int bank;
+    int set;
+    bank = random_range(0, 3);
+    set = random_range(0, 31);
+    return make_conn(bank, set, random_range(index_low, index_high));
+  endfunction
+
+  // Step the test a little after the falling edge, once every agent has
+  // sampled, so its decisions never depend on the order of processes.
+  task automatic next_cycle();
+    @(negedge clk);
+    #0.1;
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) next_cycle();
+  endtask
+
+  task automatic wait_quiet(string where, int limit = 40000);
+    int quiet;
+    longint start;
+    quiet = 0;
+    start = cycle;
+    while (quiet < 48) begin
+      next_cycle();
+      if (rx_engine.idle() && tx_engine.idle() && context_memory.idle() && payload.idle()
+          && ctx_out_valid !== 1'b1 && ctx_in_valid !== 1'b1) begin
+        quiet++;
+      end else begin
+        quiet = 0;
+      end
+      if (cycle - start > limit) begin
+        report_error($sformatf("%s: not quiet after %0d cycles (RX %0d tags, TX %0d tags, %0d lookups in the model)",
+                               where, limit, rx_engine.tags_outstanding(), tx_engine.tags_outstanding(),
+                               model.outstanding_lookups()));
+        break;
+      end
+    end
+    if (model.outstanding_lookups() != 0) begin
+      report_error($sformatf("%s: %0d lookups never answered", where, model.outstanding_lookups()));
+    end
+    if (model.write_backs_owed() != 0) begin
+      report_error($sformatf("%s: %0d dirty evictions never written back", where, model.write_backs_owed()));
+    end
+  endtask
+
+  // APB access
+  task automatic apb_access(bit write, logic [11:0] address, logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit slverr, output int waits);
+    bit completed;
+    apb.transfer(write, address, wdata, rdata, slverr, waits, completed);
+    if (!completed) report_error($sformatf("APB access to 0x%03h did not complete", address));
+  endtask
+
+  task automatic read_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = 32'hffff_ffff,
+                             bit expect_error = 0);
+    logic [31:0] data;
+    bit slverr;
+    int waits;
+    apb_access(0, address, 32'h0, data, slverr, waits);
+    if (slverr !== expect_error) begin
+      report_error($sformatf("read of 0x%03h: pslverr %b, expected %b", address, slverr, expect_error));
+    end
+    if ((data & mask) !== (expected & mask)) begin
+      report_error($sformatf("read of 0x%03h: 0x%08h, expected 0x%08h (mask 0x%08h)", address, data, expected, mask));
+    end
+  endtask
+
+  task automatic write_expect(logic [11:0] address, logic [31:0] value, bit expect_error = 0);
+    logic [31:0] data;
+    bit slverr;
+    int waits;
+    apb_access(1, address, value, data, slverr, waits);
+    if (slverr !== expect_error) begin
+      report_error($sformatf("write of 0x%03h: pslverr %b, expected %b", address, slverr, expect_error));
+    end
+  endtask
+
+  // Wait until a configuration write has reached the core (12 APB cycles).
+  task automatic wait_config();
+    repeat (13) @(posedge apb_pclk);
+  endtask
+
+  task automatic set_scan_chain(int value);
+    write_expect(ADDR_SCAN_CHAIN, 32'(value));
+    wait_config();
+    model.scan_chain = value & 7;
+  endtask
+
+  task automatic set_scan_idle(int value);
+    write_expect(ADDR_SCAN_IDLE, 32'(value));
+    wait_config();
+    model.scan_idle = value & 16'hffff;
+  endtask
+
+  // Read every counter and compare. MISSES is held to bounds, because a
+  // lookup queued behind a fill may or may not count as a miss.
+  task automatic check_counters(string where);
+    logic [31:0] data;
+    bit slverr;
+    int waits;
+    longint unsigned expected;
+    model.expire_idle(cycle);
+    for (int index = COUNTER_FIRST; index <= COUNTER_LAST; index++) begin
+      apb_access(0, 12'(index * 4), 32'h0, data, slverr, waits);
+      expected = model.counter[index] & 32'hffff_ffff;
+      if (slverr) report_error($sformatf("%s: read of %s gives pslverr", where, counter_name(index)));
+      if (waits > COUNTER_WAIT_LIMIT) begin
+        report_error($sformatf("%s: read of %s waits %0d APB cycles", where, counter_name(index), waits));
+      end
+      if (index == MISSES) begin
+        if (data < model.fill_request_total || data > model.possible_misses) begin
+          report_error($sformatf("%s: MISSES is %0d, expected %0d to %0d", where, data,
+                                 model.fill_request_total, model.possible_misses));
+        end
+      end else if (data !== expected[31:0]) begin
+        report_error($sformatf("%s: %s is %0d, expected %0d", where, counter_name(index), data, expected));
+      end
+    end
+    $display("[%0d] %s: counters read, hits %0d, fills %0d, evictions %0d, write-backs %0d, confirmed %0d",
+             cycle, where, model.counter[HITS], model.counter[FILLS], model.counter[EVICTIONS],
+             model.counter[WRITE_BACKS], model.counter[RESYNC_CONFIRMED]);
+  endtask
+
+  task automatic check_counter(int index, string where);
+    logic [31:0] data;
+    bit slverr;
+    int waits;
+    apb_access(0, 12'(index * 4), 32'h0, data, slverr, waits);
+    if (slverr || data !== model.counter[index][31:0]) begin
+      report_error($sformatf("%s: %s is %0d (pslverr %b), expected %0d", where, counter_name(index), data, slverr,
+                             model.counter[index]));
+    end
+  endtask
+
+  // Hold a reset for its minimum: 40 ns, 16 rising edges of clk and 4 of
+  // apb_pclk, whichever ends last, and release 1 ps after that.
+  task automatic hold_minimum();
+    fork
+      #40.0;
+      repeat (16) @(posedge clk);
+      repeat (4) @(posedge apb_pclk);
+    join
+    #0.001;
+  endtask
+
+  // Resets are asserted a little after an edge, as asynchronous resets are,
+  // so no agent samples the ports in the same instant.
+  task automatic assert_core_reset();
+    #0.13;
+    rst_n = 1'b0;
+    model.core_reset();
+    flow_next_seq.delete();
+  endtask
+
+  task automatic assert_apb_reset();
+    #0.13;
+    apb_presetn = 1'b0;
+    model.apb_reset();
+  endtask
+
+  task automatic wait_link_up(string where);
+    longint start;
+    start = cycle;
+    while (ctx_link_up !== 1'b1) begin
+      next_cycle();
+      if (cycle - start > 400) begin
+        report_error($sformatf("%s: ctx_link_up not high %0d cycles after reset", where, cycle - start));
+        break;
+      end
+    end
+    model.core_released();
+  endtask
+
+  // Prefill contexts by misses, one engine lookup each.
+  task automatic prefill(logic [CONN_W-1:0] conns[$], bit direction[$], string where);
+    foreach (conns[i]) begin
+      if (direction[i]) tx_lookup(conns[i]);
+      else rx_in_order(conns[i]);
+    end
+    wait_quiet(where);
+  endtask
+
+  // Put a flow into resync: a fill if needed, then an out-of-order segment.
+  task automatic start_resync(logic [CONN_W-1:0] conns[$], string where);
+    foreach (conns[i]) begin
+      if (!model.is_resident(conns[i], 1'b0)) rx_in_order(conns[i]);
+      rx_out_of_order(conns[i]);
+    end
+    wait_quiet(where);
+    wait_cycles(40);
+  endtask
+
+  task automatic start_one_resync(logic [CONN_W-1:0] conn, string where);
+    logic [CONN_W-1:0] conns[$];
+    conns.push_back(conn);
+    start_resync(conns, where);
+  endtask
+
+  // Look up a flow in order and return the status the block gave.
+  task automatic probe_flow(logic [CONN_W-1:0] conn, output int status, output logic [SEQ_W-1:0] next_header);
+    context_entry ctx;
+    rx_in_order(conn);
+    wait_quiet("probe");
+    ctx = model.entry(conn, 1'b0);
+    status = ctx.last_status;
+    next_header = ctx.last_side[207:176];
+  endtask
+
+  // ---------------------------------------------------------------- workload
+
+  task automatic test_workload();
+    logic [CONN_W-1:0] rx_flows[$];
+    logic [CONN_W-1:0] tx_flows[$];
+    logic [CONN_W-1:0] scan_flows[$];
+    logic [SEQ_W-1:0] scan_base[$];
+    int scan_first[$];
+    int scan_words[$];
+    byte_queue_t streams[64];
+    int order[$];
+    longint start;
+    longint window_start;
+    longint window_cycles;
+    longint rx_before;
+    longint tx_before;
+    longint hits;
+    int worst_latency;
+    int confirmed;
+    int words_confirmed;
+    int words_total;
+    int status;
+    logic [SEQ_W-1:0] header;
+    real hits_per_cycle;
+    real words_per_cycle;
+
+    for (int set = 0; set < 32; set++) begin
+      for (int index = 1; index <= 2; index++) begin
+        rx_flows.push_back(make_conn(0, set, index));
+        tx_flows.push_back(make_conn(1, set, index));
+      end
+      scan_flows.push_back(make_conn(2, set, 7));
+      scan_flows.push_back(make_conn(3, set, 7));
+    end
+
+    // Prefill by misses, then send every resyncing flow one segment out of
+    // order, 16 cycles apart so the resync starts of a bank do not meet.
+    $display("[%0d] workload: prefill %0d RX, %0d TX and %0d resyncing contexts by misses",
+             cycle, rx_flows.size(), tx_flows.size(), scan_flows.size());
+    foreach (rx_flows[i]) rx_in_order(rx_flows[i]);
+    foreach (tx_flows[i]) tx_lookup(tx_flows[i]);
+    foreach (scan_flows[i]) rx_in_order(scan_flows[i]);
+    wait_quiet("workload prefill", 60000);
+    start = cycle;
+    foreach (scan_flows[i]) rx_out_of_order(scan_flows[i], 0, start + 16 * i);
+    wait_quiet("workload resync starts", 60000);
+    check_counters("workload prefill");
+    if (model.counter[RESYNC_TAKEN] != 64) begin
+      report_error($sformatf("workload: %0d resync starts taken, expected 64", model.counter[RESYNC_TAKEN]));
+    end
+    set_scan_chain(7);
+
+    // no-contention latency at both issue phases
+    $display("[%0d] workload: hit latency at both issue phases", cycle);
+    rx_engine.clear_statistics();
+    tx_engine.clear_statistics();
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int k = 0; k < 3; k++) begin
+        start = cycle + 4 + ((cycle + 4 + parity) % 2);
+        rx_in_order(rx_flows[k + 3 * parity], 0, start);
+        wait_quiet("workload RX latency");
+        start = cycle + 4 + ((cycle + 4 + parity) % 2);
+        tx_lookup(tx_flows[k + 3 * parity], start);
+        wait_quiet("workload TX latency");
+      end
+    end
+    worst_latency = 0;
+    for (int e = 0; e < 2; e++) for (int p = 0; p < 2; p++) latency_seen[e][p] = -1;
+    foreach (rx_engine.latency_log[i]) begin
+      check_latency(0, rx_engine.latency_log[i], rx_engine.latency_parity_log[i]);
+      if (rx_engine.latency_log[i] > worst_latency) worst_latency = rx_engine.latency_log[i];
+    end
+    foreach (tx_engine.latency_log[i]) begin
+      check_latency(1, tx_engine.latency_log[i], tx_engine.latency_parity_log[i]);
+      if (tx_engine.latency_log[i] > worst_latency) worst_latency = tx_engine.latency_log[i];
+    end
+    for (int e = 0; e < 2; e++) begin
+      $display("[%0d] workload: %s hit latency %0d and %0d edges at the two launch phases",
+               cycle, e ? "TX" : "RX", latency_seen[e][0], latency_seen[e][1]);
+      if (!((latency_seen[e][0] == 6 && latency_seen[e][1] == 7)
+            || (latency_seen[e][0] == 7 && latency_seen[e][1] == 6))) begin
+        report_error($sformatf("workload: %s hit latency %0d and %0d, expected 6 at its issue phase and 7 at the other",
+                               e ? "TX" : "RX", latency_seen[e][0], latency_seen[e][1]));
+      end
+    end
+
+    // sustained hits, with payload words for the resyncing flows
+    $display("[%0d] workload: sustained hits on both engines, payload on %0d resyncing flows", cycle, scan_flows.size());
+    words_total = 0;
+    foreach (scan_flows[f]) begin
+      scan_base.push_back(random32());
+      scan_first.push_back(random_range(0, 63));
+      scan_words.push_back((scan_first[f] + 64 * 6 + 5 + 63) / 64);
+      fill_stream(streams[f], 64 * scan_words[f]);
+      for (int k = 0; k < 7; k++) put_header(streams[f], scan_first[f] + 64 * k, 8'(random_range(20, 24)), 16'h0303, 59);
+      words_total += scan_words[f];
+    end
+    start = cycle;
+    for (int i = 0; i < 1200; i++) begin
+      rx_in_order(rx_flows[i % rx_flows.size()]);
+      tx_lookup(tx_flows[i % tx_flows.size()]);
+    end
+
+    // Send half the groups word by word across eight flows and half flow by flow.
+    for (int group = 0; group < 8; group++) begin
+      if (group % 2 == 0) begin
+        for (int w = 0; w < 8; w++) begin
+          for (int f = 8 * group; f < 8 * group + 8; f++) begin
+            if (w < scan_words[f]) begin
+              payload.queue_word(scan_flows[f], scan_base[f] + SEQ_W'(64 * w), 64,
+                                 word_from_stream(streams[f], 64 * w, 64), start + 150);
+            end
+          end
+        end
+      end else begin
+        for (int f = 8 * group; f < 8 * group + 8; f++) begin
+          payload.queue_stream(scan_flows[f], scan_base[f], streams[f], 0, 64 * scan_words[f], start + 150);
+        end
+      end
+    end
+    payload.clear_statistics();
+
+    // measured window
+    wait_cycles(100);
+    window_start = cycle;
+    window_cycles = 800;
+    rx_before = rx_engine.beat0_count;
+    tx_before = tx_engine.beat0_count;
+    rx_engine.tag_stall_cycles = 0;
+    tx_engine.tag_stall_cycles = 0;
+    wait_cycles(int'(window_cycles));
+    hits = (rx_engine.beat0_count - rx_before) + (tx_engine.beat0_count - tx_before);
+    hits_per_cycle = real'(hits) / real'(window_cycles);
+    $display("[%0d] workload: %0d beat-0 deliveries in %0d cycles (RX %0d, TX %0d), tag stalls RX %0d TX %0d",
+             cycle, hits, window_cycles, rx_engine.beat0_count - rx_before, tx_engine.beat0_count - tx_before,
+             rx_engine.tag_stall_cycles, tx_engine.tag_stall_cycles);
+    if (rx_engine.lookup_queue.size() == 0 || tx_engine.lookup_queue.size() == 0) begin
+      report_error("workload: an engine ran out of lookups inside the measured window");
+    end
+    wait_quiet("workload sustained", 60000);
+
+    // Each payload word carries a header of its flow's chain, so a lost word
+    // leaves the flow unconfirmed and still in resync.
+    confirmed = 0;
+    words_confirmed = 0;
+    foreach (scan_flows[f]) rx_in_order(scan_flows[f]);
+    wait_quiet("workload payload check");
+    foreach (scan_flows[f]) begin
+      context_entry ctx;
+      ctx = model.entry(scan_flows[f], 1'b0);
+      if (ctx.last_status == ST_HIT && ctx.last_side[207:176] == scan_base[f] + SEQ_W'(scan_first[f] + 64 * 7)) begin
+        confirmed++;
+        words_confirmed += scan_words[f];
+      end else begin
+        report_error($sformatf("workload: flow 0x%06h not confirmed at 0x%08h (status %0d, next header 0x%08h)",
+                               scan_flows[f], scan_base[f] + SEQ_W'(scan_first[f] + 64 * 7), ctx.last_status,
+                               ctx.last_side[207:176]));
+      end
+    end
+    words_per_cycle = real'(words_confirmed)
+                      / real'(payload.last_word_cycle - payload.first_word_cycle + 1);
+    $display("[%0d] workload: %0d of %0d flows confirmed, %0d words in %0d cycles",
+             cycle, confirmed, scan_flows.size(), payload.words_sent,
+             payload.last_word_cycle - payload.first_word_cycle + 1);
+    check_counters("workload end");
+
+    $display("FIGURE bench_hits_per_cycle %0.3f", hits_per_cycle);
+    $display("FIGURE bench_scan_words_per_cycle %0.3f", words_per_cycle);
+    $display("FIGURE bench_hit_latency_cycles %0d", worst_latency);
+    if (hits_per_cycle < 1.0) report_error($sformatf("workload: %0.3f hits a cycle, expected 1", hits_per_cycle));
+    if (words_total != payload.words_sent) report_error("workload: payload words not all sent");
+  endtask
+
+  function automatic void check_latency(int engine, int latency, int parity);
+    string name;
+    name = engine ? "TX" : "RX";
+    if (latency > 7) report_error($sformatf("%s hit latency %0d edges, more than 7", name, latency));
+    if (latency_seen[engine][parity] >= 0 && latency_seen[engine][parity] != latency) begin
+      report_error($sformatf("%s hit latency %0d and %0d at one launch phase", name, latency_seen[engine][parity], latency));
+    end
+    latency_seen[engine][parity] = latency;
+  endfunction
+
+  // ---------------------------------------------------------------- misses
+
+  // Random lookups over more contexts than ways, so misses evict constantly.
+  task automatic random_churn(int lookups, int banks, int sets_per_bank, int per_set, int out_of_order_percent);
+    logic [CONN_W-1:0] rx_pool[$];
+    logic [CONN_W-1:0] tx_pool[$];
+    logic [CONN_W-1:0] conn;
+    int repeat_count;
+    for (int bank = 0; bank < banks; bank++) begin
+      for (int s = 0; s < sets_per_bank; s++) begin
+        for (int index = 0; index < per_set; index++) begin
+          conn = make_conn(bank, 3 + 11 * s, 100 + index);
+          if (index % 3 == 2) tx_pool.push_back(conn);
+          else rx_pool.push_back(conn);
+        end
+      end
+    end
+    for (int i = 0; i < lookups; i++) begin
+      conn = rx_pool[random_range(0, rx_pool.size() - 1)];
+      repeat_count = random_percent(15) ? random_range(2, 4) : 1;
+      repeat (repeat_count) begin
+        if (random_percent(out_of_order_percent)) rx_out_of_order(conn);
+        else rx_in_order(conn);
+      end
+      conn = tx_pool[random_range(0, tx_pool.size() - 1)];
+      repeat_count = random_percent(15) ? random_range(2, 4) : 1;
+      repeat (repeat_count) tx_lookup(conn);
+    end
+  endtask
+
+  task automatic exhaust_outbound_credits();
+    longint requests;
+    requests = context_memory.fill_request_count;
+    context_memory.credit_percent = 0;
+    for (int i = 0; i < 16; i++) tx_lookup(make_conn(1, 24 + i % 8, 900 + i));
+    while (context_memory.fill_request_count - requests < 15) wait_cycles(1);
+    wait_cycles(20);
+  endtask
+
+  task automatic test_misses();
+    logic [CONN_W-1:0] conns[$];
+    bit directions[$];
+    logic [CONN_W-1:0] flow_a;
+    logic [CONN_W-1:0] flow_b;
+    logic [CONN_W-1:0] flow_c;
+    logic [BEAT_W-1:0] old_keys;
+    context_entry ctx;
+
+    // churn with slow credits, late fills and late updates
+    $display("[%0d] misses: random churn over 8 sets with slow credits", cycle);
+    context_memory.credit_percent = 40;
+    context_memory.fill_delay_min = 0;
+    context_memory.fill_delay_max = 40;
+    context_memory.reorder_percent = 30;
+    context_memory.beat_gap_percent = 20;
+    rx_engine.update_delay_max = 30;
+    tx_engine.update_delay_max = 30;
+    rx_engine.late_update_percent = 10;
+    tx_engine.late_update_percent = 10;
+    random_churn(260, 4, 2, 10, 5);
+    wait_quiet("misses churn", 80000);
+    check_counters("misses churn");
+    context_memory.credit_percent = 100;
+    context_memory.reorder_percent = 0;
+    context_memory.beat_gap_percent = 0;
+
+    // back-to-back segments of new flows over dirty victims, link stalled
+    $display("[%0d] misses: back-to-back segments of new flows over dirty victims, link stalled", cycle);
+    conns.delete();
+    directions.delete();
+    for (int index = 0; index < 4; index++) begin
+      conns.push_back(make_conn(2, 9, 10 + index));
+      directions.push_back(1'b0);
+    end
+    prefill(conns, directions, "misses dirty prefill");
+    exhaust_outbound_credits();
+    flow_a = make_conn(2, 9, 20);
+    flow_b = make_conn(2, 9, 21);
+    flow_c = make_conn(2, 9, 22);
+    repeat (3) rx_in_order(flow_a);
+    rx_in_order(flow_b);
+    repeat (3) rx_in_order(flow_a);
+    rx_in_order(flow_c);
+    rx_in_order(flow_b);
+    rx_in_order(flow_c);
+    wait_cycles(400);
+    context_memory.credit_percent = 100;
+    wait_quiet("misses back-to-back");
+    check_fill_requests(flow_a, 1'b0, 1, "flow A");
+    check_fill_requests(flow_b, 1'b0, 1, "flow B");
+    check_fill_requests(flow_c, 1'b0, 1, "flow C");
+
+    // a dirty context looked up again right after its eviction
+    $display("[%0d] misses: lookups of contexts whose write-backs are still queued", cycle);
+    conns.delete();
+    directions.delete();
+    for (int index = 0; index < 4; index++) begin
+      conns.push_back(make_conn(3, 21, 30 + index));
+      directions.push_back(1'b0);
+    end
+    prefill(conns, directions, "misses write-back prefill");
+    context_memory.credit_percent = 10;
+    for (int index = 0; index < 4; index++) rx_in_order(make_conn(3, 21, 40 + index));
+    rx_in_order(conns[0]);
+    rx_in_order(conns[1]);
+    wait_quiet("misses write-back order");
+    context_memory.credit_percent = 100;
+
+    // a line rewritten with other keys, including a key-size change
+    $display("[%0d] misses: lines rewritten with different keys", cycle);
+    conns.delete();
+    directions.delete();
+    new_key(make_conn(1, 30, 50), 1'b0, 1'b1);
+    new_key(make_conn(1, 30, 51), 1'b1, 1'b1);
+    new_key(make_conn(1, 30, 52), 1'b0, 1'b1);
+    new_key(make_conn(1, 30, 53), 1'b1, 1'b1);
+    for (int index = 0; index < 4; index++) begin
+      conns.push_back(make_conn(1, 30, 50 + index));
+      directions.push_back(1'(index % 2));
+    end
+    prefill(conns, directions, "misses key prefill");
+    ctx = model.entry(conns[0], 1'b0);
+    old_keys = ctx.beat0;
+    for (int index = 0; index < 4; index++) begin
+      new_key(make_conn(1, 30, 60 + index), 1'(index % 2), 1'b0);
+      if (index % 2) tx_lookup(make_conn(1, 30, 60 + index));
+      else rx_in_order(make_conn(1, 30, 60 + index));
+    end
+    wait_quiet("misses key rewrite");
+    new_key(conns[0], 1'b0, 1'b0);
+    new_key(conns[1], 1'b1, 1'b1);
+    rx_in_order(conns[0]);
+    tx_lookup(conns[1]);
+    wait_quiet("misses key change");
+    ctx = model.entry(conns[0], 1'b0);
+    if (ctx.beat0 === old_keys || ctx.fill_requests != 2) begin
+      report_error("misses: the rewritten context was not filled again with its new key");
+    end
+    check_counters("misses end");
+  endtask
+
+  function automatic void check_fill_requests(logic [CONN_W-1:0] conn, bit direction, int expected, string what);
+    context_entry ctx;
+    ctx = model.entry(conn, direction);
+    if (ctx.fill_requests != expected) begin
+      report_error($sformatf("%s (%s): %0d fill requests, expected %0d", what, context_name(conn, direction),
+                             ctx.fill_requests, expected));
+    end
+  endfunction
+
+  // ---------------------------------------------------------------- tag race and pins
+
+  task automatic test_tag_race();
+    logic [CONN_W-1:0] conns[$];
+    bit directions[$];
+    logic [CONN_W-1:0] flow_x;
+    logic [CONN_W-1:0] flow_y;
+    logic [CONN_W-1:0] resident;
+    int bank;
+    int set;
+    longint beat_cycle;
+    context_entry ctx;
+
+    // two misses and a hit on one set, on consecutive issues to the bank
+    for (int round = 0; round < 12; round++) begin
+      bank = round % 4;
+      set = 4 + round;
+      $display("[%0d] tag race %0d: bank %0d set %0d, order %0d", cycle, round, bank, set, round % 3);
+      conns.delete();
+      directions.delete();
+      for (int index = 0; index < 4; index++) begin
+        conns.push_back(make_conn(bank, set, 200 + index));
+        directions.push_back(1'(round >= 6 && index == 1));
+      end
+      prefill(conns, directions, "tag race prefill");
+      flow_x = make_conn(bank, set, 210);
+      flow_y = make_conn(bank, set, 211);
+      resident = conns[3];
+      if (round < 6) begin
+        case (round % 3)
+          0: begin rx_in_order(flow_x); rx_in_order(flow_y); rx_in_order(resident); end
+          1: begin rx_in_order(flow_x); rx_in_order(resident); rx_in_order(flow_y); end
+          default: begin rx_in_order(resident); rx_in_order(flow_x); rx_in_order(flow_y); end
+        endcase
+      end else begin
+        rx_in_order(flow_x);
+        tx_lookup(flow_y);
+        rx_in_order(resident);
+      end
+      wait_quiet("tag race");
+      check_fill_requests(flow_x, 1'b0, 1, "tag race X");
+      check_fill_requests(flow_y, round >= 6, 1, "tag race Y");
+
+      // Look everything up again: a lost or revived tag shows as a second
+      // fill request of a cached context or as another context's keys.
+      rx_in_order(flow_x);
+      wait_quiet("tag race check X");
+      if (round >= 6) tx_lookup(flow_y);
+      else rx_in_order(flow_y);
+      wait_quiet("tag race check Y");
+      foreach (conns[i]) begin
+        if (directions[i]) tx_lookup(conns[i]);
+        else rx_in_order(conns[i]);
+        wait_quiet("tag race check resident");
+      end
+    end
+
+    // three ways pinned while two flows miss on the fourth
+    for (int round = 0; round < 10; round++) begin
+      bank = (round + 1) % 4;
+      set = 20 + round;
+      $display("[%0d] pinned ways %0d: bank %0d set %0d, second miss %0d cycles after the fill", cycle, round, bank,
+               set, 3 * round);
+      conns.delete();
+      directions.delete();
+      for (int index = 0; index < 4; index++) begin
+        conns.push_back(make_conn(bank, set, 300 + index));
+        directions.push_back(1'(index == 1));
+      end
+      prefill(conns, directions, "pinned prefill");
+      for (int index = 0; index < 3; index++) begin
+        if (directions[index]) begin
+          tx_engine.hold_updates(conns[index]);
+          tx_lookup(conns[index]);
+        end else begin
+          rx_engine.hold_updates(conns[index]);
+          rx_in_order(conns[index]);
+        end
+      end
+      while (!(rx_engine.lookups_done() && tx_engine.lookups_done())) wait_cycles(1);
+      flow_x = make_conn(bank, set, 310);
+      flow_y = make_conn(bank, set, 311);
+      rx_in_order(flow_x);
+      beat_cycle = -1;
+      while (beat_cycle < 0) begin
+        wait_cycles(1);
+        beat_cycle = context_memory.state_beat_cycle(flow_x, 1'b0);
+      end
+      wait_cycles(3 * round);
+      if (round % 2) tx_lookup(flow_y);
+      else rx_in_order(flow_y);
+      ctx = model.entry(flow_x, 1'b0);
+      while (ctx.responses == 0) wait_cycles(1);
+      check_fill_requests(flow_x, 1'b0, 1, "pinned X before its replay");
+      wait_cycles(150);
+      for (int index = 0; index < 3; index++) begin
+        rx_engine.release_updates(conns[index]);
+        tx_engine.release_updates(conns[index]);
+      end
+      wait_quiet("pinned ways");
+      check_fill_requests(flow_x, 1'b0, 1, "pinned X");
+      ctx = model.entry(flow_y, 1'(round % 2));
+      if (ctx.responses != 1) report_error("pinned ways: the second flow was not answered");
+    end
+    check_counters("tag race end");
+  endtask
+
+  // ---------------------------------------------------------------- resync and scanner
+
+  // Queue words of a prepared stream for one flow and return its base sequence.
+  task automatic send_words(logic [CONN_W-1:0] conn, logic [SEQ_W-1:0] base, byte_queue_t stream,
+                            int first, int length, int gap_cycles = 0);
+    payload.queue_stream(conn, base, stream, first, length, cycle + gap_cycles);
+    while (!payload.idle()) wait_cycles(1);
+  endtask
+
+  task automatic expect_confirmation(logic [CONN_W-1:0] conn, bit confirmed, logic [SEQ_W-1:0] position, string what);
+    int status;
+    logic [SEQ_W-1:0] header;
+    wait_cycles(CONFIRM_CYCLES + 8);
+    probe_flow(conn, status, header);
+    if (confirmed && (status != ST_HIT || header != position)) begin
+      report_error($sformatf("%s: status %0d next header 0x%08h, expected a confirmation at 0x%08h", what, status,
+                             header, position));
+    end
+    if (!confirmed && status != ST_RESYNC) begin
+      report_error($sformatf("%s: status %0d, expected the flow still in resync", what, status));
+    end
+    $display("[%0d] %s: status %0d, next header 0x%08h", cycle, what, status, header);
+  endtask
+
+  task automatic test_resync();
+    logic [CONN_W-1:0] flow;
+    logic [CONN_W-1:0] flows[$];
+    logic [SEQ_W-1:0] base;
+    byte_queue_t stream;
+    longint starts_before;
+    int status;
+    logic [SEQ_W-1:0] header;
+    longint unsigned confirmations;
+
+    // in-order segments start nothing, one out-of-order segment starts once
+    flow = make_conn(1, 4, 1);
+    $display("[%0d] resync: back-to-back in-order segments of one flow", cycle);
+    rx_in_order(flow);
+    wait_quiet("resync fill");
+    repeat (8) rx_in_order(flow, LEN_W'(random_range(1, 1460)));
+    wait_quiet("resync in order");
+    if (model.counter[RESYNC_STARTS] != 0) report_error("resync: in-order segments sent a resync start");
+    check_counters("resync in order");
+    $display("[%0d] resync: one out-of-order segment alone", cycle);
+    rx_out_of_order(flow);
+    wait_quiet("resync out of order");
+    wait_cycles(60);
+    rx_in_order(flow);
+    wait_quiet("resync out of order, later segment");
+    if (model.counter[RESYNC_STARTS] != 1) report_error("resync: expected exactly one resync start");
+    check_counters("resync out of order alone");
+    $display("[%0d] resync: a burst of segments of a flow already in resync", cycle);
+    repeat (4) rx_in_order(flow);
+    wait_quiet("resync burst");
+    check_counters("resync burst");
+    flow = make_conn(1, 15, 1);
+    rx_in_order(flow);
+    wait_quiet("resync second fill");
+    $display("[%0d] resync: one out-of-order segment followed at once by more segments", cycle);
+    rx_out_of_order(flow);
+    repeat (4) rx_in_order(flow);
+    wait_quiet("resync out of order, back to back");
+    if (model.counter[RESYNC_STARTS] != 2) report_error("resync: expected exactly one more resync start");
+    check_counters("resync out of order back to back");
+
+    // two flows of one bank out of order on consecutive issues
+    flows = {make_conn(2, 16, 1), make_conn(2, 17, 1), make_conn(3, 16, 1)};
+    foreach (flows[i]) rx_in_order(flows[i]);
+    wait_quiet("resync two flows fill");
+    $display("[%0d] resync: out-of-order segments of three flows, two in one bank, back to back", cycle);
+    foreach (flows[i]) rx_out_of_order(flows[i]);
+    wait_quiet("resync two flows");
+    check_counters("resync two flows");
+    // Two starts from one bank close together: the bank holds one start at a
+    // time, so the second must wait for the first answer, not be lost.
+    for (int gap = 2; gap <= 12; gap += 2) begin
+      flows = {make_conn(0, 20 + gap / 2, 1), make_conn(0, 20 + gap / 2, 2)};
+      foreach (flows[i]) rx_in_order(flows[i]);
+      wait_quiet("resync pair fill");
+      rx_out_of_order(flows[0], 0, cycle + 4);
+      rx_out_of_order(flows[1], 0, cycle + 4 + gap);
+      wait_quiet("resync pair");
+      check_counter(RESYNC_STARTS, $sformatf("resync pair %0d cycles apart", gap));
+    end
+    $display("[%0d] resync: pairs of starts in one bank, 2 to 12 cycles apart", cycle);
+    flows = {make_conn(2, 18, 1), make_conn(2, 19, 1), make_conn(3, 18, 1), make_conn(3, 19, 1)};
+    $display("[%0d] resync: first segments of four new flows out of order, answered after their fills", cycle);
+    foreach (flows[i]) rx_out_of_order(flows[i]);
+    wait_quiet("resync new flows");
+    check_counters("resync new flows");
+
+    // three minimum-length records in one word
+    $display("[%0d] resync: three minimum-length records in one word", cycle);
+    base = random32();
+    fill_stream(stream, 64);
+    put_header(stream, 3, 8'd23, 16'h0303, 17);
+    put_header(stream, 25, 8'd20, 16'h0303, 17);
+    put_header(stream, 47, 8'd24, 16'h0303, 17);
+    send_words(flow, base, stream, 0, 64);
+    expect_confirmation(flow, 1, base + 69, "three records in one word");
+
+    // a header across two contiguous words
+    flow = make_conn(1, 5, 1);
+    start_one_resync(flow, "resync straddle start");
+    $display("[%0d] resync: header across two words", cycle);
+    base = random32();
+    fill_stream(stream, 192);
+    put_header(stream, 61, 8'd22, 16'h0303, 40);
+    put_header(stream, 106, 8'd21, 16'h0303, 17);
+    put_header(stream, 128, 8'd23, 16'h0303, 17);
+    send_words(flow, base, stream, 0, 192);
+    expect_confirmation(flow, 1, base + 150, "header across two words");
+
+    // a gap in the stream breaks the chain, which restarts in a later word only
+    flow = make_conn(1, 6, 1);
+    start_one_resync(flow, "resync gap start");
+    $display("[%0d] resync: gap in the stream", cycle);
+    base = random32();
+    fill_stream(stream, 448);
+    put_header(stream, 10, 8'd23, 16'h0303, 100);
+    put_header(stream, 130, 8'd23, 16'h0303, 17);
+    put_header(stream, 200, 8'd23, 16'h0303, 55);
+    put_header(stream, 260, 8'd23, 16'h0303, 60);
+    put_header(stream, 325, 8'd23, 16'h0303, 17);
+    send_words(flow, base, stream, 0, 64);
+    send_words(flow, base, stream, 128, 64, 20);
+    send_words(flow, base, stream, 192, 64, 7);
+    send_words(flow, base, stream, 256, 64);
+    send_words(flow, base, stream, 320, 64);
+    expect_confirmation(flow, 1, base + 347, "gap");
+
+    // a header across a gap cannot be checked
+    flow = make_conn(1, 7, 1);
+    start_one_resync(flow, "resync straddle gap start");
+    $display("[%0d] resync: header across a gap, implausible candidates", cycle);
+    base = random32();
+    fill_stream(stream, 320);
+    put_header(stream, 62, 8'd23, 16'h0303, 17);
+    put_header(stream, 74, 8'd25, 16'h0303, 17);
+    put_header(stream, 100, 8'd19, 16'h0303, 17);
+    put_header(stream, 130, 8'd22, 16'h0302, 17);
+    put_header(stream, 160, 8'd22, 16'h0303, 16);
+    put_header(stream, 190, 8'd22, 16'h0303, 16641);
+    send_words(flow, base, stream, 0, 64);
+    send_words(flow, base, stream, 70, 192);
+    expect_confirmation(flow, 0, 0, "implausible candidates");
+
+    // chain length from the register
+    flows.delete();
+    for (int i = 0; i < 5; i++) flows.push_back(make_conn(1, 8 + i, 1));
+    start_resync(flows, "resync chain start");
+    set_scan_chain(1);
+    $display("[%0d] resync: chain of one, longest record", cycle);
+    base = random32();
+    fill_stream(stream, 64);
+    put_header(stream, 30, 8'd20, 16'h0303, 16640);
+    send_words(flows[0], base, stream, 0, 64);
+    expect_confirmation(flows[0], 1, base + 30 + 5 + 16640, "chain of one");
+    set_scan_chain(0);
+    $display("[%0d] resync: chain length 0 acts as 1", cycle);
+    base = random32();
+    fill_stream(stream, 64);
+    put_header(stream, 2, 8'd24, 16'h0303, 300);
+    send_words(flows[1], base, stream, 0, 64);
+    expect_confirmation(flows[1], 1, base + 2 + 5 + 300, "chain length 0");
+    set_scan_chain(5);
+    $display("[%0d] resync: chain of five", cycle);
+    base = random32();
+    fill_stream(stream, 256);
+    for (int k = 0; k < 5; k++) put_header(stream, 9 + 50 * k, 8'd23, 16'h0303, 45);
+    send_words(flows[2], base, stream, 0, 192);
+    expect_confirmation(flows[2], 0, 0, "four of five headers");
+    send_words(flows[2], base, stream, 192, 64);
+    expect_confirmation(flows[2], 1, base + 259, "five of five headers");
+    set_scan_chain(7);
+    $display("[%0d] resync: chain of seven over short words", cycle);
+    base = random32();
+    fill_stream(stream, 200);
+    for (int k = 0; k < 7; k++) put_header(stream, 4 + 22 * k, 8'(20 + k % 5), 16'h0303, 17);
+    send_words(flows[3], base, stream, 0, 40);
+    send_words(flows[3], base, stream, 40, 33);
+    send_words(flows[3], base, stream, 73, 100);
+    expect_confirmation(flows[3], 1, base + 4 + 22 * 7, "chain of seven");
+    set_scan_chain(3);
+
+    // payload of a flow without a slot changes nothing
+    flow = make_conn(1, 14, 1);
+    $display("[%0d] resync: payload of a flow that is not in resync", cycle);
+    rx_in_order(flow);
+    wait_quiet("resync no slot fill");
+    base = random32();
+    fill_stream(stream, 64);
+    for (int k = 0; k < 3; k++) put_header(stream, 1 + 22 * k, 8'd23, 16'h0303, 17);
+    confirmations = model.counter[RESYNC_CONFIRMED];
+    send_words(flow, base, stream, 0, 64);
+    wait_cycles(CONFIRM_CYCLES + 8);
+    probe_flow(flow, status, header);
+    if (status != ST_HIT || model.counter[RESYNC_CONFIRMED] != confirmations) begin
+      report_error("resync: a flow without a slot was confirmed");
+    end
+    check_counters("resync end");
+  endtask
+
+  // ---------------------------------------------------------------- scanner slots
+
+  task automatic test_slots();
+    logic [CONN_W-1:0] flows[$];
+    logic [CONN_W-1:0] extra;
+    logic [CONN_W-1:0] late;
+    logic [SEQ_W-1:0] base;
+    byte_queue_t stream;
+
+    set_scan_idle(0);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int set = 0; set < 16; set++) flows.push_back(make_conn(bank, set, 5));
+    end
+    $display("[%0d] slots: 64 flows into resync", cycle);
+    start_resync(flows, "slots start");
+    check_counters("slots full");
+    if (model.counter[RESYNC_TAKEN] != 64) report_error("slots: not every start was taken");
+
+    // a 65th flow is refused, and again on its next lookup
+    extra = make_conn(2, 30, 5);
+    $display("[%0d] slots: a 65th flow is refused", cycle);
+    start_one_resync(extra, "slots refused");
+    rx_in_order(extra);
+    wait_quiet("slots refused again");
+    check_counters("slots refused");
+    if (model.counter[RESYNC_REFUSED] != 2) report_error("slots: expected two refused starts");
+
+    // evicting eight resyncing flows frees their slots
+    $display("[%0d] slots: eight resyncing flows evicted", cycle);
+    for (int set = 0; set < 8; set++) begin
+      for (int index = 0; index < 8; index++) tx_lookup(make_conn(0, set, 600 + index));
+    end
+    wait_quiet("slots evict");
+    rx_in_order(extra);
+    wait_quiet("slots taken after eviction");
+    if (!model.has_slot(extra)) report_error("slots: the refused flow has no slot after evictions");
+    base = random32();
+    fill_stream(stream, 64);
+    for (int k = 0; k < 3; k++) put_header(stream, 5 + 22 * k, 8'd23, 16'h0303, 17);
+    send_words(extra, base, stream, 0, 64);
+    expect_confirmation(extra, 1, base + 71, "refused flow after evictions");
+
+    // an evicted flow filled again while in resync starts again
+    $display("[%0d] slots: an evicted flow refilled in resync", cycle);
+    rx_in_order(flows[0]);
+    wait_quiet("slots refill");
+    if (!model.has_slot(flows[0])) report_error("slots: the refilled flow did not start again");
+    check_counters("slots after evictions");
+
+    // idle slots time out
+    $display("[%0d] slots: idle time of one unit", cycle);
+    set_scan_idle(1);
+    wait_cycles(3 * IDLE_UNIT + 2 * IDLE_MARGIN);
+    check_counters("slots idle");
+    if (model.counter[RESYNC_TIMEOUTS] != 57) begin
+      report_error($sformatf("slots: %0d slots timed out, expected 57", model.counter[RESYNC_TIMEOUTS]));
+    end
+    late = make_conn(3, 30, 5);
+    start_one_resync(late, "slots late start");
+    base = random32();
+    fill_stream(stream, 64);
+    for (int k = 0; k < 3; k++) put_header(stream, 7 + 22 * k, 8'd21, 16'h0303, 17);
+    send_words(late, base, stream, 0, 64);
+    expect_confirmation(late, 1, base + 73, "flow after timeouts");
+    set_scan_idle(16'h0100);
+    check_counters("slots end");
+  endtask
+
+  // ---------------------------------------------------------------- fairness
+
+  task automatic test_fairness();
+    logic [CONN_W-1:0] conns[$];
+    bit directions[$];
+    longint rx_beats;
+    longint tx_beats;
+    longint start;
+
+    for (int set = 0; set < 8; set++) begin
+      conns.push_back(make_conn(0, set, 1));
+      directions.push_back(1'b0);
+      conns.push_back(make_conn(0, 8 + set, 1));
+      directions.push_back(1'b1);
+    end
+    for (int set = 0; set < 4; set++) begin
+      conns.push_back(make_conn(1, set, 1));
+      directions.push_back(1'b1);
+    end
+    prefill(conns, directions, "fairness prefill");
+
+    // RX saturates bank 0 while TX mostly targets it too
+    $display("[%0d] fairness: RX saturating bank 0 while TX targets it", cycle);
+    rx_engine.clear_statistics();
+    tx_engine.clear_statistics();
+    for (int i = 0; i < 600; i++) begin
+      rx_in_order(make_conn(0, i % 8, 1));
+      if (i % 4 == 3) tx_lookup(make_conn(1, i % 4, 1));
+      else tx_lookup(make_conn(0, 8 + i % 8, 1));
+    end
+    start = cycle;
+    wait_quiet("fairness", 20000);
+    $display("[%0d] fairness: %0d cycles, RX accept gap %0d, TX accept gap %0d, TX lookup wait %0d",
+             cycle, cycle - start, rx_engine.max_accept_gap, tx_engine.max_accept_gap, tx_engine.max_accept_wait);
+    if (tx_engine.max_accept_gap > 16 || tx_engine.max_accept_wait > 16) begin
+      report_error($sformatf("fairness: TX waited %0d cycles between acceptances", tx_engine.max_accept_gap));
+    end
+    if (rx_engine.max_accept_gap > 16) begin
+      report_error($sformatf("fairness: RX waited %0d cycles between acceptances", rx_engine.max_accept_gap));
+    end
+
+    // both engines on one bank only
+    $display("[%0d] fairness: both engines on bank 0 only", cycle);
+    rx_engine.clear_statistics();
+    tx_engine.clear_statistics();
+    for (int i = 0; i < 300; i++) begin
+      rx_in_order(make_conn(0, i % 8, 1));
+      tx_lookup(make_conn(0, 8 + i % 8, 1));
+    end
+    start = cycle;
+    wait_quiet("fairness one bank", 20000);
+    $display("[%0d] fairness: %0d cycles for 600 lookups, RX gap %0d, TX gap %0d", cycle, cycle - start,
+             rx_engine.max_accept_gap, tx_engine.max_accept_gap);
+    if (tx_engine.max_accept_gap > 16 || rx_engine.max_accept_gap > 16) begin
+      report_error("fairness: an engine was shut out of bank 0");
+    end
+    check_counters("fairness end");
+  endtask
+
+  // ---------------------------------------------------------------- registers
+
+  task automatic test_registers();
+    logic [11:0] unlisted[$];
+    logic [CONN_W-1:0] conns[$];
+    bit directions[$];
+    logic [CONN_W-1:0] flow;
+    logic [SEQ_W-1:0] base;
+    byte_queue_t stream;
+    logic [31:0] data;
+    bit slverr;
+    int waits;
+
+    $display("[%0d] registers: reset values", cycle);
+    read_expect(ADDR_ID, ID_VALUE);
+    read_expect(ADDR_SCAN_CHAIN, 32'd3, 32'h7);
+    read_expect(ADDR_SCAN_IDLE, 32'h100, 32'hffff);
+    read_expect(ADDR_STATUS, 32'h3, 32'h3);
+    check_counters("registers reset");
+
+    // configuration fields; bits above them are not specified
+    $display("[%0d] registers: configuration read and write", cycle);
+    for (int value = 0; value < 8; value++) begin
+      write_expect(ADDR_SCAN_CHAIN, 32'(value) | (random32() << 3));
+      read_expect(ADDR_SCAN_CHAIN, 32'(value), 32'h7);
+    end
+    for (int i = 0; i < 4; i++) begin
+      data = random32();
+      write_expect(ADDR_SCAN_IDLE, data);
+      read_expect(ADDR_SCAN_IDLE, data, 32'hffff);
+    end
+    write_expect(ADDR_SCAN_CHAIN, 32'd3);
+    write_expect(ADDR_SCAN_IDLE, 32'h100);
+
+    // error responses
+    $display("[%0d] registers: read-only and unlisted addresses", cycle);
+    write_expect(ADDR_ID, 32'h1234_5678, 1);
+    write_expect(ADDR_STATUS, 32'h0, 1);
+    for (int index = COUNTER_FIRST; index <= COUNTER_LAST; index++) write_expect(12'(index * 4), 32'hffff_ffff, 1);
+    unlisted = {12'h03C, 12'h044, 12'h048, 12'h100, 12'h800, 12'hFFC, 12'h001, 12'h006, 12'h00B};
+    for (int i = 0; i < 4; i++) unlisted.push_back(12'h04C + 12'(4 * random_range(0, 900)));
+    foreach (unlisted[i]) begin
+      read_expect(unlisted[i], 32'h0, 32'hffff_ffff, 1);
+      write_expect(unlisted[i], random32(), 1);
+    end
+    read_expect(ADDR_ID, ID_VALUE);
+    read_expect(ADDR_SCAN_CHAIN, 32'd3, 32'h7);
+    read_expect(ADDR_SCAN_IDLE, 32'h100, 32'hffff);
+    check_counters("registers after error accesses");
+
+    // one event of each kind, one at a time
+    $display("[%0d] registers: counted events", cycle);
+    for (int index = 1; index <= 3; index++) begin
+      conns = {make_conn(0, 1, index)};
+      directions = {1'b0};
+      prefill(conns, directions, "registers RX misses");
+      conns = {make_conn(3, 2, index)};
+      directions = {1'b1};
+      prefill(conns, directions, "registers TX misses");
+    end
+    rx_in_order(make_conn(0, 1, 1));
+    wait_quiet("registers hit");
+    tx_lookup(make_conn(3, 2, 2));
+    wait_quiet("registers hit");
+    for (int index = 4; index <= 5; index++) begin
+      conns = {make_conn(0, 1, index)};
+      directions = {1'b0};
+      prefill(conns, directions, "registers eviction");
+    end
+    rx_engine.queue_bogus_update(make_conn(2, 3, 77), 4'b0001);
+    tx_engine.queue_bogus_update(make_conn(2, 3, 78), 4'b1110);
+    wait_quiet("registers dropped updates");
+    flow = make_conn(2, 6, 1);
+    start_one_resync(flow, "registers resync");
+    base = random32();
+    fill_stream(stream, 64);
+    for (int k = 0; k < 3; k++) put_header(stream, 11 + 22 * k, 8'd23, 16'h0303, 17);
+    send_words(flow, base, stream, 0, 64);
+    expect_confirmation(flow, 1, base + 77, "registers confirmation");
+    start_one_resync(make_conn(2, 7, 1), "registers idle start");
+    set_scan_idle(1);
+    wait_cycles(3 * IDLE_UNIT + 2 * IDLE_MARGIN);
+    model.expire_idle(cycle);
+    set_scan_idle(16'h0100);
+    check_counters("registers events");
+    for (int index = COUNTER_FIRST; index <= COUNTER_LAST; index++) begin
+      if (index != RESYNC_REFUSED && index != MISSES && model.counter[index] == 0) begin
+        report_error($sformatf("registers: the events did not reach %s", counter_name(index)));
+      end
+    end
+    if (model.fill_request_total == 0) report_error("registers: the events did not reach MISSES");
+
+    // counter clear needs bit 0
+    $display("[%0d] registers: counter clear", cycle);
+    write_expect(ADDR_COUNTER_CLEAR, 32'h0);
+    write_expect(ADDR_COUNTER_CLEAR, 32'hffff_fffe);
+    check_counters("registers after writes without bit 0");
+    write_expect(ADDR_COUNTER_CLEAR, 32'h1);
+    wait_config();
+    model.clear_counters();
+    check_counters("registers after clear");
+    rx_in_order(make_conn(0, 1, 4));
+    wait_quiet("registers hit after clear");
+    check_counters("registers hit after clear");
+  endtask
+
+  // ---------------------------------------------------------------- resets
+
+  // Start lookups with misses, updates, fills and write-backs.
+  task automatic start_traffic(int lookups);
+    random_churn(lookups, 4, 1, 8, 10);
+  endtask
+
+  // Queue the first transfers as the core reset is released, so the engines
+  // offer them at once and each is taken in the first ready cycle.
+  longint core_release_cycle = 0;
+
+  task automatic release_core();
+    rx_in_order(random_conn(1000, 2000));
+    tx_lookup(random_conn(1000, 2000));
+    rx_engine.queue_bogus_update(make_conn(1, 31, 4000), 4'b0001);
+    core_release_cycle = cycle;
+    rst_n = 1'b1;
+  endtask
+
+  task automatic first_transfers_after_core_reset(string where);
+    wait_link_up(where);
+    wait_quiet(where);
+    $display("[%0d] %s: ready %0d, link up %0d cycles after release", cycle, where,
+             rx_engine.first_ready_cycle - core_release_cycle, context_memory.link_up_cycle - core_release_cycle);
+    if (rx_engine.first_accept_cycle != rx_engine.first_ready_cycle
+        || tx_engine.first_accept_cycle != tx_engine.first_ready_cycle
+        || rx_engine.first_update_cycle != rx_engine.first_update_ready_cycle) begin
+      report_error($sformatf("%s: first transfers not taken in the first ready cycle", where));
+    end
+    if (context_memory.first_credit_cycle < context_memory.link_up_cycle) begin
+      report_error($sformatf("%s: inbound credit before ctx_link_up", where));
+    end
+    check_counters(where);
+  endtask
+
+  task automatic core_reset_mid_traffic(string where, bit minimum);
+    start_traffic(120);
+    wait_cycles(random_range(200, 1200));
+    $display("[%0d] %s: core reset in mid-traffic (%s length)", cycle, where, minimum ? "minimum" : "longer");
+    assert_core_reset();
+    if (minimum) hold_minimum();
+    else #(real'(random_range(60, 400)));
+    release_core();
+    first_transfers_after_core_reset(where);
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] data;
+    bit slverr;
+    int waits;
+    bit completed;
+    longint hits;
+    logic [CONN_W-1:0] flow;
+    logic [SEQ_W-1:0] base;
+    byte_queue_t stream;
+    realtime transfer_start;
+    longint transfer_cycles;
+
+    set_scan_chain(5);
+    core_reset_mid_traffic("core reset 1", 0);
+    core_reset_mid_traffic("core reset 2", 1);
+    core_reset_mid_traffic("core reset 3", 1);
+
+    // configuration kept through the reset
+    $display("[%0d] core reset: configuration kept", cycle);
+    read_expect(ADDR_SCAN_CHAIN, 32'd5, 32'h7);
+    flow = make_conn(2, 12, 3);
+    start_one_resync(flow, "core reset resync");
+    base = random32();
+    fill_stream(stream, 128);
+    for (int k = 0; k < 5; k++) put_header(stream, 6 + 22 * k, 8'd23, 16'h0303, 17);
+    send_words(flow, base, stream, 0, 128);
+    expect_confirmation(flow, 1, base + 116, "chain of five after core reset");
+
+    // status and counters while the core is in reset
+    $display("[%0d] core reset: status and counter reads during reset", cycle);
+    assert_core_reset();
+    wait_cycles(20);
+    read_expect(ADDR_STATUS, 32'h0, 32'h3);
+    read_expect(12'(HITS * 4), 32'h0, 32'hffff_ffff, 1);
+    read_expect(ADDR_SCAN_CHAIN, 32'd5, 32'h7);
+    release_core();
+    first_transfers_after_core_reset("core reset reads");
+    read_expect(ADDR_STATUS, 32'h3, 32'h3);
+
+    // a core reset at each point of a counter read
+    transfer_cycles = cycle;
+    apb.transfer(0, 12'(HITS * 4), 32'h0, data, slverr, waits, completed);
+    transfer_cycles = cycle - transfer_cycles + 4;
+    $display("[%0d] core reset: sweep over a counter read of %0d core cycles", cycle, transfer_cycles);
+    for (int offset = 0; offset < transfer_cycles; offset += 2) begin
+      hits = model.counter[HITS];
+      fork
+        apb.transfer(0, 12'(HITS * 4), 32'h0, data, slverr, waits, completed);
+        begin
+          wait (apb.busy);
+          transfer_start = $realtime;
+          wait_cycles(offset);
+          assert_core_reset();
+          hold_minimum();
+          release_core();
+        end
+      join
+      if (offset % 10 == 0) $display("[%0d] core reset %0d cycles into a counter read: pslverr %b data %0d waits %0d",
+                                       cycle, offset, slverr, data, waits);
+      if (!completed) report_error($sformatf("counter read with core reset at %0d cycles did not complete", offset));
+      if (waits > COUNTER_WAIT_LIMIT) report_error($sformatf("counter read with core reset waited %0d cycles", waits));
+      if (!slverr && data != hits[31:0] && data != 0) begin
+        report_error($sformatf("counter read with core reset at %0d cycles gave %0d, expected %0d or an error",
+                               offset, data, hits));
+      end
+      if (slverr && data != 0 && offset == 0) begin
+        report_error($sformatf("counter read during core reset returned %0d with pslverr", data));
+      end
+      first_transfers_after_core_reset_quiet();
+    end
+    check_counters("core reset end");
+  endtask
+
+  task automatic first_transfers_after_core_reset_quiet();
+    wait_link_up("core reset sweep");
+    wait_quiet("core reset sweep");
+  endtask
+
+  task automatic apb_reset_release_and_check(string where, int expected_chain);
+    bit slverr;
+    int waits;
+    bit completed;
+    logic [31:0] data;
+    int ready_wait;
+    apb_presetn = 1'b1;
+
+    // Start after the first APB cycle whose ready is high, or after the
+    // synchronizer when the slave keeps ready low while idle.
+    ready_wait = 0;
+    @(negedge apb_pclk);
+    while (apb_pready !== 1'b1 && ready_wait < 2) begin
+      @(negedge apb_pclk);
+      ready_wait++;
+    end
+    apb.transfer(0, ADDR_SCAN_CHAIN, 32'h0, data, slverr, waits, completed);
+    if (!completed || slverr || data[2:0] != 3'(expected_chain)) begin
+      report_error($sformatf("%s: first read after APB reset gave %0d (pslverr %b, completed %b), expected %0d",
+                             where, data[2:0], slverr, completed, expected_chain));
+    end
+    read_expect(ADDR_SCAN_IDLE, 32'h100, 32'hffff);
+  endtask
+
+  task automatic test_apb_reset();
+    logic [31:0] data;
+    bit slverr;
+    int waits;
+    bit completed;
+    bit write;
+    real phase;
+
+    // mid-traffic: the core goes on and counters keep counting
+    for (int round = 0; round < 2; round++) begin
+      set_scan_chain(6);
+      start_traffic(150);
+      wait_cycles(random_range(100, 600));
+      $display("[%0d] APB reset in mid-traffic, round %0d", cycle, round);
+      assert_apb_reset();
+      hold_minimum();
+      apb_reset_release_and_check("APB reset mid-traffic", 3);
+      wait_quiet("APB reset traffic");
+      check_counters("APB reset traffic");
+    end
+
+    // an APB reset at each point of a counter read or a configuration write
+    for (int step = 0; step < 9; step++) begin
+      for (int p = 0; p < 3; p++) begin
+        phase = 0.7 + 3.1 * p + 0.37 * step;
+        write = (p == 1);
+        if (write) begin
+          write_expect(ADDR_SCAN_CHAIN, 32'd6);
+          wait_config();
+          model.scan_chain = 6;
+        end
+        fork
+          apb.transfer(write, write ? ADDR_SCAN_CHAIN : 12'(HITS * 4), 32'd2, data, slverr, waits, completed);
+          begin
+            wait (apb.busy);
+            @(posedge apb_pclk);
+            repeat (step) @(posedge apb_pclk);
+            #(phase);
+            assert_apb_reset();
+          end
+        join
+        if (completed && !write && (slverr || data != model.counter[HITS])) begin
+          report_error($sformatf("counter read completed before APB reset gave %0d pslverr %b", data, slverr));
+        end
+        hold_minimum();
+        apb_reset_release_and_check($sformatf("APB reset at cycle %0d of a %s", step, write ? "write" : "read"), 3);
+      end
+      $display("[%0d] APB reset swept to cycle %0d of a transfer", cycle, step);
+    end
+    check_counters("APB reset end");
+  endtask
+
+  task automatic test_both_resets();
+    // together, from mid-traffic, at the minimum length
+    for (int round = 0; round < 5; round++) begin
+      set_scan_chain(6);
+      start_traffic(120);
+      wait_cycles(random_range(100, 900));
+      $display("[%0d] both resets, round %0d", cycle, round);
+      case (round)
+        0: begin
+          assert_core_reset();
+          assert_apb_reset();
+          hold_minimum();
+          release_core();
+          apb_presetn = 1'b1;
+        end
+        1: begin
+          assert_core_reset();
+          #(real'(random_range(1, 30)));
+          assert_apb_reset();
+          hold_minimum();
+          release_core();
+          apb_presetn = 1'b1;
+        end
+        2: begin
+          assert_apb_reset();
+          #(real'(random_range(1, 30)));
+          assert_core_reset();
+          hold_minimum();
+          apb_presetn = 1'b1;
+          #(real'(random_range(1, 30)));
+          release_core();
+        end
+        3: begin
+          assert_core_reset();
+          assert_apb_reset();
+          hold_minimum();
+          release_core();
+          #(real'(random_range(1, 50)));
+          apb_presetn = 1'b1;
+        end
+        default: begin
+          assert_core_reset();
+          assert_apb_reset();
+          #(real'(random_range(60, 300)));
+          apb_presetn = 1'b1;
+          release_core();
+        end
+      endcase
+      first_transfers_after_core_reset("both resets");
+      read_expect(ADDR_SCAN_CHAIN, 32'd3, 32'h7);
+      read_expect(ADDR_SCAN_IDLE, 32'h100, 32'hffff);
+      read_expect(ADDR_STATUS, 32'h3, 32'h3);
+    end
+  endtask
+
+  // ---------------------------------------------------------------- random
+
+  task automatic test_random();
+    logic [CONN_W-1:0] stable[$];
+    bit directions[$];
+    logic [CONN_W-1:0] conn;
+    logic [SEQ_W-1:0] base;
+    byte_queue_t stream;
+    int headers;
+    int position;
+    logic [7:0] record_type;
+
+    rx_engine.update_delay_max = 40;
+    tx_engine.update_delay_max = 40;
+    context_memory.credit_percent = 70;
+    context_memory.fill_delay_max = 30;
+    context_memory.reorder_percent = 20;
+    context_memory.beat_gap_percent = 10;
+
+    // stable flows in their own sets, some resyncing
+    for (int i = 0; i < 16; i++) begin
+      stable.push_back(make_conn(i % 4, 20 + i / 4, 1));
+      directions.push_back(1'b0);
+    end
+    prefill(stable, directions, "random prefill");
+    for (int round = 0; round < 6; round++) begin
+      $display("[%0d] random round %0d", cycle, round);
+      random_churn(80, 4, 2, 8, 8);
+      for (int i = 0; i < 40; i++) begin
+        conn = stable[random_range(0, stable.size() - 1)];
+        if (random_percent(10)) rx_out_of_order(conn);
+        else rx_in_order(conn);
+      end
+      wait_quiet("random lookups", 80000);
+
+      // payload on resyncing stable flows, with random chains
+      foreach (stable[i]) begin
+        if (model.has_slot(stable[i])) begin
+          base = random32();
+          fill_stream(stream, 256);
+          headers = random_range(1, 5);
+          position = random_range(0, 40);
+          for (int k = 0; k < headers && position + 5 < 256; k++) begin
+            record_type = 8'(random_range(20, 24));
+            put_header(stream, position, record_type, 16'h0303, random_range(17, 60));
+            position += 5 + {stream[position + 3], stream[position + 4]};
+          end
+          payload.queue_stream(stable[i], base, stream, 0, 64 * random_range(1, 4), cycle + 2);
+        end
+      end
+      for (int i = 0; i < 30; i++) begin
+        conn = stable[random_range(0, stable.size() - 1)];
+        rx_in_order(conn, 0, cycle + random_range(0, 60));
+      end
+      wait_quiet("random payload", 80000);
+      if (round % 2 == 1) begin
+        position = random_range(0, 3);
+        conn = make_conn(position, 31, random_range(5000, 6000));
+        rx_engine.queue_bogus_update(conn, 4'(random32()));
+        wait_quiet("random bogus update");
+      end
+    end
+    check_counters("random end");
+  endtask
+
+  // ---------------------------------------------------------------- run control
+
+  task automatic finish_run();
+    if (model.outstanding_lookups() != 0) report_error("lookups still outstanding at the end");
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+      $error("bench failed");
+    end
+    $finish;
+  endtask
+
+  initial begin : core_clock
+    real high;
+    real low;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high = $floor(period_ns * 500.0) / 1000.0;
+    low = period_ns - high;
+    forever begin
+      #(low) clk = 1'b1;
+      #(high) clk = 1'b0;
+    end
+  end
+
+  initial begin : apb_clock
+    int unsigned phase_seed;
+    int unsigned mixed;
+    if (!$value$plusargs("seed=%d", phase_seed)) phase_seed = 1;
+    mixed = phase_seed * 32'h9e37_79b1;
+    apb_phase_ns = real'(mixed % 10000) / 1000.0;
+    #(apb_phase_ns);
+    forever begin
+      #(apb_period_ns / 2.0) apb_pclk = ~apb_pclk;
+    end
+  end
+
+  initial begin : watchdog
+    if (!$value$plusargs("timeout_ns=%d", timeout_ns)) timeout_ns = 100000;
+    #(real'(timeout_ns));
+    report_error($sformatf("watchdog: test %s still running after %0d ns", test_name, timeout_ns));
+    finish_run();
+  end
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    seed_random(seed);
+    model = new();
+    model.verbose = $test$plusargs("verbose");
+    $display("[0] test %s, seed %0d, clk %0.3f ns, apb_pclk %0.1f ns from %0.3f ns", test_name, seed, period_ns,
+             apb_period_ns, apb_phase_ns);
+    if (!aes_self_test()) report_error("key expansion differs from FIPS-197 Appendix A");
+
+    // both resets from time zero, released in a random order
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    model.core_reset();
+    hold_minimum();
+    #(real'(random_range(0, 20)));
+    if (random_percent(50)) begin
+      rst_n = 1'b1;
+      #(real'(random_range(0, 20)));
+      apb_presetn = 1'b1;
+    end else begin
+      apb_presetn = 1'b1;
+      #(real'(random_range(0, 20)));
+      rst_n = 1'b1;
+    end
+    wait_link_up("initial reset");
+    $display("[%0d] link up", cycle);
+
+    case (test_name)
+      "workload": test_workload();
+      "misses": test_misses();
+      "tag_race": test_tag_race();
+      "resync": test_resync();
+      "slots": test_slots();
+      "fairness": test_fairness();
+      "registers": test_registers();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "both_resets": test_both_resets();
+      "random": test_random();
+      default: report_error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
