@@ -1,0 +1,128 @@
+# Layout of each level
+
+BUILD ?= build
+PNR_LEVELS := tcc_bank tcc_scanner tcc_top
+PNR_PARTITIONS := tcc_bank tcc_scanner
+PNR_THREADS ?= 6
+PNR_CORNERS := slow fast typical
+PNR_STAGES := 1_floorplan 2_place 3_cts 4_groute 5_route 6_final
+
+# Settings sections that each stage reads first. A change in an earlier section
+# reaches a stage through the database of the stage before it.
+PNR_SECTIONS_1_floorplan := macros floorplan power-grid
+PNR_SECTIONS_2_place := placement
+PNR_SECTIONS_3_cts := clock-tree
+PNR_SECTIONS_5_route := detailed-routing
+PNR_SECTION_NAMES := macros|floorplan|power grid|placement|clock tree|detailed routing
+
+# scripts that each stage runs besides its own
+PNR_SCRIPTS_1_floorplan := flow/floorplan/plan.py flow/floorplan/inventory.tcl flow/floorplan/grid.tcl \
+  flow/scan/swap.tcl
+PNR_SCRIPTS_2_place := flow/scan/stitch.tcl
+
+# the top reads the partitions' abstracts and timing views
+PNR_VIEWS = $(foreach part,$(PNR_PARTITIONS),$(BUILD)/$(part)/views/$(part).lef \
+  $(foreach corner,$(PNR_CORNERS),$(BUILD)/$(part)/views/$(part)_$(corner).lib))
+PNR_INPUTS_tcc_top = $(PNR_VIEWS)
+
+# PNR_HOOK names a script of the router's own settings, which tools/tools.mk may set
+PNR_ENV = PNR_THREADS=$(PNR_THREADS) BUILD=$(BUILD) PNR_HOOK=$(PNR_HOOK)
+
+# $(call pnr_stage,LEVEL,STAGE): run one stage script in the router
+define pnr_stage
+	@echo "pnr: $(1) $(2)"
+	@start=$$(date +%s) && \
+	LEVEL=$(1) PNR_SDC=$(BUILD)/$(1)/pnr/flow.sdc $(PNR_ENV) \
+	  $(call pnr_run,flow/stages/$(2).tcl,$(BUILD)/$(1)/pnr/$(2).log) && \
+	echo "pnr: $(1) $(2) done in $$(( $$(date +%s) - start )) s"
+	@grep -h "^$(2):\|^[a-z]*: saved\|^route: [0-9]* violations" $(BUILD)/$(1)/pnr/$(2).log || true
+endef
+
+define pnr_level
+# The flow's copy of the function-mode constraints leaves scan_en free, so that
+# hold on the scan paths is repaired with the rest. Setup from scan_en and
+# through the scan ports is left out: they only carry data at the 10 ns shift
+# clock, where the shift-mode constraints time them.
+$(BUILD)/$(1)/pnr/flow.sdc: constraints/$(1).func.sdc flow/pnr.mk
+	@mkdir -p $$(@D)
+	@sed -e '/set_case_analysis .*scan_en/d' $$< > $$@.new
+	@echo 'set_false_path -setup -from [get_ports {scan_en scan_in*}]' >> $$@.new
+	@echo 'set_false_path -setup -to [get_ports scan_out*]' >> $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+# Views are written from constraints without the driving cells of the ports.
+$(BUILD)/$(1)/views/$(1).sdc: constraints/$(1).func.sdc flow/pnr.mk
+	@mkdir -p $$(@D)
+	@sed -e '/set_driving_cell/d' $$< > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+# Constraints and settings sections are copied out only when they change, so
+# that a stage reruns for its own inputs and not for an edit elsewhere.
+$(BUILD)/$(1)/pnr/settings/%.tcl: flow/settings/$(1).tcl FORCE
+	@mkdir -p $$(@D)
+	@awk -v section="$$(subst -, ,$$*)" '/^# ($$(PNR_SECTION_NAMES))$$$$/ { on = (substr($$$$0, 3) == section) } on' $$< > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+$(BUILD)/$(1)/pnr/1_floorplan.odb: $(BUILD)/$(1)/synth/$(1).v $$(PNR_INPUTS_$(1))
+$(BUILD)/$(1)/pnr/2_place.odb: $(BUILD)/$(1)/pnr/1_floorplan.odb
+$(BUILD)/$(1)/pnr/3_cts.odb: $(BUILD)/$(1)/pnr/2_place.odb
+$(BUILD)/$(1)/pnr/4_groute.odb: $(BUILD)/$(1)/pnr/3_cts.odb
+$(BUILD)/$(1)/pnr/5_route.odb: $(BUILD)/$(1)/pnr/4_groute.odb
+$(BUILD)/$(1)/pnr/6_final.odb: $(BUILD)/$(1)/pnr/5_route.odb
+
+$(BUILD)/$(1)/pnr/final.def $(BUILD)/$(1)/pnr/final.v $(BUILD)/$(1)/pnr/final.spef: $(BUILD)/$(1)/pnr/6_final.odb
+	@test -f $$@
+
+# merge the kit's cell layouts into the routed design
+$(BUILD)/$(1)/pnr/final.gds: $(BUILD)/$(1)/pnr/final.def flow/stages/merge_gds.py
+	@echo "pnr: $(1) GDS"
+	klayout -zz -rd level=$(1) -rd build=$(BUILD) -r flow/stages/merge_gds.py \
+	  > $(BUILD)/$(1)/pnr/merge_gds.log 2>&1 || (tail -20 $(BUILD)/$(1)/pnr/merge_gds.log; exit 1)
+	@tail -2 $(BUILD)/$(1)/pnr/merge_gds.log
+
+# draw the layout
+$(BUILD)/$(1)/pnr/$(1).png: $(BUILD)/$(1)/pnr/final.def flow/picture.tcl
+	LEVEL=$(1) $(PNR_ENV) PICTURE_DEF=$$< PICTURE_PNG=$$@ PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/pnr/picture.log 2>&1 || (tail -20 $(BUILD)/$(1)/pnr/picture.log; exit 1)
+
+place-$(1): $(BUILD)/$(1)/pnr/2_place.odb
+groute-$(1): $(BUILD)/$(1)/pnr/4_groute.odb
+pnr-$(1): $(BUILD)/$(1)/pnr/final.gds $(BUILD)/$(1)/pnr/$(1).png
+.PHONY: place-$(1) groute-$(1) pnr-$(1)
+endef
+
+define pnr_stage_rule
+$(BUILD)/$(1)/pnr/$(2).odb: flow/stages/$(2).tcl flow/stages/setup.tcl flow/settings/common.tcl $(PNR_HOOK) \
+  $(BUILD)/$(1)/pnr/flow.sdc $(PNR_SCRIPTS_$(2)) \
+  $(foreach section,$(PNR_SECTIONS_$(2)),$(BUILD)/$(1)/pnr/settings/$(section).tcl) \
+  $(if $(filter 1_floorplan,$(2)),flow/floorplan/$(1).py)
+	$$(call pnr_stage,$(1),$(2))
+endef
+
+# hand-off views of a partition, each corner in a session of its own
+define pnr_views
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/pnr/6_final.odb flow/stages/views.tcl $(BUILD)/$(1)/views/$(1).sdc
+	@echo "pnr: $(1) abstract"
+	@LEVEL=$(1) VIEW=lef PNR_CORNER=slow PNR_SDC=$(BUILD)/$(1)/views/$(1).sdc $(PNR_ENV) $$(call pnr_run,flow/stages/views.tcl,$(BUILD)/$(1)/views/lef.log)
+
+views-$(1): $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(PNR_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
+.PHONY: views-$(1)
+endef
+
+define pnr_view_corner
+$(BUILD)/$(1)/views/$(1)_$(2).lib: $(BUILD)/$(1)/pnr/6_final.odb flow/stages/views.tcl $(BUILD)/$(1)/views/$(1).sdc
+	@echo "pnr: $(1) $(2) timing view"
+	@LEVEL=$(1) VIEW=$(2) PNR_CORNER=$(2) PNR_SDC=$(BUILD)/$(1)/views/$(1).sdc $(PNR_ENV) $$(call pnr_run,flow/stages/views.tcl,$(BUILD)/$(1)/views/$(2).log)
+endef
+
+$(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))
+$(foreach level,$(PNR_LEVELS),$(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage_rule,$(level),$(stage)))))
+$(foreach level,$(PNR_PARTITIONS),$(eval $(call pnr_views,$(level))))
+$(foreach level,$(PNR_PARTITIONS),$(foreach corner,$(PNR_CORNERS),$(eval $(call pnr_view_corner,$(level),$(corner)))))
+
+pnr: $(foreach level,$(PNR_LEVELS),pnr-$(level))
+handoff: pnr $(foreach level,$(PNR_PARTITIONS),views-$(level))
+# a stage that fails leaves no database behind
+.DELETE_ON_ERROR:
+FORCE:
+.PHONY: pnr handoff FORCE

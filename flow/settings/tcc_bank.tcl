@@ -1,0 +1,64 @@
+# Cache bank partition settings
+
+# macros
+set macro_lefs [list \
+  $platform/lef/fakeram_256x128.lef \
+  $platform/lef/fakeram7_128x64.lef \
+  $platform/lef/fakeram_32x46.lef]
+set macro_libs [list \
+  $platform/lib/NLDM/fakeram_256x128.lib \
+  $platform/lib/NLDM/fakeram7_128x64.lib \
+  $platform/lib/NLDM/fakeram_32x46.lib]
+set macro_gds {}
+
+# floorplan
+set utilization 0.56
+set pin_channels {5.0 7.0 7.0 5.0}
+set tag_channel 3.0
+set row_gap 0.48
+set north_strip_min 12.0
+set macro_halo {0.54 0.54}
+set pin_layers {M3 M5}
+set pin_hor_layers {M4}
+set pin_min_tracks 2
+set core_margin 0.54
+set repair_growth 0.04
+# SRAM origins on the site grid, and on the M4 pitch for their M4 pins
+set macro_snap {0.054 0.048}
+set floorplan_settings {macro_snap core_margin utilization repair_growth pin_channels tag_channel row_gap north_strip_min macro_halo pin_layers pin_min_tracks}
+
+# power grid
+set grid_pin_layer M6
+set grid_straps {
+  M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+  M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+}
+set grid_connects {
+  {-layers {M1 M2}}
+  {-layers {M2 M5}}
+  {-layers {M5 M6}}
+}
+set macro_grid_halo 0.5
+set macro_grid_connects {
+  {-layers {M4 M5}}
+}
+
+# placement
+set max_route_layer M6
+set route_adjustment 0.25
+set place_padding 0
+set place_density 0.62
+
+# clock tree
+set macro_clock_pins {clk}
+set cts_cluster_size 24
+set cts_cluster_diameter 40
+
+# repair margins, in ps like the kit's Liberty
+set setup_margin 10
+set hold_margin 5
+
+# detailed routing
+# The last repair runs on extracted wires and keeps more hold slack in hand,
+# because rerouting its own changes moves hold by a few ps.
+set route_hold_margin 10

@@ -1,0 +1,55 @@
+# Resync scanner partition settings
+
+# macros
+set macro_lefs [list $platform/lef/fakeregfile_64x64.lef]
+set macro_libs [list $platform/lib/NLDM/fakeregfile_64x64.lib]
+set macro_gds {}
+
+# floorplan
+set core_margin 0.54
+set utilization 0.56
+set aspect 1.0
+set macro_halo {0.54 0.54}
+set pin_layers {M3 M5}
+set pin_hor_layers {M4}
+set pin_min_tracks 2
+set repair_growth 0.03
+# register file origin on the site grid, and on the M4 pitch for its M4 pins
+set macro_snap {0.054 0.048}
+set floorplan_settings {macro_snap core_margin utilization repair_growth aspect macro_halo pin_layers pin_min_tracks}
+
+# power grid
+set grid_pin_layer M6
+set grid_straps {
+  M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+  M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+}
+set grid_connects {
+  {-layers {M1 M2}}
+  {-layers {M2 M5}}
+  {-layers {M5 M6}}
+}
+set macro_grid_halo 0.5
+set macro_grid_connects {
+  {-layers {M4 M5}}
+}
+
+# placement
+set max_route_layer M6
+set route_adjustment 0.25
+set place_padding 1
+set place_density 0.62
+
+# clock tree
+set macro_clock_pins {rclk wclk}
+set cts_cluster_size 24
+set cts_cluster_diameter 40
+
+# repair margins, in ps like the kit's Liberty
+set setup_margin 10
+set hold_margin 5
+
+# detailed routing
+# The last repair runs on extracted wires and keeps more hold slack in hand,
+# because rerouting its own changes moves hold by a few ps.
+set route_hold_margin 10

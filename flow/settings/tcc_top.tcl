@@ -1,0 +1,63 @@
+# Top-level settings
+
+# macros: the partitions' own views
+set macro_lefs [list $build/tcc_bank/views/tcc_bank.lef $build/tcc_scanner/views/tcc_scanner.lef]
+set macro_libs [list $build/tcc_bank/views/tcc_bank_@corner@.lib $build/tcc_scanner/views/tcc_scanner_@corner@.lib]
+set macro_gds [list $build/tcc_bank/pnr/final.gds $build/tcc_scanner/pnr/final.gds]
+
+# floorplan
+set core_margin 0.54
+set partition_gap 10.0
+set edge_space 5.0
+set band_track_use 0.6
+set band_other_wires 1300
+set pin_slot_use 0.8
+set bank_pin_escape 40.0
+set escape_density 15
+set macro_halo {1.08 1.08}
+set pin_layers {M5 M7}
+set pin_hor_layers {M4 M6}
+set pin_min_tracks 2
+# partition origins on the M3 and M5 pitches for the bank pins, and on the
+# M4 and M6 pitches for the scanner and supply pins
+set macro_snap {0.144 0.192}
+set floorplan_settings {macro_snap core_margin partition_gap edge_space band_track_use band_other_wires pin_slot_use bank_pin_escape escape_density macro_halo pin_layers pin_min_tracks}
+
+# power grid
+set grid_pin_layer M7
+set grid_straps {
+  M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+  M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+  M7 {width 0.544 spacing 0.128 pitch 10.8 offset 1.0}
+}
+set grid_connects {
+  {-layers {M1 M2}}
+  {-layers {M2 M5}}
+  {-layers {M5 M6}}
+  {-layers {M6 M7} -cut_pitch {0.34 0.08}}
+}
+set macro_grid_halo 0.0
+set macro_grid_connects {
+  {-layers {M6 M7} -cut_pitch {0.34 0.08}}
+}
+
+# placement
+set block_keepout_layers {tcc_bank {M7} tcc_scanner {M7}}
+set max_route_layer M7
+set route_adjustment 0.25
+set place_padding 0
+set place_density 0.15
+
+# clock tree
+set macro_clock_pins {}
+set cts_cluster_size 24
+set cts_cluster_diameter 40
+
+# repair margins, in ps like the kit's Liberty
+set setup_margin 10
+set hold_margin 5
+
+# detailed routing
+# The last repair runs on extracted wires and keeps more hold slack in hand,
+# because rerouting its own changes moves hold by a few ps.
+set route_hold_margin 10
