@@ -1,0 +1,227 @@
+Project checks
+==============
+
+The sign-off command judges the block's function, logic, timing, layout and
+decks at each level. A few targets of the specification are outside what it
+measures, and the project checks them with its own scripts in
+``flow/checks/``. Each script prints its progress, writes a report under
+``build/checks/`` and ends with a line that says ``PASS`` or ``FAIL``. A
+missing input, a line that can't be read, a crash or a time-out is a
+failure.
+
+Running the checks
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+   * - ``make check-scan-LEVEL``
+     - the scan shift simulation of one level's final netlist
+   * - ``make check-reset``
+     - the four-state reset simulation of the RTL
+   * - ``make check-flat-timing``
+     - flat timing of the top with its five partition copies
+   * - ``make check-targets-LEVEL``
+     - the floorplan, scan and layout targets on the final database
+   * - ``make check-placed-LEVEL``
+     - the same targets on the database after global placement, as CI runs
+       them
+   * - ``make checks``
+     - every check on the final results, then a list of those that failed
+   * - ``make check-negative``
+     - every check on its bad input in ``tests/checks/``
+
+``LEVEL`` is ``tcc_bank``, ``tcc_scanner`` or ``tcc_top``. The checks read
+only committed files and build results, so you must build the layouts (and,
+for flat timing, run sign-off at every level) before you run them. The
+simulator and router command lines come from ``tools/``. Set
+``LINK_THIRD=east`` for the revised chip floorplan, in which the context link
+pins move to the east third of the north edge. Set ``FLAT_SOURCE=layout`` to
+time the layout's own netlist and extraction instead of sign-off's.
+
+What each check does
+--------------------
+
+The scan shift simulation traces every chain of a level's final netlist from
+``scan_in[k]`` through buffers, inverters and partition ports to the next
+``SI`` pin, and on to ``scan_out[k]``. At the top it reads the partitions'
+final netlists too, so a top chain is simulated through every partition that
+it passes. It then shifts a random pattern into all chains at once with
+``scan_en`` and ``test_mode`` high, using the kit's cell models and the
+project's SRAM models, and compares what leaves each chain with the pattern
+delayed by the chain's length and inverted as often as the chain inverts.
+Each flop inverts once, because the kit's scan flop has only an inverted
+output. A scan flop on no chain is a failure too.
+
+The reset simulation runs the RTL of ``tcc_top`` in four states. Both resets
+are held for the shortest time that the interface allows (40 ns, 16 edges of
+``clk`` and 4 of ``apb_pclk``), with every input but the clocks, the resets,
+``scan_en`` and ``test_mode`` at X. The resets are then released with every
+valid low and the data still X, and the control outputs (every valid, ready
+and credit, ``ctx_link_up``, ``apb_pready``, ``apb_pslverr``, and the beat,
+tag and status of both response ports) are sampled at the end of the reset
+and in each of the next 512 core cycles (APB outputs in each APB cycle). Any
+X fails.
+
+Flat timing links the top's final netlist with the netlists of the bank and
+the scanner, reads the top's parasitics and each partition copy's own with
+its instance path, and times each mode at the slow and the fast corner in a
+session of its own with the top's constraints and the SRAM derates of the
+partitions' constraints. It reports setup and hold
+slack with the derates of the constraints, and then the clock arrival at
+every flip-flop of every level without them. Insertion delay is the latest
+arrival at a flip-flop, counted from the clock port. Skew is the spread of
+the latest arrivals over the flip-flops of one clock.
+SRAM clock pins and clock gates are reported but not judged.
+
+The target check reads a level's database (``.odb``, or a DEF with the
+abstracts) and measures the figures below. Utilization counts every
+standard cell except fill, decap and tap cells, over the core area less the
+macro area, as the layout's own stage reports do. The SLVT share counts the
+same cells. A channel at the top is the gap between a partition and its
+nearest neighbour (another partition or the core edge) in one direction,
+where the gap is longer than it is wide. A wider gap is open area of the
+top. A channel is plain when no cell other than a buffer, an inverter or a
+physical cell has its centre in it. A non-scan flop is accepted only in a synchronizer
+(a register named ``meta`` and the flop that it drives). After global
+placement the check skips only the routing layers of wires, and says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 30 30
+
+   * - Check
+     - Reads
+     - Limit from the specification
+     - Seen to fail on
+   * - Scan shift
+     - ``build/LEVEL/pnr/final.v`` of the level (and of the partitions at
+       the top), kit cell models, ``models/``
+     - every chain shifts its pattern, 8 chains a partition, 9 at the top,
+       full scan
+     - ``tests/checks/scan_shift/tcc_bank.v``, whose chain 3 flop has its
+       scan enable tied low (101 of 201 bits wrong)
+   * - Reset
+     - RTL, ``models/``, the kit's clock gate model
+     - no control output is X after the shortest reset
+     - ``tests/checks/reset_x/tcc_top.sv``, whose ``rx_lkp_ready`` comes from
+       a flop without reset
+   * - Flat timing
+     - ``build/signoff/LEVEL/layout/final.v`` and
+       ``parasitics/SS.spef`` and ``FF.spef`` of each level, the top's
+       constraints of both modes
+     - setup and hold slack not negative at SS and FF in both modes, skew
+       at most 100 ps across the hierarchy, insertion delay at most 595 ps
+     - ``tests/checks/flat_timing/``, whose second bank is clocked through
+       twenty buffers (skew 458 ps at SS)
+   * - SLVT share
+     - the level's database
+     - at most 25% of cells
+     - ``tests/checks/targets/tcc_bank_bad.def`` (50%)
+   * - Utilization
+     - the partition's database
+     - 56%, within 2 points
+     - ``tcc_bank_bad.def`` (0.0%)
+   * - Plain channels
+     - the top's database
+     - at most 10 um wide
+     - ``tcc_top_bad.def``, with 30 um between two banks
+   * - Routing layers
+     - pins, and wires of the final database
+     - partitions to M6, top to M7
+     - ``tcc_bank_bad.def``, with a wire on M7
+   * - Pin sides
+     - the level's database
+     - bank pins on the north edge; scanner payload pins on the east edge;
+       at the top RX and payload east, TX west, context link and APB in the
+       west third of the north edge, scan in its middle third
+     - ``tcc_bank_bad.def`` (``scan_in[5]`` on the south edge),
+       ``tcc_top_bad.def`` (``rx_lkp_valid`` on the west edge)
+   * - Macro orientation
+     - the bank's database
+     - key and state SRAMs in facing pairs, MY west of R0, state row above
+       the key row
+     - ``tcc_bank_bad.def``, whose second key pair is R0 and R0
+   * - Scan chains
+     - the level's database
+     - 8 chains a partition, 9 at the top, chains 0 to 7 through the top's
+       core flops and then every partition, chain 8 the APB domain, no scan
+       flop left out
+     - ``tcc_bank_bad.def`` (chain 1 unstitched), ``tcc_top_bad.def``
+       (a scan flop on no chain)
+
+Results
+-------
+
+These figures come from ``make checks`` on the first complete layouts of
+the bank and the scanner, and from the target check on the top after global
+placement (``make check-placed-tcc_top``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Level
+     - Figure
+     - Result
+   * - Scan shift
+     - ``tcc_bank``
+     - 8 chains of 691 or 692 flops, 201 bits compared on each
+     - pass
+   * - Scan shift
+     - ``tcc_scanner``
+     - 8 chains of 695 or 696 flops
+     - pass
+   * - Reset
+     - ``tcc_top``
+     - no control output X in 512 cycles after the shortest reset
+     - pass
+   * - Utilization
+     - ``tcc_bank``
+     - 63.5%
+     - fail
+   * - Utilization
+     - ``tcc_scanner``
+     - 62.1%
+     - fail
+   * - SLVT share
+     - ``tcc_bank``, ``tcc_scanner``
+     - 0.2%, 1.0%
+     - pass
+   * - Routing layers, pin sides, SRAM pairs, chains
+     - ``tcc_bank``, ``tcc_scanner``
+     - no wire above M6, every pin on its edge, four facing pairs in each
+       SRAM row, 8 chains stitched
+     - pass
+   * - Pin sides
+     - ``tcc_top`` (placed)
+     - ``ctx_out_data[97]`` to ``[99]`` at x 225.85 to 225.95 um, past the
+       west third (225.81 um)
+     - fail
+   * - Plain channels
+     - ``tcc_top`` (placed)
+     - 10.044 um between ``u_bank2`` and ``u_bank3``
+     - fail
+   * - Scan chains
+     - ``tcc_top`` (placed)
+     - 9 chains stitched, chains 0 to 7 through all five partitions,
+       chain 8 of 82 APB flops, 16 synchronizer flops without scan
+     - pass
+
+The utilization of both partitions is 56% at the floorplan and grows with
+the clock tree and timing repair, so the floorplan must be sized for the
+cells that the routed layout holds. Flat timing has not run yet, because it
+needs sign-off's parasitics of every level.
+
+Limits of the checks
+--------------------
+
+Flat timing applies the top's constraints and, of the partitions' own, only
+the derates of library cells. Exceptions in the partitions' constraints are
+not applied (there are none now), and the report counts them, so a path that
+needs one shows as a violation there. The pin side rules leave
+``clk`` and ``rst_n`` free, because the specification places them nowhere.
+The target check does not check keep-outs, the band of the top or the
+position of the partitions beyond their channels.

@@ -1,0 +1,82 @@
+#!/usr/bin/env bash
+# Each check on its bad input
+
+set -u
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+out=${CHECK_NEGATIVE_OUT:-$root/build/checks/negative}
+python=${CHECK_PYTHON:-python3}
+
+for name in CHECK_SIM_RTL CHECK_SIM_NETLIST CHECK_PNR KIT_CELL_MODELS CHECK_LEFS CHECK_SLOW_LIBS CHECK_FAST_LIBS; do
+  if [ -z "${!name:-}" ]; then
+    echo "negative: $name is not set; run this through make check-negative"
+    echo "negative: FAIL"
+    exit 2
+  fi
+done
+
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=0
+
+# expect NAME TEXT COMMAND...: the command must fail and print TEXT
+expect() {
+  local name=$1 text=$2
+  shift 2
+  echo "negative: $name"
+  "$@" > "$out/$name.log" 2>&1
+  local status=$?
+  if [ $status -ne 0 ] && grep -qF -- "$text" "$out/$name.log"; then
+    echo "negative: $name failed as it should: $(grep -F -m1 -- "$text" "$out/$name.log")"
+    passed=$((passed + 1))
+  else
+    echo "negative: $name did not fail with '$text' (exit $status), see $out/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
+# scan shift: a chain 3 flop that never enters shift
+expect scan_shift "FAIL: chain 3: " \
+  "$python" "$root/flow/checks/scan_shift.py" --level tcc_bank --netlist "$here/scan_shift/tcc_bank.v" \
+  --cells "$KIT_CELL_MODELS" --chains 8 --sim "$CHECK_SIM_NETLIST" --out "$out/scan_shift"
+
+# reset: a ready that reset never clears
+expect reset_x "FAIL: rx_lkp_ready is X" \
+  "$python" "$root/flow/checks/reset_x.py" --rtl "$root/rtl/tcc_pkg.sv" "$here/reset_x/tcc_top.sv" \
+  --cells "$KIT_CELL_MODELS" --sim "$CHECK_SIM_RTL" --out "$out/reset_x"
+
+# flat timing: one bank clocked through twenty buffers
+flat="$here/flat_timing"
+expect flat_timing "FAIL: clock core_clk skew" \
+  "$python" "$root/flow/checks/flat_timing.py" \
+  --levels "tcc_top=$flat/top.v,$flat/top.spef" "tcc_bank=$flat/bank.v,$flat/bank.spef" \
+  --mode "func=$flat/func.sdc" "shift=$flat/shift.sdc" \
+  --slow-libs $CHECK_SLOW_LIBS --fast-libs $CHECK_FAST_LIBS --router "$CHECK_PNR" --out "$out/flat_timing"
+
+# layout targets of a bank and of a top
+run_targets() {
+  local level=$1 database=$2 lefs=$3
+  env CHECK_LEVEL="$level" CHECK_DB="$database" CHECK_STAGE=final CHECK_LEFS="$lefs" \
+    CHECK_REPORT="$out/targets/$level.rpt" \
+    bash -c "${CHECK_PNR//\{script\}/$root/flow/checks/targets.tcl}"
+}
+targets="$here/targets"
+bank_lefs="$CHECK_LEFS"
+top_lefs="$CHECK_LEFS $targets/tcc_bank.lef"
+expect targets_slvt "FAIL: SLVT is 50.0% of cells" run_targets tcc_bank "$targets/tcc_bank_bad.def" "$bank_lefs"
+expect targets_utilization "FAIL: utilization 0.0% is more" run_targets tcc_bank "$targets/tcc_bank_bad.def" "$bank_lefs"
+expect targets_bank_pins "FAIL: pin scan_in[5] is on the south edge" run_targets tcc_bank "$targets/tcc_bank_bad.def" "$bank_lefs"
+expect targets_layers "FAIL: 1 wire shapes or vias reach M7, above M6" run_targets tcc_bank "$targets/tcc_bank_bad.def" "$bank_lefs"
+expect targets_orientation "FAIL: fakeram_256x128 pair key_2 and key_3 are R0 and R0" run_targets tcc_bank "$targets/tcc_bank_bad.def" "$bank_lefs"
+expect targets_chains "FAIL: chain 1 stops" run_targets tcc_bank "$targets/tcc_bank_bad.def" "$bank_lefs"
+expect targets_channels "FAIL: the channel east of u_bank0 to u_bank1 is 30.000 um wide" run_targets tcc_top "$targets/tcc_top_bad.def" "$top_lefs"
+expect targets_top_pins "FAIL: pin rx_lkp_valid is on the west edge" run_targets tcc_top "$targets/tcc_top_bad.def" "$top_lefs"
+expect targets_unchained "FAIL: scan flop edge_flop is on no chain" run_targets tcc_top "$targets/tcc_top_bad.def" "$top_lefs"
+
+echo "negative: $passed passed, $failed failed"
+if [ $failed -ne 0 ]; then
+  echo "negative: FAIL"
+  exit 1
+fi
+echo "negative: PASS"
