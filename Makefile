@@ -29,3 +29,35 @@ model:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# hold a placed level to its constraints, macros and supplies
+gate-%: $(BUILD)/%/pnr/2_place.odb flow/stages/gate.tcl
+	@echo "gate: $*"
+	@LEVEL=$* PNR_SDC=$(BUILD)/$*/pnr/flow.sdc $(PNR_ENV) $(call pnr_run,flow/stages/gate.tcl,$(BUILD)/$*/pnr/gate.log)
+	@grep "^gate:" $(BUILD)/$*/pnr/gate.log
+	@if grep -E "STA-036[0-9]|STA-0471" $(BUILD)/$*/pnr/gate.log; then \
+	  echo "gate: FAIL a constraint names something that does not exist"; exit 1; fi
+
+# constraints of every level before routing
+early-tcc_bank: $(BUILD)/tcc_bank/pnr/2_place.odb
+	$(SIGNOFF) run signoff/tcc_bank.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/tcc_bank/pnr/2_place.def --out $(BUILD)/signoff/early.tcc_bank
+
+early-tcc_scanner: $(BUILD)/tcc_scanner/synth/tcc_scanner.v
+	$(SIGNOFF) run signoff/tcc_scanner.toml -j $(SIGNOFF_JOBS) --early $< --out $(BUILD)/signoff/early.tcc_scanner
+
+early-tcc_top: $(BUILD)/tcc_top/synth/tcc_top.v
+	$(SIGNOFF) run signoff/tcc_top.toml -j $(SIGNOFF_JOBS) --early $< --out $(BUILD)/signoff/early.tcc_top
+
+early: early-tcc_bank early-tcc_scanner early-tcc_top
+
+# continuous integration: bench, placed main partition and its proof, early constraints
+ci:
+	$(SIGNOFF) run signoff/tcc_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci.tcc_top
+	$(SIGNOFF) run signoff/tcc_bank.toml -j $(SIGNOFF_JOBS) --only lock,design --out $(BUILD)/signoff/ci.tcc_bank
+	$(SIGNOFF) run signoff/tcc_scanner.toml -j $(SIGNOFF_JOBS) --only lock,design --out $(BUILD)/signoff/ci.tcc_scanner
+	$(MAKE) gate-tcc_bank
+	$(MAKE) check-placed-tcc_bank
+	$(MAKE) equiv-tcc_bank EQUIV_NETLIST_tcc_bank=$(BUILD)/tcc_bank/pnr/2_place.v
+	$(MAKE) early
+
+.PHONY: early early-tcc_bank early-tcc_scanner early-tcc_top ci
