@@ -3,8 +3,7 @@
 BUILD ?= build
 EQUIV_LEVELS := tcc_bank tcc_scanner tcc_top
 EQUIV_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-EQUIV_LIBS := $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
-  $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+EQUIV_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
   $(EQUIV_LIB_DIR)/fakeram_256x128.lib $(EQUIV_LIB_DIR)/fakeram7_128x64.lib \
   $(EQUIV_LIB_DIR)/fakeram_32x46.lib $(EQUIV_LIB_DIR)/fakeregfile_64x64.lib
 
