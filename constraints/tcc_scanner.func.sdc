@@ -53,8 +53,9 @@ set_output_delay {*}$core -min 0 [get_ports ev_*]
 set_input_delay {*}$core -max 775 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
-# scan chains, timed here too so that no port is left open
-set_input_delay {*}$core -max 775 [get_ports scan_in*]
+# The scan chains carry data only in shift mode, where they are timed at 10 ns.
+# Here they keep their hold checks and take the whole period.
+set_input_delay {*}$core -max 0 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 775 [get_ports scan_out*]
+set_output_delay {*}$core -max 0 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -104,17 +104,21 @@ These budgets are the specification's. Minimum delays are 0 on every port.
    * - Scan chains 0 to 7
      - ``scan_in[7:0]``, ``scan_out[7:0]``
      - ``core_clk``
-     - 427 ps
-     - 427 ps
+     - 0 ps
+     - 0 ps
    * - Scan chain 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``apb_clk``
      - 4000 ps
      - 4000 ps
 
-The specification gives the scan ports no budget in function mode. They take
-the budget of the lookups, or of APB for chain 8, so that no port is left
-unconstrained. In shift mode every port has 4000 ps in and out.
+The specification gives the scan ports no budget in function mode, because
+they carry data only in shift mode. They keep a delay of 0 ps, so that no
+port is left unconstrained and their hold checks stay, and the chains take
+the whole period. Chain 8 takes the APB budget. The same holds for the
+partitions' scan ports, which are therefore left out of the partitions'
+function-mode port budgets. In shift mode every port has 4000 ps in and
+out.
 
 Partition budgets
 -----------------

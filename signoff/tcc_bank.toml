@@ -17,8 +17,9 @@ name = "shift"
 sdc = ["constraints/tcc_bank.shift.sdc"]
 
 # port budgets, derived in the constraints document
+# The scan ports carry data only in shift mode, so they have no function-mode budget.
 [[timing.port]]
-name = ["*"]
+name = ["rst_n", "iss_*", "req_replay*", "stop", "fill_*", "rsp_*", "upd_*", "wbq_*", "rs_*", "ans_*", "ev_*"]
 modes = ["func"]
 input_ns = [0.0, 0.775]
 output_ns = [0.0, 0.775]

@@ -22,8 +22,9 @@ name = ["pay_*"]
 modes = ["func"]
 input_ns = [0.0, 0.743]
 
+# The scan ports carry data only in shift mode, so they have no function-mode budget.
 [[timing.port]]
-name = ["*"]
+name = ["rst_n", "pay_*", "rs_*", "ans_*", "cfm_*", "cfg_*", "ev_*"]
 modes = ["func"]
 input_ns = [0.0, 0.775]
 output_ns = [0.0, 0.775]
