@@ -155,9 +155,11 @@ placement the check skips only the routing layers of wires, and says so.
 Results
 -------
 
-These figures come from ``make checks`` on the first complete layouts of
-the bank and the scanner, and from the target check on the top after global
-placement (``make check-placed-tcc_top``).
+These figures come from the checks on the first complete layouts of all
+three levels (bank and scanner routed at 21:51 and 21:53, top at 22:02 on
+25 December, the first run to reach a routed top). Flat timing ran with
+``FLAT_SOURCE=layout``, because sign-off had not yet written parasitics for
+every level, so it used the layout's single extraction at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -168,11 +170,16 @@ placement (``make check-placed-tcc_top``).
      - Result
    * - Scan shift
      - ``tcc_bank``
-     - 8 chains of 691 or 692 flops, 201 bits compared on each
+     - 8 chains of 691 or 692 flops, about 200 bits compared on each
      - pass
    * - Scan shift
      - ``tcc_scanner``
      - 8 chains of 695 or 696 flops
+     - pass
+   * - Scan shift
+     - ``tcc_top``
+     - chains 0 to 7 of 4,290 to 4,296 flops through all five partitions,
+       chain 8 of 82 APB flops, 34,412 scan flops in all
      - pass
    * - Reset
      - ``tcc_top``
@@ -180,40 +187,44 @@ placement (``make check-placed-tcc_top``).
      - pass
    * - Utilization
      - ``tcc_bank``
-     - 63.5%
+     - 64.9%
      - fail
    * - Utilization
      - ``tcc_scanner``
-     - 62.1%
+     - 62.7%
      - fail
    * - SLVT share
-     - ``tcc_bank``, ``tcc_scanner``
-     - 0.2%, 1.0%
-     - pass
-   * - Routing layers, pin sides, SRAM pairs, chains
-     - ``tcc_bank``, ``tcc_scanner``
-     - no wire above M6, every pin on its edge, four facing pairs in each
-       SRAM row, 8 chains stitched
+     - all three
+     - 0.2%, 1.0% and 0.0%
      - pass
    * - Pin sides
-     - ``tcc_top`` (placed)
+     - ``tcc_top``
      - ``ctx_out_data[97]`` to ``[99]`` at x 225.85 to 225.95 um, past the
        west third (225.81 um)
      - fail
-   * - Plain channels
-     - ``tcc_top`` (placed)
-     - 10.044 um between ``u_bank2`` and ``u_bank3``
+   * - Pin sides, routing layers, SRAM pairs, chains, channels
+     - all three
+     - every other pin on its edge, no wire above the level's top layer,
+       four facing pairs in each SRAM row, 8 or 9 chains stitched, no plain
+       channel over 10 um
+     - pass
+   * - Flat setup
+     - func at SS
+     - -285.9 ps, on the paths from the partitions' last chain flops to
+       ``scan_out`` (427 ps output delay in function mode)
      - fail
-   * - Scan chains
-     - ``tcc_top`` (placed)
-     - 9 chains stitched, chains 0 to 7 through all five partitions,
-       chain 8 of 82 APB flops, 16 synchronizer flops without scan
+   * - Flat hold
+     - both modes at FF
+     - -16.6 ps, on scan inputs of ``u_rx_response`` flops
+     - fail
+   * - Flat skew and insertion
+     - ``core_clk`` at SS and FF
+     - 58.7 ps and 515.2 ps at SS, 50.2 ps and 334.5 ps at FF
      - pass
 
-The utilization of both partitions is 56% at the floorplan and grows with
-the clock tree and timing repair, so the floorplan must be sized for the
-cells that the routed layout holds. Flat timing has not run yet, because it
-needs sign-off's parasitics of every level.
+The utilization of both partitions is 56% after global placement and grows
+with the clock tree and timing repair, so the floorplan must be sized for
+the cells that the routed layout holds.
 
 Limits of the checks
 --------------------
