@@ -57,6 +57,7 @@ ci:
 	$(SIGNOFF) run signoff/tcc_scanner.toml -j $(SIGNOFF_JOBS) --only lock,design --out $(BUILD)/signoff/ci.tcc_scanner
 	$(MAKE) gate-tcc_bank
 	$(MAKE) check-placed-tcc_bank
+	$(MAKE) check-negative
 	$(MAKE) equiv-tcc_bank EQUIV_NETLIST_tcc_bank=$(BUILD)/tcc_bank/pnr/2_place.v
 	$(MAKE) early
 

@@ -102,7 +102,6 @@ module tcc_bank
   logic [WAYS-1:0] way_valid;
   logic [WAYS-1:0] way_filling;
   logic [WAYS-1:0] way_resync;
-  logic [WAYS-1:0] way_slot;
   logic [WAYS-1:0] way_pinned;
   logic victim_found;
   logic [1:0] victim_way;
@@ -201,8 +200,6 @@ module tcc_bank
   logic context_leaving;
   logic tail_read;
   logic cancel_available;
-  logic start_pending;
-  logic [LINE_W-1:0] started_line;
   logic slot_taken;
   logic [LINE_W-1:0] slot_line;
 
@@ -213,11 +210,6 @@ module tcc_bank
 
   // wake waiting misses on events that can give them a victim
   assign wake = pin_decrement || retire || fill_done || update_finished || ev_write_back || (rs_valid && rs_ready);
-
-  // mark lines of the set with an outstanding start
-  for (genvar w = 0; w < WAYS; w++) begin : g_started
-    assign way_starting[w] = start_pending && started_line == {read_set, 2'(w)};
-  end
 
   tcc_bank_tags u_tags (
     .clk(clk),
@@ -248,7 +240,6 @@ module tcc_bank
     .way_valid(way_valid),
     .way_filling(way_filling),
     .way_resync(way_resync),
-    .way_slot(way_slot),
     .way_pinned(way_pinned),
     .victim_found(victim_found),
     .victim_way(victim_way),
@@ -267,6 +258,7 @@ module tcc_bank
     .hit_line(result_line),
     .hit_dirty(hit_dirty),
     .hit_resync(hit_resync),
+    .hit_slot(result_slot),
     .fill_done(fill_done),
     .fill_line(fill_write_line),
     .fill_resync(fill_resync),
@@ -349,7 +341,6 @@ module tcc_bank
     .way_valid(way_valid),
     .way_filling(way_filling),
     .way_resync(way_resync),
-    .way_slot(way_slot),
     .victim_found(victim_found),
     .victim_way(victim_way),
     .victim_valid(victim_valid),
@@ -384,7 +375,6 @@ module tcc_bank
     .result_seq(result_seq),
     .result_next(result_next),
     .result_resync(result_resync),
-    .result_slot(result_slot),
     .ev_hit(ev_hit),
     .ev_miss(ev_miss),
     .ev_evict(ev_evict)
@@ -543,16 +533,16 @@ module tcc_bank
   tcc_bank_resync u_resync (
     .clk(clk),
     .rst_local_n(rst_local_n),
+    .set(read_set),
+    .victim_way(victim_way),
+    .allocate(allocate),
     .cancel(cancel),
     .cancel_conn(victim_conn),
-    .allocate(allocate),
-    .allocate_line(compare_line),
     .cancel_available(cancel_available),
+    .way_starting(way_starting),
     .start_wanted(start_wanted),
     .start_conn(result_conn),
     .start_line(result_line),
-    .start_pending(start_pending),
-    .started_line(started_line),
     .rs_valid(rs_valid),
     .rs_ready(rs_ready),
     .rs_cancel(rs_cancel),

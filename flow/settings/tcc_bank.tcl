@@ -23,8 +23,8 @@ set pin_hor_layers {M4}
 set pin_min_tracks 2
 set core_margin 0.54
 set repair_growth 0.04
-# SRAM origins on the site grid, and on the M4 pitch for their M4 pins
-set macro_snap {0.054 0.048}
+# SRAM origins on the M4 pitch for their M4 pins; back-to-back pairs abut exactly
+set macro_snap {0.001 0.048}
 set floorplan_settings {macro_snap core_margin utilization repair_growth pin_channels tag_channel row_gap north_strip_min macro_halo pin_layers pin_min_tracks}
 
 # power grid

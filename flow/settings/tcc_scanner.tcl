@@ -14,8 +14,8 @@ set pin_layers {M3 M5}
 set pin_hor_layers {M4}
 set pin_min_tracks 2
 set repair_growth 0.03
-# register file origin on the site grid, and on the M4 pitch for its M4 pins
-set macro_snap {0.054 0.048}
+# register file origin on the M4 pitch for its M4 pins
+set macro_snap {0.001 0.048}
 set floorplan_settings {macro_snap core_margin utilization repair_growth aspect macro_halo pin_layers pin_min_tracks}
 
 # power grid

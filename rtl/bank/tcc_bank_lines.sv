@@ -16,7 +16,6 @@ module tcc_bank_lines
   output logic [WAYS-1:0] way_valid,
   output logic [WAYS-1:0] way_filling,
   output logic [WAYS-1:0] way_resync,
-  output logic [WAYS-1:0] way_slot,
   output logic [WAYS-1:0] way_pinned,
   output logic victim_found,
   output logic [1:0] victim_way,
@@ -39,6 +38,7 @@ module tcc_bank_lines
   input  logic [LINE_W-1:0] hit_line,
   input  logic hit_dirty,
   input  logic hit_resync,
+  output logic hit_slot,
 
   // fill completion
   input  logic fill_done,
@@ -57,11 +57,17 @@ module tcc_bank_lines
   logic [LINES-1:0] line_dirty;
   logic [LINES-1:0] line_resync;
   logic [LINES-1:0] line_slot;
-  logic [4:0] line_pin [LINES];
-  logic [2:0] lru [SETS];
+  logic [SETS-1:0][WAYS-1:0][4:0] line_pin;
+  logic [SETS-1:0][2:0] lru;
 
-  logic [4:0] way_pin [WAYS];
-  logic [4:0] pin_next [WAYS];
+  logic [SETS-1:0][WAYS-1:0] valid_by_set;
+  logic [SETS-1:0][WAYS-1:0] filling_by_set;
+  logic [SETS-1:0][WAYS-1:0] dirty_by_set;
+  logic [SETS-1:0][WAYS-1:0] resync_by_set;
+  logic [SETS-1:0][WAYS-1:0] slot_by_set;
+
+  logic [WAYS-1:0][4:0] way_pin;
+  logic [WAYS-1:0][4:0] pin_next;
   logic [LINE_W-1:0] decide_line;
   logic [LINES-1:0] decided;
   logic [LINES-1:0] counted;
@@ -81,14 +87,21 @@ module tcc_bank_lines
     touched = {way[1] ? !way[0] : order[2], way[1] ? order[1] : !way[0], !way[1]};
   endfunction
 
+  // view the flags by set
+  assign valid_by_set = line_valid;
+  assign filling_by_set = line_filling;
+  assign dirty_by_set = line_dirty;
+  assign resync_by_set = line_resync;
+  assign slot_by_set = line_slot;
+
   // read the set
+  assign way_valid = valid_by_set[set];
+  assign way_filling = filling_by_set[set];
+  assign way_resync = resync_by_set[set];
+  assign way_pin = line_pin[set];
+
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      way_valid[w] = line_valid[{set, 2'(w)}];
-      way_filling[w] = line_filling[{set, 2'(w)}];
-      way_resync[w] = line_resync[{set, 2'(w)}];
-      way_slot[w] = line_slot[{set, 2'(w)}];
-      way_pin[w] = line_pin[{set, 2'(w)}];
       way_pinned[w] = way_pin[w] != 5'd0;
     end
   end
@@ -97,7 +110,7 @@ module tcc_bank_lines
   // choice off the path from the compare cycle's set to the line flags it writes.
   always_comb begin
     for (int i = 0; i < LINES; i++) begin
-      line_free[i] = line_pin[i] == 5'd0 && !line_filling[i] && !waiting_lines[i] && !(holding && holding_line == LINE_W'(i));
+      line_free[i] = line_pin[i / WAYS][i % WAYS] == 5'd0 && !line_filling[i] && !waiting_lines[i] && !(holding && holding_line == LINE_W'(i));
     end
     for (int v = 0; v < SETS; v++) begin
       logic [3:0] free;
@@ -107,10 +120,14 @@ module tcc_bank_lines
       set_found[v] = free != 4'b0000;
       set_victim[v][1] = upper;
       set_victim[v][0] = upper ? (lru[v][2] ? free[3] : !free[2]) : (lru[v][1] ? free[1] : !free[0]);
-      set_victim_flags[v] = {line_valid[{5'(v), set_victim[v]}], line_dirty[{5'(v), set_victim[v]}],
-                             line_resync[{5'(v), set_victim[v]}], line_slot[{5'(v), set_victim[v]}]};
+      set_victim_flags[v] = {valid_by_set[v][set_victim[v]], dirty_by_set[v][set_victim[v]],
+                             resync_by_set[v][set_victim[v]], slot_by_set[v][set_victim[v]]};
     end
   end
+
+  // Read the hit's slot flag in its result cycle rather than its compare cycle, so that a
+  // slot taken in between holds back a second start.
+  assign hit_slot = line_slot[hit_line];
 
   assign victim_found = set_found[set];
   assign victim_way = set_victim[set];
@@ -183,13 +200,11 @@ module tcc_bank_lines
   // update the pin counts
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
-      for (int i = 0; i < LINES; i++) begin
-        line_pin[i] <= '0;
-      end
+      line_pin <= '0;
     end else begin
       for (int i = 0; i < LINES; i++) begin
         if (counted[i]) begin
-          line_pin[i] <= pin_next[i % WAYS];
+          line_pin[i / WAYS][i % WAYS] <= pin_next[i % WAYS];
         end
       end
     end
@@ -198,9 +213,7 @@ module tcc_bank_lines
   // mark the way used by a hit or a fill as the newest
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
-      for (int s = 0; s < SETS; s++) begin
-        lru[s] <= '0;
-      end
+      lru <= '0;
     end else if (touch) begin
       lru[set] <= touched(lru[set][2:1], decide_way);
     end else if (fill_done) begin

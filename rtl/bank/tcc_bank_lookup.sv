@@ -43,7 +43,6 @@ module tcc_bank_lookup
   input  logic [WAYS-1:0] way_valid,
   input  logic [WAYS-1:0] way_filling,
   input  logic [WAYS-1:0] way_resync,
-  input  logic [WAYS-1:0] way_slot,
   input  logic victim_found,
   input  logic [1:0] victim_way,
   input  logic victim_valid,
@@ -82,7 +81,6 @@ module tcc_bank_lookup
   output logic [SEQ_W-1:0] result_seq,
   output logic [SEQ_W-1:0] result_next,
   output logic result_resync,
-  output logic result_slot,
 
   // event pulses
   output logic ev_hit,
@@ -206,7 +204,6 @@ module tcc_bank_lookup
     result_seq <= compare_seq;
     result_next <= compare_seq + SEQ_W'(compare_len);
     result_resync <= way_resync[hit_way];
-    result_slot <= way_slot[hit_way];
   end
 
 endmodule

@@ -124,18 +124,27 @@ module tcc_bank_miss_table
       for (int e = 0; e < ENTRIES; e++) begin
         if (inserted[e]) begin
           entry_valid[e] <= 1'b1;
-          entry_eng[e] <= lookup_eng;
-          entry_has_line[e] <= insert_has_line;
-          entry_way[e] <= insert_way;
-          entry_filled[e] <= insert_filled || insert_fill_match;
         end else if (retired[e]) begin
           entry_valid[e] <= 1'b0;
-        end else if (placed[e]) begin
+        end
+      end
+    end
+  end
+
+  // Write the filled flag in every cycle, because holding it under an enable between two
+  // conditions gives the equivalence reference an undefined case.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (inserted[e]) begin
+        entry_eng[e] <= lookup_eng;
+        entry_has_line[e] <= insert_has_line;
+        entry_way[e] <= insert_way;
+        entry_filled[e] <= insert_filled || insert_fill_match;
+      end else begin
+        entry_filled[e] <= !placed[e] && (entry_filled[e] || (fill_match[e] && entry_has_line[e]));
+        if (placed[e]) begin
           entry_has_line[e] <= 1'b1;
           entry_way[e] <= place_way;
-          entry_filled[e] <= 1'b0;
-        end else if (fill_match[e] && entry_has_line[e]) begin
-          entry_filled[e] <= 1'b1;
         end
       end
     end

@@ -6,19 +6,19 @@ module tcc_bank_resync
   input  logic clk,
   input  logic rst_local_n,
 
-  // cancel for an evicted line, at the end of its compare cycle
+  // eviction and cancel in the compare cycle
+  input  logic [4:0] set,
+  input  logic [1:0] victim_way,
+  input  logic allocate,
   input  logic cancel,
   input  logic [CONN_W-1:0] cancel_conn,
-  input  logic allocate,
-  input  logic [LINE_W-1:0] allocate_line,
   output logic cancel_available,
+  output logic [WAYS-1:0] way_starting,
 
   // start from an RX hit in its result cycle
   input  logic start_wanted,
   input  logic [CONN_W-1:0] start_conn,
   input  logic [LINE_W-1:0] start_line,
-  output logic start_pending,
-  output logic [LINE_W-1:0] started_line,
 
   // to the scanner and back
   output logic rs_valid,
@@ -34,14 +34,108 @@ module tcc_bank_resync
   output logic ev_rs_start
 );
 
+  localparam int QUEUE = 4;
+  localparam int POINTER_W = $clog2(QUEUE);
+
+  logic [QUEUE-1:0] used;
+  logic [QUEUE-1:0] queued;
+  logic [QUEUE-1:0][CONN_W-1:0] queue_conn;
+  logic [QUEUE-1:0][1:0] queue_way;
+  logic [QUEUE-1:0][LINE_W-1:0] queue_line;
+  logic [POINTER_W-1:0] head;
+  logic [POINTER_W-1:0] tail;
+  logic [LINE_W-1:0] victim_line;
+  logic [LINE_W-1:0] head_line;
+  logic known;
+  logic push;
+  logic send;
+  logic pop;
+
   logic outstanding;
   logic line_kept;
-  logic start;
+  logic start_pending;
+  logic [LINE_W-1:0] started_line;
   logic answer_valid;
   logic answer_taken;
 
-  assign cancel_available = !rs_valid;
-  assign start = start_wanted && !rs_valid && !outstanding;
+  // line of each entry
+  for (genvar e = 0; e < QUEUE; e++) begin : g_line
+    assign queue_line[e] = {queue_conn[e][6:2], queue_way[e]};
+  end
+
+  assign victim_line = {set, victim_way};
+  assign head_line = queue_line[head];
+  assign start_pending = outstanding && line_kept;
+
+  // Queue a start unless its line has one queued or outstanding. A start that finds the
+  // queue full is dropped, and its flow, still in resync without a slot, asks again on its
+  // next RX lookup.
+  always_comb begin
+    known = start_pending && started_line == start_line;
+    for (int e = 0; e < QUEUE; e++) begin
+      if (queued[e] && queue_line[e] == start_line) begin
+        known = 1'b1;
+      end
+    end
+  end
+
+  assign push = start_wanted && !known && !used[tail];
+
+  // send the head, or skip it once its line has left
+  assign send = queued[head] && !rs_valid && !outstanding;
+  assign pop = send || (used[head] && !queued[head]);
+
+  // Leave the port to a cancel only in a cycle without a send, and count the head being sent
+  // as outstanding, so that evicting its line waits for the port and then cancels the start.
+  assign cancel_available = !rs_valid && !send;
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_starting
+    assign way_starting[w] = (start_pending && started_line == {set, 2'(w)})
+                             || (send && head_line == {set, 2'(w)});
+  end
+
+  // move the pointers; QUEUE is a power of two
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
+      head <= '0;
+      tail <= '0;
+    end else begin
+      head <= head + POINTER_W'(pop);
+      tail <= tail + POINTER_W'(push);
+    end
+  end
+
+  // fill and empty the entries, dropping an evicted line's start
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
+      used <= '0;
+      queued <= '0;
+    end else begin
+      for (int e = 0; e < QUEUE; e++) begin
+        if (push && tail == POINTER_W'(e)) begin
+          used[e] <= 1'b1;
+          queued[e] <= 1'b1;
+        end else begin
+          if (pop && head == POINTER_W'(e)) begin
+            used[e] <= 1'b0;
+            queued[e] <= 1'b0;
+          end
+          if (allocate && queue_line[e] == victim_line) begin
+            queued[e] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < QUEUE; e++) begin
+      if (push && tail == POINTER_W'(e)) begin
+        queue_conn[e] <= start_conn;
+        queue_way[e] <= start_line[1:0];
+      end
+    end
+  end
 
   // load the output register
   always_ff @(posedge clk) begin
@@ -50,7 +144,7 @@ module tcc_bank_resync
       ev_rs_start <= 1'b0;
     end else begin
       ev_rs_start <= rs_valid && rs_ready && !rs_cancel;
-      if (cancel || start) begin
+      if (cancel || send) begin
         rs_valid <= 1'b1;
       end else if (rs_ready) begin
         rs_valid <= 1'b0;
@@ -59,9 +153,9 @@ module tcc_bank_resync
   end
 
   always_ff @(posedge clk) begin
-    if (cancel || start) begin
+    if (cancel || send) begin
       rs_cancel <= cancel;
-      rs_conn <= cancel ? cancel_conn : start_conn;
+      rs_conn <= cancel ? cancel_conn : queue_conn[head];
     end
   end
 
@@ -82,31 +176,31 @@ module tcc_bank_resync
     if (!rst_local_n) begin
       outstanding <= 1'b0;
       line_kept <= 1'b0;
-    end else if (start) begin
+    end else if (send) begin
       outstanding <= 1'b1;
       line_kept <= 1'b1;
     end else begin
       if (answer_valid) begin
         outstanding <= 1'b0;
       end
-      if (allocate && allocate_line == started_line) begin
+      if (allocate && victim_line == started_line) begin
         line_kept <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      started_line <= start_line;
+    if (send) begin
+      started_line <= head_line;
     end
   end
 
-  assign start_pending = outstanding && line_kept;
   assign slot_taken = answer_valid && answer_taken && start_pending;
   assign slot_line = started_line;
 
-  // check that a cancel never meets a start or a busy port
-  assert property (@(posedge clk) disable iff (!rst_local_n) !(cancel && start));
-  assert property (@(posedge clk) disable iff (!rst_local_n) cancel |-> !rs_valid);
+  // Check that a cancel never meets a send or a busy port, once the reset has acted. The
+  // reset is compared by case equality so that the checks rest while it is still unknown.
+  assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1) !(cancel && send));
+  assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1) cancel |-> !rs_valid);
 
 endmodule
