@@ -8,7 +8,7 @@ SIGNOFF_JOBS ?= 4
 
 export BUILD
 
-.PHONY: all test ci model signoff handoff clean
+.PHONY: all test model clean
 
 all: handoff
 
@@ -62,3 +62,19 @@ ci:
 	$(MAKE) early
 
 .PHONY: early early-tcc_bank early-tcc_scanner early-tcc_top ci
+
+# hand-off views of both revisions
+handoff: pnr views-tcc_bank views-tcc_scanner eco
+
+# Rebuild every level and the ECO, then run sign-off at every level and the
+# project checks. Every run is made even when an earlier one fails, and the
+# target fails if any did.
+signoff: handoff
+	@status=0; \
+	for config in tcc_bank tcc_scanner tcc_top tcc_top_eco; do \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	$(MAKE) checks || status=1; \
+	exit $$status
+
+.PHONY: handoff signoff

@@ -59,3 +59,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after global placement"
+
+# ports that the specification leaves unused in the bank
+[[allow]]
+what = "unread_input"
+names = ["ans_conn", "upd_conn[0]", "upd_conn[1]", "upd_flags[1]", "upd_flags[2]", "upd_flags[3]"]
+reason = "a bank keeps one resync start outstanding and knows its line, so the answer's connection ID is not needed; upd_conn[1:0] is the bank's own number; update flag bits 3 to 1 are reserved"
+
+[[allow]]
+what = "constant_output"
+names = ["rsp_side[21*]", "rsp_side[22*]", "rsp_side[23*]", "rsp_side[24*]", "rsp_side[25*]"]
+reason = "sideband bits 255 to 210 are zero by the specification"

@@ -64,3 +64,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after global placement"
+
+# ports that the specification leaves unused in the scanner
+[[allow]]
+what = "unread_input"
+names = ["pay_sop", "pay_eop"]
+reason = "the scanner places payload bytes by their sequence numbers, so the segment marks are not used"

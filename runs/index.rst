@@ -1,0 +1,75 @@
+Runs
+====
+
+Each row is a run that decided something. Slack figures are in ps; a layout
+stage's figures are the router's own estimate at the slow corner (setup) and
+the fast corner (hold), and a sign-off figure is marked as such. Overflow is
+the global router's count of tracks over the adjusted capacity. Area is the
+standard-cell area of the level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`synthesis-1`
+     - all
+     - synthesis
+     - +3.5 / +5.3 / +4.4 (estimate)
+     - 0
+     -
+     -
+     -
+     - 3,310 / 3,776 / 3,720
+   * - :doc:`bank-1`
+     - tcc_bank
+     - final
+     - -10.5
+     - -74.8
+     - -20.3
+     - 2,802 at global route
+     - 0
+     - 4,089
+   * - :doc:`bank-1` (sign-off, timing and layout groups)
+     - tcc_bank
+     - sign-off
+     - met
+     - 0
+     - -29.1 (FF)
+     -
+     - 0 router markers
+     - 4,089
+   * - :doc:`scanner-1`
+     - tcc_scanner
+     - final
+     - +50.2
+     - 0
+     - -5.1
+     - 5
+     - 0
+     - 4,633
+   * - :doc:`scanner-1` (sign-off, timing and layout groups)
+     - tcc_scanner
+     - sign-off
+     - -90.5 (scan_out, func)
+     - -109.4
+     - met
+     -
+     - 0 router markers
+     - 4,633
+   * - :doc:`top-1`
+     - tcc_top
+     - final
+     - +123.2
+     - 0
+     - -46.9
+     - 15,645 at global route
+     - 0
+     - 8,041
