@@ -8,6 +8,7 @@ synth_run = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(foreach box,$(4),-blackbox
 # layout, as $(call pnr_run,SCRIPT,LOG), each script setting its own thread count
 PNR := laypnr
 PNR_FLAGS := -no_init -exit
+PNR_HOOK := tools/pnr_hook.tcl
 pnr_run = $(PNR) $(PNR_FLAGS) $(1) > $(2) 2>&1 || (tail -40 $(2); exit 1)
 
 # four-state simulation, as $(SIM_CMD) -f FILELIST --top TOP --seed N [+PLUSARGS], exit 1 on $error
