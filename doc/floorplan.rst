@@ -3,17 +3,19 @@ Floorplan
 
 The layout is built bottom up. The cache bank and the resync scanner are
 hardened partitions that route on M1 to M6 and hand the top a LEF abstract and
-one Liberty view a corner. The top places four banks and one scanner, routes
-on M1 to M7 and holds the response crossbar, the dispatchers, the context link
-and the APB slave. Every size below is worked out by the floorplan scripts from
-the synthesized netlist and the macro abstracts, so a new netlist gives a new
-outline without an edit. The figures come from the layout run on the netlists
-of 25 December (bank 19,609 cells, scanner 25,166 cells, top 24,468 cells).
+one Liberty view a corner. The top places four banks and one scanner, routes on
+M1 to M7 and holds the dispatchers, the response crossbar, the context link and
+the APB slave. Every size below is worked out by the floorplan scripts from the
+synthesized netlist and the macro abstracts, so a new netlist gives a new
+outline without an edit. The figures come from the last layout run of 25
+December, on the netlists of that day (bank 20,016 cells, scanner 25,166 cells,
+top 24,468 cells).
 
 Utilization is standard-cell area over core area less macro area. The floorplan
 sizes each partition so that the placed design sits at 56%. Placement adds a
-buffer on every port and about 3 to 4% of repair, measured on the first runs,
-so the script counts those in before it divides by 0.56.
+buffer on every port and some repair, 3% of the cell area in the scanner and 4%
+in the bank on the first runs, so the scripts count both in before they divide
+by 0.56.
 
 Cache bank
 ----------
@@ -21,7 +23,7 @@ Cache bank
 Size
 ~~~~
 
-The bank is as wide as its two SRAM rows and as tall as the area asks for.
+The bank is as wide as its SRAM columns and as tall as the area asks for.
 
 .. list-table::
    :header-rows: 1
@@ -30,14 +32,14 @@ The bank is as wide as its two SRAM rows and as tall as the area asks for.
      - Value
      - Source
    * - Standard cells after the scan swap
-     - 3,309.8 um2
-     - netlist, 5,529 flops swapped to SDFH
+     - 3,386.7 um2
+     - netlist, 5,644 flops swapped to SDFH
    * - Expected once placed
-     - 3,587.6 um2
+     - 3,667.6 um2
      - 1,995 port buffers and 4% repair
    * - Free area at 56%
-     - 6,406.5 um2
-     - 3,587.6 / 0.56
+     - 6,549.3 um2
+     - 3,667.6 / 0.56
    * - Macros
      - 14,261.2 um2
      - 8 x 256x128, 8 x 128x64, 2 x 32x46
@@ -45,40 +47,42 @@ The bank is as wide as its two SRAM rows and as tall as the area asks for.
      - 158.004 um
      - 8 x 16.72 um of SRAM and pin channels of 5, 7, 7 and 5 um
    * - Core height
-     - 130.950 um
-     - (6,406.5 + 14,261.2) / 158.004, rounded up to a row
+     - 131.760 um
+     - (6,549.3 + 14,261.2) / 158.004, rounded up to a row
    * - North strip
-     - 24.390 um
+     - 25.200 um
      - core height less 84 + 21.6 um of SRAM rows and two 0.48 um gaps
    * - Die
-     - 159.084 x 132.030 um
+     - 159.084 x 132.840 um
      - core and a 0.54 um margin all round
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
 The eight key SRAMs stand in a row on the south edge, in four pairs. In each
-pair the western SRAM is mirrored (MY) and the eastern one is not (R0), so the
-read, write and address pins of both face a pin channel between them. Pairs
-stand back to back, which costs no channel where no pins are. Key SRAM k
-carries response bits 128k to 128k+127, so pair p reads response bits 256p to
-256p+255 into its channel.
+pair the western SRAM is mirrored (MY) and the eastern one is not (R0), so that
+the pins of both face a pin channel between them. Pairs stand back to back and
+abut, since no pins are there. Key SRAM k carries response bits 128k to
+128k+127, so pair p reads response bits 256p to 256p+255 into its channel.
 
 The eight state SRAMs stand above the key SRAMs with the same pairing and the
-same channels, 0.48 um higher so that wires can reach the lowest state pins
+same channels, 0.48 um higher, so that wires can reach the lowest state pins
 (with the rows touching, every channel mouth kept one M4 spacing fault). The two
 middle channels are 7 um wide and the outer ones 5 um: the middle pairs hold
 state SRAMs 2 to 5, which the record-advance updates write, and they sit under
-the control pins, so their mouths carry most of the traffic into the strip.
+most of the control pins, so their mouths carry most of the traffic into the
+strip. The SRAM origins lie on the M4 pitch, which puts their M4 pins on
+tracks.
 
 The tag SRAMs face each other across a 3 um channel on top of the middle of the
 state row, under the issue pins, because they sample ``iss_valid`` and the set
 straight from the pins. Everything else is placed by the timing-driven placer
 in the north strip and the channels. About two thirds of the output register
 lands in the key channels beside the read pins without a fence. Fencing all of
-it into the lower channel halves, and the write-back buffer into the upper
-halves, was tried and overflowed global routing, because every write-back bit
-then crosses the top of the key row twice.
+it into the lower channel halves, with the write-back buffer in the upper
+halves, was tried and overflowed global routing badly: the response bits then
+squeeze through the upper channel halves, and every write-back bit crosses the
+top of the key row twice.
 
 Pins
 ~~~~
@@ -86,21 +90,23 @@ Pins
 Every bank pin is on the north edge, on M3 and M5, two tracks apart. Response
 data and sideband bits are held to the span of the SRAM pair that reads them.
 The issue, fill, update, write-back queue, resync, event and scan pins may use
-the whole edge, and the pin placer puts each near its logic. The pin order that
-was used is written to ``pin_order.csv`` beside the databases.
+the whole edge, and the pin placer puts each near its logic. Holding these 761
+pins to a 63 um stretch in the middle, as first tried, doubled the overflow of
+global routing. The pin groups that were used are written to ``pin_order.csv``
+and the pin positions to ``pin_placement.tcl`` beside the databases.
 
 Power grid
 ~~~~~~~~~~
 
 M1 and M2 carry the rails. M5 straps (0.12 um, a pair every 5.4 um) run
 north-south over the whole bank and join each SRAM's M4 supply pins, and M6
-straps (0.288 um, a pair every 10.8 um) run east-west and are the bank's supply
-pins. The M6 pitch was widened from 5.4 um after the first global routes showed
-most overflow on M6 over the SRAMs. With 1.5 mW in each 256x128 SRAM and 0.4 mW
-in each smaller one, the router's own solver puts the static drop at 0.98%
+straps (0.288 um, a pair every 5.4 um) run east-west and are the bank's supply
+pins. With 1.5 mW in each 256x128 SRAM and 0.4 mW in each smaller one, the
+router's own solver puts the static drop at 0.87% on VDD and 0.81% on VSS,
 against the bank's share of 1.2%, at the slow corner with default switching
-activity. This is an estimate, and signoff's figure with the workload's
-activity governs.
+activity. These are estimates, and signoff's figures with the workload's
+activity govern. An M6 pitch of 10.8 um was tried to free M6 tracks over the
+SRAMs, and raised the estimate to 1.27%.
 
 Clock tree
 ~~~~~~~~~~
@@ -108,22 +114,26 @@ Clock tree
 The tree is built for the flops alone with BUFx24, BUFx16f and BUFx12f, and
 clock wires are estimated on M5. The SRAM clock pins are taken off the clock
 before the tree is built, and each then gets a BUFx12 of its own fed from the
-net one level above the nearest leaf buffer. That gives the SRAMs the flops'
-latency without putting 25 fF on a leaf. The tree's own report gives 240 to
-261 ps of insertion delay and 21 ps of skew at the slow corner.
+net one level above the nearest leaf buffer. That gives the SRAMs about the
+flops' latency without putting 25 fF on a leaf. The tree's own report gives
+252 to 277 ps of insertion delay and 25 ps of skew at the slow corner. A tree
+of BUFx12, BUFx8 and BUFx4 was 25 ps slower, which the top's budget of 595 ps
+could not afford.
 
 Resync scanner
 --------------
 
 The scanner is square. Its 3,952.2 um2 of cells after the scan swap and 732
 port buffers come to 4,124.2 um2 once placed, which needs 7,364.6 um2 of free
-area at 56%. With the 234.1 um2 register file the core is 87.21 um square. The
-flow-state register file stands on the south edge in the middle, mirrored so
-that its pins face east towards the datapath. The 578 payload pins are on the
-east edge, where the payload tap enters the chip, and the 154 others are on the
-west edge, towards the banks and the top's arbiters. The grid and the clock
-tree are built as in the bank, with the register file's two clock pins on
-buffers of their own.
+area at 56%. With the 234.1 um2 register file the core is 87.21 um square and
+the die 88.29 um. The flow-state register file stands on the south edge in the
+middle, mirrored so that its pins face east towards the datapath. The 578
+payload pins are on the east edge, where the payload tap enters the chip, and
+the 154 others are on the west edge, towards the banks and the top's arbiters.
+Cells are placed with a site of padding on each side for room to reach their
+pins. The grid and the clock tree are built as in the bank, with the register
+file's two clock pins on buffers of their own. The tree's own report gives 192
+to 220 ps of insertion delay.
 
 Top
 ---
@@ -134,17 +144,26 @@ response buses across the die. Its height is the larger of two figures:
 
 * the horizontal wires that cross every vertical cut of the band, 2,576
   response bits and about 1,300 others, over the M4 and M6 tracks at 60% use,
-  which is 177.2 um;
-* the east edge, which takes the 578 payload pins beside the scanner and the
-  1,636 other RX pins above it, on M4 and M6 two tracks apart at 80% use,
-  which is 220.5 um.
+  which gives 177.2 um;
+* the east edge, which takes 40 um over bank 3 for its pins to fan out, the
+  scanner with its 578 payload pins beside it, a 10 um gap and the 1,288 RX
+  response pins above, on M4 and M6 two tracks apart at 80% use, which gives
+  226.6 um.
 
-The band is therefore 220.6 um, and the die 676.350 x 367.740 um, taller than
+The band is therefore 226.8 um and the die 677.430 x 375.840 um, taller than
 the first estimate of 335 um because of the RX pins. The scanner stands against
-the east edge directly above bank 3, clear of the north edge. The RX pins are on
-the east edge, the TX pins on the west edge, the context link and APB pins in
-the west third of the north edge, and the clock, reset, test and scan pins in
-the middle third.
+the east edge above bank 3. The RX lookup and update pins are on the east edge
+below the scanner and the RX response pins above it. The TX pins are on the
+west edge, the context link and APB pins in the west third of the north edge,
+and the clock, reset, test and scan pins in the middle third. The partitions
+are placed on a 0.144 by 0.192 um grid, which keeps their M3, M4, M5 and M6
+pins on the top's tracks.
+
+The placer keeps its cell density to 15% in the 40 um strip over the bank pins
+during global placement. Without that limit the response logic gathered along
+the foot of the band, and 4% of the die was over capacity in global routing,
+against 0.2% with it. Signal wires are kept off M7 over the partitions, whose
+timing views count on nothing over them.
 
 The top's grid has M1 and M2 rails and M5 and M6 straps in the band, and M7
 straps (0.544 um, a pair every 10.8 um) over the whole die, which are the top's
@@ -154,6 +173,11 @@ default arrays break the via spacing rule there. The clock enters on the north
 edge. The tree builder takes each partition's clock pin as a sink with the
 insertion delay of its timing view, so the top's own flops are balanced to the
 partitions' flops.
+
+The router's own repair buffers wires among hardened blocks against crosstalk,
+which no limit of this design asks for. At the top it added 52,000 buffers at
+global routing and left setup 490 ps short, so a setting kept with the tool
+files turns it off.
 
 Flow
 ----
@@ -174,7 +198,8 @@ change, so a change to the clock tree settings restarts from the clock tree.
      - scan flop swap, outline, macros, rows and taps, power grid, pins
    * - place
      - ``2_place.odb``
-     - global placement, scan stitch, port buffers, repair, legalization
+     - global placement, scan stitch, port buffers, repair, legalization,
+       checks of the supplies and the constraints
    * - clock tree
      - ``3_cts.odb``
      - tree, SRAM clock buffers, constraints read again, setup repair
@@ -193,53 +218,83 @@ Then ``final.gds`` is merged from the kit's cell layouts, and for a partition
 corner in a session of its own from the function-mode constraints without
 their driving cells. The SRAMs have no layout and stay black boxes in the GDS.
 
+The place stage stops when a supply net is not joined in one piece or when the
+function-mode constraints, as written, leave an endpoint unconstrained, an
+unclocked register or a loop. Run on constraints with the fill port delays
+taken out, it stopped with 141 unconstrained endpoints and saved no database.
+
 The flow's copy of the function-mode constraints leaves ``scan_en`` free, so
 that hold on the scan paths is repaired with the rest, and leaves out setup
-from ``scan_en``, which only changes at the 10 ns shift clock. Hold is repaired
-once the clock wires are routed globally, not right after the tree, because
-the tree's latencies move by up to 45 ps between the placement estimate and
-the routed wires. The global router stops the flow on overflow. Gcell edges
-that only ate into the 25% headroom of the layer adjustment are counted in the
-route stage's log and do not stop it.
+from ``scan_en`` and through the scan ports, which only carry data at the 10 ns
+shift clock. Hold is repaired once the clock wires are routed globally, not
+right after the tree, because the tree's latencies move by up to 45 ps between
+the placement estimate and the routed wires, and the last repair, on extracted
+wires, keeps 10 ps of hold in hand. The global router stops the flow on
+overflow. Gcell edges that only ate into the 25% headroom of the layer
+adjustment are counted in the route stage's log and do not stop it.
 
 Results
 -------
 
-.. list-table:: Layout run of 25 December
+.. list-table:: Last layout run of 25 December, slow and fast corners, extracted wires
    :header-rows: 1
 
    * - Level
-     - Stage
      - Setup WNS (ps)
-     - TNS (ps)
+     - Setup TNS (ps)
      - Hold WNS (ps)
      - Router DRC
      - Placed / final utilization
+     - IR estimate VDD / VSS
    * - bank
-     - final
-     - +41.4
+     - -7.4
+     - -114.2
+     - -40.2
      - 0
-     - -34.2
-     - 0
-     - 55.9% / 63.4%
+     - 56.2% / 66.8%
+     - 0.87% / 0.81%
    * - scanner
-     - final
-     - +46.0
+     - +32.8
      - 0
-     - -6.5
+     - +5.0
      - 0
-     - 56.0% / 61.3%
+     - 56.0% / 61.9%
+     - 0.58% / 1.04%
+   * - top
+     - -1.5
+     - -1.5
+     - +9.4
+     - 0
+     - not held to 56%
+     - 0.61% / 0.63%
+
+Every failing bank endpoint lies on a path from the issue or update pins.
+Signoff's slack and electrical checks, run on these bank and scanner layouts,
+agree. The bank misses setup by 10.5 ps on 79 endpoints from ``upd_valid`` and
+the issue pins, and hold by 35 ps on 15 tag SRAM pins from ``iss_replay``, in
+both modes. Every other slack and electrical item passes. The scanner passes
+every slack and electrical item, with 39.9 ps of setup and 4.8 ps of hold in
+hand. The top was not run through signoff. At the top's
+slow corner the banks' clock pins see 258 to 264 ps and the scanner's 355 ps,
+and the top's flops 552 to 575 ps. With the banks' own 285 to 331 ps and the
+scanner's 192 to 238 ps of latest internal clock paths from their views, the
+latest register is clocked about 594 ps after the clock pin, just inside the
+595 ps limit.
 
 Open items
 ~~~~~~~~~~
 
-* Hold into the tag SRAMs from the issue pins misses by up to 34 ps at the fast
-  corner on 14 pins. The constraints give these inputs a minimum delay of 0 and
-  a maximum of 775 ps, and the SRAMs need 50 ps of hold. A hold buffer costs
-  about twice its fast-corner delay at the slow corner, so no delay fits both
-  checks. The path needs a minimum input delay from the top's side.
-* Utilization is 56% as placed but 61 to 63% at the end, mostly hold buffers.
+* Hold into the tag SRAMs from the issue pins misses by up to 40 ps at the fast
+  corner, and setup from the issue and update pins by up to 11 ps at the slow
+  corner. The constraints give these inputs a minimum delay of 0 and a maximum
+  of 775 ps, and the SRAMs need 50 ps of hold. A hold buffer costs about twice
+  its fast-corner delay at the slow corner, so no delay fits both checks. The
+  paths need a minimum input delay from the top's side, or a smaller maximum.
+* Utilization is 56% as placed but 62 to 67% at the end, mostly hold buffers.
   About 1,700 of the bank's hold buffers sit on scan paths between flops of
-  different clock gates.
+  different clock gates, which a chain order that keeps each clock gate's flops
+  together would spare.
 * The static IR figures are the router's estimates at the slow corner, not
-  signoff's.
+  signoff's. The top's figure leaves out the partitions' own drop.
+* Insertion delay and skew across the hierarchy are read from the views here,
+  not from flat timing.

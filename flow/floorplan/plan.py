@@ -10,10 +10,6 @@ def snap_up(value, step):
     return math.ceil(round(value / step, 6)) * step
 
 
-def snap_down(value, step):
-    return math.floor(round(value / step, 6)) * step
-
-
 def natural_key(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
@@ -31,8 +27,6 @@ class Inventory:
             data = json.load(handle)
         self.level = data["level"]
         self.cell_area = data["cell_area"]
-        self.cell_count = data["cell_count"]
-        self.flop_count = data["flop_count"]
         self.site_width = data["site_width"]
         self.port_buffer_area = data["port_buffer_area"]
         self.row_height = data["row_height"]

@@ -1,4 +1,3 @@
-#!/usr/bin/env python3
 # Cache bank floorplan
 
 import sys
@@ -91,19 +90,19 @@ def main(inventory_path, plan_path, order_path):
 
     # give each pair the response bits that it reads, and let the rest go where their logic is
     pair_pins = [[] for _ in columns]
-    middle_pins = []
+    control_pins = []
     for port in inventory.ports:
         name, index = bit_of(port["name"])
         pair = response_pair(name, index) if index is not None else None
         if pair is None:
-            middle_pins.append(port["name"])
+            control_pins.append(port["name"])
         else:
             pair_pins[pair].append(port["name"])
     for pair, (left, channel_left, right) in enumerate(columns):
         plan.pins("pair%d" % pair, pair_pins[pair], "top", left, right + key_width)
-    plan.pins("control", middle_pins, "top", 0.0, width)
+    plan.pins("control", control_pins, "top", 0.0, width)
     plan.say("%d pins over the whole edge, %s over the pairs"
-             % (len(middle_pins), "/".join(str(len(pins)) for pins in pair_pins)))
+             % (len(control_pins), "/".join(str(len(pins)) for pins in pair_pins)))
 
     plan.write(plan_path, order_path)
 

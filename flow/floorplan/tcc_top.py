@@ -1,4 +1,3 @@
-#!/usr/bin/env python3
 # Top-level floorplan
 
 import sys
@@ -69,9 +68,9 @@ def main(inventory_path, plan_path, order_path):
     bank_top = edge_space + bank_height
     plan.blockage((0.0, bank_top, width, bank_top + escape), inventory.setting("escape_density"))
 
-    # payload beside the scanner, RX responses above it and RX lookups and updates
-    # below it, TX edge west,
-    # link and APB in the west third of the north edge, scan and clock in the middle third
+    # RX payload beside the scanner, RX responses above it and RX lookups and updates
+    # below it, TX on the west edge, link and APB in the west third of the north
+    # edge, and scan, clock and reset in its middle third
     band_bottom = edge_space + bank_height + gap
     groups = {
         "payload": ("right", scanner_y, scanner_y + scanner["height"], ("rx_pay_",)),

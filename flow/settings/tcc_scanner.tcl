@@ -50,6 +50,6 @@ set setup_margin 10
 set hold_margin 5
 
 # detailed routing
-# The last repair runs on extracted wires and keeps more hold slack in hand,
-# because rerouting its own changes moves hold by a few ps.
-set route_hold_margin 10
+# The last repair runs on extracted wires and keeps only 2 ps of hold in hand,
+# since at 10 ps it added 1,700 hold buffers to the bank.
+set route_hold_margin 2

@@ -9,9 +9,9 @@ global_connect
 check_placement
 
 # extract and time each corner
-set_extraction_rules_file $rc_rules
 extract_parasitics -ext_model_file $rc_rules
 write_spef $pnr_dir/final.spef
+read_spef $pnr_dir/final.spef
 report_stage 6_final
 report_clock_skew
 report_clock_latency
