@@ -33,7 +33,10 @@ set core [at_mean_arrival core_clk]
 
 # issue slot, whose valid and set index reach the tag SRAMs unregistered
 set_input_delay {*}$core -max 775 [get_ports -filter "direction == input" iss_*]
-set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" iss_*]
+# The issue and update pins reach the tag SRAMs with little logic, and the SRAMs
+# need 50 ps of hold. The top's register and wire before these pins give at
+# least 50 ps, which the top's own hold check at the bank's pins holds it to.
+set_input_delay {*}$core -min 50 [get_ports -filter "direction == input" iss_*]
 set_output_delay {*}$core -max 775 [get_ports {req_replay req_replay_eng stop}]
 set_output_delay {*}$core -min 0 [get_ports {req_replay req_replay_eng stop}]
 
@@ -47,7 +50,7 @@ set_output_delay {*}$core -min 0 [get_ports rsp_*]
 
 # updates and confirmations
 set_input_delay {*}$core -max 775 [get_ports -filter "direction == input" upd_*]
-set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" upd_*]
+set_input_delay {*}$core -min 50 [get_ports -filter "direction == input" upd_*]
 set_output_delay {*}$core -max 775 [get_ports upd_ready]
 set_output_delay {*}$core -min 0 [get_ports upd_ready]
 

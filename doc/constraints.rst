@@ -123,6 +123,14 @@ out.
 Partition budgets
 -----------------
 
+The bank's issue and update inputs reach the tag SRAMs through little logic,
+and the SRAMs need 50 ps of hold at every corner. With a minimum input delay of
+0 ps no buffer fits both the 50 ps of hold at the fast corner and the setup
+budget at the slow one, so these inputs carry a minimum delay of 50 ps. The
+top's register and wire before the bank's pins supply it, and the top's hold
+check at the bank's pins, which reads the bank's timing view, holds the top to
+it.
+
 The partitions' budgets are derived from the hit path (design specification,
 section Hit path). Its two long paths, from the top's lookup register to a
 bank's tag SRAMs (E1 to E2) and from a bank's output register to the top's

@@ -19,10 +19,17 @@ sdc = ["constraints/tcc_bank.shift.sdc"]
 # port budgets, derived in the constraints document
 # The scan ports carry data only in shift mode, so they have no function-mode budget.
 [[timing.port]]
-name = ["rst_n", "iss_*", "req_replay*", "stop", "fill_*", "rsp_*", "upd_*", "wbq_*", "rs_*", "ans_*", "ev_*"]
+name = ["rst_n", "req_replay*", "stop", "fill_*", "rsp_*", "upd_ready", "wbq_*", "rs_*", "ans_*", "ev_*"]
 modes = ["func"]
 input_ns = [0.0, 0.775]
 output_ns = [0.0, 0.775]
+
+# The issue and update inputs carry a minimum delay from the top's side, for
+# the tag SRAMs' hold.
+[[timing.port]]
+name = ["iss_*", "upd_valid", "upd_dir", "upd_confirm", "upd_conn", "upd_rec_seq", "upd_next_hdr", "upd_offset", "upd_ghash", "upd_flags"]
+modes = ["func"]
+input_ns = [0.05, 0.775]
 
 [[timing.port]]
 name = ["*"]
