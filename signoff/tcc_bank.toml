@@ -31,6 +31,13 @@ name = ["iss_*", "upd_valid", "upd_dir", "upd_confirm", "upd_conn", "upd_rec_seq
 modes = ["func"]
 input_ns = [0.05, 0.775]
 
+# The scan ports carry no data in function mode, and take the whole period there.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]

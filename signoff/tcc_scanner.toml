@@ -29,6 +29,13 @@ modes = ["func"]
 input_ns = [0.0, 0.775]
 output_ns = [0.0, 0.775]
 
+# The scan ports carry no data in function mode, and take the whole period there.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]

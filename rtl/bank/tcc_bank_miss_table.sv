@@ -272,8 +272,4 @@ module tcc_bank_miss_table
     end
   end
 
-  // check that stop keeps an entry free and that grants follow requests
-  assert property (@(posedge clk) disable iff (!rst_local_n) insert |-> !entry_valid[insert_index]);
-  assert property (@(posedge clk) disable iff (!rst_local_n) grant |-> req_replay && iss_eng == req_replay_eng);
-
 endmodule

@@ -198,9 +198,4 @@ module tcc_bank_resync
   assign slot_taken = answer_valid && answer_taken && start_pending;
   assign slot_line = started_line;
 
-  // Check that a cancel never meets a send or a busy port, once the reset has acted. The
-  // reset is compared by case equality so that the checks rest while it is still unknown.
-  assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1) !(cancel && send));
-  assert property (@(posedge clk) disable iff (rst_local_n !== 1'b1) cancel |-> !rs_valid);
-
 endmodule

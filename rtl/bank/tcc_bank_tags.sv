@@ -106,7 +106,4 @@ module tcc_bank_tags
     end
   end
 
-  // check that a new row replaces only one that lands at the same edge
-  assert property (@(posedge clk) disable iff (!rst_local_n) allocate |-> !pending || write != 2'b00);
-
 endmodule

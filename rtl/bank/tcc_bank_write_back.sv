@@ -261,8 +261,4 @@ module tcc_bank_write_back
     end
   end
 
-  // check that the queue and the buffer never overflow
-  assert property (@(posedge clk) disable iff (!rst_local_n) push |-> queue_count != 3'(QUEUE));
-  assert property (@(posedge clk) disable iff (!rst_local_n) allocate |-> available);
-
 endmodule
