@@ -126,3 +126,6 @@ handoff: pnr $(foreach level,$(PNR_PARTITIONS),views-$(level))
 .DELETE_ON_ERROR:
 FORCE:
 .PHONY: pnr handoff FORCE
+
+# the top's GDS holds the partitions' own
+$(BUILD)/tcc_top/pnr/final.gds: $(foreach part,$(PNR_PARTITIONS),$(BUILD)/$(part)/pnr/final.gds)
