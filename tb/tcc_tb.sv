@@ -800,6 +800,40 @@ module tcc_tb;
     if (ctx.beat0 === old_keys || ctx.fill_requests != 2) begin
       report_error("misses: the rewritten context was not filled again with its new key");
     end
+
+    // RX contexts changed by lookups alone, on every line of bank 0
+    $display("[%0d] misses: contexts changed only by RX lookups, evicted from every line of bank 0", cycle);
+    rx_engine.flag_percent = 0;
+    conns.delete();
+    directions.delete();
+    for (int set = 0; set < 32; set++) begin
+      for (int index = 0; index < 4; index++) begin
+        conns.push_back(make_conn(0, set, 70 + index));
+        directions.push_back(1'b0);
+      end
+    end
+    prefill(conns, directions, "misses lookup-only prefill");
+    foreach (conns[i]) rx_in_order(conns[i]);
+    wait_quiet("misses lookup-only hits");
+    // Give a set four more misses while it still holds one of the contexts,
+    // because the tree LRU need not evict all four ways in four misses.
+    for (int round = 0; round < 3; round++) begin
+      for (int set = 0; set < 32; set++) begin
+        bit cached;
+        cached = 0;
+        for (int index = 0; index < 4; index++) cached |= model.is_resident(make_conn(0, set, 70 + index), 1'b0);
+        if (cached) begin
+          for (int index = 0; index < 4; index++) tx_lookup(make_conn(0, set, 80 + 4 * round + index));
+        end
+      end
+      wait_quiet("misses lookup-only evictions");
+    end
+    foreach (conns[i]) begin
+      if (model.is_resident(conns[i], 1'b0)) begin
+        report_error($sformatf("misses: %s still cached after four misses in its set", context_name(conns[i], 1'b0)));
+      end
+    end
+    rx_engine.flag_percent = 70;
     check_counters("misses end");
   endtask
 
@@ -916,6 +950,42 @@ module tcc_tb;
       ctx = model.entry(flow_y, 1'(round % 2));
       if (ctx.responses != 1) report_error("pinned ways: the second flow was not answered");
     end
+
+    // every way of set 20 pinned while a fifth context misses
+    for (bank = 0; bank < 4; bank++) begin
+      $display("[%0d] pinned set: bank %0d set 20, four ways pinned", cycle, bank);
+      conns.delete();
+      directions.delete();
+      for (int index = 0; index < 4; index++) begin
+        conns.push_back(make_conn(bank, 20, 400 + index));
+        directions.push_back(1'(index % 2));
+      end
+      prefill(conns, directions, "pinned set prefill");
+      foreach (conns[i]) begin
+        if (directions[i]) begin
+          tx_engine.hold_updates(conns[i]);
+          tx_lookup(conns[i]);
+        end else begin
+          rx_engine.hold_updates(conns[i]);
+          rx_in_order(conns[i]);
+        end
+      end
+      while (!(rx_engine.lookups_done() && tx_engine.lookups_done())) wait_cycles(1);
+      flow_x = make_conn(bank, 20, 410);
+      rx_in_order(flow_x);
+      wait_cycles(150);
+      ctx = model.entry(flow_x, 1'b0);
+      if (ctx.responses != 0 || ctx.fill_requests != 0) begin
+        report_error($sformatf("pinned set: bank %0d set 20 took a fifth context while every way was pinned", bank));
+      end
+      foreach (conns[i]) begin
+        rx_engine.release_updates(conns[i]);
+        tx_engine.release_updates(conns[i]);
+      end
+      wait_quiet("pinned set");
+      check_fill_requests(flow_x, 1'b0, 1, "pinned set fifth context");
+      check_counter(UPDATES_DROPPED, "pinned set");
+    end
     check_counters("tag race end");
   endtask
 
@@ -952,6 +1022,10 @@ module tcc_tb;
     int status;
     logic [SEQ_W-1:0] header;
     longint unsigned confirmations;
+    longint unsigned starts;
+    longint start_at;
+    logic [SEQ_W-1:0] bases[3];
+    byte_queue_t streams[3];
 
     // in-order segments start nothing, one out-of-order segment starts once
     flow = make_conn(1, 4, 1);
@@ -1104,6 +1178,101 @@ module tcc_tb;
     expect_confirmation(flows[3], 1, base + 4 + 22 * 7, "chain of seven");
     set_scan_chain(3);
 
+    // Let a miss allocate while later starts are queued. Three starts a
+    // round move the queue's entries, so every entry holds a waiting start.
+    for (int offset = 0; offset < 10; offset += 2) begin
+      flows = {make_conn(2, offset, 1), make_conn(2, offset + 1, 1), make_conn(2, 20 + offset / 2, 1)};
+      foreach (flows[i]) rx_in_order(flows[i]);
+      wait_quiet("resync queued start fill");
+      starts = model.counter[RESYNC_STARTS];
+      start_at = cycle + 4;
+      foreach (flows[i]) rx_out_of_order(flows[i], 0, start_at);
+      tx_lookup(make_conn(2, 10 + offset / 2, 30), start_at + offset);
+      wait_quiet("resync queued start");
+      if (model.counter[RESYNC_STARTS] != starts + 3) report_error("resync: the three starts were not all sent");
+      check_counter(RESYNC_STARTS, $sformatf("resync start queued behind a miss %0d cycles later", offset));
+      check_counter(RESYNC_TAKEN, $sformatf("resync start queued behind a miss %0d cycles later", offset));
+    end
+    $display("[%0d] resync: queued starts in bank 2 with a miss 0 to 8 cycles behind", cycle);
+
+    // Send three flows word by word, so each word finds its flow's previous
+    // word still in the write stage. Keep bit 14 of every position clear,
+    // where a wrong base would move the carried chain position.
+    flows = {make_conn(3, 20, 1), make_conn(3, 21, 1), make_conn(3, 22, 1)};
+    start_resync(flows, "resync interleaved start");
+    $display("[%0d] resync: three flows word by word, long records", cycle);
+    for (int f = 0; f < 3; f++) begin
+      bases[f] = (random32() & 32'hffff_8000) | 32'h0000_1000;
+      fill_stream(streams[f], 448);
+      put_header(streams[f], 10 + f, 8'd23, 16'h0303, 300);
+      put_header(streams[f], 315 + f, 8'd23, 16'h0303, 100);
+      put_header(streams[f], 420 + f, 8'd23, 16'h0303, 17);
+    end
+    for (int w = 0; w < 7; w++) begin
+      for (int f = 0; f < 3; f++) begin
+        payload.queue_word(flows[f], bases[f] + SEQ_W'(64 * w), 64, word_from_stream(streams[f], 64 * w, 64), cycle + 2);
+      end
+    end
+    while (!payload.idle()) wait_cycles(1);
+    for (int f = 0; f < 3; f++) begin
+      expect_confirmation(flows[f], 1, bases[f] + SEQ_W'(442 + f), $sformatf("word by word, flow %0d", f));
+    end
+
+    // one flow with its words three cycles apart
+    flow = make_conn(3, 25, 1);
+    start_one_resync(flow, "resync spaced words start");
+    $display("[%0d] resync: one flow, words three cycles apart, long records", cycle);
+    base = (random32() & 32'hffff_8000) | 32'h0000_1000;
+    fill_stream(stream, 448);
+    put_header(stream, 12, 8'd21, 16'h0303, 300);
+    put_header(stream, 317, 8'd21, 16'h0303, 100);
+    put_header(stream, 422, 8'd21, 16'h0303, 17);
+    for (int w = 0; w < 7; w++) begin
+      payload.queue_word(flow, base + SEQ_W'(64 * w), 64, word_from_stream(stream, 64 * w, 64), cycle + 2 + 3 * w);
+    end
+    while (!payload.idle()) wait_cycles(1);
+    expect_confirmation(flow, 1, base + 444, "words three cycles apart");
+
+    // Start the word after a gap, with a chain at the index the old expected
+    // position maps to. The broken chain must not restart in that word.
+    flow = make_conn(3, 23, 1);
+    start_one_resync(flow, "resync broken chain start");
+    $display("[%0d] resync: chain broken by a gap, no new chain in the same word", cycle);
+    base = random32();
+    fill_stream(stream, 256);
+    put_header(stream, 20, 8'd23, 16'h0303, 43);
+    for (int k = 0; k < 3; k++) put_header(stream, 132 + 22 * k, 8'd23, 16'h0303, 17);
+    for (int k = 0; k < 3; k++) put_header(stream, 200 + 22 * k, 8'd23, 16'h0303, 17);
+    send_words(flow, base, stream, 0, 64);
+    send_words(flow, base, stream, 128, 64, 4);
+    expect_confirmation(flow, 0, 0, "chain broken by a gap");
+    send_words(flow, base, stream, 192, 64);
+    expect_confirmation(flow, 1, base + 266, "new chain after the broken one");
+
+    // words that follow the confirming word back to back
+    flow = make_conn(3, 24, 1);
+    start_one_resync(flow, "resync words after confirmation start");
+    $display("[%0d] resync: words after the confirming word, back to back", cycle);
+    base = random32();
+    fill_stream(stream, 256);
+    for (int k = 0; k < 12; k++) put_header(stream, 3 + 22 * k, 8'd22, 16'h0303, 17);
+    confirmations = model.counter[RESYNC_CONFIRMED];
+    send_words(flow, base, stream, 0, 256);
+    expect_confirmation(flow, 1, base + 69, "words after the confirming word");
+    if (model.counter[RESYNC_CONFIRMED] != confirmations + 1) report_error("resync: expected one confirmation");
+    check_counter(RESYNC_CONFIRMED, "words after the confirming word");
+
+    // confirmed flows evicted, state checked in their write-backs
+    $display("[%0d] resync: confirmed flows of bank 3 evicted", cycle);
+    for (int set = 20; set <= 25; set++) begin
+      for (int index = 0; index < 4; index++) tx_lookup(make_conn(3, set, 700 + index));
+    end
+    wait_quiet("resync confirmed evictions");
+    for (int set = 20; set <= 25; set++) begin
+      if (model.is_resident(make_conn(3, set, 1), 1'b0)) report_error("resync: a confirmed flow was not evicted");
+    end
+    check_counters("resync confirmed evictions");
+
     // payload of a flow without a slot changes nothing
     flow = make_conn(1, 14, 1);
     $display("[%0d] resync: payload of a flow that is not in resync", cycle);
@@ -1186,6 +1355,32 @@ module tcc_tb;
     for (int k = 0; k < 3; k++) put_header(stream, 7 + 22 * k, 8'd21, 16'h0303, 17);
     send_words(late, base, stream, 0, 64);
     expect_confirmation(late, 1, base + 73, "flow after timeouts");
+
+    // cancel of every slot, then 64 new flows
+    set_scan_idle(0);
+    flows.delete();
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int set = 16; set < 32; set++) flows.push_back(make_conn(bank, set, 8));
+    end
+    $display("[%0d] slots: 64 more flows into resync", cycle);
+    start_resync(flows, "slots second start");
+    if (model.slots.size() != 64) report_error($sformatf("slots: %0d slots in use, expected 64", model.slots.size()));
+    $display("[%0d] slots: every resyncing flow evicted", cycle);
+    foreach (flows[i]) begin
+      for (int index = 0; index < 4; index++) tx_lookup(make_conn(flows[i][1:0], flows[i][6:2], 620 + index));
+    end
+    wait_quiet("slots evict all");
+    if (model.slots.size() != 0) begin
+      report_error($sformatf("slots: %0d resyncing flows still cached after the evictions", model.slots.size()));
+    end
+    check_counters("slots evict all");
+    flows.delete();
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int set = 16; set < 32; set++) flows.push_back(make_conn(bank, set, 9));
+    end
+    $display("[%0d] slots: 64 new flows after the evictions", cycle);
+    start_resync(flows, "slots third start");
+    if (model.slots.size() != 64) report_error($sformatf("slots: %0d slots in use, expected 64", model.slots.size()));
     set_scan_idle(16'h0100);
     check_counters("slots end");
   endtask
