@@ -34,5 +34,9 @@ set inputs [get_ports -filter "direction == input" {rst_n scan_in* iss_* fill_* 
 set outputs [all_outputs]
 set_input_delay {*}$core -max 4000 $inputs
 set_input_delay {*}$core -min 0 $inputs
+
+# The issue and update inputs keep the 50 ps that the top's side gives them in
+# every mode, for the tag SRAMs' hold.
+set_input_delay {*}$core -min 50 [get_ports -filter "direction == input" {iss_* upd_*}]
 set_output_delay {*}$core -max 4000 $outputs
 set_output_delay {*}$core -min 0 $outputs

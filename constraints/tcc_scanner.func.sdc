@@ -54,8 +54,8 @@ set_input_delay {*}$core -max 775 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # The scan chains carry data only in shift mode, where they are timed at 10 ns.
-# Here they keep their hold checks and take the whole period.
-set_input_delay {*}$core -max 0 [get_ports scan_in*]
+# Here they keep their hold checks and take most of the period.
+set_input_delay {*}$core -max 100 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 0 [get_ports scan_out*]
+set_output_delay {*}$core -max 100 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

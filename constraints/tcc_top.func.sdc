@@ -62,15 +62,15 @@ set_output_delay {*}$apb -max 4000 [get_ports {apb_prdata apb_pready apb_pslverr
 set_output_delay {*}$apb -min 0 [get_ports {apb_prdata apb_pready apb_pslverr}]
 
 # The scan ports carry data only in shift mode, where they are timed at 10 ns.
-# Here chains 0 to 7 keep their hold checks and take the whole period, and
+# Here chains 0 to 7 keep their hold checks and take most of the period, and
 # chain 8 takes the APB budget.
 set core_scan_in {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}
-set_input_delay {*}$core -max 0 [get_ports $core_scan_in]
+set_input_delay {*}$core -max 100 [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
 set_input_delay {*}$apb -max 4000 [get_ports {scan_in[8]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[8]}]
 set core_scan_out {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
-set_output_delay {*}$core -max 0 [get_ports $core_scan_out]
+set_output_delay {*}$core -max 100 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 set_output_delay {*}$apb -max 4000 [get_ports {scan_out[8]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[8]}]

@@ -104,8 +104,8 @@ These budgets are the specification's. Minimum delays are 0 on every port.
    * - Scan chains 0 to 7
      - ``scan_in[7:0]``, ``scan_out[7:0]``
      - ``core_clk``
-     - 0 ps
-     - 0 ps
+     - 100 ps
+     - 100 ps
    * - Scan chain 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``apb_clk``
@@ -113,9 +113,9 @@ These budgets are the specification's. Minimum delays are 0 on every port.
      - 4000 ps
 
 The specification gives the scan ports no budget in function mode, because
-they carry data only in shift mode. They keep a delay of 0 ps, so that no
+they carry data only in shift mode. They keep a delay of 100 ps, so that no
 port is left unconstrained and their hold checks stay, and the chains take
-the whole period. Chain 8 takes the APB budget. The same holds for the
+most of the period. Chain 8 takes the APB budget. The same holds for the
 partitions' scan ports, which are therefore left out of the partitions'
 function-mode port budgets. In shift mode every port has 4000 ps in and
 out.

@@ -31,18 +31,23 @@ name = ["iss_*", "upd_valid", "upd_dir", "upd_confirm", "upd_conn", "upd_rec_seq
 modes = ["func"]
 input_ns = [0.05, 0.775]
 
-# The scan ports carry no data in function mode, and take the whole period there.
+# The scan ports carry no data in function mode, and take most of the period there.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["iss_*", "upd_valid", "upd_dir", "upd_confirm", "upd_conn", "upd_rec_seq", "upd_next_hdr", "upd_offset", "upd_ghash", "upd_flags"]
+modes = ["shift"]
+input_ns = [0.05, 4.0]
 
 [[timing.port]]
 name = ["*"]

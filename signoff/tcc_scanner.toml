@@ -29,12 +29,12 @@ modes = ["func"]
 input_ns = [0.0, 0.775]
 output_ns = [0.0, 0.775]
 
-# The scan ports carry no data in function mode, and take the whole period there.
+# The scan ports carry no data in function mode, and take most of the period there.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = ["*"]

@@ -1,0 +1,113 @@
+# Context cache top, I/O ECO
+include = "signoff/tcc_top.limits.toml"
+design = "design.json"
+
+[vars]
+eco = "build/tcc_top_eco"
+func_sdc = "build/tcc_top_eco/constraints/tcc_top.func.sdc"
+
+[files]
+synth = "build/tcc_top/synth/tcc_top.v"
+def = "$eco/tcc_top/pnr/final.def"
+gds = "$eco/tcc_top/pnr/final.gds"
+
+# The ECO starts from the routed base. The link's pins move by design, and timing
+# repair may size and buffer data paths, so pins, pin order, placement and the
+# netlist are not held.
+[frozen]
+start = "build/tcc_top/pnr/final.def"
+keep = ["ports", "clock_tree", "logic", "outline"]
+reason = "the revised chip floorplan moves the context link's pins to the east third of the north edge and tightens the response output delays; the RTL, the clock tree and the outline stay as in the base"
+
+# modes, the function mode with the revised response budget
+[[mode]]
+name = "func"
+sdc = ["$func_sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tcc_top.shift.sdc"]
+
+# responses, revised chip floorplan
+[[timing.port]]
+name = ["rx_rsp_*", "tx_rsp_*"]
+modes = ["func"]
+output_ns = [0.0, 0.587]
+
+# share of the top's instances that the ECO may add or move
+[[goal]]
+figure = "eco_changed_pct"
+value = "100 * (cells_added + cells_moved) / placed_cells"
+max = 12
+
+# hardened partitions, unchanged from the base
+[[macro]]
+name = "tcc_bank"
+lef = "build/tcc_bank/views/tcc_bank.lef"
+gds = "build/tcc_bank/pnr/final.gds"
+lib = { slow = "build/tcc_bank/views/tcc_bank_slow.lib", fast = "build/tcc_bank/views/tcc_bank_fast.lib", typical = "build/tcc_bank/views/tcc_bank_typical.lib" }
+
+[[macro]]
+name = "tcc_scanner"
+lef = "build/tcc_scanner/views/tcc_scanner.lef"
+gds = "build/tcc_scanner/pnr/final.gds"
+lib = { slow = "build/tcc_scanner/views/tcc_scanner_slow.lib", fast = "build/tcc_scanner/views/tcc_scanner_fast.lib", typical = "build/tcc_scanner/views/tcc_scanner_typical.lib" }
+
+# SRAMs inside the partitions, with the project's own models
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["models/fakeram_32x46.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through their own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester drives both resets in step with the shift clocks"
+
+# register crossing, APB to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.config_request*", "u_apb.counter_request*"]
+reason = "request toggles of the APB slave, each taken into the core by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.config_chain*", "u_apb.config_idle*", "u_apb.counter_index*", "u_apb.counter_clear*"]
+reason = "held by the APB slave from its request toggle until the acknowledge returns; the core loads them only on a synchronized toggle"
+
+# register crossing, core to APB
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_registers.config_acknowledge*", "u_core_registers.counter_acknowledge*", "core_ready*", "link_up*"]
+reason = "acknowledge toggles and status flags of the core, each taken into the APB domain by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_registers.counter_value*", "u_core_registers.counter_valid*"]
+reason = "held by the core from the counter capture until the next request; the APB slave reads them only after the synchronized acknowledge"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched through the partitions after global placement"
