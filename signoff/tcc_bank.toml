@@ -39,7 +39,7 @@ input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
 
 [[timing.port]]
-name = ["*"]
+name = ["rst_n", "scan_en", "test_mode", "scan_in*", "scan_out*", "req_replay*", "stop", "fill_*", "rsp_*", "upd_ready", "wbq_*", "rs_*", "ans_*", "ev_*"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]

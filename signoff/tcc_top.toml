@@ -101,3 +101,16 @@ name = ["scan_in[8]", "scan_out[8]"]
 modes = ["func"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# inputs that the specification leaves unused
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[2*]", "apb_pwdata[30]", "apb_pwdata[31]", "ctx_in_dir", "ctx_in_conn[2]", "ctx_in_conn[3]", "ctx_in_conn[4]", "ctx_in_conn[5]", "ctx_in_conn[6]", "ctx_in_conn[7]", "ctx_in_conn[8]", "ctx_in_conn[9]", "ctx_in_conn[1*]", "ctx_in_conn[2*]"]
+reason = "no register has a writable bit above 15; a fill finds its line by the returned line number and its bank by conn[1:0], so the rest of the returned context name is not needed"
+
+# The bank's sideband bits 255 to 210 are constant zero, so its timing view
+# gives them no clock and they look asynchronous at the top.
+[[crossing]]
+scheme = "static"
+from = ["u_bank*.rsp_side[21*]", "u_bank*.rsp_side[22*]", "u_bank*.rsp_side[23*]", "u_bank*.rsp_side[24*]", "u_bank*.rsp_side[25*]"]
+reason = "constant zero outputs of the bank partition"
