@@ -73,3 +73,30 @@ standard-cell area of the level.
      - 15,645 at global route
      - 0
      - 8,041
+   * - :doc:`signoff-1`
+     - tcc_bank
+     - sign-off
+     - -3.9
+     - -22.3
+     - -24.9 (shift, FF)
+     -
+     - 0
+     - 4,277
+   * - :doc:`signoff-1`
+     - tcc_scanner
+     - sign-off
+     - +39.9
+     - 0
+     - +4.8
+     -
+     - 0
+     - 4,561
+   * - :doc:`signoff-1`
+     - tcc_top
+     - sign-off
+     - -17.6
+     - -63.0
+     - -10.4 (removal, shift)
+     -
+     - 0
+     - 9,590
