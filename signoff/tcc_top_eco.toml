@@ -111,3 +111,30 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched through the partitions after global placement"
+
+# The scan ports carry no data in function mode, and take most of the period
+# there; chain 8 is in the APB domain.
+[[timing.port]]
+name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]", "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = ["scan_in[8]", "scan_out[8]"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# inputs that the specification leaves unused
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[2*]", "apb_pwdata[30]", "apb_pwdata[31]", "ctx_in_dir", "ctx_in_conn[2]", "ctx_in_conn[3]", "ctx_in_conn[4]", "ctx_in_conn[5]", "ctx_in_conn[6]", "ctx_in_conn[7]", "ctx_in_conn[8]", "ctx_in_conn[9]", "ctx_in_conn[1*]", "ctx_in_conn[2*]"]
+reason = "no register has a writable bit above 15; a fill finds its line by the returned line number and its bank by conn[1:0], so the rest of the returned context name is not needed"
+
+# The bank's sideband bits 255 to 210 are constant zero, so its timing view
+# gives them no clock and they look asynchronous at the top.
+[[crossing]]
+scheme = "static"
+from = ["u_bank*.rsp_side[21*]", "u_bank*.rsp_side[22*]", "u_bank*.rsp_side[23*]", "u_bank*.rsp_side[24*]", "u_bank*.rsp_side[25*]"]
+reason = "constant zero outputs of the bank partition"

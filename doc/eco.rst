@@ -1,0 +1,221 @@
+I/O ECO
+=======
+
+The chip floorplan's next revision moves the context link to the east third of
+the north edge, beside the relocated memory-fabric port, and tightens the
+output delay of the RX and TX responses. Both revisions ship. The base
+revision is the layout that ``make`` builds from the frozen RTL and scripts.
+The revised one is made by a script on the routed base database, so the base
+stays as it is and can always be rebuilt.
+
+What changes
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base revision
+     - Revised
+   * - Context link pins (``ctx_out_*``, ``ctx_in_*``, ``ctx_link_up``)
+     - west third of the north edge
+     - east third of the north edge
+   * - Output delay of ``rx_rsp_*`` and ``tx_rsp_*``
+     - 480 ps
+     - 587 ps
+   * - Port buffers of the link
+     - beside the west-third pins
+     - beside the east-third pins
+   * - RTL, clock tree, partitions, outline, other pins
+     - as built
+     - unchanged
+
+The link's port registers and credit logic were planned for the middle third
+of the band, about halfway between both revisions' pins, so that the ECO only
+has to move pins and port buffers. The response registers were planned for the
+587 ps budget from the start, so the tighter budget needs no change if the base
+meets it.
+
+Limits
+------
+
+The specification sets these limits on the ECO. The table says how each one is
+held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - How it is held
+   * - The RTL stays as it is, and the ECO's netlist is equivalent to it
+     - The ECO changes no RTL. ``make eco-equiv`` proves the ECO's final
+       netlist against the frozen RTL.
+   * - No clock cell is added, moved or resized
+     - Repair runs with every clock net, clock cell and clock sink marked
+       dont_touch. The script stops if a clock cell differs from the base, and
+       sign-off compares the clock tree with the base (``[frozen]``).
+   * - At most 12% of the top's instances are added or moved
+     - The script counts both against the base and stops above 12%. Sign-off
+       computes the same share as the goal ``eco_changed_pct``.
+   * - At most 2% of a partition's instances are added or moved
+     - The ECO does not touch the partitions. The top reads their base views
+       and layouts.
+   * - A bank change goes to the master, for all four placements
+     - None is planned. A bank change would be made in the bank's own layout,
+       and its views rebuilt, so that every placement gets it.
+
+Revised pin order
+-----------------
+
+``eco/pins.py`` computes the revised placement from the base floorplan's pin
+files. Each link pin is mirrored about the middle of the north edge and
+snapped to a track of its own layer, so the pins keep their layers and
+spacing, the west third maps exactly onto the east third, and every bit keeps
+the distance from the middle third that it has in the base. The order of the
+link pins along the edge is therefore reversed. The script stops if a pin
+would land outside the east third or closer to its neighbour on the same layer
+than any pair of the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``build/tcc_top_eco/pins/pin_placement.tcl``
+     - one ``place_pin`` command for every port of the top, the link pins at
+       their revised places and the others as in the base
+   * - ``build/tcc_top_eco/pins/pin_order.csv``
+     - the pin groups with their edges and ranges, with the APB pins in the
+       west third and the link pins in the east third
+
+The base floorplan writes the same two files to ``build/tcc_top/pnr/``, so you
+hand over both revisions' pin orders from there.
+
+Running the ECO
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+   * - ``make eco``
+     - the base layout if it is out of date, then the ECO, its finishing
+       stage and its GDS
+   * - ``make eco-pins``
+     - the revised pin order alone
+   * - ``make eco-equiv``
+     - the equivalence job of the ECO's netlist against the RTL, in
+       ``build/tcc_top_eco/tcc_top/equiv/``
+
+The ECO's results stand in ``build/tcc_top_eco/``. Its ``tcc_top/pnr/`` folder
+has the same files as the base's (``6_final.odb``, ``final.def``,
+``final.v``, ``final.spef``, ``final.gds`` and the reports), because the
+base's finishing stage and GDS merge run on it unchanged. The folder also
+links to the partitions' folders for that reason. Sign-off of the revised top
+is
+
+.. code-block:: sh
+
+   signoff run signoff/tcc_top_eco.toml
+
+The project's own layout checks take the revised pin sides with
+``make check-targets-tcc_top BUILD=build/tcc_top_eco LINK_THIRD=east``.
+
+How the script works
+--------------------
+
+``eco/io_move.tcl`` runs in the router with four threads and reports each step
+on lines that begin with ``eco:``.
+
+1. It reads the routed base with the revised constraints, records every
+   instance and the cells of the clock tree, and checks that the base's pins
+   stand where the base floorplan's pin placement says. A revised placement
+   computed from another floorplan stops the script here.
+2. It extracts the base's wires and times it, which gives the slack of the
+   link and response ports before anything moves.
+3. It marks out the ECO's paths: the cells from the link inputs to the first
+   registers, the cells from the last registers to the link and response
+   outputs, and the nets that these cells or the ports drive. Everything else,
+   and the clock tree with its sinks, is marked dont_touch and locked in place
+   whenever the script repairs.
+4. It removes the fill, opens an incremental global route, moves every pin
+   whose place differs between the two placements, and puts the cell on each
+   moved port's net (the port buffer) beside its new pin. The other buffers on
+   the moved ports' paths were sized and padded for hold on the base's short
+   wires, so it takes them out.
+5. It legalizes the moved buffers with every other cell locked, drops the
+   wires of the nets that changed, closes the incremental route and routes in
+   detail.
+6. It extracts and times the result, and repairs slew, load, setup and hold
+   on the ECO's paths in up to eight rounds. Each round is routed in detail
+   and extracted before the next, because the routed wires of the long link
+   nets come out slower than repair estimates them. Misses of the base outside
+   the ECO's paths are left out of each repair by false paths set in the
+   session only, since repair goes by the worst slack and would stop on a path
+   that it may not change.
+7. It checks that every moved port still has its buffer, that no clock cell
+   was added, moved or resized, and that at most 12% of the instances were
+   added or moved. It writes ``reports/eco_changes.rpt`` with every instance
+   that it added, moved, resized or removed, and saves the database.
+
+The base's finishing stage then fills the rows, extracts, reports and writes
+the DEF, netlist and parasitics, and the base's GDS merge writes the GDS.
+
+Constraints
+-----------
+
+The base constraints give the response budget as a number, so the revised
+function-mode constraints are the committed file with
+``eco/constraints/tcc_top.func.sdc.patch`` applied. ``make`` writes the patched
+copy to ``build/tcc_top_eco/constraints/`` for sign-off and patches the
+layout's copy alike. The patch must apply exactly. The shift-mode constraints
+are unchanged.
+
+Note that the locked limits already give the response ports a budget of
+480 ps, and sign-off binds the first matching entry, so the 587 ps entry in
+``signoff/tcc_top_eco.toml`` does not bind its ``sdc`` check. That was seen in
+an early run of the ECO's configuration on the base constraints, which passed.
+To cover that gap, ``make`` fails unless each patched copy sets 587 ps on
+``rx_rsp_*`` and ``tx_rsp_*``. Timing at 587 ps is judged by sign-off's slack
+check, which reads the patched file.
+
+Sign-off configuration
+----------------------
+
+``signoff/tcc_top_eco.toml`` includes the same locked limits as the base and
+points at the ECO's DEF and GDS, the base synthesis netlist and the patched
+constraints. It repeats the base configuration's partitions, SRAM models,
+crossings and scan entries, so a change to one of those goes into both files.
+Its ``[frozen]`` table starts from the base's ``final.def`` and keeps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kept
+     - Reason
+   * - ``ports``
+     - The ECO adds and removes no port.
+   * - ``clock_tree``
+     - The specification freezes the clock tree.
+   * - ``logic``
+     - Repair may only size cells and add buffers.
+   * - ``outline``
+     - Die and core stay as in the base.
+
+Pins and pin order change by design. Placement and the netlist are not kept,
+because port buffers move and repair may add buffers.
+
+Results
+-------
+
+No ECO has been run yet on a routed base, so there are no figures here.
+
+Known limits
+------------
+
+* The script takes a port's buffer to be the single buffer on the port's net.
+  A port net with no cell is moved alone, and any other structure stops the
+  script.
+* The script only repairs the ECO's own paths. If the base misses timing
+  elsewhere, the revised top misses it too until the base is mended.

@@ -1,0 +1,85 @@
+# I/O ECO of the top level
+
+BUILD ?= build
+ECO := $(BUILD)/tcc_top_eco
+ECO_BASE := $(BUILD)/tcc_top/pnr
+ECO_PNR := $(ECO)/tcc_top/pnr
+ECO_THREADS := 4
+ECO_SDC_PATCH := eco/constraints/tcc_top.func.sdc.patch
+
+# Patches go to standard output, since patch refuses to write through the build
+# link, and a hunk that does not match exactly fails instead of landing elsewhere.
+ECO_PATCH := patch -s -F 0 -r - -o -
+
+# The ECO's tree stands beside the base's and links to the partitions' own
+# folders, so that the base's finishing stage and GDS merge run on it unchanged.
+ECO_ENV = LEVEL=tcc_top BUILD=$(ECO) PNR_THREADS=$(ECO_THREADS) PNR_SDC=$(ECO_PNR)/flow.sdc
+
+# The sign-off configuration's budget for the responses is shadowed by the
+# locked base entry, so each patched copy is checked here for the revised one.
+ECO_RESPONSE_OUTPUT_PS := 587
+ECO_RESPONSE_LINE := ^set_output_delay {\*}\$$core -max $(ECO_RESPONSE_OUTPUT_PS) \[get_ports {rx_rsp_\* tx_rsp_\*}\]$$
+eco_sdc_check = grep -q '$(ECO_RESPONSE_LINE)' $(1) || (echo "eco: $(1) has no $(ECO_RESPONSE_OUTPUT_PS) ps response budget"; exit 1)
+
+# revised constraints: the committed ones with the revised response budget
+$(ECO)/constraints/tcc_top.func.sdc: constraints/tcc_top.func.sdc $(ECO_SDC_PATCH)
+	@mkdir -p $(@D)
+	$(ECO_PATCH) $< $(ECO_SDC_PATCH) > $@
+	@$(call eco_sdc_check,$@)
+
+# the layout's copy of the constraints, patched alike
+$(ECO_PNR)/flow.sdc: $(ECO_BASE)/flow.sdc $(ECO_SDC_PATCH)
+	@mkdir -p $(@D)
+	$(ECO_PATCH) $< $(ECO_SDC_PATCH) > $@
+	@$(call eco_sdc_check,$@)
+
+# revised pin order, from the one that the base floorplan wrote
+$(ECO)/pins/pin_placement.tcl $(ECO)/pins/pin_order.csv &: eco/pins.py $(ECO_BASE)/1_floorplan.odb
+	@mkdir -p $(@D)
+	python3 eco/pins.py $(ECO_BASE)/pin_order.csv $(ECO_BASE)/pin_placement.tcl \
+	  $(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl $(@D)
+
+# links to the partitions and to the base synthesis
+$(ECO)/tcc_bank $(ECO)/tcc_scanner:
+	@mkdir -p $(@D)
+	ln -sfn ../$(notdir $@) $@
+
+$(ECO)/tcc_top/synth:
+	@mkdir -p $(@D)
+	ln -sfn ../../tcc_top/synth $@
+
+# move the link's pins and port buffers on the routed base, and repair what the move breaks
+$(ECO_PNR)/5_route.odb: $(ECO_BASE)/6_final.odb eco/io_move.tcl $(ECO)/pins/pin_placement.tcl $(ECO_PNR)/flow.sdc \
+  flow/stages/setup.tcl flow/settings/common.tcl flow/settings/tcc_top.tcl | $(ECO)/tcc_bank $(ECO)/tcc_scanner
+	@echo "eco: tcc_top I/O move"
+	@start=$$(date +%s) && \
+	$(ECO_ENV) ECO_BASE=$(ECO_BASE)/6_final.odb ECO_BASE_PINS=$(ECO_BASE)/pin_placement.tcl \
+	  ECO_PINS=$(ECO)/pins/pin_placement.tcl \
+	  $(call pnr_run,eco/io_move.tcl,$(ECO_PNR)/io_move.log) && \
+	echo "eco: tcc_top I/O move done in $$(( $$(date +%s) - start )) s"
+	@grep -h "^eco:" $(ECO_PNR)/io_move.log
+
+# finish with the base's own stage: fill, extraction, reports, netlist and DEF
+$(ECO_PNR)/6_final.odb: $(ECO_PNR)/5_route.odb flow/stages/6_final.tcl
+	@echo "eco: tcc_top finishing"
+	@$(ECO_ENV) $(call pnr_run,flow/stages/6_final.tcl,$(ECO_PNR)/6_final.log)
+	@grep -h "^6_final:\|^final:" $(ECO_PNR)/6_final.log
+
+$(ECO_PNR)/final.def $(ECO_PNR)/final.v $(ECO_PNR)/final.spef: $(ECO_PNR)/6_final.odb
+	@test -f $@
+
+# merge the cell and partition layouts, as the base does
+$(ECO_PNR)/final.gds: $(ECO_PNR)/final.def flow/stages/merge_gds.py
+	@echo "eco: tcc_top GDS"
+	klayout -zz -rd level=tcc_top -rd build=$(ECO) -r flow/stages/merge_gds.py \
+	  > $(ECO_PNR)/merge_gds.log 2>&1 || (tail -20 $(ECO_PNR)/merge_gds.log; exit 1)
+	@tail -2 $(ECO_PNR)/merge_gds.log
+
+# prove the ECO's netlist equal to the frozen RTL with the equivalence job, in the ECO's tree
+eco-equiv: $(ECO_PNR)/final.v | $(ECO)/tcc_top/synth
+	$(MAKE) --no-print-directory -f tools/tools.mk -f flow/synth.mk equiv-tcc_top \
+	  BUILD=$(ECO) EQUIV_NETLIST_tcc_top=$(ECO_PNR)/final.v
+
+eco-pins: $(ECO)/pins/pin_placement.tcl
+eco: $(ECO_PNR)/final.gds $(ECO)/constraints/tcc_top.func.sdc
+.PHONY: eco eco-pins eco-equiv

@@ -1,0 +1,498 @@
+# I/O move on the routed top
+
+source flow/stages/setup.tcl
+load_stage $::env(ECO_BASE) 1
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# every instance but fill and taps, with its master, place and nets
+proc snapshot {} {
+  global block physical_cells
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set physical 0
+    foreach pattern $physical_cells {
+      if {[string match $pattern $master]} {
+        set physical 1
+      }
+    }
+    if {$physical} {
+      continue
+    }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets [$net getName]
+      }
+    }
+    dict set cells [$inst getName] [list $master {*}[$inst getLocation] [$inst getOrient] $nets]
+  }
+  return $cells
+}
+
+# instances added, removed, moved and resized since a snapshot
+proc changes {before} {
+  set after [snapshot]
+  set added {}
+  set removed {}
+  set moved {}
+  set resized {}
+  dict for {name state} $after {
+    if {![dict exists $before $name]} {
+      lappend added $name
+      continue
+    }
+    set old [dict get $before $name]
+    if {[lindex $old 0] ne [lindex $state 0]} {
+      lappend resized $name
+    }
+    if {[lrange $old 1 3] ne [lrange $state 1 3]} {
+      lappend moved $name
+    }
+  }
+  dict for {name state} $before {
+    if {![dict exists $after $name]} {
+      lappend removed $name
+    }
+  }
+  return [dict create added $added removed $removed moved $moved resized $resized after $after]
+}
+
+# Drop the wires of every net that an edit touched, so that the incremental
+# global route and the detailed route lay them again.
+proc drop_wires {before change extra_nets} {
+  global block
+  set nets [dict create]
+  foreach name $extra_nets {
+    dict set nets $name port
+  }
+  foreach kind {added moved resized} {
+    foreach name [dict get $change $kind] {
+      foreach net [lindex [dict get $change after $name] 4] {
+        dict set nets $net "$kind $name"
+      }
+    }
+  }
+  foreach name [dict get $change removed] {
+    foreach net [lindex [dict get $before $name] 4] {
+      dict set nets $net "removed $name"
+    }
+  }
+  set dropped 0
+  dict for {name cause} $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      error "eco: clock net $name touched ($cause)"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr dropped
+    }
+  }
+  return $dropped
+}
+
+# Hold every unchanged cell in place while the changed ones are legalized.
+proc legalize {free} {
+  global block
+  set free [dict create {*}[concat {*}[lmap name $free {list $name 1}]]]
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement -max_displacement {100 40}
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+
+proc route_changes {} {
+  global report_dir min_route_layer max_route_layer
+  global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+  detailed_route -output_drc $report_dir/eco_route_drc.rpt -bottom_routing_layer $min_route_layer \
+    -top_routing_layer $max_route_layer -verbose 1
+  puts "eco: [detailed_route_num_drvs] routing violations left"
+}
+
+# worst slack, in ps, of the paths through some ports
+proc port_slack {ports property} {
+  set worst {}
+  foreach port $ports {
+    set slack [get_property [get_ports $port] $property]
+    if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Extract the routed wires and read them back for each corner, because timing
+# sees an extraction only through a parasitics file.
+proc time_design {stage} {
+  global rc_rules pnr_dir corners eco_ports
+  extract_parasitics -ext_model_file $rc_rules
+  write_spef $pnr_dir/$stage.spef
+  foreach corner $corners {
+    read_spef -corner $corner $pnr_dir/$stage.spef
+  }
+  report_stage $stage
+  set result [dict create \
+    setup [expr {[sta::worst_slack_cmd max] * 1e12}] \
+    hold [expr {[sta::worst_slack_cmd min] * 1e12}] \
+    eco_setup [port_slack $eco_ports slack_max] \
+    eco_hold [port_slack $eco_ports slack_min] \
+    slews [sta::max_slew_violation_count] \
+    loads [sta::max_capacitance_violation_count]]
+  puts [format "eco: %s worst setup %.1f ps, hold %.1f ps; link and response ports setup %.1f ps, hold %.1f ps; %d slew and %d load violations" \
+    $stage {*}[dict values $result]]
+  return $result
+}
+
+# endpoints that miss setup or hold outside the ECO's own paths
+proc other_misses {delay} {
+  global eco_ends
+  set ends {}
+  foreach path [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    if {![dict exists $eco_ends [get_full_name $end]]} {
+      lappend ends $end
+    }
+  }
+  return $ends
+}
+
+# The ECO misses where its ports' paths miss, or where it added a slew or load violation.
+proc misses {result} {
+  global before
+  return [expr {[dict get $result eco_setup] < 0 || [dict get $result eco_hold] < 0
+    || [dict get $result slews] > [dict get $before slews] || [dict get $result loads] > [dict get $before loads]}]
+}
+
+# Mark everything off the ECO's paths dont_touch and lock it in place, or free it again.
+proc hold_scope {on} {
+  global held held_insts scope_locked
+  foreach object $held {
+    $object setDoNotTouch $on
+  }
+  if {$on} {
+    set scope_locked {}
+    foreach inst $held_insts {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend scope_locked $inst
+      }
+    }
+  } else {
+    foreach inst $scope_locked {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+# record the base design and its clock tree
+set base [snapshot]
+set clock_cells [dict create]
+set clock_nets {}
+set clock_insts {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  lappend clock_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend clock_insts $inst
+    if {[$iterm isOutputSignal]} {
+      dict set clock_cells [$inst getName] [dict get $base [$inst getName]]
+    }
+  }
+}
+set clock_insts [lsort -unique $clock_insts]
+puts "eco: base has [dict size $base] instances, [dict size $clock_cells] of them in the clock tree"
+
+# read a pin placement as written by the floorplan or by eco/pins.py
+proc read_pins {path} {
+  set pins [dict create]
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {place_pin -pin_name \{?([^ \}]+)\}? -layer (\S+) -location \{(\S+) (\S+)\}} $line -> name layer x y]} {
+      dict set pins $name [list $layer $x $y]
+    }
+  }
+  close $file
+  return $pins
+}
+
+# the pin's layer and centre in the database, in the files' form
+proc pin_now {bterm} {
+  global dbu
+  set bpin [lindex [$bterm getBPins] 0]
+  set box [$bpin getBBox]
+  set layer [[[lindex [$bpin getBoxes] 0] getTechLayer] getName]
+  return [list $layer [format %.3f [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]] \
+    [format %.3f [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]]
+}
+
+proc same_place {a b} {
+  return [expr {[lindex $a 0] eq [lindex $b 0] && abs([lindex $a 1] - [lindex $b 1]) < 0.002
+    && abs([lindex $a 2] - [lindex $b 2]) < 0.002}]
+}
+
+# The base floorplan's pin placement must be the database's, so that the revised
+# one, which was computed from it, belongs to this base.
+set base_pins [read_pins $::env(ECO_BASE_PINS)]
+set revised [read_pins $::env(ECO_PINS)]
+set stale_pins 0
+dict for {name place} $base_pins {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || ![same_place $place [pin_now $bterm]]} {
+    incr stale_pins
+  }
+}
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    incr signal_pins
+  }
+}
+if {$stale_pins || [dict size $base_pins] != $signal_pins} {
+  error "eco: $stale_pins pins of the database differ from $::env(ECO_BASE_PINS)"
+}
+puts "eco: [dict size $base_pins] pins of the base as in $::env(ECO_BASE_PINS)"
+
+# the pins that the revised placement moves
+set moving {}
+dict for {name place} $revised {
+  if {![dict exists $base_pins $name]} {
+    error "eco: no port $name in the base"
+  }
+  if {![same_place $place [dict get $base_pins $name]]} {
+    lappend moving [list $name {*}$place]
+  }
+}
+set eco_ports [lmap pin $moving {lindex $pin 0}]
+foreach port [get_ports -quiet {rx_rsp_* tx_rsp_*}] {
+  lappend eco_ports [get_full_name $port]
+}
+puts "eco: [llength $moving] pins to move, [llength $eco_ports] ports on the paths that the ECO changes"
+
+# time the base with the revised constraints
+set before [time_design eco_base]
+
+# take out the fill and open an incremental route
+remove_fillers
+global_route -start_incremental
+
+# Repair may change only the paths through the moved and the response ports:
+# their cells and the nets that these cells or the ports drive. Every other cell
+# and net, and the clock tree with its sinks, is held, so that misses of the base
+# stay the base's.
+set inputs [get_ports -quiet -filter "direction == input" $eco_ports]
+set outputs [get_ports -quiet -filter "direction == output" $eco_ports]
+set scope [dict create]
+foreach cell [concat [get_fanout -from $inputs -only_cells -flat] [get_fanin -to $outputs -only_cells -flat]] {
+  dict set scope [get_full_name $cell] 1
+}
+set held_insts $clock_insts
+foreach inst [$block getInsts] {
+  if {![dict exists $scope [$inst getName]] && ![$inst isDoNotTouch]} {
+    lappend held_insts $inst
+  }
+}
+set held_insts [lsort -unique $held_insts]
+set held $clock_nets
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set inside [expr {[llength [$net getBTerms]] > 0 && [[lindex [$net getBTerms] 0] getName] in $eco_ports}]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [dict exists $scope [[$driver getInst] getName]]} {
+    set inside 1
+  }
+  if {!$inside} {
+    lappend held $net
+  }
+}
+set held [concat [lsort -unique $held] $held_insts]
+set eco_ends [dict create]
+foreach end [concat [get_fanout -from $inputs -flat -endpoints_only] $outputs] {
+  dict set eco_ends [get_full_name $end] 1
+}
+puts "eco: [dict size $scope] cells on the ECO's paths, [llength $held_insts] other cells and [expr {[llength $held] - [llength $held_insts]}] nets held"
+
+# move the pins
+set moved_terms {}
+foreach pin $moving {
+  lassign $pin name layer x y
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+  lappend moved_terms [$block findBTerm $name]
+}
+puts "eco: [llength $moved_terms] pins moved"
+
+# put the cell on each moved port's net beside its new pin, inside the core
+set core [$block getCoreArea]
+set buffers {}
+set port_nets {}
+foreach bterm $moved_terms {
+  set net [$bterm getNet]
+  lappend port_nets [$net getName]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {[llength $iterms] > 1 || ![string match BUF* [[$inst getMaster] getName]]} {
+    error "eco: port [$bterm getName] has no single buffer"
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [expr {min(max(([$box xMin] + [$box xMax] - $width) / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax] - $height) / 2, [$core yMin]), [$core yMax] - $height)}]
+  $inst setLocation $x $y
+  lappend buffers [$inst getName]
+}
+puts "eco: [llength $buffers] port buffers moved to their pins, [expr {[llength $moved_terms] - [llength $buffers]}] ports drive nothing"
+
+# Take out the other buffers on the moved ports' paths, which were sized and
+# padded for the base's short wires.
+set keep [dict create]
+foreach name [concat $buffers [lmap inst $clock_insts {$inst getName}]] {
+  dict set keep $name 1
+}
+set moved_inputs [get_ports -quiet -filter "direction == input" [lmap bterm $moved_terms {$bterm getName}]]
+set moved_outputs [get_ports -quiet -filter "direction == output" [lmap bterm $moved_terms {$bterm getName}]]
+set stale {}
+foreach cell [concat [get_fanout -from $moved_inputs -only_cells -flat] [get_fanin -to $moved_outputs -only_cells -flat]] {
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst eq "NULL" || [dict exists $keep [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set on_port 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getBTerms]] > 0} {
+      set on_port 1
+    }
+  }
+  if {!$on_port} {
+    lappend stale $cell
+  }
+}
+if {[llength $stale]} {
+  remove_buffers $stale
+}
+puts "eco: [llength $stale] buffers taken out behind the moved ports"
+
+# legalize the buffers and route their nets again
+legalize $buffers
+puts "eco: [drop_wires $base [changes $base] $port_nets] wires dropped"
+route_changes
+set after [time_design eco_move]
+
+# Repair what the move leaves, in up to eight rounds, each routed and extracted.
+# Repair keeps 30 ps of setup and a fifth of the slew limit in hand on the ECO's
+# paths, because routing the repaired link nets again moved their slack by up to
+# 40 ps from one round to the next.
+set eco_setup_margin 30
+set eco_slew_margin 20
+for {set round 1} {$round <= 8 && [misses $after]} {incr round} {
+  puts "eco: repair round $round"
+  hold_scope 1
+  set start [snapshot]
+  global_route -start_incremental
+  repair_design -slew_margin $eco_slew_margin
+
+  # Hide the base's own misses from repair in this session only, because repair
+  # goes by the worst slack and gives up on paths that it may not change.
+  set setup_ends [other_misses max]
+  set hold_ends [other_misses min]
+  puts "eco: [llength $setup_ends] setup and [llength $hold_ends] hold misses of the base left out of repair"
+  if {[llength $setup_ends]} {
+    set_false_path -setup -to $setup_ends
+  }
+  if {[llength $hold_ends]} {
+    set_false_path -hold -to $hold_ends
+  }
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_last_gasp
+  repair_timing -hold -hold_margin $route_hold_margin -skip_pin_swap -skip_gate_cloning -skip_last_gasp
+  if {[llength $setup_ends]} {
+    unset_path_exceptions -setup -to $setup_ends
+  }
+  if {[llength $hold_ends]} {
+    unset_path_exceptions -hold -to $hold_ends
+  }
+  hold_scope 0
+
+  set change [changes $start]
+  puts [format "eco: repair added %d, resized %d and removed %d instances" \
+    [llength [dict get $change added]] [llength [dict get $change resized]] [llength [dict get $change removed]]]
+  legalize [concat [dict get $change added] [dict get $change resized] [dict get $change moved]]
+  puts "eco: [drop_wires $start [changes $start] {}] wires dropped"
+  route_changes
+  set after [time_design eco_repair_$round]
+}
+if {[misses $after]} {
+  puts "eco: the paths through the moved and the response ports still miss"
+}
+
+# every moved port that had a buffer keeps one
+foreach bterm $moved_terms {
+  set iterms [[$bterm getNet] getITerms]
+  if {[llength $iterms] == 0} {
+    continue
+  }
+  if {[llength $iterms] > 1 || ![string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    error "eco: port [$bterm getName] lost its buffer"
+  }
+}
+
+# hold the clock tree and the instance counts to the limits
+set change [changes $base]
+foreach {name state} $clock_cells {
+  if {![dict exists $change after $name] || [lrange [dict get $change after $name] 0 3] ne [lrange $state 0 3]} {
+    error "eco: clock cell $name was changed"
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && ![dict exists $clock_cells [[$iterm getInst] getName]]} {
+        error "eco: new clock cell [[$iterm getInst] getName]"
+      }
+    }
+  }
+}
+set added [llength [dict get $change added]]
+set moved [llength [dict get $change moved]]
+set share [expr {100.0 * ($added + $moved) / [dict size $base]}]
+set summary [format "eco: %d instances added, %d moved, %d resized, %d removed of %d (%.2f%% added or moved)" \
+  $added $moved [llength [dict get $change resized]] [llength [dict get $change removed]] [dict size $base] $share]
+puts $summary
+set out [open $report_dir/eco_changes.rpt w]
+puts $out $summary
+foreach kind {added moved resized removed} {
+  foreach name [dict get $change $kind] {
+    puts $out "$kind $name"
+  }
+}
+close $out
+
+# The specification allows 12% of the top's instances to be added or moved.
+if {$share > 12.0} {
+  error "eco: $share% of the instances added or moved, over 12%"
+}
+
+write_db $pnr_dir/5_route.odb
+puts "eco: saved $pnr_dir/5_route.odb"
