@@ -114,3 +114,35 @@ column names the test or run that covers the row.
        both revisions' pins, so the ECO moves only pins and port buffers.
      - A trial of the moved pins on the placed top, and the ECO's frozen
        check.
+
+Second review
+-------------
+
+A second reading of the plan found five more cases. They are listed here with
+their state in the present design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Failing case
+     - Severity
+     - State
+   * - After a resync the record number of the confirmed record is not known
+       to anyone, so the stored number and the GCM nonce are wrong.
+     - high
+     - Open. The confirmation sets the next header only. Listed in the
+       pending items.
+   * - The stored partial GHASH is never returned in a response.
+     - high
+     - Open. No response field carries it. Listed in the pending items.
+   * - A scanner slot freed by the idle time leaves its flow in resync.
+     - medium
+     - Open, and stated as a limitation in the interface specification.
+   * - A fill requested before a core reset arrives after the link restarts.
+     - medium
+     - Handled by the specification: context memory drops every unanswered
+       fill request when it sees ``ctx_link_up`` low, within four cycles.
+   * - A bank used by both engines takes a lookup every three cycles.
+     - medium
+     - Open; no test measures the shared-bank rate yet.
