@@ -63,3 +63,11 @@ and now keeps 50 ps too. The gate-level runs of the scanner's run stopped on
 the bank's internal assertions, which fired on the random start state before
 reset acted; they were removed. The power table is a fault between the locked
 limits and the command, listed with ``tool:`` in ``signoff/pending``.
+
+The failing resync case was traced after these runs. The scanner never
+starts a chain for the three interleaved flows, because every payload word of
+those flows reaches it as zeros, while the spaced case that follows carries
+real data and confirms. The bank receives no confirmation, so none is
+dropped. The stimulus of that case (a queue held in an array element and
+filled through an output argument) is the likely cause; it has not been
+confirmed or fixed, and the case stays in as a listed miss.
