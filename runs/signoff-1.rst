@@ -71,3 +71,8 @@ real data and confirms. The bank receives no confirmation, so none is
 dropped. The stimulus of that case (a queue held in an array element and
 filled through an output argument) is the likely cause; it has not been
 confirmed or fixed, and the case stays in as a listed miss.
+
+At the top, lvs, clocks, sdc, constrained, exceptions and power had passed
+(apart from rows that covered nothing) when this record was written. Its drc,
+ir, routing and antenna checks were still running, so their results are not
+recorded here.
