@@ -70,11 +70,16 @@ Revised pin order
 ``eco/pins.py`` computes the revised placement from the base floorplan's pin
 files. Each link pin is mirrored about the middle of the north edge and
 snapped to a track of its own layer, so the pins keep their layers and
-spacing, the west third maps exactly onto the east third, and every bit keeps
-the distance from the middle third that it has in the base. The order of the
-link pins along the edge is therefore reversed. The script stops if a pin
-would land outside the east third or closer to its neighbour on the same layer
-than any pair of the base.
+spacing, the west third maps onto the east third, and every bit keeps the
+distance from the middle third that it has in the base. The order of the link
+pins along the edge is therefore reversed. The thirds are those of the die.
+The base floorplan counts them on the core, so its easternmost link pins stand
+up to 0.14 um inside the middle third, and their mirror images would too. The
+script then shifts the whole group east by the least multiple of 0.192 um (a
+whole number of M5 and M7 tracks) that clears the east third's edge, which
+was 0.192 um in the run under Results. It stops if a pin would still land outside the
+east third, or closer to its neighbour on the same layer than any pair of the
+base.
 
 .. list-table::
    :header-rows: 1
@@ -147,17 +152,23 @@ on lines that begin with ``eco:``.
 5. It legalizes the moved buffers with every other cell locked, drops the
    wires of the nets that changed, closes the incremental route and routes in
    detail.
-6. It extracts and times the result, and repairs slew, load, setup and hold
-   on the ECO's paths in up to eight rounds. Each round is routed in detail
+6. It extracts and times the result, and repairs slew (with a tenth of the
+   limit in hand), load, setup and hold on the ECO's paths in up to eight
+   rounds. Each round is routed in detail
    and extracted before the next, because the routed wires of the long link
    nets come out slower than repair estimates them. Misses of the base outside
    the ECO's paths are left out of each repair by false paths set in the
    session only, since repair goes by the worst slack and would stop on a path
    that it may not change.
-7. It checks that every moved port still has its buffer, that no clock cell
-   was added, moved or resized, and that at most 12% of the instances were
-   added or moved. It writes ``reports/eco_changes.rpt`` with every instance
-   that it added, moved, resized or removed, and saves the database.
+7. After the move and after each round it checks that every moved port still
+   has its buffer, that no clock cell was added, moved or resized, and that at
+   most 12% of the instances were added or moved, and stops if one fails.
+   Rerouting can undo a good round, so the script keeps the best round: the
+   first whose link and response ports meet setup and hold, then the one with
+   the fewest slew and load violations, then the one with the most setup
+   slack. It saves that round's database and writes
+   ``reports/eco_changes.rpt`` with every instance that it added, moved,
+   resized or removed.
 
 The base's finishing stage then fills the rows, extracts, reports and writes
 the DEF, netlist and parasitics, and the base's GDS merge writes the GDS.
@@ -199,17 +210,149 @@ Its ``[frozen]`` table starts from the base's ``final.def`` and keeps:
    * - ``clock_tree``
      - The specification freezes the clock tree.
    * - ``logic``
-     - Repair may only size cells and add buffers.
+     - The ECO only sizes cells and adds or takes out buffers.
    * - ``outline``
      - Die and core stay as in the base.
 
 Pins and pin order change by design. Placement and the netlist are not kept,
-because port buffers move and repair may add buffers.
+because port buffers move and buffers are added and taken out.
 
 Results
 -------
 
-No ECO has been run yet on a routed base, so there are no figures here.
+The figures come from the ECO run of 26 December at 01:15 (``make eco``) on the
+base top layout written at 23:26 on 25 December, with the partition views of
+23:17 (bank) and 23:19 (scanner). Slack is the router's own timing of its
+extraction before fill, at the slow corner for setup and at both corners for
+hold, with the revised constraints, so the base column already has the 587 ps
+response budget. The last two rows of slew come from the finishing stage's
+extraction with fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - After the move
+     - After repair (round 8)
+   * - Worst setup slack, link inputs
+     - 224.7 ps
+     - -465.8 ps
+     - 11.8 ps
+   * - Worst setup slack, link outputs
+     - 326.3 ps
+     - 
+     - 13.6 ps
+   * - Worst setup slack, responses
+     - -12.5 ps (4 endpoints)
+     - 
+     - 10.8 ps
+   * - Worst hold slack, link and response ports
+     - 19.9 ps
+     - 39.9 ps
+     - 39.9 ps
+   * - Worst setup and hold slack of the whole top
+     - -12.5 ps, 8.2 ps
+     - -465.8 ps, 9.6 ps
+     - 1.2 ps, 9.8 ps
+   * - Slew and load violations
+     - 0, 0
+     - 2,085, 282
+     - 1, 0
+   * - Slew violations with fill (finishing stage)
+     - 0
+     - 
+     - 1 (``hold117213/A``, 370 ps against 320 ps)
+   * - Routing violations
+     - 0
+     - 0
+     - 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change against the base (76,816 instances)
+     - Count
+   * - Instances added
+     - 1,993
+   * - Instances moved
+     - 1,100
+   * - Instances resized
+     - 1,094
+   * - Instances removed
+     - 2,461
+   * - Added or moved (limit 12%)
+     - 4.03%
+   * - Clock cells added, moved or resized (limit 0)
+     - 0
+   * - Partition instances changed (limit 2%)
+     - 0
+   * - Equivalence with the RTL (``make eco-equiv``)
+     - equivalent
+
+The move first left the link inputs at -466 ps with 2,085 slew violations,
+because the 1,073 port buffers then drove 200 to 400 um of wire to the link
+registers. The 2,461 buffers taken out were mostly hold padding on the link
+inputs, which the longer wires make unnecessary. Eight repair rounds brought
+the link paths back above zero, and the responses from -12.5 ps to 10.8 ps.
+Slack moved by up to 60 ps between rounds as the repaired nets were routed
+again, which is why the script keeps the best round. A try with 30 ps of
+setup margin and a 20% slew margin was worse (-225 ps after five rounds), and
+one with no slew margin left 21 slew violations after the finishing stage's
+extraction, against one with the 10% margin now used.
+
+The sign-off probe of that database (``signoff run signoff/tcc_top_eco.toml
+--only timing,logic``, 26 December 02:20, 37 minutes) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Against the base's whole run of 25 December
+   * - ``frozen``
+     - pass: ports, clock tree, logic and outline unchanged; 1,993 cells
+       added, 1,100 moved, 1,094 resized, 2,461 removed, 7,091 nets rerouted
+     - 
+   * - ``size``, ``structure``, ``parasitics``, ``corners``, ``clocks``,
+       ``sdc``, ``constrained``, ``exceptions``
+     - pass (clock skew 33 ps, insertion 498 ps, port skew 17 ps)
+     - 
+   * - ``electrical``
+     - fail: 46 pins over the 320 ps slew limit at SS (worst 375 ps at
+       ``output34821/A``, the buffer of ``ctx_out_conn[3]``), all on the long
+       ``ctx_out`` nets that the ECO buffered again
+     - the base passes
+   * - ``slack``
+     - fail: setup -17.6 ps at SS from ``u_fill.u_expander`` into
+       ``u_bank3/fill_data[45]`` (8 endpoints), removal -7.8 to -11.0 ps from
+       ``apb_presetn`` in shift mode
+     - the same paths and figures (7 setup endpoints)
+   * - ``crossings``
+     - fail: ``rst_n`` reaches the partitions' ``rst_n`` pins
+     - the same
+   * - ``equiv``, ``rtl``
+     - fail: 40 partition scan inputs differ (scan stitching)
+     - the same
+
+The project's layout checks on the ECO's database
+(``make check-targets-tcc_top BUILD=build/tcc_top_eco LINK_THIRD=east``)
+pass, with every link pin in the east third.
+
+So the only failure that the ECO itself adds is the slew on the link outputs.
+The router's own extraction of the same database found one pin over the
+limit, so sign-off's slow-corner extraction reads these long nets slower than
+the router does, by 17% or more on the worst pin. Raising the margin to 30% to cover that left the
+link inputs at -92 ps after eight rounds, with 3,528 cells added, and was not
+kept. ``make eco-equiv`` proves the ECO's netlist equal to the RTL (eqcheck,
+10 s).
+
+The link's registers (``u_fill``, ``u_link_out``) are placed under the
+west-third pins, at 150 to 250 um from the west edge, and not in the middle
+third that the plan gives them. The revised pins stand at 452 to 548 um, so
+each link input crosses 200 to 400 um of the crowded band, and the ECO ends
+with about 10 ps of slack on its paths. With the registers in the middle third
+it would cross about half that.
 
 Known limits
 ------------
@@ -219,3 +362,8 @@ Known limits
   script.
 * The script only repairs the ECO's own paths. If the base misses timing
   elsewhere, the revised top misses it too until the base is mended.
+* The repair converges slowly and unevenly (slack moved by up to 60 ps
+  between rounds), because every round reroutes long nets across the crowded
+  band. Eight rounds take about 12 minutes on four threads.
+* Sign-off's ``sdc`` check does not hold the revised 587 ps response budget,
+  as explained under Constraints. ``make`` checks it instead.

@@ -141,9 +141,9 @@ proc port_slack {ports property} {
 proc time_design {stage} {
   global rc_rules pnr_dir corners eco_ports
   extract_parasitics -ext_model_file $rc_rules
-  write_spef $pnr_dir/$stage.spef
+  write_spef $pnr_dir/eco.spef
   foreach corner $corners {
-    read_spef -corner $corner $pnr_dir/$stage.spef
+    read_spef -corner $corner $pnr_dir/eco.spef
   }
   report_stage $stage
   set result [dict create \
@@ -197,6 +197,86 @@ proc hold_scope {on} {
       $inst setPlacementStatus PLACED
     }
   }
+}
+
+# the best round kept, as the one saved at the end
+set best_score {}
+set best_label {}
+set best_summary {}
+set best_result {}
+
+# Check a round's database against the rules and keep it if it is the best so
+# far: first one whose link and response ports meet setup and hold, then the
+# fewest slew and load violations, then the most setup slack.
+proc keep_if_best {label result} {
+  global block base clock_cells moved_terms pnr_dir report_dir
+  global best_score best_label best_summary best_result
+
+  # every moved port that had a buffer keeps one
+  foreach bterm $moved_terms {
+    set iterms [[$bterm getNet] getITerms]
+    if {[llength $iterms] == 0} {
+      continue
+    }
+    if {[llength $iterms] > 1 || ![string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      error "eco: port [$bterm getName] lost its buffer"
+    }
+  }
+
+  # no clock cell changed or added
+  set change [changes $base]
+  foreach {name state} $clock_cells {
+    if {![dict exists $change after $name] || [lrange [dict get $change after $name] 0 3] ne [lrange $state 0 3]} {
+      error "eco: clock cell $name was changed"
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && ![dict exists $clock_cells [[$iterm getInst] getName]]} {
+          error "eco: new clock cell [[$iterm getInst] getName]"
+        }
+      }
+    }
+  }
+
+  # The specification allows 12% of the top's instances to be added or moved.
+  set added [llength [dict get $change added]]
+  set moved [llength [dict get $change moved]]
+  set share [expr {100.0 * ($added + $moved) / [dict size $base]}]
+  if {$share > 12.0} {
+    error "eco: $share% of the instances added or moved, over 12%"
+  }
+
+  set score [list [expr {[dict get $result eco_setup] < 0 || [dict get $result eco_hold] < 0}] \
+    [expr {[dict get $result slews] + [dict get $result loads]}] [expr {-[dict get $result eco_setup]}]]
+  if {$best_score ne ""} {
+    set better 0
+    foreach a $score b $best_score {
+      if {$a != $b} {
+        set better [expr {$a < $b}]
+        break
+      }
+    }
+    if {!$better} {
+      return
+    }
+  }
+  set best_score $score
+  set best_label $label
+  set best_result $result
+  set best_summary [format "%d instances added, %d moved, %d resized, %d removed of %d (%.2f%% added or moved)" \
+    $added $moved [llength [dict get $change resized]] [llength [dict get $change removed]] [dict size $base] $share]
+  write_db $pnr_dir/eco_best.odb
+  set out [open $report_dir/eco_changes.rpt w]
+  puts $out "$label: $best_summary"
+  foreach kind {added moved resized removed} {
+    foreach name [dict get $change $kind] {
+      puts $out "$kind $name"
+    }
+  }
+  close $out
+  puts "eco: $label kept as the best so far"
 }
 
 # record the base design and its clock tree
@@ -400,19 +480,17 @@ legalize $buffers
 puts "eco: [drop_wires $base [changes $base] $port_nets] wires dropped"
 route_changes
 set after [time_design eco_move]
+keep_if_best eco_move $after
 
 # Repair what the move leaves, in up to eight rounds, each routed and extracted.
-# Repair keeps 30 ps of setup and a fifth of the slew limit in hand on the ECO's
-# paths, because routing the repaired link nets again moved their slack by up to
-# 40 ps from one round to the next.
-set eco_setup_margin 30
-set eco_slew_margin 20
+# Slew repair keeps a tenth of the limit in hand, because the finishing stage's
+# extraction with fill put 21 of the rerouted nets just over it without.
 for {set round 1} {$round <= 8 && [misses $after]} {incr round} {
   puts "eco: repair round $round"
   hold_scope 1
   set start [snapshot]
   global_route -start_incremental
-  repair_design -slew_margin $eco_slew_margin
+  repair_design -slew_margin 10
 
   # Hide the base's own misses from repair in this session only, because repair
   # goes by the worst slack and gives up on paths that it may not change.
@@ -425,7 +503,7 @@ for {set round 1} {$round <= 8 && [misses $after]} {incr round} {
   if {[llength $hold_ends]} {
     set_false_path -hold -to $hold_ends
   }
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_last_gasp
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_last_gasp
   repair_timing -hold -hold_margin $route_hold_margin -skip_pin_swap -skip_gate_cloning -skip_last_gasp
   if {[llength $setup_ends]} {
     unset_path_exceptions -setup -to $setup_ends
@@ -442,57 +520,13 @@ for {set round 1} {$round <= 8 && [misses $after]} {incr round} {
   puts "eco: [drop_wires $start [changes $start] {}] wires dropped"
   route_changes
   set after [time_design eco_repair_$round]
+  keep_if_best eco_repair_$round $after
 }
-if {[misses $after]} {
+if {[misses $best_result]} {
   puts "eco: the paths through the moved and the response ports still miss"
 }
 
-# every moved port that had a buffer keeps one
-foreach bterm $moved_terms {
-  set iterms [[$bterm getNet] getITerms]
-  if {[llength $iterms] == 0} {
-    continue
-  }
-  if {[llength $iterms] > 1 || ![string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
-    error "eco: port [$bterm getName] lost its buffer"
-  }
-}
-
-# hold the clock tree and the instance counts to the limits
-set change [changes $base]
-foreach {name state} $clock_cells {
-  if {![dict exists $change after $name] || [lrange [dict get $change after $name] 0 3] ne [lrange $state 0 3]} {
-    error "eco: clock cell $name was changed"
-  }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && ![dict exists $clock_cells [[$iterm getInst] getName]]} {
-        error "eco: new clock cell [[$iterm getInst] getName]"
-      }
-    }
-  }
-}
-set added [llength [dict get $change added]]
-set moved [llength [dict get $change moved]]
-set share [expr {100.0 * ($added + $moved) / [dict size $base]}]
-set summary [format "eco: %d instances added, %d moved, %d resized, %d removed of %d (%.2f%% added or moved)" \
-  $added $moved [llength [dict get $change resized]] [llength [dict get $change removed]] [dict size $base] $share]
-puts $summary
-set out [open $report_dir/eco_changes.rpt w]
-puts $out $summary
-foreach kind {added moved resized removed} {
-  foreach name [dict get $change $kind] {
-    puts $out "$kind $name"
-  }
-}
-close $out
-
-# The specification allows 12% of the top's instances to be added or moved.
-if {$share > 12.0} {
-  error "eco: $share% of the instances added or moved, over 12%"
-}
-
-write_db $pnr_dir/5_route.odb
-puts "eco: saved $pnr_dir/5_route.odb"
+# save the best round
+file rename -force $pnr_dir/eco_best.odb $pnr_dir/5_route.odb
+puts "eco: $best_label saved as $pnr_dir/5_route.odb"
+puts "eco: $best_summary"

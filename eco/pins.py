@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import math
 import re
 import sys
 
@@ -67,21 +68,36 @@ def main():
     if edge_begin != min(top_begins):
         sys.exit("pins: the link group is not the west end of the north edge")
     edge_end = edge_begin + 3 * third
-    east_begin = edge_end - third
-    print("pins: %d link pins, north edge %.3f to %.3f um, east third from %.3f um"
-          % (len(moved), edge_begin / 1000, edge_end / 1000, east_begin / 1000))
+
+    # The groups count the thirds on the core, the specification on the die,
+    # whose width is the core's and both margins.
+    die_width = edge_begin + edge_end
+    east_begin = -(-2 * die_width // 3)
+    print("pins: %d link pins, die %.3f um wide, east third from %.3f um"
+          % (len(moved), die_width / 1000, east_begin / 1000))
 
     # Mirror each pin about the middle of the north edge and snap it to its own
-    # layer's track. The link's registers stand in the middle third, so every
-    # bit keeps the distance that it has in the base.
+    # layer's track. The plan puts the link's registers in the middle third, so
+    # every bit then keeps the distance that it has in the base.
     base = [dict(pin) for pin in pins]
     base_x = {pin["name"]: pin["x"] for pin in moved}
     for pin in moved:
         if pin["layer"] not in tracks:
             sys.exit("pins: no tracks for %s of %s" % (pin["layer"], pin["name"]))
         offset, pitch = tracks[pin["layer"]]
-        mirrored = edge_begin + edge_end - pin["x"]
+        mirrored = die_width - pin["x"]
         pin["x"] = offset + round((mirrored - offset) / pitch) * pitch
+
+    # A base pin just east of the die's west third mirrors to just west of its
+    # east third, so shift the group east by whole steps of every layer's pitch.
+    step = math.lcm(*(tracks[layer][1] for layer in {pin["layer"] for pin in moved}))
+    shortfall = east_begin - min(pin["x"] for pin in moved)
+    if shortfall > 0:
+        shift = -(-shortfall // step) * step
+        for pin in moved:
+            pin["x"] += shift
+        print("pins: group shifted east by %.3f um into the east third" % (shift / 1000))
+    for pin in moved:
         if not east_begin <= pin["x"] <= edge_end:
             sys.exit("pins: %s lands at %.3f um, outside the east third" % (pin["name"], pin["x"] / 1000))
 
