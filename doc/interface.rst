@@ -134,7 +134,7 @@ Responses
      - Round keys and GHASH key.
    * - ``side``
      - 256
-     - Sideband on beat 0, zero on beat 1.
+     - Sideband; its fields differ between the beats (below).
 
 All response outputs are zero in a cycle without ``valid``.
 
@@ -164,6 +164,13 @@ AES-128 context has round keys 0 to 10, and the places of 11 to 14 are zero.
      - Resync flag after this lookup
    * - 255:210
      - Zero
+
+On beat 1 the sideband carries the context's partial GHASH in bits 127:0,
+as the last applied update wrote it (zero after a fill that brought none),
+and zero in bits 255:128. It is read with the rest of the state, so it
+belongs to the same snapshot as beat 0's fields. A record that spans many
+segments therefore continues its GHASH from the value that the previous
+segment's update stored, also after the context was evicted and filled.
 
 .. list-table:: Status
    :header-rows: 1
@@ -195,8 +202,10 @@ Call the edge of ``clk`` that ends the cycle in which a lookup is accepted E1,
 so the engine launched it at E0. A hit's beat 0 is valid in the cycle that
 E5 starts, so the engine captures it at E6, or at E7 when the lookup waited
 one cycle for its engine's issue slot. This holds whenever the lookup finds
-its bank's queue empty and the bank free. The RX port issues on even cycles
-and the TX port on odd cycles after reset, one lookup each in two cycles.
+its bank's queue empty and the bank free. Each port issues at most one
+lookup in two cycles, in either parity, and a bank takes at most one lookup
+in two cycles. When both engines have lookups queued for one bank, they take
+it in turn, so that bank still takes one lookup every two cycles.
 
 With both engines offering a lookup every cycle, every lookup a hit, and the
 RX and TX lookups in different banks, the block delivers one hit a cycle (one
@@ -444,12 +453,41 @@ The scanner keeps one chain for each slot:
 * When the chain reaches *N* headers (register SCAN_CHAIN), the scanner
   confirms a boundary at the next-header position and frees the slot.
 
-A confirmation clears the flow's resync flag and sets its next record header
-to the confirmed position and its offset to zero, if the context is resident;
-otherwise it is dropped and counted as a dropped update. The next in-sequence
-RX lookup then gets status *hit*. The confirmation reaches the context within
-32 cycles of the payload word that completed the chain; the order between it
-and a lookup of the same flow within that time is free.
+A confirmation sets the flow's next record header to the confirmed position
+and its offset to zero, if the context is resident, and the flow then waits
+for its record number. Otherwise the confirmation is dropped and counted as a
+dropped update. The confirmation reaches the context within 32 cycles of the
+payload word that completed the chain; the order between it and a lookup of
+the same flow within that time is free. A TLS header carries no record
+number, and the scanner cannot count records in bytes that were lost, so the
+host supplies it:
+
+1. Each confirmation that reaches a bank is also entered into the
+   confirmation queue (eight entries), which the host reads through
+   RESYNC_CONN and RESYNC_POS and empties through RESYNC_POP.
+2. The host looks up the record number of the record whose header is at the
+   confirmed position and writes it with RECORD_LO, RECORD_HI, RECORD_POS and
+   RESYNC_COMMIT.
+3. The commit reaches the flow's bank as a record-number update. If the
+   context is resident and waits for its record number, and the commit's
+   position equals the confirmed position, the bank writes the record
+   sequence number, sets the next record header to the position and the
+   offset to zero, and clears the resync flag. The next in-sequence RX lookup
+   then gets status *hit*, and its sideband gives the number of the record
+   at the next-header position. The engine passes bytes ahead of that
+   position on without decryption. Any other commit is dropped and counted
+   as a dropped update.
+
+While a flow waits for its record number, its RX lookups get status
+*resync*. An RX lookup of a waiting flow whose segment ends beyond the
+confirmed position (its ``seq + len`` is past it, modulo 2\ :sup:`32`)
+ends the wait, since the record at that position has begun without its
+number, and the flow sends a new start on its next RX lookup. A fill of the
+context also ends the wait, as the flow then sends a new start.
+
+When the confirmation queue is full, a confirmation is not entered. The bank
+then treats it as a restart (below) and counts it in RESYNC_RETRIED, so that
+no flow waits for a number that the host cannot learn.
 
 A slot is also freed when its flow is evicted from the cache, and when no
 payload word of its flow has arrived for the idle time in register SCAN_IDLE.
@@ -470,9 +508,11 @@ These details are fixed as follows:
   the byte history after a restart. A new slot sees the words from the cycle
   after its start.
 * ``bytes`` of 0 or above 64 is not allowed.
-* A flow whose slot was freed by the idle time keeps its resync flag in the
-  bank, and no new start is sent for it until its context is evicted and
-  filled again. This is a known limitation of the present design.
+* When the idle time frees a slot, the scanner reports it to the flow's bank
+  as a restart. A restart of a resident context in resync makes the flow
+  send a new start on its next RX lookup, as a refused start does, so a flow
+  that pauses and then resumes in order searches again. A restart of a
+  context that is not resident, or not in resync, changes nothing.
 
 Registers
 ---------
@@ -536,7 +576,7 @@ cycles of ``apb_pclk``.
      - UPDATES_DROPPED
      - RO
      - 0
-     - Updates and confirmations dropped
+     - Updates, confirmations and commits dropped
    * - 0x024
      - RESYNC_STARTS
      - RO
@@ -567,11 +607,61 @@ cycles of ``apb_pclk``.
      - RO
      - 0
      - Fills written into the cache
+   * - 0x03C
+     - RESYNC_RETRIED
+     - RO
+     - 0
+     - Confirmations turned into restarts because the confirmation queue was
+       full
    * - 0x040
      - COUNTER_CLEAR
      - WO
      - 0
      - Writing 1 to bit 0 clears every counter
+   * - 0x044
+     - RESYNC_CONN
+     - RO
+     - 0
+     - Bit 31: the confirmation queue holds an entry; bits 23:0: connection ID
+       of its oldest entry (zero when empty)
+   * - 0x048
+     - RESYNC_POS
+     - RO
+     - 0
+     - Confirmed position (TCP sequence number) of the oldest entry; zero when
+       empty
+   * - 0x04C
+     - RESYNC_POP
+     - WO
+     - 0
+     - Writing 1 to bit 0 removes the oldest entry; nothing when empty
+   * - 0x050
+     - RECORD_LO
+     - RW
+     - 0
+     - Bits 31:0 of the record number to commit
+   * - 0x054
+     - RECORD_HI
+     - RW
+     - 0
+     - Bits 63:32 of the record number to commit
+   * - 0x058
+     - RECORD_POS
+     - RW
+     - 0
+     - Header position of the record to commit
+   * - 0x05C
+     - RESYNC_COMMIT
+     - WO
+     - 0
+     - Writing sends a commit of RECORD_HI, RECORD_LO and RECORD_POS for the
+       RX context of the connection ID in bits 23:0
+
+RESYNC_CONN, RESYNC_POS, RESYNC_POP and RESYNC_COMMIT act in the core, so
+their accesses wait for the crossing as counter reads do, and complete with
+``apb_pslverr`` high, changing nothing, while the core is in reset. A core
+reset empties the confirmation queue. RECORD_LO, RECORD_HI and RECORD_POS
+are APB-domain registers; an APB reset clears them.
 
 A write to a read-only register, and any access to an address not listed,
 completes with ``apb_pslverr`` high and changes nothing. Reads of unlisted

@@ -142,19 +142,23 @@ Dispatch and the response buses
 -------------------------------
 
 Each engine has a dispatcher at its edge with a two-deep queue for each bank.
-RX issues in even cycles and TX in odd cycles, each to any bank with a queued
-lookup except the bank that the other issued to in the cycle before. A bank
-is busy for the two cycles of its key reads, and every issue reserves the two
-beats of its engine's response bus, so beats never collide and the banks need
-no arbiter.
+Each dispatcher issues at most once in two cycles, in either parity, to any
+bank with a queued lookup that neither dispatcher issued to in the cycle
+before. A bank is busy for the two cycles of its key reads, and every issue
+reserves the two beats of its engine's response bus, so beats never collide
+and the banks need no arbiter. When both dispatchers can issue to the same
+bank in one cycle, the bank's turn flag picks one and the other takes a
+different bank or waits a cycle, which moves its issue phase by one. Two
+engines with work for one bank therefore alternate on it every two cycles,
+and the bank still takes one lookup every two cycles.
 
 A bank asks for a replay of its miss table by a registered request. The
 replay's own engine grants it ahead of new lookups for that bank, with its two
 response beats. The fill sequencer asks for fill-write pairs, and either
 dispatcher grants them; a pair takes the bank for two cycles and no bus beats.
-Each bank has a turn flag, and the dispatchers exchange their per-bank
-queue-not-empty flags through a register. When both have work for a bank,
-the engine that issued to it last skips it once.
+Each bank has a turn flag, which points to the engine that did not issue to
+the bank last. The dispatchers see each other's per-bank requests in the
+same cycle, so the choice between them costs no bank cycle.
 
 A bank raises stop while its free miss-table entries are no more than the
 lookups that can still reach its tag compare after stop is seen. Stop bars
@@ -244,6 +248,40 @@ be checked, and the in-word chain is at most three selections deep. The
 pipeline has four stages and takes one word a cycle. Consecutive words of one
 flow are the common case, so the slot is read one stage early and the state
 written by one word is bypassed to the next.
+
+Confirmations, restarts and the host's record-number commits reach a bank
+over its update port with ``upd_confirm`` set, and ``upd_flags`` bits 2:1
+give their kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits 2:1
+     - Kind
+     - Fields used
+     - Effect in the bank, on a resident context
+   * - 0
+     - confirmation
+     - ``next_hdr``
+     - Next header to the position, offset zero, the line waits for its number
+   * - 1
+     - restart
+     - none
+     - A line in resync sends a new start on its next RX lookup and stops
+       waiting
+   * - 2
+     - commit
+     - ``rec_seq``, ``next_hdr``
+     - On a waiting line whose next header equals ``next_hdr``: record number
+       and next header written, offset zero, resync flag and wait cleared;
+       otherwise dropped and counted
+
+The scanner marks a slot freed by the idle time with ``cfm_timeout`` on its
+confirmation port, and the top turns it into a restart. The top enters every
+confirmation into the host's confirmation queue as it passes it to the bank,
+or, with the queue full, passes a restart in its place. The waiting flag is a
+flop for each line, next to the resync flag. A fill clears it, and it is not
+written back.
 
 Memories
 --------
