@@ -49,11 +49,11 @@ $(ECO)/tcc_top/synth:
 	ln -sfn ../../tcc_top/synth $@
 
 # move the link's pins and port buffers on the routed base, and repair what the move breaks
-$(ECO_PNR)/5_route.odb: $(ECO_BASE)/6_final.odb eco/io_move.tcl $(ECO)/pins/pin_placement.tcl $(ECO_PNR)/flow.sdc \
+$(ECO_PNR)/5_route.odb: $(ECO_BASE)/final.odb eco/io_move.tcl $(ECO)/pins/pin_placement.tcl $(ECO_PNR)/flow.sdc \
   flow/stages/setup.tcl flow/settings/common.tcl flow/settings/tcc_top.tcl | $(ECO)/tcc_bank $(ECO)/tcc_scanner
 	@echo "eco: tcc_top I/O move"
 	@start=$$(date +%s) && \
-	$(ECO_ENV) ECO_BASE=$(ECO_BASE)/6_final.odb ECO_BASE_PINS=$(ECO_BASE)/pin_placement.tcl \
+	$(ECO_ENV) ECO_BASE=$(ECO_BASE)/final.odb ECO_BASE_PINS=$(ECO_BASE)/pin_placement.tcl \
 	  ECO_PINS=$(ECO)/pins/pin_placement.tcl \
 	  $(call pnr_run,eco/io_move.tcl,$(ECO_PNR)/io_move.log) && \
 	echo "eco: tcc_top I/O move done in $$(( $$(date +%s) - start )) s"

@@ -64,14 +64,15 @@ def main():
     link = link[0]
     top_begins = [nm(group["begin_um"]) for group in groups if group["edge"] == "top"]
     edge_begin = nm(link["begin_um"])
-    third = nm(link["end_um"]) - edge_begin
     if edge_begin != min(top_begins):
         sys.exit("pins: the link group is not the west end of the north edge")
-    edge_end = edge_begin + 3 * third
 
-    # The groups count the thirds on the core, the specification on the die,
-    # whose width is the core's and both margins.
-    die_width = edge_begin + edge_end
+    # The thirds count on the die; pins stay inside the core's span of the edge.
+    die = [group for group in groups if group["group"] == "die"]
+    if len(die) != 1:
+        sys.exit("pins: %s gives no die width" % args.base_order)
+    die_width = nm(die[0]["end_um"])
+    edge_end = die_width - edge_begin
     east_begin = -(-2 * die_width // 3)
     print("pins: %d link pins, die %.3f um wide, east third from %.3f um"
           % (len(moved), die_width / 1000, east_begin / 1000))
@@ -126,6 +127,9 @@ def main():
         writer = csv.writer(handle)
         writer.writerow(["group", "edge", "begin_um", "end_um", "pins"])
         for group in groups:
+            if group["group"] == "die":
+                writer.writerow(["die", "", group["begin_um"], group["end_um"], ""])
+                continue
             names = group["pins"].split()
             if group is link:
                 rest = [name for name in names if not name.startswith(MOVED_PREFIX)]

@@ -72,7 +72,7 @@ check-scan-$(1):
 
 check-targets-$(1):
 	@mkdir -p $(CHECKS_OUT)/targets
-	$$(call check_targets_run,$(1),$(BUILD)/$(1)/pnr/6_final.odb,final,$(CHECKS_OUT)/targets/$(1).rpt) \
+	$$(call check_targets_run,$(1),$(BUILD)/$(1)/pnr/final.odb,final,$(CHECKS_OUT)/targets/$(1).rpt) \
 	  > $(CHECKS_OUT)/targets/$(1).log 2>&1; status=$$$$?; grep "^targets" $(CHECKS_OUT)/targets/$(1).log; exit $$$$status
 
 check-placed-$(1):

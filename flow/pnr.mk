@@ -70,7 +70,7 @@ $(BUILD)/$(1)/pnr/4_groute.odb: $(BUILD)/$(1)/pnr/3_cts.odb
 $(BUILD)/$(1)/pnr/5_route.odb: $(BUILD)/$(1)/pnr/4_groute.odb
 $(BUILD)/$(1)/pnr/6_final.odb: $(BUILD)/$(1)/pnr/5_route.odb
 
-$(BUILD)/$(1)/pnr/final.def $(BUILD)/$(1)/pnr/final.v $(BUILD)/$(1)/pnr/final.spef: $(BUILD)/$(1)/pnr/6_final.odb
+$(BUILD)/$(1)/pnr/final.odb $(BUILD)/$(1)/pnr/final.def $(BUILD)/$(1)/pnr/final.v $(BUILD)/$(1)/pnr/final.spef: $(BUILD)/$(1)/pnr/6_final.odb
 	@test -f $$@
 
 # merge the kit's cell layouts into the routed design
@@ -85,10 +85,20 @@ $(BUILD)/$(1)/pnr/$(1).png: $(BUILD)/$(1)/pnr/final.def flow/picture.tcl
 	LEVEL=$(1) $(PNR_ENV) PICTURE_DEF=$$< PICTURE_PNG=$$@ PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/pnr/picture.log 2>&1 || (tail -20 $(BUILD)/$(1)/pnr/picture.log; exit 1)
 
+# Repair the routed layout on the extraction of a sign-off run of it
+# (REPAIR_PARASITICS, its parasitics folder), and replace the final outputs.
+repair-$(1): $(BUILD)/$(1)/pnr/6_final.odb flow/stages/7_repair.tcl flow/stages/edits.tcl
+	@test -f $$(REPAIR_PARASITICS)/SS.spef || (echo "repair: no sign-off parasitics in '$$(REPAIR_PARASITICS)'"; exit 1)
+	@test $$(REPAIR_PARASITICS)/SS.spef -nt $(BUILD)/$(1)/pnr/6_final.odb || (echo "repair: the parasitics are older than the layout"; exit 1)
+	@echo "pnr: $(1) 7_repair"
+	@LEVEL=$(1) PNR_SDC=$(BUILD)/$(1)/pnr/flow.sdc REPAIR_PARASITICS=$$(REPAIR_PARASITICS) $(PNR_ENV) \
+	  $$(call pnr_run,flow/stages/7_repair.tcl,$(BUILD)/$(1)/pnr/7_repair.log)
+	@grep -h "^7_repair\|^repair:\|^route:" $(BUILD)/$(1)/pnr/7_repair.log
+
 place-$(1): $(BUILD)/$(1)/pnr/2_place.odb
 groute-$(1): $(BUILD)/$(1)/pnr/4_groute.odb
 pnr-$(1): $(BUILD)/$(1)/pnr/final.gds $(BUILD)/$(1)/pnr/$(1).png
-.PHONY: place-$(1) groute-$(1) pnr-$(1)
+.PHONY: place-$(1) groute-$(1) pnr-$(1) repair-$(1)
 endef
 
 define pnr_stage_rule
@@ -101,7 +111,7 @@ endef
 
 # hand-off views of a partition, each corner in a session of its own
 define pnr_views
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/pnr/6_final.odb flow/stages/views.tcl $(BUILD)/$(1)/views/$(1).sdc
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/pnr/final.def flow/stages/views.tcl $(BUILD)/$(1)/views/$(1).sdc
 	@echo "pnr: $(1) abstract"
 	@LEVEL=$(1) VIEW=lef PNR_CORNER=slow PNR_SDC=$(BUILD)/$(1)/views/$(1).sdc $(PNR_ENV) $$(call pnr_run,flow/stages/views.tcl,$(BUILD)/$(1)/views/lef.log)
 
@@ -110,7 +120,7 @@ views-$(1): $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(PNR_CORNERS),$(BUILD
 endef
 
 define pnr_view_corner
-$(BUILD)/$(1)/views/$(1)_$(2).lib: $(BUILD)/$(1)/pnr/6_final.odb flow/stages/views.tcl $(BUILD)/$(1)/views/$(1).sdc
+$(BUILD)/$(1)/views/$(1)_$(2).lib: $(BUILD)/$(1)/pnr/final.def flow/stages/views.tcl $(BUILD)/$(1)/views/$(1).sdc
 	@echo "pnr: $(1) $(2) timing view"
 	@LEVEL=$(1) VIEW=$(2) PNR_CORNER=$(2) PNR_SDC=$(BUILD)/$(1)/views/$(1).sdc $(PNR_ENV) $$(call pnr_run,flow/stages/views.tcl,$(BUILD)/$(1)/views/$(2).log)
 endef

@@ -97,6 +97,27 @@ class Plan:
             % (edge, begin, end, " ".join("{%s}" % name for name in names))
         )
 
+    def fence(self, name, box, patterns):
+        # keep the flops of some modules inside a box; other cells stay out
+        x1, y1, x2, y2 = (value + self.margin for value in box)
+        self.lines += [
+            "set region [odb::dbRegion_create [ord::get_db_block] %s]" % name,
+            "$region setRegionType INCLUSIVE",
+            "set dbu [[ord::get_db_block] getDbUnitsPerMicron]",
+            "odb::dbBox_create $region [expr {round(%.3f * $dbu)}] [expr {round(%.3f * $dbu)}] "
+            "[expr {round(%.3f * $dbu)}] [expr {round(%.3f * $dbu)}]" % (x1, y1, x2, y2),
+            "set group [odb::dbGroup_create $region %s]" % name,
+            "set members 0",
+            "foreach inst [[ord::get_db_block] getInsts] {",
+            "  if {[[$inst getMaster] isSequential] && [regexp {^(%s)} [$inst getName]]} {" % "|".join(patterns),
+            "    $group addInst $inst",
+            "    incr members",
+            "  }",
+            "}",
+            'puts "floorplan: $members flops fenced in %s"' % name,
+        ]
+        self.say("fence %s: %.1f to %.1f um by %.1f to %.1f um for %s" % (name, x1, x2, y1, y2, " ".join(patterns)))
+
     def blockage(self, box, max_density):
         x1, y1, x2, y2 = (value + self.margin for value in box)
         self.lines.append(
@@ -110,5 +131,6 @@ class Plan:
         with open(order_path, "w", newline="") as handle:
             writer = csv.writer(handle)
             writer.writerow(["group", "edge", "begin_um", "end_um", "pins"])
+            writer.writerow(["die", "", "0.000", "%.3f" % self.width, ""])
             for group, edge, begin, end, names in self.pin_groups:
                 writer.writerow([group, edge, "%.3f" % begin, "%.3f" % end, " ".join(names)])

@@ -63,6 +63,18 @@ def main(inventory_path, plan_path, order_path):
     plan.macro(scanner, scanner_x, scanner_y, "R0")
     plan.fix_macros()
 
+    # The link's port registers, the fill buffer and the expander sit in the middle
+    # of the north side, about halfway between this revision's link pins in the
+    # west third and the revised chip's in the east third, so that moving the pins
+    # moves only the pins and their buffers. The middle also evens out the fill
+    # bus's wires to the four banks.
+    link_width = inventory.setting("link_fence_width")
+    link_depth = inventory.setting("link_fence_depth")
+    link_x = snap_up((width - link_width) / 2, site)
+    link_y = height - edge_space - link_depth
+    plan.fence("link", (link_x, link_y, link_x + link_width, link_y + link_depth),
+               (r"u_link_out\.", r"u_fill\."))
+
     # Thin out the cells over the bank pins, so that the wires between the banks
     # and the edges spread up the band and do not all run along its foot.
     bank_top = edge_space + bank_height
@@ -72,13 +84,18 @@ def main(inventory_path, plan_path, order_path):
     # below it, TX on the west edge, link and APB in the west third of the north
     # edge, and scan, clock and reset in its middle third
     band_bottom = edge_space + bank_height + gap
+
+    # The thirds of the north edge count on the die, which is the core and both
+    # margins wide. Pins snap to their tracks, so the link's group stops short.
+    third = (width + 2 * margin) / 3
+    pin_snap = 0.5
     groups = {
         "payload": ("right", scanner_y, scanner_y + scanner["height"], ("rx_pay_",)),
         "rx_response": ("right", scanner_y + scanner["height"] + gap, height, ("rx_rsp_",)),
         "rx": ("right", band_bottom, scanner_y, ("rx_",)),
         "tx": ("left", band_bottom, height, ("tx_",)),
-        "link": ("top", 0.0, width / 3, ("ctx_", "apb_")),
-        "test": ("top", width / 3, 2 * width / 3, ("scan_", "test_mode", "clk", "rst_n")),
+        "link": ("top", 0.0, third - margin - pin_snap, ("ctx_", "apb_")),
+        "test": ("top", third - margin, 2 * third - margin, ("scan_", "test_mode", "clk", "rst_n")),
     }
     placed = set()
     for group, (edge, begin, end, prefixes) in groups.items():

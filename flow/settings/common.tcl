@@ -48,3 +48,8 @@ set macro_power {fakeram_256x128 1.5e-3 fakeram7_128x64 0.4e-3 fakeram_32x46 0.4
 
 # macros with no layout of their own stay black boxes in the GDS
 set black_boxes {fakeram* fakeregfile*}
+
+# repair on the sign-off extraction, in ps; the flow's own extraction read
+# setup about 4 ps better than sign-off's on the bank
+set repair_setup_margin 8
+set repair_hold_margin 3

@@ -22,7 +22,9 @@ set pin_layers {M3 M5}
 set pin_hor_layers {M4}
 set pin_min_tracks 2
 set core_margin 0.54
-set repair_growth 0.04
+# Growth of the cell area from synthesis to the routed layout: the clock tree,
+# hold buffers and repair took the level to 65.2% at the end of the first full layout, planned at 56% with 4%.
+set repair_growth 0.21
 # SRAM origins on the M4 pitch for their M4 pins; back-to-back pairs abut exactly
 set macro_snap {0.001 0.048}
 set floorplan_settings {macro_snap core_margin utilization repair_growth pin_channels tag_channel row_gap north_strip_min macro_halo pin_layers pin_min_tracks}

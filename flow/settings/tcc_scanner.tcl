@@ -13,7 +13,9 @@ set macro_halo {0.54 0.54}
 set pin_layers {M3 M5}
 set pin_hor_layers {M4}
 set pin_min_tracks 2
-set repair_growth 0.03
+# Growth of the cell area from synthesis to the routed layout: the clock tree,
+# hold buffers and repair took the level to 61.3% at the end of the first full layout, planned at 56% with 3%.
+set repair_growth 0.13
 # register file origin on the M4 pitch for its M4 pins
 set macro_snap {0.001 0.048}
 set floorplan_settings {macro_snap core_margin utilization repair_growth aspect macro_halo pin_layers pin_min_tracks}

@@ -14,6 +14,9 @@ set band_other_wires 1300
 set pin_slot_use 0.8
 set bank_pin_escape 40.0
 set escape_density 15
+# link registers, fill buffer and expander in the middle of the north side
+set link_fence_width 140.0
+set link_fence_depth 40.0
 set macro_halo {1.08 1.08}
 set pin_layers {M5 M7}
 set pin_hor_layers {M4 M6}
@@ -21,7 +24,7 @@ set pin_min_tracks 2
 # partition origins on the M3 and M5 pitches for the bank pins, and on the
 # M4 and M6 pitches for the scanner and supply pins
 set macro_snap {0.144 0.192}
-set floorplan_settings {macro_snap core_margin partition_gap edge_space band_track_use band_other_wires pin_slot_use bank_pin_escape escape_density macro_halo pin_layers pin_min_tracks}
+set floorplan_settings {macro_snap core_margin partition_gap edge_space band_track_use band_other_wires pin_slot_use bank_pin_escape escape_density link_fence_width link_fence_depth macro_halo pin_layers pin_min_tracks}
 
 # power grid
 set grid_pin_layer M7

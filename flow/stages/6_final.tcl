@@ -11,7 +11,9 @@ check_placement
 # extract and time each corner
 extract_parasitics -ext_model_file $rc_rules
 write_spef $pnr_dir/final.spef
-read_spef $pnr_dir/final.spef
+foreach corner $corners {
+  read_spef -corner $corner $pnr_dir/final.spef
+}
 report_stage 6_final
 report_clock_skew
 report_clock_latency
@@ -30,6 +32,7 @@ foreach net {VDD VSS} {
 
 # write the database, layout and netlist
 write_db $pnr_dir/6_final.odb
+write_db $pnr_dir/final.odb
 write_def $pnr_dir/final.def
 write_verilog $pnr_dir/final.v
 write_sdc $pnr_dir/final.sdc

@@ -1,7 +1,7 @@
 # Hand-off views of a partition
 
 source flow/stages/setup.tcl
-read_db $pnr_dir/6_final.odb
+read_db $pnr_dir/final.odb
 set view_dir $build/$level/views
 file mkdir $view_dir
 

@@ -1,0 +1,50 @@
+# Timing repair on the routed layout
+
+source flow/stages/setup.tcl
+load_stage $pnr_dir/6_final.odb 1
+set block [ord::get_db_block]
+source flow/stages/edits.tcl
+
+# time each corner on the sign-off run's own extraction of this layout
+set parasitics $::env(REPAIR_PARASITICS)
+foreach corner $corners {
+  read_spef -corner $corner $parasitics/$corner_tag($corner).spef
+}
+report_stage 7_repair_before
+set before [snapshot]
+
+# repair with the fill taken out, then legalize only new and resized cells
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $repair_setup_margin
+repair_timing -hold -hold_margin $repair_hold_margin
+set change [changes $before]
+legalize [concat [dict get $change added] [dict get $change resized]]
+set change [changes $before]
+puts "repair: [llength [dict get $change added]] cells added, [llength [dict get $change resized]] resized, [llength [dict get $change moved]] moved"
+
+# route again only the nets that the repair touched
+puts "repair: [drop_wires $before $change {}] nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/repair_congestion.rpt
+detailed_route -output_drc $report_dir/repair_route_drc.rpt -bottom_routing_layer $min_route_layer \
+  -top_routing_layer $max_route_layer -verbose 1
+puts "route: [detailed_route_num_drvs] violations left"
+
+# fill, extract and time each corner
+filler_placement $fill_cells
+global_connect
+check_placement
+extract_parasitics -ext_model_file $rc_rules
+write_spef $pnr_dir/final.spef
+foreach corner $corners {
+  read_spef -corner $corner $pnr_dir/final.spef
+}
+report_stage 7_repair
+
+# replace the final database, layout and netlist
+write_db $pnr_dir/7_repair.odb
+write_db $pnr_dir/final.odb
+write_def $pnr_dir/final.def
+write_verilog $pnr_dir/final.v
+write_sdc $pnr_dir/final.sdc
+puts "repair: saved $pnr_dir/7_repair.odb, final.odb, final.def, final.v"
