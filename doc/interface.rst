@@ -263,7 +263,11 @@ Record-advance updates
 
 An update to a context that is resident and pinned releases one pin and, with
 flag bit 0 set, writes the record sequence number, offset, next header and
-partial GHASH. An update to a context that is not resident, or that has no
+partial GHASH, unless the context waits for its record number after a
+resync confirmation: then it releases the pin and writes nothing. Each bank
+applies one update every two cycles while it takes a lookup every two
+cycles, so an engine that sends one update for each hit is never held back
+by its pins. An update to a context that is not resident, or that has no
 pin, is dropped and counted. An update never changes the expected sequence
 number or the resync flag.
 
@@ -365,6 +369,8 @@ size in bit 384 (1 for AES-256). The state beat holds the record state:
      - Record sequence number
    * - 207:192
      - Offset into the record
+   * - 223:208
+     - Reserved; written back as zero, whatever the fill held
    * - 255:224
      - TCP sequence number of the next record header
    * - 383:256
@@ -476,7 +482,9 @@ host supplies it:
    then gets status *hit*, and its sideband gives the number of the record
    at the next-header position. The engine passes bytes ahead of that
    position on without decryption. Any other commit is dropped and counted
-   as a dropped update.
+   as a dropped update. A commit and an RX lookup of the same flow within 16
+   cycles of each other may take effect in either order, so the host
+   commits well before the flow's data reaches the confirmed position.
 
 While a flow waits for its record number, its RX lookups get status
 *resync*. An RX lookup of a waiting flow whose segment ends beyond the
@@ -497,7 +505,9 @@ These details are fixed as follows:
 
 * A slot is freed by the idle time between *T* and 9\ *T*/8 after its last
   payload word, start or restart, where *T* is SCAN_IDLE times 256 cycles. At
-  most one slot is freed in a cycle.
+  most one slot is freed in a cycle, and none while a freed slot's restart
+  waits for the confirmation port, which can delay a freeing beyond
+  9\ *T*/8.
 * When the previous word held fewer than four bytes, only its own bytes count
   for a header across the two words.
 * Lowering SCAN_CHAIN below a chain's current length makes the chain confirm

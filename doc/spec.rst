@@ -157,8 +157,13 @@ replay's own engine grants it ahead of new lookups for that bank, with its two
 response beats. The fill sequencer asks for fill-write pairs, and either
 dispatcher grants them; a pair takes the bank for two cycles and no bus beats.
 Each bank has a turn flag, which points to the engine that did not issue to
-the bank last. The dispatchers see each other's per-bank requests in the
-same cycle, so the choice between them costs no bank cycle.
+the bank last. The dispatchers see each other's queued work for each bank in
+the same cycle, so the choice between them costs no bank cycle. A lookup
+that arrives at a dispatcher cannot be seen at the other edge of the die in
+the cycle of its arrival: when lookups for one idle bank arrive at both
+dispatchers in the same cycle, TX issues first and RX two cycles later, and
+an arriving lookup does not take a bank for which the other dispatcher has
+work queued.
 
 A bank raises stop while its free miss-table entries are no more than the
 lookups that can still reach its tag compare after stop is seen. Stop bars
@@ -276,7 +281,7 @@ give their kind:
        and next header written, offset zero, resync flag and wait cleared;
        otherwise dropped and counted
 
-The scanner marks a slot freed by the idle time with ``cfm_timeout`` on its
+Code 3 is never sent. The scanner marks a slot freed by the idle time with ``cfm_timeout`` on its
 confirmation port, and the top turns it into a restart. The top enters every
 confirmation into the host's confirmation queue as it passes it to the bank,
 or, with the queue full, passes a restart in its place. The waiting flag is a

@@ -35,6 +35,7 @@ module tcc_scanner
   input  logic cfm_ready,
   output logic [CONN_W-1:0] cfm_conn,
   output logic [SEQ_W-1:0] cfm_seq,
+  output logic cfm_timeout,
 
   // configuration from the register block
   input  logic [2:0] cfg_chain,
@@ -84,6 +85,8 @@ module tcc_scanner
   logic [63:0] active;
   logic timeout;
   logic [5:0] timeout_slot;
+  logic [CONN_W-1:0] timeout_conn;
+  logic timeout_pending;
 
   logic held_any;
   logic [5:0] held_slot;
@@ -178,6 +181,7 @@ module tcc_scanner
     .expire(expire),
     .touch(touch),
     .active(active),
+    .expire_conn(timeout_conn),
     .drain(drain),
     .held_any(held_any),
     .held_slot(held_slot)
@@ -211,6 +215,7 @@ module tcc_scanner
     .idle_time(idle_setting),
     .touch(touch),
     .active(active),
+    .blocked(timeout_pending),
     .expire(expire),
     .timeout(timeout),
     .timeout_slot(timeout_slot),
@@ -229,10 +234,14 @@ module tcc_scanner
     .file_read_data(file_read_data[55:0]),
     .output_free(output_free),
     .drain(drain),
+    .timeout(timeout),
+    .timeout_conn(timeout_conn),
+    .timeout_pending(timeout_pending),
     .cfm_valid(cfm_valid),
     .cfm_ready(cfm_ready),
     .cfm_conn(cfm_conn),
     .cfm_seq(cfm_seq),
+    .cfm_timeout(cfm_timeout),
     .ev_confirm(ev_confirm)
   );
 

@@ -162,26 +162,24 @@ module tcc_top
   logic [BANKS-1:0] ev_rs_start;
 
   // dispatchers and issue slots
-  logic rx_decide;
-  logic tx_decide;
   logic [BANKS-1:0] available_next;
   logic [BANKS-1:0] stop_seen;
   logic [BANKS-1:0] fill_pair;
   logic [BANKS-1:0] rx_replay_request;
   logic [BANKS-1:0] tx_replay_request;
-  logic [BANKS-1:0] rx_other_work;
-  logic [BANKS-1:0] tx_other_work;
-  logic [BANKS-1:0] rx_issued_last;
-  logic [BANKS-1:0] tx_issued_last;
+  logic [BANKS-1:0] rx_priority;
+  logic [BANKS-1:0] tx_priority;
+  logic [BANKS-1:0] rx_request;
+  logic [BANKS-1:0] tx_request;
   logic rx_ready;
   logic tx_ready;
   logic [BANKS-1:0] tx_chosen;
+  logic [BANKS-1:0] rx_offer;
+  logic [BANKS-1:0] tx_offer;
   logic [BANKS-1:0] rx_issue;
   logic [BANKS-1:0] tx_issue;
   logic [BANKS-1:0] rx_issue_replay;
   logic [BANKS-1:0] tx_issue_replay;
-  logic [BANKS-1:0] rx_work;
-  logic [BANKS-1:0] tx_work;
   logic [BANKS-1:0][CONN_W-1:0] rx_candidate_conn;
   logic [BANKS-1:0][SEQ_W-1:0] rx_candidate_seq;
   logic [BANKS-1:0][LEN_W-1:0] rx_candidate_len;
@@ -201,6 +199,14 @@ module tcc_top
   logic confirm_ready;
   logic [CONN_W-1:0] confirm_conn;
   logic [SEQ_W-1:0] confirm_seq;
+  logic confirm_timeout;
+  logic commit_valid;
+  logic commit_ready;
+  logic queue_pop;
+  logic queue_valid;
+  logic [CONN_W-1:0] queue_conn;
+  logic [SEQ_W-1:0] queue_position;
+  logic ev_retried;
   logic in_credit;
   logic scanner_rs_valid;
   logic scanner_rs_ready;
@@ -225,6 +231,11 @@ module tcc_top
   logic counter_request;
   logic [3:0] counter_index;
   logic counter_clear;
+  logic counter_pop;
+  logic counter_commit;
+  logic [CONN_W-1:0] commit_conn;
+  logic [RSEQ_W-1:0] commit_record;
+  logic [SEQ_W-1:0] commit_position;
   logic counter_acknowledge;
   logic [31:0] counter_value;
   logic counter_valid;
@@ -308,17 +319,18 @@ module tcc_top
     .lookup_seq(rx_lkp_seq),
     .lookup_len(rx_lkp_len),
     .lookup_tag(rx_lkp_tag),
-    .decide(rx_decide),
     .available_next(available_next),
     .stop(stop_seen),
     .fill_pair(fill_pair),
     .replay_request(rx_replay_request),
-    .other_work(rx_other_work),
-    .issued_last(rx_issued_last),
+    .priority_turn(rx_priority),
+    .other_request(tx_request),
+    .give_way(tx_chosen),
+    .request(rx_request),
     .chosen(rx_chosen),
+    .offer(rx_offer),
     .issue(rx_issue),
     .issue_replay(rx_issue_replay),
-    .work(rx_work),
     .candidate_conn(rx_candidate_conn),
     .candidate_seq(rx_candidate_seq),
     .candidate_len(rx_candidate_len),
@@ -336,17 +348,18 @@ module tcc_top
     .lookup_seq(tx_lkp_seq),
     .lookup_len(tx_lkp_len),
     .lookup_tag(tx_lkp_tag),
-    .decide(tx_decide),
     .available_next(available_next),
     .stop(stop_seen),
     .fill_pair(fill_pair),
     .replay_request(tx_replay_request),
-    .other_work(tx_other_work),
-    .issued_last(tx_issued_last),
+    .priority_turn(tx_priority),
+    .other_request(rx_request),
+    .give_way('0),
+    .request(tx_request),
     .chosen(tx_chosen),
+    .offer(tx_offer),
     .issue(tx_issue),
     .issue_replay(tx_issue_replay),
-    .work(tx_work),
     .candidate_conn(tx_candidate_conn),
     .candidate_seq(tx_candidate_seq),
     .candidate_len(tx_candidate_len),
@@ -360,25 +373,21 @@ module tcc_top
     .bank_stop(stop),
     .bank_replay(req_replay),
     .bank_replay_engine(req_replay_eng),
-    .rx_decide(rx_decide),
     .rx_replay_request(rx_replay_request),
-    .rx_other_work(rx_other_work),
-    .rx_issued_last(rx_issued_last),
+    .rx_priority(rx_priority),
+    .rx_offer(rx_offer),
     .rx_issue(rx_issue),
     .rx_issue_replay(rx_issue_replay),
-    .rx_work(rx_work),
     .rx_conn(rx_candidate_conn),
     .rx_seq(rx_candidate_seq),
     .rx_len(rx_candidate_len),
     .rx_tag(rx_candidate_tag),
-    .tx_decide(tx_decide),
     .tx_replay_request(tx_replay_request),
-    .tx_other_work(tx_other_work),
-    .tx_issued_last(tx_issued_last),
+    .tx_priority(tx_priority),
     .tx_chosen(tx_chosen),
+    .tx_offer(tx_offer),
     .tx_issue(tx_issue),
     .tx_issue_replay(tx_issue_replay),
-    .tx_work(tx_work),
     .tx_conn(tx_candidate_conn),
     .tx_seq(tx_candidate_seq),
     .tx_len(tx_candidate_len),
@@ -463,6 +472,17 @@ module tcc_top
     .confirm_ready(confirm_ready),
     .confirm_conn(confirm_conn),
     .confirm_seq(confirm_seq),
+    .confirm_timeout(confirm_timeout),
+    .commit_valid(commit_valid),
+    .commit_ready(commit_ready),
+    .commit_conn(commit_conn),
+    .commit_record(commit_record),
+    .commit_position(commit_position),
+    .queue_pop(queue_pop),
+    .queue_valid(queue_valid),
+    .queue_conn(queue_conn),
+    .queue_position(queue_position),
+    .retried(ev_retried),
     .upd_valid(upd_valid),
     .upd_ready(upd_ready),
     .upd_dir(upd_dir),
@@ -552,6 +572,7 @@ module tcc_top
     .resync_confirm(ev_confirm),
     .resync_timeout(ev_timeout),
     .fill(fill_last),
+    .resync_retried(ev_retried),
     .read_index(counter_index),
     .read_value(read_value)
   );
@@ -568,12 +589,21 @@ module tcc_top
     .scan_idle(scan_idle_time),
     .config_loaded(config_loaded),
     .counter_request(counter_request),
+    .counter_index(counter_index),
     .counter_clear(counter_clear),
+    .counter_pop(counter_pop),
+    .counter_commit(counter_commit),
     .counter_acknowledge(counter_acknowledge),
     .counter_value(counter_value),
     .counter_valid(counter_valid),
     .clear(clear),
-    .read_value(read_value)
+    .read_value(read_value),
+    .queue_pop(queue_pop),
+    .queue_valid(queue_valid),
+    .queue_conn(queue_conn),
+    .queue_position(queue_position),
+    .commit_valid(commit_valid),
+    .commit_ready(commit_ready)
   );
 
   tcc_top_apb u_apb (
@@ -594,9 +624,14 @@ module tcc_top
     .counter_request(counter_request),
     .counter_index(counter_index),
     .counter_clear(counter_clear),
+    .counter_pop(counter_pop),
+    .counter_commit(counter_commit),
     .counter_acknowledge(counter_acknowledge),
     .counter_value(counter_value),
     .counter_valid(counter_valid),
+    .commit_conn(commit_conn),
+    .commit_record(commit_record),
+    .commit_position(commit_position),
     .core_ready(core_ready),
     .link_up(link_up)
   );
@@ -860,6 +895,7 @@ module tcc_top
     .cfm_ready(confirm_ready),
     .cfm_conn(confirm_conn),
     .cfm_seq(confirm_seq),
+    .cfm_timeout(confirm_timeout),
     .cfg_chain(scan_chain_length),
     .cfg_idle(scan_idle_time),
     .ev_taken(ev_taken),

@@ -9,6 +9,7 @@ module tcc_reset_sync (
 
   logic meta;
   logic held;
+  logic bypass_n;
 
   // assert at once, release after two edges
   always_ff @(posedge clk or negedge rst_n) begin
@@ -21,7 +22,15 @@ module tcc_reset_sync (
     end
   end
 
-  // test mode takes the pin straight, so scan controls the reset
-  assign rst_sync_n = test_mode ? rst_n : held;
+  // Test mode takes the pin straight, so scan controls the reset. The bypass is
+  // a cell of its own, which test_mode low holds at zero, so that synthesis
+  // cannot fold the raw reset into the logic after the synchronizer.
+  AND2x2_ASAP7_75t_L u_bypass (
+    .A(test_mode),
+    .B(rst_n),
+    .Y(bypass_n)
+  );
+
+  assign rst_sync_n = bypass_n || (held && !test_mode);
 
 endmodule

@@ -6,6 +6,7 @@ module tcc_scanner_idle (
   input  logic [15:0] idle_time,
   input  logic [63:0] touch,
   input  logic [63:0] active,
+  input  logic blocked,
   output logic [63:0] expire,
   output logic timeout,
   output logic [5:0] timeout_slot,
@@ -48,10 +49,11 @@ module tcc_scanner_idle (
       end
     end
 
-    assign aged[k] = enabled && active[k] && (age[k] == AGE_LIMIT);
+    assign aged[k] = enabled && active[k] && (age[k] == AGE_LIMIT) && !blocked;
   end
 
-  // free one expired slot a cycle
+  // Free one expired slot a cycle, and none while the last one waits for the confirmation
+  // port, because the port has room for only one timeout report.
   tcc_scanner_first #(
     .WIDTH(64)
   ) u_expire_first (

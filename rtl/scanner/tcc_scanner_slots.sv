@@ -36,6 +36,7 @@ module tcc_scanner_slots
   input  logic [63:0] expire,
   output logic [63:0] touch,
   output logic [63:0] active,
+  output logic [CONN_W-1:0] expire_conn,
 
   // held confirmations
   input  logic drain,
@@ -130,6 +131,14 @@ module tcc_scanner_slots
   assign restart_select = restart ? request_match : '0;
   assign cancel_select = cancel ? request_match : '0;
   assign drain_select = drain ? held_first : '0;
+
+  // report the connection of a slot freed by the idle time
+  always_comb begin
+    expire_conn = '0;
+    for (int k = 0; k < 64; k++) begin
+      expire_conn = expire_conn | (conn[k] & {CONN_W{expire[k]}});
+    end
+  end
 
   assign touch = look_match | allocate_select | restart_select;
   assign active = valid & ~held;

@@ -9,9 +9,7 @@ module tcc_top_apb (
   input  logic apb_penable,
   input  logic apb_pwrite,
   input  logic [11:0] apb_paddr,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] apb_pwdata,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic [31:0] apb_prdata,
   output logic apb_pready,
   output logic apb_pslverr,
@@ -22,13 +20,20 @@ module tcc_top_apb (
   output logic [15:0] config_idle,
   input  logic config_acknowledge,
 
-  // counter accesses toward the core
+  // core accesses toward the core
   output logic counter_request,
   output logic [3:0] counter_index,
   output logic counter_clear,
+  output logic counter_pop,
+  output logic counter_commit,
   input  logic counter_acknowledge,
   input  logic [31:0] counter_value,
   input  logic counter_valid,
+
+  // commit fields, held from the commit write to its acknowledgement
+  output logic [23:0] commit_conn,
+  output logic [63:0] commit_record,
+  output logic [31:0] commit_position,
 
   // core status
   input  logic core_ready,
@@ -49,6 +54,12 @@ module tcc_top_apb (
   logic is_status;
   logic is_counter;
   logic is_clear;
+  logic is_queue_read;
+  logic is_pop;
+  logic is_record_low;
+  logic is_record_high;
+  logic is_record_position;
+  logic is_commit;
   logic listed;
   logic refused;
   logic core_access;
@@ -59,6 +70,9 @@ module tcc_top_apb (
   logic [2:0] chain;
   logic [15:0] idle;
   logic dirty;
+  logic [31:0] record_low;
+  logic [31:0] record_high;
+  logic [31:0] record_position;
 
   tcc_sync #(
     .WIDTH(4)
@@ -75,11 +89,17 @@ module tcc_top_apb (
   assign is_chain = aligned && word == 10'd1;
   assign is_idle = aligned && word == 10'd2;
   assign is_status = aligned && word == 10'd3;
-  assign is_counter = aligned && word >= 10'd4 && word <= 10'd14;
+  assign is_counter = aligned && word >= 10'd4 && word <= 10'd15;
   assign is_clear = aligned && word == 10'd16;
-  assign listed = is_id || is_chain || is_idle || is_status || is_counter || is_clear;
-  assign refused = !listed || (apb_pwrite && (is_id || is_status || is_counter));
-  assign core_access = (is_counter && !apb_pwrite) || (is_clear && apb_pwrite);
+  assign is_queue_read = aligned && (word == 10'd17 || word == 10'd18);
+  assign is_pop = aligned && word == 10'd19;
+  assign is_record_low = aligned && word == 10'd20;
+  assign is_record_high = aligned && word == 10'd21;
+  assign is_record_position = aligned && word == 10'd22;
+  assign is_commit = aligned && word == 10'd23;
+  assign listed = is_id || is_chain || is_idle || is_status || is_counter || is_clear || is_queue_read || is_pop || is_record_low || is_record_high || is_record_position || is_commit;
+  assign refused = !listed || (apb_pwrite && (is_id || is_status || is_counter || is_queue_read));
+  assign core_access = ((is_counter || is_queue_read) && !apb_pwrite) || ((is_clear || is_pop || is_commit) && apb_pwrite);
 
   always_comb begin
     local_value = '0;
@@ -94,6 +114,15 @@ module tcc_top_apb (
     end
     if (is_status) begin
       local_value[1:0] = {link_up_seen, core_ready_seen};
+    end
+    if (is_record_low) begin
+      local_value = record_low;
+    end
+    if (is_record_high) begin
+      local_value = record_high;
+    end
+    if (is_record_position) begin
+      local_value = record_position;
     end
   end
 
@@ -110,6 +139,8 @@ module tcc_top_apb (
       counter_request <= 1'b0;
       counter_index <= '0;
       counter_clear <= 1'b0;
+      counter_pop <= 1'b0;
+      counter_commit <= 1'b0;
     end else begin
       apb_pready <= 1'b0;
 
@@ -140,12 +171,14 @@ module tcc_top_apb (
           waiting <= 1'b0;
           apb_pready <= 1'b1;
           apb_pslverr <= !counter_valid;
-          apb_prdata <= counter_valid ? counter_value : 32'd0;
+          apb_prdata <= (counter_valid && !apb_pwrite) ? counter_value : 32'd0;
         end else begin
           sent <= 1'b1;
           counter_request <= !counter_request;
           counter_index <= apb_paddr[5:2] - 4'd4;
           counter_clear <= is_clear && apb_pwdata[0];
+          counter_pop <= is_pop && apb_pwdata[0];
+          counter_commit <= is_commit;
         end
       end
     end
@@ -180,6 +213,36 @@ module tcc_top_apb (
       if (!core_ready_seen) begin
         dirty <= 1'b1;
       end
+    end
+  end
+
+  // record number to commit
+  always_ff @(posedge apb_pclk) begin
+    if (!rst_n) begin
+      record_low <= '0;
+      record_high <= '0;
+      record_position <= '0;
+    end else begin
+      if (setup && apb_pwrite && is_record_low) begin
+        record_low <= apb_pwdata;
+      end
+      if (setup && apb_pwrite && is_record_high) begin
+        record_high <= apb_pwdata;
+      end
+      if (setup && apb_pwrite && is_record_position) begin
+        record_position <= apb_pwdata;
+      end
+    end
+  end
+
+  // Hold a commit's fields from its write until the core has taken it. They
+  // have no reset, so that an APB reset during the crossing cannot change
+  // them under the core's capture.
+  always_ff @(posedge apb_pclk) begin
+    if (setup && apb_pwrite && is_commit) begin
+      commit_conn <= apb_pwdata[23:0];
+      commit_record <= {record_high, record_low};
+      commit_position <= record_position;
     end
   end
 

@@ -19,13 +19,14 @@ module tcc_top_counters
   input  logic resync_confirm,
   input  logic resync_timeout,
   input  logic fill,
+  input  logic resync_retried,
 
   // read port
   input  logic [3:0] read_index,
   output logic [31:0] read_value
 );
 
-  localparam int COUNTERS = 11;
+  localparam int COUNTERS = 12;
   localparam int BANK_EVENTS = 6;
 
   logic [BANK_EVENTS-1:0][BANKS-1:0] bank_seen;
@@ -40,7 +41,7 @@ module tcc_top_counters
       single_seen <= '0;
     end else begin
       bank_seen <= {resync_start, update_drop, write_back, evict, miss, hit};
-      single_seen <= {fill, resync_timeout, resync_confirm, resync_refused, resync_taken};
+      single_seen <= {resync_retried, fill, resync_timeout, resync_confirm, resync_refused, resync_taken};
     end
   end
 

@@ -17,19 +17,20 @@ module tcc_top_dispatch
   input  logic [TAG_W-1:0] lookup_tag,
 
   // slot state shared with the other dispatcher
-  input  logic decide,
   input  logic [BANKS-1:0] available_next,
   input  logic [BANKS-1:0] stop,
   input  logic [BANKS-1:0] fill_pair,
   input  logic [BANKS-1:0] replay_request,
-  input  logic [BANKS-1:0] other_work,
-  input  logic [BANKS-1:0] issued_last,
+  input  logic [BANKS-1:0] priority_turn,
+  input  logic [BANKS-1:0] other_request,
+  input  logic [BANKS-1:0] give_way,
+  output logic [BANKS-1:0] request,
 
   // issue to the banks
   output logic [BANKS-1:0] chosen,
+  output logic [BANKS-1:0] offer,
   output logic [BANKS-1:0] issue,
   output logic [BANKS-1:0] issue_replay,
-  output logic [BANKS-1:0] work,
   output logic [BANKS-1:0][CONN_W-1:0] candidate_conn,
   output logic [BANKS-1:0][SEQ_W-1:0] candidate_seq,
   output logic [BANKS-1:0][LEN_W-1:0] candidate_len,
@@ -51,11 +52,14 @@ module tcc_top_dispatch
   logic [BANKS-1:0] head_clock;
   logic [BANKS-1:0] tail_clock;
 
+  logic decide;
+  logic [BANKS-1:0] work;
+  logic [BANKS-1:0] arriving;
   logic [BANKS-1:0] replay_choice;
   logic [BANKS-1:0] last_choice;
-  logic [BANKS-1:0] lookup_next;
   logic [BANKS-1:0] eligible_next;
   logic [BANKS-1:0] pick_next;
+  logic [BANKS-1:0] lookup_offer;
   logic [BANKS-1:0] lookup_issue;
   logic [BANKS-1:0] pop;
   logic [BANKS-1:0] push;
@@ -100,13 +104,19 @@ module tcc_top_dispatch
     assign {candidate_conn[b], candidate_seq[b], candidate_len[b], candidate_tag[b]} = entry;
   end
 
-  // Choose the bank for this engine's next slot during the other engine's
-  // slot, so that the issue pins come straight from registers. Nothing of
-  // this engine's leaves its queues in the other slot, and the lookup that
-  // arrives now is counted from the port pins.
-  assign lookup_next = (head_valid | port_target | incoming) & ~stop;
+  // Choose the bank for the next cycle's issue in every cycle without an
+  // issue of this engine, so that the issue pins come straight from
+  // registers and the engine's response bus carries two beats an issue.
+  assign decide = chosen == '0;
   assign work = ((head_valid | port_target) & ~stop) | replay_request;
-  assign eligible_next = available_next & ~(issued_last & other_work) & (replay_request | lookup_next);
+  assign arriving = incoming & ~stop;
+  assign request = work & {BANKS{decide}};
+
+  // The other dispatcher sees only the queued work, because the lookup
+  // arriving now is known only at this edge. A bank that both want goes to
+  // its turn, and an arriving lookup never takes a bank that the other
+  // dispatcher has queued work for.
+  assign eligible_next = available_next & {BANKS{decide}} & (((work | arriving) & ~other_request) | (work & priority_turn));
 
   tcc_top_round_robin #(
     .WIDTH(BANKS)
@@ -122,8 +132,8 @@ module tcc_top_dispatch
       replay_choice <= '0;
       last_choice <= {1'b1, {(BANKS-1){1'b0}}};
     end else begin
-      chosen <= pick_next & {BANKS{decide}};
-      replay_choice <= pick_next & replay_request & {BANKS{decide}};
+      chosen <= pick_next;
+      replay_choice <= pick_next & replay_request;
       if (chosen != '0) begin
         last_choice <= chosen;
       end
@@ -131,9 +141,15 @@ module tcc_top_dispatch
   end
 
   // Drop a choice that a fill pair takes, or a lookup whose bank has just
-  // raised stop; both were unknown when the choice was made.
-  assign lookup_issue = chosen & ~replay_choice & ~stop & ~fill_pair;
+  // raised stop; both were unknown when the choice was made. Two arriving
+  // lookups can still choose one idle bank in the same cycle, as neither
+  // dispatcher sees the other's. The one that gives way keeps its lookup
+  // queued; its offer stays on the valid pin, where the other's issue
+  // stands in the same cycle.
+  assign lookup_offer = chosen & ~replay_choice & ~stop & ~fill_pair;
+  assign lookup_issue = lookup_offer & ~give_way;
   assign issue_replay = replay_choice & ~fill_pair;
+  assign offer = lookup_offer | issue_replay;
   assign issue = lookup_issue | issue_replay;
 
   // move the queues: pop the head, take the port register in behind it

@@ -12,27 +12,23 @@ module tcc_top_issue
   input  logic [BANKS-1:0] bank_replay_engine,
 
   // RX dispatcher
-  output logic rx_decide,
   output logic [BANKS-1:0] rx_replay_request,
-  output logic [BANKS-1:0] rx_other_work,
-  output logic [BANKS-1:0] rx_issued_last,
+  output logic [BANKS-1:0] rx_priority,
+  input  logic [BANKS-1:0] rx_offer,
   input  logic [BANKS-1:0] rx_issue,
   input  logic [BANKS-1:0] rx_issue_replay,
-  input  logic [BANKS-1:0] rx_work,
   input  logic [BANKS-1:0][CONN_W-1:0] rx_conn,
   input  logic [BANKS-1:0][SEQ_W-1:0] rx_seq,
   input  logic [BANKS-1:0][LEN_W-1:0] rx_len,
   input  logic [BANKS-1:0][TAG_W-1:0] rx_tag,
 
   // TX dispatcher
-  output logic tx_decide,
   output logic [BANKS-1:0] tx_replay_request,
-  output logic [BANKS-1:0] tx_other_work,
-  output logic [BANKS-1:0] tx_issued_last,
+  output logic [BANKS-1:0] tx_priority,
   input  logic [BANKS-1:0] tx_chosen,
+  input  logic [BANKS-1:0] tx_offer,
   input  logic [BANKS-1:0] tx_issue,
   input  logic [BANKS-1:0] tx_issue_replay,
-  input  logic [BANKS-1:0] tx_work,
   input  logic [BANKS-1:0][CONN_W-1:0] tx_conn,
   input  logic [BANKS-1:0][SEQ_W-1:0] tx_seq,
   input  logic [BANKS-1:0][LEN_W-1:0] tx_len,
@@ -58,26 +54,11 @@ module tcc_top_issue
   output logic [BANKS-1:0][TAG_W-1:0] iss_tag
 );
 
-  logic parity;
   logic [BANKS-1:0] replay_pending;
   logic [BANKS-1:0] replay_engine;
   logic [BANKS-1:0] replay_recent;
   logic [BANKS-1:0] replay_open;
   logic [BANKS-1:0] turn;
-  logic [BANKS-1:0] rx_work_seen;
-  logic [BANKS-1:0] tx_work_seen;
-
-  // alternate the slots, RX first
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      parity <= 1'b0;
-    end else begin
-      parity <= !parity;
-    end
-  end
-
-  assign rx_decide = parity;
-  assign tx_decide = !parity;
 
   // register the banks' requests at the top
   always_ff @(posedge clk) begin
@@ -94,7 +75,8 @@ module tcc_top_issue
 
   // Ignore a bank's replay request in the cycle after a replay issue: the
   // request registered then was sampled before the bank saw the issue. The
-  // engine's next choice after that is made on a request sampled after it.
+  // bank clears its request at the issue edge, so the register is current
+  // again one cycle later.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       replay_recent <= '0;
@@ -107,21 +89,7 @@ module tcc_top_issue
   assign rx_replay_request = replay_open & ~replay_engine;
   assign tx_replay_request = replay_open & replay_engine;
 
-  // exchange the work flags through a register
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rx_work_seen <= '0;
-      tx_work_seen <= '0;
-    end else begin
-      rx_work_seen <= rx_work;
-      tx_work_seen <= tx_work;
-    end
-  end
-
-  assign rx_other_work = tx_work_seen;
-  assign tx_other_work = rx_work_seen;
-
-  // note which engine issued to each bank last
+  // give each bank's turn to the engine that did not issue to it last
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       turn <= '0;
@@ -130,8 +98,8 @@ module tcc_top_issue
     end
   end
 
-  assign rx_issued_last = ~turn;
-  assign tx_issued_last = turn;
+  assign rx_priority = turn;
+  assign tx_priority = ~turn;
 
   // keep every bank issued this cycle out of the next
   assign available_next = ~(iss_valid | fill_pair);
@@ -149,10 +117,10 @@ module tcc_top_issue
 
   assign pair_grant = fill_pair != '0;
 
-  // Drive the bank pins from the engine that owns the slot. Select the
-  // fields with each bank's own choice register, not the slot parity, to
-  // keep the select's fan-out local to the bank.
-  assign iss_valid = rx_issue | tx_issue;
+  // Drive the bank pins from TX's choice register, which keeps the field
+  // select one register deep. TX also wins the rare bank that two arriving
+  // lookups choose together, so its choice always names the issue.
+  assign iss_valid = rx_offer | tx_offer;
   assign iss_replay = rx_issue_replay | tx_issue_replay;
   assign iss_eng = tx_chosen;
 

@@ -28,11 +28,26 @@ module tcc_top_update
   input  logic [GHASH_W-1:0] tx_ghash,
   input  logic [FLAGS_W-1:0] tx_flags,
 
-  // scanner confirmations
+  // scanner confirmations and idle-time restarts
   input  logic confirm_valid,
   output logic confirm_ready,
   input  logic [CONN_W-1:0] confirm_conn,
   input  logic [SEQ_W-1:0] confirm_seq,
+  input  logic confirm_timeout,
+
+  // record-number commits from the register block
+  input  logic commit_valid,
+  output logic commit_ready,
+  input  logic [CONN_W-1:0] commit_conn,
+  input  logic [RSEQ_W-1:0] commit_record,
+  input  logic [SEQ_W-1:0] commit_position,
+
+  // confirmation queue
+  input  logic queue_pop,
+  output logic queue_valid,
+  output logic [CONN_W-1:0] queue_conn,
+  output logic [SEQ_W-1:0] queue_position,
+  output logic retried,
 
   // bank update ports
   output logic [BANKS-1:0] upd_valid,
@@ -50,23 +65,48 @@ module tcc_top_update
   localparam int RX = 0;
   localparam int TX = 1;
   localparam int CONFIRM = 2;
-  localparam int SOURCES = 3;
+  localparam int COMMIT = 3;
+  localparam int SOURCES = 4;
   localparam int RECORD_W = CONN_W + RSEQ_W + SEQ_W + OFFSET_W + GHASH_W + FLAGS_W;
+  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_W = CONN_W + SEQ_W;
+
+  // kinds in flag bits 2:1 of a message with upd_confirm set
+  localparam logic [FLAGS_W-1:0] FLAGS_CONFIRM = 4'b0000;
+  localparam logic [FLAGS_W-1:0] FLAGS_RESTART = 4'b0010;
+  localparam logic [FLAGS_W-1:0] FLAGS_COMMIT = 4'b0100;
 
   logic rx_accept;
   logic tx_accept;
   logic confirm_accept;
+  logic commit_accept;
   logic rx_full;
   logic tx_full;
   logic confirm_full;
+  logic commit_full;
   logic rx_clock;
   logic tx_clock;
   logic confirm_clock;
+  logic commit_clock;
   logic [RECORD_W-1:0] rx_record;
   logic [RECORD_W-1:0] tx_record;
   logic [CONN_W-1:0] confirm_held_conn;
   logic [SEQ_W-1:0] confirm_held_seq;
+  logic confirm_held_timeout;
+  logic confirm_held_restart;
   logic [RECORD_W-1:0] confirm_record;
+  logic [CONN_W-1:0] commit_held_conn;
+  logic [RSEQ_W-1:0] commit_held_record;
+  logic [SEQ_W-1:0] commit_held_position;
+  logic [RECORD_W-1:0] commit_update;
+  logic queue_full;
+  logic queue_push;
+  logic queue_take;
+  logic [$clog2(QUEUE_DEPTH):0] queue_count;
+  logic [$clog2(QUEUE_DEPTH)-1:0] queue_write;
+  logic [$clog2(QUEUE_DEPTH)-1:0] queue_read;
+  logic [QUEUE_DEPTH-1:0][QUEUE_W-1:0] queue_entry;
+  logic [QUEUE_DEPTH-1:0] queue_clock;
   logic [SOURCES-1:0] drained;
   logic [BANKS-1:0][SOURCES-1:0] choice;
 
@@ -74,6 +114,7 @@ module tcc_top_update
   assign rx_accept = rx_valid && rx_ready;
   assign tx_accept = tx_valid && tx_ready;
   assign confirm_accept = confirm_valid && confirm_ready;
+  assign commit_accept = commit_valid && commit_ready;
 
   tcc_clock_gate u_rx_gate (
     .clk(clk),
@@ -104,13 +145,32 @@ module tcc_top_update
     tx_record <= {tx_conn, tx_rec_seq, tx_next_hdr, tx_offset, tx_ghash, tx_flags};
   end
 
+  tcc_clock_gate u_commit_gate (
+    .clk(clk),
+    .enable(commit_accept),
+    .test_enable(scan_en),
+    .gclk(commit_clock)
+  );
+
+  // Decide a confirmation's kind as it is taken. Only this register fills
+  // the queue, so a queue with room now still has room when the bank takes
+  // the confirmation.
   always_ff @(posedge confirm_clock) begin
     confirm_held_conn <= confirm_conn;
     confirm_held_seq <= confirm_seq;
+    confirm_held_timeout <= confirm_timeout;
+    confirm_held_restart <= confirm_timeout || queue_full;
   end
 
-  // format confirmations as updates
-  assign confirm_record = {confirm_held_conn, {RSEQ_W{1'b0}}, confirm_held_seq, {(OFFSET_W+GHASH_W+FLAGS_W){1'b0}}};
+  always_ff @(posedge commit_clock) begin
+    commit_held_conn <= commit_conn;
+    commit_held_record <= commit_record;
+    commit_held_position <= commit_position;
+  end
+
+  // format confirmations, restarts and commits as updates
+  assign confirm_record = {confirm_held_conn, {RSEQ_W{1'b0}}, confirm_held_seq, {(OFFSET_W+GHASH_W){1'b0}}, confirm_held_restart ? FLAGS_RESTART : FLAGS_CONFIRM};
+  assign commit_update = {commit_held_conn, commit_held_record, commit_held_position, {(OFFSET_W+GHASH_W){1'b0}}, FLAGS_COMMIT};
 
   // track the port registers
   always_ff @(posedge clk) begin
@@ -118,16 +178,20 @@ module tcc_top_update
       rx_full <= 1'b0;
       tx_full <= 1'b0;
       confirm_full <= 1'b0;
+      commit_full <= 1'b0;
       rx_ready <= 1'b0;
       tx_ready <= 1'b0;
       confirm_ready <= 1'b0;
+      commit_ready <= 1'b0;
     end else begin
       rx_full <= (rx_full && !drained[RX]) || rx_accept;
       tx_full <= (tx_full && !drained[TX]) || tx_accept;
       confirm_full <= (confirm_full && !drained[CONFIRM]) || confirm_accept;
+      commit_full <= (commit_full && !drained[COMMIT]) || commit_accept;
       rx_ready <= accept_enable && !((rx_full && !drained[RX]) || rx_accept);
       tx_ready <= accept_enable && !((tx_full && !drained[TX]) || tx_accept);
       confirm_ready <= accept_enable && !((confirm_full && !drained[CONFIRM]) || confirm_accept);
+      commit_ready <= accept_enable && !((commit_full && !drained[COMMIT]) || commit_accept);
     end
   end
 
@@ -144,6 +208,7 @@ module tcc_top_update
     assign request[RX] = rx_full && (rx_record[RECORD_W-CONN_W +: 2] == 2'(b));
     assign request[TX] = tx_full && (tx_record[RECORD_W-CONN_W +: 2] == 2'(b));
     assign request[CONFIRM] = confirm_full && (confirm_held_conn[1:0] == 2'(b));
+    assign request[COMMIT] = commit_full && (commit_held_conn[1:0] == 2'(b));
 
     tcc_top_round_robin #(
       .WIDTH(SOURCES)
@@ -175,10 +240,10 @@ module tcc_top_update
     end
 
     // select the chosen record with an AND-OR
-    assign record = (rx_record & {RECORD_W{choice[b][RX]}}) | (tx_record & {RECORD_W{choice[b][TX]}}) | (confirm_record & {RECORD_W{choice[b][CONFIRM]}});
+    assign record = (rx_record & {RECORD_W{choice[b][RX]}}) | (tx_record & {RECORD_W{choice[b][TX]}}) | (confirm_record & {RECORD_W{choice[b][CONFIRM]}}) | (commit_update & {RECORD_W{choice[b][COMMIT]}});
     assign {upd_conn[b], upd_rec_seq[b], upd_next_hdr[b], upd_offset[b], upd_ghash[b], upd_flags[b]} = record;
     assign upd_dir[b] = choice[b][TX];
-    assign upd_confirm[b] = choice[b][CONFIRM];
+    assign upd_confirm[b] = choice[b][CONFIRM] || choice[b][COMMIT];
   end
 
   // free a port register once its bank has taken it
@@ -188,5 +253,44 @@ module tcc_top_update
       drained |= choice[b] & {SOURCES{upd_valid[b] && upd_ready[b]}};
     end
   end
+
+  // Enter a confirmation into the queue as its bank takes it. A confirmation
+  // that found the queue full went to the bank as a restart, and is counted.
+  assign queue_push = drained[CONFIRM] && !confirm_held_restart;
+  assign queue_take = queue_pop && queue_valid;
+  assign queue_valid = queue_count != '0;
+  assign queue_full = queue_count == ($clog2(QUEUE_DEPTH)+1)'(QUEUE_DEPTH);
+  assign retried = drained[CONFIRM] && confirm_held_restart && !confirm_held_timeout;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+      queue_write <= '0;
+      queue_read <= '0;
+    end else begin
+      queue_count <= queue_count + ($clog2(QUEUE_DEPTH)+1)'(queue_push) - ($clog2(QUEUE_DEPTH)+1)'(queue_take);
+      queue_write <= queue_write + ($clog2(QUEUE_DEPTH))'(queue_push);
+      queue_read <= queue_read + ($clog2(QUEUE_DEPTH))'(queue_take);
+    end
+  end
+
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue
+    tcc_clock_gate u_gate (
+      .clk(clk),
+      .enable(queue_push && queue_write == ($clog2(QUEUE_DEPTH))'(e)),
+      .test_enable(scan_en),
+      .gclk(queue_clock[e])
+    );
+
+    logic [QUEUE_W-1:0] entry;
+
+    always_ff @(posedge queue_clock[e]) begin
+      entry <= {confirm_held_conn, confirm_held_seq};
+    end
+
+    assign queue_entry[e] = entry;
+  end
+
+  assign {queue_conn, queue_position} = queue_entry[queue_read];
 
 endmodule
