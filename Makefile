@@ -8,7 +8,7 @@ SIGNOFF_JOBS ?= 4
 
 export BUILD
 
-.PHONY: all test model clean
+.PHONY: all test model refmodel clean
 
 all: handoff
 
@@ -26,6 +26,11 @@ test:
 model:
 	command -v rumur > /dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
 	$(MAKE) -C model/murphi model
+
+# reference model self-test
+refmodel:
+	python3 model/ref/run_tests.py
+	! python3 model/ref/run_tests.py --self-check-negative > /dev/null
 
 clean:
 	rm -rf $(BUILD)/*
@@ -51,7 +56,7 @@ early-tcc_top: $(BUILD)/tcc_top/synth/tcc_top.v
 early: early-tcc_bank early-tcc_scanner early-tcc_top
 
 # continuous integration: bench, placed main partition and its proof, early constraints
-ci:
+ci: refmodel
 	$(SIGNOFF) run signoff/tcc_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci.tcc_top
 	$(SIGNOFF) run signoff/tcc_bank.toml -j $(SIGNOFF_JOBS) --only lock,design --out $(BUILD)/signoff/ci.tcc_bank
 	$(SIGNOFF) run signoff/tcc_scanner.toml -j $(SIGNOFF_JOBS) --only lock,design --out $(BUILD)/signoff/ci.tcc_scanner

@@ -263,8 +263,9 @@ Record-advance updates
 
 An update to a context that is resident and pinned releases one pin and, with
 flag bit 0 set, writes the record sequence number, offset, next header and
-partial GHASH, unless the context waits for its record number after a
-resync confirmation: then it releases the pin and writes nothing. Each bank
+partial GHASH, unless the context is an RX context in resync: then it
+releases the pin and writes nothing, so that an update held back from an
+earlier hit cannot overwrite a confirmed position. Each bank
 applies one update every two cycles while it takes a lookup every two
 cycles, so an engine that sends one update for each hit is never held back
 by its pins. An update to a context that is not resident, or that has no
@@ -432,7 +433,9 @@ Payload tap and resync
      - First and last word of a segment; not used by the scanner.
 
 An RX lookup with status *out of order* sends a resync start for its flow to
-the scanner. The scanner takes the flow into one of its 64 slots, or refuses
+the scanner. Starts and cancels of one bank reach the scanner in the order
+in which the bank sent them, since a start that overtook an earlier cancel of
+its flow would be cancelled in turn. The scanner takes the flow into one of its 64 slots, or refuses
 it when all are in use. A flow whose start was refused, or whose context was
 evicted and filled again while in resync, sends a new start on its next RX
 lookup. A flow that already has a slot and is started again keeps its slot
@@ -460,9 +463,11 @@ The scanner keeps one chain for each slot:
   confirms a boundary at the next-header position and frees the slot.
 
 A confirmation sets the flow's next record header to the confirmed position
-and its offset to zero, if the context is resident, and the flow then waits
-for its record number. Otherwise the confirmation is dropped and counted as a
-dropped update. The confirmation reaches the context within 32 cycles of the
+and its offset to zero, if the context is resident and in resync, and the
+flow then waits for its record number. Otherwise the confirmation is dropped
+and counted as a dropped update (a late confirmation must not rewrite a flow
+that is back in sequence after an eviction and fill); it still enters the
+confirmation queue, and the host's commit for it is then dropped. The confirmation reaches the context within 32 cycles of the
 payload word that completed the chain; the order between it and a lookup of
 the same flow within that time is free. A TLS header carries no record
 number, and the scanner cannot count records in bytes that were lost, so the

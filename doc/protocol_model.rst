@@ -5,6 +5,9 @@ The cache's protocol is checked with two Murphi models, run by the Rumur model
 checker. The message model follows two contexts that share one cache line
 through the bank, the ordered fill-request and write-back queue, the context
 link with its credits, the expander and context memory, across core resets.
+With resync enabled, it also follows the RX context through the scanner's
+starts, cancels, confirmations and idle restarts, the confirmation queue and
+the host's record-number commits.
 The bank pipeline model follows one bank cycle by cycle, with its tag SRAM
 row, the tag row register, the per-way flops, the miss table, the write-back
 buffer, stop, replays, fill pairs and updates. Both run at the smallest size
@@ -39,7 +42,7 @@ one rule of the design, and must fail with the message named in the
 Makefile. They show that every check can fail, and their counterexamples are
 the testbench cases below.
 
-.. list-table:: Runs as specified, from one ``make model`` (Rumur 2025.02.02, two threads, 4 min 15 s for all 16 runs)
+.. list-table:: Runs as specified, from one ``make model`` (Rumur 2025.02.02, two threads, 6 min 45 s for all 20 runs)
    :header-rows: 1
 
    * - Run
@@ -51,26 +54,32 @@ the testbench cases below.
      - message model, up to two core resets
      - 264,981
      - 1,513,679
-     - 8 s
+     - 10 s
    * - ``protocol_no_reset``
      - message model, ``RESETS`` = 0
      - 87,172
      - 442,594
-     - 3 s
+     - 4 s
+   * - ``protocol_resync``
+     - message model with resync, ``RESETS`` = 0, one lookup a context
+     - 2,794,444
+     - 21,198,623
+     - 110 s
    * - ``bank_pipeline``
      - bank model, oldest ready entry replays
      - 131,272
      - 1,631,679
-     - 60 s
+     - 59 s
    * - ``bank_head_replay``
      - bank model, the head entry replays, ``MISS_ENTRIES`` = 2
      - 6,775
      - 75,745
-     - 4 s
+     - 2 s
 
-The message model is run twice because a reset reaches a quiescent state from
-anywhere, so with resets allowed the liveness properties hold trivially
-before the last reset. The run without resets checks them on every path.
+The link part of the message model is run twice because a reset reaches a
+quiescent state from anywhere, so with resets allowed the liveness properties
+hold trivially before the last reset. The run without resets checks them on
+every path.
 
 Message model
 -------------
@@ -153,7 +162,83 @@ The message model leaves out:
 * dispatch, pipeline timing, stop and replay requests, since a lookup is
   handled in one step;
 * the top's link queue, which is merged with the bank's queue;
-* resync, the scanner, APB and the counters.
+* APB and the counters.
+
+Resync
+~~~~~~
+
+With ``RESYNC`` set, context A (the RX context) can go out of order, and
+the model adds the scanner and the host. An RX hit of A chooses whether its
+segment jumps: out of order when A is not in resync, or past the confirmed
+position when A waits for its record number.
+
+.. list-table:: Resync part of the message model
+   :header-rows: 1
+
+   * - Part
+     - What the model holds
+   * - Line
+     - The resync flag, the wait flag, the start-needed mark and, while the
+       line waits, the position it waits for (one of two).
+   * - Bank to scanner
+     - One ordered channel of starts and cancels (two places). A lookup or
+       replay waits while it is full. An eviction of A sends a cancel.
+   * - Scanner
+     - A's slot. A start is taken or, without a slot, refused. A slot can
+       confirm a boundary at either position or be freed by the idle time.
+       The refusal is one message back to the bank.
+   * - Top
+     - Passes the scanner's event to the bank. A confirmation is entered
+       into the confirmation queue (one place for A). The queue may also be
+       full with other flows' entries, and the confirmation then becomes a
+       restart. An idle-time event becomes a restart.
+   * - Host
+     - Takes the oldest entry and sends one commit of its position at a
+       time.
+   * - Context memory
+     - A's resync flag, written back with the record state and loaded by a
+       fill, which also sets the start-needed mark and ends the wait.
+
+.. list-table:: Resync checks
+   :header-rows: 1
+
+   * - Check
+     - Property
+   * - Never stranded
+     - A resident flow in resync has a slot without a cancel behind it, a
+       start or refusal on its way, a scanner event on its way, the
+       start-needed mark, or a wait with a queue entry or commit in flight
+       for its own position.
+   * - Commit position
+     - A commit is applied only to a position that a confirmation set.
+   * - Unexpected message
+     - A confirmation that would rewrite a resident flow in sequence is an
+       error. With decision 11 below it is dropped instead.
+   * - Leaving resync
+     - From every state, a state in which A is not resident in resync can be
+       reached.
+   * - Coverage
+     - A confirmation, a commit and A's refill in flight together, the same
+       with an idle restart in place of the confirmation, and a waiting flow
+       that sends a new start.
+
+The resync run is cut down to stay within the time limit. Each context has
+one lookup outstanding, the pin limit is two, there are two outbound
+credits and no core reset, and the scanner's port to the top holds one
+event. The link part of the model is unchanged by resync (``protocol`` and
+``protocol_no_reset`` give the same state counts with ``RESYNC`` off).
+The resync part leaves out:
+
+* record-number values and sequence numbers, which are reduced to a choice
+  of two positions and a choice of jump on each RX hit;
+* the scanner's chain and payload words, so a slot may confirm at any time;
+* other flows, except that they may fill the confirmation queue or every
+  slot;
+* timing, in particular the 32-cycle bound on a confirmation and the idle
+  time, so a stale confirmation may arrive after any number of steps;
+* core resets together with resync. One run of the resync model with
+  ``RESETS`` = 1 passed in 226 s on two threads, too close to the time
+  limit to be kept in ``make model``.
 
 Bank pipeline model
 -------------------
@@ -264,6 +349,20 @@ Broken variants
      - ``CREDITS_WITH_LINK``
      - Context memory samples credits apart from ``ctx_link_up``.
      - inbound credits conserved
+   * - ``protocol_confirm_in_sequence``
+     - ``CONFIRM_NEEDS_RESYNC``
+     - A confirmation is applied to a resident context whatever its resync
+       flag.
+     - confirmation rewrites a flow that is in sequence
+   * - ``protocol_update_in_resync``
+     - ``UPDATE_WRITES_IN_RESYNC``
+     - An update with flag bit 0 writes the next header of a line that
+       waits for its record number.
+     - a flow in resync is never stranded
+   * - ``protocol_start_after_cancel``
+     - ``STARTS_WITH_CANCELS``
+     - The scanner may take a start ahead of an earlier cancel of its flow.
+     - a flow in resync is never stranded
    * - ``bank_no_row_bypass``
      - ``ROW_BYPASS``
      - No tag row register.
@@ -356,6 +455,25 @@ Context link, Pins and Replacement, and in the bank's own specification.
     and no fill in flight, whose write-back (if dirty) fits in the write-back
     buffer. A miss whose context is still in the write-back buffer waits.
 
+The RTL takes the way that the tree LRU points to among the eligible ways,
+valid or not, where the model takes an invalid way first; the model does not
+cover the RTL's choice in that respect.
+
+The resync part of the message model needed three more rules, which the
+interface specification states under Payload tap and resync and
+Record-advance updates.
+
+11. A confirmation is applied only to a resident context whose resync flag
+    is set. Any other confirmation is dropped and counted in
+    UPDATES_DROPPED. It is still entered into the confirmation queue,
+    because the top does not know the line's state.
+12. An update of an RX context whose resync flag is set releases its pin
+    and writes nothing. An engine may send the update of an earlier
+    in-sequence hit after the flow has gone into resync and been
+    confirmed, and its next header would replace the confirmed position.
+13. Starts and cancels reach the scanner in the order in which the bank
+    sent them.
+
 Findings on the plan
 --------------------
 
@@ -400,6 +518,10 @@ models and are not modelled.
   a miss for as long as those hits go on. Its engine's queue for that bank
   fills and the engine's lookup port stalls. The models check only that an
   answer stays reachable, not that it comes within a bound.
+* A flow that waits for its record number leaves the wait only by a commit,
+  a restart, a fill or an RX lookup that passes the position. A host that
+  pops an entry without committing it leaves a paused flow in resync until
+  its next RX lookup passes the position. The host model always commits.
 
 Counterexamples and testbench cases
 -----------------------------------
@@ -452,3 +574,78 @@ and the testbench case that covers it.
      - ``bank_head_replay_four``
      - Every lookup answered when ways are released one at a time to new
        misses while an older miss waits.
+   * - ``protocol_stale_confirmation``
+     - ``protocol_confirm_in_sequence`` (the specified rule)
+     - A second confirmation of a flow after its commit is dropped and
+       counted, and the flow's record state is kept.
+   * - ``protocol_update_in_resync``
+     - ``protocol_update_in_resync`` (the specified rule)
+     - A held-back update that arrives after the confirmation leaves the
+       confirmed position, and the commit is applied.
+   * - ``protocol_start_after_cancel``
+     - ``protocol_start_after_cancel``
+     - A flow evicted in resync and refilled at once is taken by the
+       scanner again and confirmed.
+
+Reference model
+---------------
+
+``model/ref`` holds a transaction-level model of ``tcc_top`` in Python,
+written from the interface specification. It keeps the contexts of both
+directions in four banks of 32 sets of four ways with the tree LRU, pins
+and miss tables, answers lookups with both beats and their sidebands, and
+applies updates, fills and write-backs at the level of whole contexts. It
+also holds the scanner's slots and chains, the confirmation queue, commits,
+restarts and the registers. Round keys come from its own AES-128 and
+AES-256 key expansion. The model has no cycle timing, so every order that
+the specification leaves free is taken one way only.
+
+You run its directed scenarios with plain Python 3 and the standard library::
+
+   python3 model/ref/run_tests.py
+
+Each scenario prints its name, its number of checks and PASS or FAIL, and
+the run exits non-zero when one fails. The expansion is checked against the
+expansion words of FIPS-197 (Advanced Encryption Standard, Appendix A.1
+and A.3), typed into the test. ``--self-check-negative`` changes one of
+those words and must end in FAIL.
+
+.. list-table:: Reference model scenarios
+   :header-rows: 1
+
+   * - Scenario
+     - What it checks
+   * - ``key_expansion_appendix_a``
+     - AES-128 and AES-256 expansion words and the S-box
+   * - ``miss_fill_and_beats``, ``aes_256_context``
+     - Fill request line, round keys on both beats, GHASH key, sideband
+       fields, zero places of an AES-128 context
+   * - ``expected_sequence``
+     - Status hit, out of order and resync, the expected number across the
+       wrap, TX lookups
+   * - ``pins_and_updates``, ``replacement_order``
+     - Pins, applied and dropped updates, saturation, tree LRU victims,
+       write-back ahead of the fill request, miss order
+   * - ``partial_ghash_after_refill``
+     - Beat 1 sideband after an eviction and refill
+   * - ``record_number_after_resync``, ``commit_rules``
+     - Confirmation, queue registers, commit and the record number on the
+       next hit, dropped commits, the wait ended by a lookup past the
+       position
+   * - ``idle_restart``, ``full_confirmation_queue``, ``refused_start``,
+       ``eviction_in_resync``
+     - New starts after an idle restart, a full queue, a refusal and a
+       refill
+   * - ``fill_requested_before_core_reset``
+     - A fill requested before a core reset is dropped in the reset and
+       refused after it, and the context is filled again
+   * - ``scanner_headers``, ``registers``
+     - Header plausibility, headers across words, chain breaks, register
+       access and reset values
+
+The reference model follows the interface specification as it stands, so
+decisions 11 and 12 above are not in it yet. Where the specification left
+a choice, the model takes these: a start refused or a restart sets the mark
+on the line only, an RX lookup that finds both the mark and a wait sends
+the start and keeps the wait, a commit also clears the mark, and reads of
+the write-only registers return zero without an error.

@@ -228,9 +228,9 @@ settled these rules of the bank:
 * A granted replay takes the oldest entry of that engine that can proceed
   (its line is valid, or its set has an eligible way and the write-back
   buffer has room). ``req_replay`` is raised while such an entry exists.
-* A victim is an invalid way if there is one, otherwise the least recently
-  used valid way with no pins, no miss-table entry and no fill in flight,
-  whose write-back fits in the buffer. The tree LRU's bit 0 set means ways 2
+* A victim is the way that the tree LRU points to among the ways with no
+  pins, no miss-table entry and no fill in flight, valid or not, whose
+  write-back fits in the buffer. The tree LRU's bit 0 set means ways 2
   and 3 are older, bit 1 set means way 1 is the older of 0 and 1, and bit 2
   set means way 3 is the older of 2 and 3.
 * The resync flag of each line is a flop, copied into state bit 480 on a

@@ -8,8 +8,9 @@ export OUT THREADS LIMIT
 
 RUN := ./run_model.sh
 
-PASSING := protocol protocol_no_reset bank_pipeline bank_head_replay
+PASSING := protocol protocol_no_reset protocol_resync bank_pipeline bank_head_replay
 FAILING := protocol_memory_order protocol_short_reset protocol_credit_apart \
+  protocol_confirm_in_sequence protocol_update_in_resync protocol_start_after_cancel \
   bank_no_row_bypass bank_row_landing bank_no_entry_pins bank_waiting_entry_way \
   bank_stop_late bank_stop_planned bank_update_no_hold \
   bank_update_uncounted bank_head_replay_four
@@ -32,12 +33,19 @@ check: $(PASSING)
 
 faults: $(FAILING)
 
+# The resync runs are cut down to one lookup a context and fewer credits to
+# stay within the time limit, and run without core resets.
+RESYNC_SIZE := RESETS=0 LOOKUPS=1 PIN_LIMIT=2 MEMORY_SLOTS=2 QUEUE_ENTRIES=1 SCANNER_MESSAGES=2
+
 # models as specified
 protocol:
-	@$(RUN) $@ protocol pass
+	@$(RUN) $@ protocol pass RESYNC=false
 
 protocol_no_reset:
-	@$(RUN) $@ protocol pass RESETS=0
+	@$(RUN) $@ protocol pass RESYNC=false RESETS=0
+
+protocol_resync:
+	@$(RUN) $@ protocol pass $(RESYNC_SIZE)
 
 bank_pipeline:
 	@$(RUN) $@ bank_pipeline pass
@@ -47,13 +55,22 @@ bank_head_replay:
 
 # broken variants, each with the failure it must show
 protocol_memory_order:
-	@$(RUN) $@ protocol "fill carries stale record state" MEMORY_KEEPS_ORDER=false
+	@$(RUN) $@ protocol "fill carries stale record state" RESYNC=false MEMORY_KEEPS_ORDER=false
 
 protocol_short_reset:
-	@$(RUN) $@ protocol 'credits conserved" failed|credit overflow|unexpected' RESET_WAITS=false
+	@$(RUN) $@ protocol 'credits conserved" failed|credit overflow|unexpected' RESYNC=false RESET_WAITS=false
 
 protocol_credit_apart:
-	@$(RUN) $@ protocol 'credits conserved" failed|every lookup answered" violated' CREDITS_WITH_LINK=false
+	@$(RUN) $@ protocol 'credits conserved" failed|every lookup answered" violated' RESYNC=false CREDITS_WITH_LINK=false
+
+protocol_confirm_in_sequence:
+	@$(RUN) $@ protocol "confirmation rewrites a flow that is in sequence" $(RESYNC_SIZE) CONFIRM_NEEDS_RESYNC=false
+
+protocol_update_in_resync:
+	@$(RUN) $@ protocol 'never stranded" failed|no confirmation set' $(RESYNC_SIZE) UPDATE_WRITES_IN_RESYNC=true
+
+protocol_start_after_cancel:
+	@$(RUN) $@ protocol 'never stranded" failed' $(RESYNC_SIZE) STARTS_WITH_CANCELS=false
 
 bank_no_row_bypass:
 	@$(RUN) $@ bank_pipeline 'live lines keep their tags" failed|one line per context" failed|another context' ROW_BYPASS=false

@@ -16,6 +16,14 @@ const
   RESET_WAITS: true;
   CREDITS_WITH_LINK: true;
 
+  RESYNC: true;
+  POSITIONS: 2;
+  QUEUE_ENTRIES: 2;
+  SCANNER_MESSAGES: 3;
+  CONFIRM_NEEDS_RESYNC: true;
+  UPDATE_WRITES_IN_RESYNC: false;
+  STARTS_WITH_CANCELS: true;
+
 type
   context_t: 0..CONTEXTS-1;
   order_t: 0..3;
@@ -28,17 +36,27 @@ type
 
   line_state_t: enum { INVALID, FILLING, VALID };
   signal_t: enum { CREDIT, DOWN, UP };
+  position_t: 0..POSITIONS-1;
+  scanner_message_t: enum { START, CANCEL };
+  scanner_event_t: enum { CONFIRM, TIMEOUT };
 
   message_t: record
     write_back: boolean;
     context: context_t;
     fresh: boolean;
+    resync: boolean;
   end;
 
   beat_t: record
     state_beat: boolean;
     context: context_t;
     fresh: boolean;
+    resync: boolean;
+  end;
+
+  event_t: record
+    kind: scanner_event_t;
+    position: position_t;
   end;
 
   entry_record_t: record
@@ -60,6 +78,11 @@ var
     pins: pin_t;
     dirty: boolean;
     fresh: boolean;
+    resync: boolean;
+    waiting: boolean;
+    start_needed: boolean;
+    position: position_t;
+    confirmed: boolean;
   end;
 
   -- miss table, oldest first
@@ -98,6 +121,19 @@ var
   link_up: boolean;
   in_reset: boolean;
   resets: 0..RESETS;
+
+  -- scanner and host, for the RX context
+  memory_resync: boolean;
+  to_scanner: array [0..SCANNER_MESSAGES-1] of scanner_message_t;
+  to_scanner_count: 0..SCANNER_MESSAGES;
+  slot: boolean;
+  refused_start: boolean;
+  event: event_t;
+  event_pending: boolean;
+  confirm_queue: array [0..QUEUE_ENTRIES-1] of position_t;
+  queue_entries: 0..QUEUE_ENTRIES;
+  commit_pending: boolean;
+  commit_position: position_t;
 
 -- helpers
 
@@ -156,6 +192,89 @@ begin
     end;
   end;
   return n;
+end;
+
+function rx_resident(): boolean;
+begin
+  return line.state = VALID & line.context = 0;
+end;
+
+function scanner_room(): boolean;
+begin
+  return !RESYNC | to_scanner_count < SCANNER_MESSAGES;
+end;
+
+function scanner_holds(message: scanner_message_t): boolean;
+begin
+  for i: 0..SCANNER_MESSAGES-1 do
+    if i < to_scanner_count & to_scanner[i] = message then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function entry_for(position: position_t): boolean;
+begin
+  for i: 0..QUEUE_ENTRIES-1 do
+    if i < queue_entries & confirm_queue[i] = position then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+procedure send_scanner(message: scanner_message_t);
+begin
+  if to_scanner_count = SCANNER_MESSAGES then
+    error "scanner channel overflow";
+  end;
+  to_scanner[to_scanner_count] := message;
+  to_scanner_count := to_scanner_count + 1;
+end;
+
+procedure take_scanner(i: 0..SCANNER_MESSAGES-1);
+begin
+  for j: 0..SCANNER_MESSAGES-2 do
+    if j >= i & j + 1 < to_scanner_count then
+      to_scanner[j] := to_scanner[j + 1];
+    end;
+  end;
+  to_scanner_count := to_scanner_count - 1;
+  undefine to_scanner[to_scanner_count];
+end;
+
+procedure end_wait();
+begin
+  line.waiting := false;
+  undefine line.position;
+  undefine line.confirmed;
+end;
+
+procedure clear_resync();
+begin
+  undefine line.resync;
+  undefine line.waiting;
+  undefine line.start_needed;
+  undefine line.position;
+  undefine line.confirmed;
+end;
+
+-- resync rules of an RX hit (jump: out of order, or past the position)
+procedure resync_lookup(jump: boolean);
+begin
+  if line.resync then
+    if line.start_needed then
+      line.start_needed := false;
+      send_scanner(START);
+    elsif line.waiting & jump then
+      end_wait();
+      line.start_needed := true;
+    end;
+  elsif jump then
+    line.resync := true;
+    send_scanner(START);
+  end;
 end;
 
 -- a miss may take the way once it is free or evictable
@@ -349,7 +468,7 @@ begin
   end;
 end;
 
-procedure hit(c: context_t; order: order_t);
+procedure hit(c: context_t; order: order_t; jump: boolean);
 begin
   if line.pins = PIN_LIMIT then
     error "pin count overflow";
@@ -359,6 +478,9 @@ begin
   if is_rx(c) then
     line.dirty := true;
     write_line();
+    if RESYNC then
+      resync_lookup(jump);
+    end;
   end;
   answer(c, order);
 end;
@@ -370,8 +492,15 @@ begin
     assert !waiting(line.context) "victim has waiting lookups";
     if line.dirty then
       push_queue(true, line.context, line.fresh);
+      if RESYNC & is_rx(line.context) then
+        queue[queue_count - 1].resync := line.resync;
+      end;
+    end;
+    if RESYNC & is_rx(line.context) then
+      send_scanner(CANCEL);
     end;
   end;
+  clear_resync();
   line.state := FILLING;
   line.context := c;
   line.keys := false;
@@ -389,6 +518,7 @@ begin
   line.pins := 0;
   undefine line.dirty;
   undefine line.fresh;
+  clear_resync();
   undefine entries;
   entry_count := 0;
   undefine queue;
@@ -402,6 +532,16 @@ begin
     answered[c] := 0;
     owed[c] := 0;
   end;
+  undefine to_scanner;
+  to_scanner_count := 0;
+  slot := false;
+  refused_start := false;
+  undefine event;
+  event_pending := false;
+  undefine confirm_queue;
+  queue_entries := 0;
+  commit_pending := false;
+  undefine commit_position;
 end;
 
 startstate "core reset released"
@@ -426,22 +566,24 @@ begin
   link_up := false;
   in_reset := true;
   resets := 0;
+  memory_resync := false;
 end;
 
 -- engines
 
-ruleset c: context_t do
+ruleset c: context_t; jump: boolean do
 
   rule "lookup"
     !in_reset & entry_count < MISS_ENTRIES
     & outstanding(c) < LOOKUPS & outstanding(c) + owed[c] < PIN_LIMIT
+    & scanner_room() & (jump -> RESYNC & is_rx(c))
   ==>
   var order: order_t;
   begin
     order := issued[c];
     issued[c] := (issued[c] + 1) % 4;
     if line.state = VALID & line.context = c & !waiting(c) then
-      hit(c, order);
+      hit(c, order, jump);
     else
       if entry_count = MISS_ENTRIES then
         error "miss table overflow";
@@ -455,31 +597,39 @@ ruleset c: context_t do
     end;
   end;
 
-  ruleset write: boolean do
+end;
+
+ruleset c: context_t; write: boolean; position: position_t do
     rule "update"
       !in_reset & owed[c] > 0
+      & (position != 0 -> write & RESYNC & is_rx(c) & UPDATE_WRITES_IN_RESYNC & rx_resident() & line.waiting)
     ==>
     begin
       owed[c] := owed[c] - 1;
       if line.state = VALID & line.context = c & line.pins > 0 then
         line.pins := line.pins - 1;
-        if write then
+        -- An update of a line in resync writes nothing, or it could replace the
+        -- position that the line waits for.
+        if write & !(RESYNC & is_rx(c) & line.resync & !UPDATE_WRITES_IN_RESYNC) then
           line.dirty := true;
           write_line();
+          if RESYNC & is_rx(c) & line.waiting then
+            line.position := position;
+            line.confirmed := false;
+          end;
         end;
       else
         error "update dropped";
       end;
     end;
-  end;
-
 end;
 
 -- replays
 
-ruleset i: entry_t do
+ruleset i: entry_t; jump: boolean do
   rule "replay"
     !in_reset & i < entry_count & ready(i)
+    & scanner_room() & (jump -> RESYNC & is_rx(entries[i].context))
   ==>
   var c: context_t;
   var order: order_t;
@@ -488,7 +638,7 @@ ruleset i: entry_t do
     order := entries[i].order;
     if line.state = VALID & line.context = c then
       remove_entry(i);
-      hit(c, order);
+      hit(c, order, jump);
     else
       allocate(c);
     end;
@@ -542,6 +692,9 @@ ruleset i: 0..MEMORY_SLOTS-1 do
   ==>
   begin
     memory[to_memory[i].context] := to_memory[i].fresh;
+    if RESYNC & is_rx(to_memory[i].context) then
+      memory_resync := to_memory[i].resync;
+    end;
     remove_to_memory(i);
     memory_ungranted := memory_ungranted + 1;
   end;
@@ -568,6 +721,9 @@ begin
   from_memory[from_memory_count].context := fill_context;
   if fill_next_state then
     from_memory[from_memory_count].fresh := memory[fill_context];
+    if RESYNC & is_rx(fill_context) then
+      from_memory[from_memory_count].resync := memory_resync;
+    end;
     fill_active := false;
     undefine fill_context;
     undefine fill_next_state;
@@ -627,7 +783,134 @@ begin
   line.state := VALID;
   line.fresh := fill_buffer[0].fresh;
   undefine line.keys;
+  if RESYNC & is_rx(line.context) then
+    line.resync := fill_buffer[0].resync;
+    line.start_needed := fill_buffer[0].resync;
+    line.waiting := false;
+  end;
   pop_fill_buffer();
+end;
+
+-- scanner
+
+ruleset i: 0..SCANNER_MESSAGES-1; refused: boolean do
+  rule "scanner takes a start or cancel"
+    i < to_scanner_count & (i > 0 -> !STARTS_WITH_CANCELS & to_scanner[i] = START)
+    & (refused -> to_scanner[i] = START & !slot & !refused_start)
+  ==>
+  begin
+    if to_scanner[i] = CANCEL then
+      slot := false;
+    elsif refused then
+      refused_start := true;
+    else
+      slot := true;
+    end;
+    take_scanner(i);
+  end;
+end;
+
+rule "refusal reaches the bank"
+  refused_start
+==>
+begin
+  refused_start := false;
+  if rx_resident() & line.resync then
+    line.start_needed := true;
+  end;
+end;
+
+ruleset position: position_t do
+  rule "scanner confirms a boundary"
+    slot & !event_pending
+  ==>
+  begin
+    slot := false;
+    event.kind := CONFIRM;
+    event.position := position;
+    event_pending := true;
+  end;
+end;
+
+rule "slot freed by the idle time"
+  slot & !event_pending
+==>
+begin
+  slot := false;
+  event.kind := TIMEOUT;
+  event_pending := true;
+end;
+
+-- A restart makes a flow in resync send a new start.
+procedure restart();
+begin
+  if rx_resident() & line.resync then
+    line.start_needed := true;
+    end_wait();
+  end;
+end;
+
+-- Other flows can fill the confirmation queue, so the top may find it full
+-- whatever this flow holds in it.
+ruleset full: boolean do
+  rule "top passes a scanner event to the bank"
+    event_pending & (queue_entries = QUEUE_ENTRIES -> full)
+    & (event.kind = TIMEOUT -> !full)
+  ==>
+  begin
+    event_pending := false;
+    if event.kind = TIMEOUT | full then
+      restart();
+    else
+      confirm_queue[queue_entries] := event.position;
+      queue_entries := queue_entries + 1;
+      if rx_resident() then
+        if !line.resync then
+          if !CONFIRM_NEEDS_RESYNC then
+            error "confirmation rewrites a flow that is in sequence";
+          end;
+        else
+          line.waiting := true;
+          line.position := event.position;
+          line.confirmed := true;
+          line.dirty := true;
+          write_line();
+        end;
+      end;
+    end;
+    undefine event;
+  end;
+end;
+
+rule "host commits the oldest confirmation"
+  !in_reset & queue_entries > 0 & !commit_pending
+==>
+begin
+  commit_pending := true;
+  commit_position := confirm_queue[0];
+  for i: 0..QUEUE_ENTRIES-1 do
+    if i + 1 < queue_entries then
+      confirm_queue[i] := confirm_queue[i + 1];
+    end;
+  end;
+  queue_entries := queue_entries - 1;
+  undefine confirm_queue[queue_entries];
+end;
+
+rule "commit reaches the bank"
+  commit_pending
+==>
+begin
+  if rx_resident() & line.resync & line.waiting & line.position = commit_position then
+    assert line.confirmed "commit applies to a position that no confirmation set";
+    line.resync := false;
+    line.start_needed := false;
+    end_wait();
+    line.dirty := true;
+    write_line();
+  end;
+  commit_pending := false;
+  undefine commit_position;
 end;
 
 -- core reset
@@ -687,6 +970,9 @@ begin
   for i: 0..MEMORY_SLOTS-1 do
     if i < to_memory_count & to_memory[i].write_back then
       memory[to_memory[i].context] := to_memory[i].fresh;
+      if RESYNC & is_rx(to_memory[i].context) then
+        memory_resync := to_memory[i].resync;
+      end;
     end;
   end;
   undefine to_memory;
@@ -786,6 +1072,27 @@ cover "lookups of both contexts waiting"
 
 cover "every outbound credit in use"
   link_up & memory_up & out_credits = 0 & out_credit_wire = 0 & memory_ungranted = 0;
+
+invariant "a flow in resync is never stranded"
+  (RESYNC & rx_resident() & line.resync)
+  -> (slot & !scanner_holds(CANCEL)) | scanner_holds(START) | refused_start
+     | line.start_needed | event_pending
+     | (line.waiting & (entry_for(line.position)
+                        | commit_pending & commit_position = line.position));
+
+cover "confirmation, commit and refill of the flow in flight together"
+  !RESYNC | event_pending & event.kind = CONFIRM & commit_pending
+  & line.state = FILLING & line.context = 0;
+
+cover "restart, commit and refill of the flow in flight together"
+  !RESYNC | event_pending & event.kind = TIMEOUT & commit_pending
+  & line.state = FILLING & line.context = 0;
+
+cover "waiting flow sends a new start"
+  !RESYNC | rx_resident() & line.waiting & scanner_holds(START);
+
+liveness "flow leaves resync"
+  !(RESYNC & rx_resident() & line.resync);
 
 liveness "every lookup answered"
   forall c: context_t do outstanding(c) = 0 end;
