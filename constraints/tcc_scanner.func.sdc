@@ -38,8 +38,8 @@ set_output_delay {*}$core -max 775 [get_ports rs_ready]
 set_output_delay {*}$core -min 0 [get_ports rs_ready]
 
 # answers and confirmations
-set_output_delay {*}$core -max 775 [get_ports {ans_* cfm_valid cfm_conn cfm_seq}]
-set_output_delay {*}$core -min 0 [get_ports {ans_* cfm_valid cfm_conn cfm_seq}]
+set_output_delay {*}$core -max 775 [get_ports {ans_* cfm_valid cfm_conn cfm_seq cfm_timeout}]
+set_output_delay {*}$core -min 0 [get_ports {ans_* cfm_valid cfm_conn cfm_seq cfm_timeout}]
 set_input_delay {*}$core -max 775 [get_ports cfm_ready]
 set_input_delay {*}$core -min 0 [get_ports cfm_ready]
 

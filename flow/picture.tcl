@@ -22,5 +22,14 @@ foreach net [[ord::get_db_block] getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
+# Drop the grid's rails and straps too, which cover the cells at this scale.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      odb::dbSBox_destroy $box
+    }
+  }
+}
 save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 puts "picture: wrote $::env(PICTURE_PNG)"
