@@ -272,8 +272,13 @@ an update, and whether the write-back leaves the bank.
 The bank cannot be issued to in the cycle after an issue. The tag row
 register writes its row in the first cycle without a lookup or replay issue.
 An update is taken when ``upd_ready`` (registered) is high, reads its tags in
-a later cycle without an issue, a landing row or a fill pair, and releases
-its pin and writes state SRAMs 2 to 5 in the next cycle. Stop is computed
+a later cycle without an issue or a landing row, and releases its pin and
+writes state SRAMs 2 to 5 in the next cycle, on the state SRAM edge between
+two lookup reads. A fill word 17 or 18 in the bank's fill register voids
+that compare, and the update reads its tags again. A commit (``COMMITS``)
+reads state SRAM 3 when the port is free, compares in the next cycle, writes
+state SRAMs 2 and 3 when the port is free, and keeps its line from victim
+selection meanwhile; no other update reads its tags until it is done. Stop is computed
 from the miss table, registered at the bank and again at the dispatcher, and
 bars new lookups only. ``req_replay`` is registered and is low while a replay
 is in flight.
@@ -296,13 +301,15 @@ is in flight.
        SRAM in a cycle.
    * - Pins
      - No pin count passes its limit, and no update finds its line unpinned.
+   * - Commits
+     - A commit writes only a line that it holds.
    * - Lost lookups and deadlock
      - From every state, a state with an empty miss table and no lookup in
        its compare can be reached, and no state is stuck.
    * - Coverage
      - A ``cover`` property for each of: full miss table, stop seen by the
-       dispatcher, compare through the row register, update held behind a
-       fill pair, miss waiting for the write-back buffer, every way pinned,
+       dispatcher, compare through the row register, update waiting beside
+       a fill pair, a commit's read and its write, miss waiting for the write-back buffer, every way pinned,
        filled line kept for its waiting lookups.
 
 Order is not checked as a separate property in this model, because the rule
@@ -323,7 +330,8 @@ The bank pipeline model leaves out:
   fill requests, and the order of write-backs and fill requests, which the
   message model covers;
 * TX hits (every context writes state SRAM 7 on a hit), the response beats
-  after the key reads, resync, confirmations and the event outputs;
+  after the key reads, resync, confirmations, restarts, the resync and
+  waiting flags and the event outputs;
 * pin counts above two and more than two updates owed for a context.
 
 Broken variants
@@ -390,8 +398,13 @@ Broken variants
      - cover "miss table full" not hit
    * - ``bank_update_no_hold``
      - ``UPDATE_HOLD``
-     - An update reads its tags in any cycle without an issue.
+     - A fill word in the fill register does not void an update's compare.
      - state SRAM port conflict
+   * - ``bank_commit_unkept``
+     - ``COMMIT_KEEPS_LINE``, with ``COMMITS`` = 1
+     - A commit's line can be taken as a victim between its read and its
+       write.
+     - commit writes a line it does not hold
    * - ``bank_update_uncounted``
      - ``UPDATE_COUNTED``
      - The engine counts an update as applied once the bank has taken it.
@@ -435,10 +448,12 @@ Context link, Pins and Replacement, and in the bank's own specification.
    cycle in which its row is written, because the data read in that cycle
    was sampled before the write. Its write takes the tag SRAM port in the
    first cycle without a lookup or replay issue, ahead of an update.
-7. An update reads its tags only in a cycle with no lookup or replay issue,
-   no tag row write, and no fill pair on the pins or in the bank's fill word
-   register. It releases its pin and writes state SRAMs 2 to 5 at the end of
-   the next cycle. Its pin release is then never seen by a victim selection
+7. An update reads its tags only in a cycle with no lookup or replay issue
+   and no tag row write. It releases its pin and writes state SRAMs 2 to 5 at
+   the end of the next cycle, which no lookup read uses, so that a bank that
+   takes a lookup every two cycles also applies an update every two cycles.
+   A fill word 17 or 18 in the bank's fill word register at that compare
+   voids it, and the update reads its tags again. Its pin release is then never seen by a victim selection
    before its state write has landed.
 8. Stop rises while at most one miss-table entry is free. With the registers
    at the bank and the dispatcher, one lookup issued before the dispatcher

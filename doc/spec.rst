@@ -204,7 +204,15 @@ set are flops, so a reset needs no SRAM sweep.
    words and 4 state words over a 128-bit fill bus shared by the four banks.
    The line then becomes valid and its waiting lookups replay.
 6. A record-advance update finds its line by a tag read in a cycle that no
-   issue uses, writes state SRAMs 2 to 5 and releases a pin.
+   issue uses. At the end of the next cycle it releases a pin and writes
+   state SRAMs 2 to 5, or SRAM 3 alone for a confirmation, with no read
+   first. That edge lies between two lookup reads, so a bank that takes a
+   lookup every two cycles also applies an update every two cycles. An
+   update of an RX line in resync only releases the pin.
+7. A commit reads SRAM 3 in a cycle without a lookup read or a fill of that
+   SRAM, compares the stored next header in the next cycle, and writes SRAMs
+   2 and 3 in a later such cycle. No update reads its tags while a commit is
+   held.
 
 Victim selection sees the pin counts, valid, filling and LRU bits written by
 the update, hit or miss of the cycle before. The message protocol and the
@@ -218,10 +226,13 @@ settled these rules of the bank:
 * The tag row register bypasses reads of its set up to and including the
   cycle in which its row is written. The row write takes the tag port in the
   first cycle without an issue, ahead of an update.
-* An update reads its tags only in a cycle with no issue, no tag row write
-  and no fill pair on the pins or in the fill word register. It releases its
-  pin and writes its state words at the end of the next cycle, so a victim
-  selection never sees the release before the write has landed.
+* An update reads its tags only in a cycle with no issue and no tag row
+  write. It releases its pin and writes its state words at the end of the
+  next cycle, so a victim selection never sees the release before the write
+  has landed. When the fill word register holds word 17 or 18 in that cycle,
+  the update changes nothing and reads its tags again.
+* A held commit's line is never chosen as a victim, so the commit cannot
+  write a line that has been given to another context.
 * Stop rises while at most one miss-table entry is free. With the registers
   at the bank and at the dispatcher, one lookup issued before the dispatcher
   sees stop can still reach its compare.

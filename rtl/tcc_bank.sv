@@ -103,6 +103,7 @@ module tcc_bank
   logic [WAYS-1:0] way_filling;
   logic [WAYS-1:0] way_resync;
   logic [WAYS-1:0] way_pinned;
+  logic [WAYS-1:0] way_waiting;
   logic victim_found;
   logic [1:0] victim_way;
   logic victim_valid;
@@ -166,6 +167,10 @@ module tcc_bank
   logic hit_dirty;
   logic hit_resync;
   logic start_wanted;
+  logic hit_waiting;
+  logic hit_held;
+  logic wait_end;
+  logic [LINE_W-1:0] wait_line;
 
   // updates
   logic update_comparing;
@@ -174,14 +179,19 @@ module tcc_bank
   logic pin_decrement;
   logic make_dirty;
   logic confirm;
+  logic restart;
+  logic commit_done;
   logic update_read;
   logic update_write;
-  logic update_confirm;
+  logic update_record;
+  logic update_ghash;
   logic [LINE_W-1:0] update_line;
   logic [3:0][63:0] update_data;
-  logic update_read_granted;
-  logic update_write_granted;
+  logic update_port_free;
+  logic update_fill_busy;
   logic update_holding;
+  logic [LINE_W-1:0] update_holding_line;
+  logic update_holding_waiting;
   logic update_finished;
 
   // memories and fills
@@ -189,7 +199,6 @@ module tcc_bank
   logic [LINE_W-1:0] fill_write_line;
   logic [FILL_WORD_W-1:0] fill_write_word;
   logic [FILL_W-1:0] fill_write_data;
-  logic [63:0] carry_data;
   logic fill_done;
   logic fill_resync;
   logic [7:0][63:0] state_data;
@@ -198,7 +207,6 @@ module tcc_bank
   // write-back and resync
   logic write_back_available;
   logic context_leaving;
-  logic tail_read;
   logic cancel_available;
   logic slot_taken;
   logic [LINE_W-1:0] slot_line;
@@ -207,6 +215,9 @@ module tcc_bank
   assign compare_key = update_comparing ? update_key : {compare_conn[CONN_W-1:7], compare_eng};
 
   assign decide_way = update_comparing ? update_way : lookup_way;
+
+  // a confirmation of the hit's line in its result cycle
+  assign hit_held = confirm && update_line == result_line;
 
   // wake waiting misses on events that can give them a victim
   assign wake = pin_decrement || retire || fill_done || update_finished || ev_write_back || (rs_valid && rs_ready);
@@ -235,12 +246,14 @@ module tcc_bank
     .rst_local_n(rst_local_n),
     .waiting_lines(waiting_lines),
     .holding(update_holding),
-    .holding_line(update_line),
+    .holding_line(update_holding_line),
+    .holding_waiting(update_holding_waiting),
     .set(read_set),
     .way_valid(way_valid),
     .way_filling(way_filling),
     .way_resync(way_resync),
     .way_pinned(way_pinned),
+    .way_waiting(way_waiting),
     .victim_found(victim_found),
     .victim_way(victim_way),
     .victim_valid(victim_valid),
@@ -254,11 +267,16 @@ module tcc_bank
     .allocate(allocate),
     .make_dirty(make_dirty),
     .confirm(confirm),
+    .restart(restart),
     .touch(hit),
+    .commit_done(commit_done),
     .hit_line(result_line),
     .hit_dirty(hit_dirty),
     .hit_resync(hit_resync),
     .hit_slot(result_slot),
+    .hit_waiting(hit_waiting),
+    .wait_end(wait_end),
+    .wait_line(wait_line),
     .fill_done(fill_done),
     .fill_line(fill_write_line),
     .fill_resync(fill_resync),
@@ -391,6 +409,9 @@ module tcc_bank
     .result_next(result_next),
     .result_resync(result_resync),
     .result_slot(result_slot),
+    .result_line(result_line),
+    .result_waiting(hit_waiting),
+    .result_held(hit_held),
     .state_data(state_data),
     .key_data(key_data),
     .sequence_write(sequence_write),
@@ -398,6 +419,8 @@ module tcc_bank
     .hit_dirty(hit_dirty),
     .hit_resync(hit_resync),
     .start_wanted(start_wanted),
+    .wait_end(wait_end),
+    .wait_line(wait_line),
     .rsp_valid(rsp_valid),
     .rsp_beat(rsp_beat),
     .rsp_eng(rsp_eng),
@@ -431,21 +454,27 @@ module tcc_bank
     .way_valid(way_valid),
     .way_filling(way_filling),
     .way_pinned(way_pinned),
+    .way_resync(way_resync),
+    .way_waiting(way_waiting),
+    .fill_busy(update_fill_busy),
     .decide_way(update_way),
     .pin_decrement(pin_decrement),
     .make_dirty(make_dirty),
     .confirm(confirm),
+    .restart(restart),
+    .port_free(update_port_free),
     .state_read(update_read),
     .state_write(update_write),
-    .state_confirm(update_confirm),
+    .state_record(update_record),
+    .state_ghash(update_ghash),
     .state_line(update_line),
     .state_data(update_data),
-    .state_read_granted(update_read_granted),
-    .state_write_granted(update_write_granted),
-    .word3_kept(state_data[3][31:16]),
-    .word4_kept(state_data[4][15:0]),
+    .word3_header(state_data[3][63:32]),
+    .holding_waiting(update_holding_waiting),
     .holding(update_holding),
+    .holding_line(update_holding_line),
     .finished(update_finished),
+    .commit_done(commit_done),
     .ev_upd_drop(ev_upd_drop)
   );
 
@@ -462,7 +491,6 @@ module tcc_bank
     .write_line(fill_write_line),
     .write_word(fill_write_word),
     .write_data(fill_write_data),
-    .carry_data(carry_data),
     .done(fill_done),
     .done_resync(fill_resync)
   );
@@ -487,19 +515,18 @@ module tcc_bank
     .result_line(result_line),
     .sequence_write(sequence_write),
     .sequence_data(sequence_data),
-    .tail_read(tail_read),
     .fill_valid(fill_valid),
     .fill_line(fill_write_line),
     .fill_word(fill_write_word),
     .fill_data(fill_write_data),
-    .carry_data(carry_data),
+    .fill_busy(update_fill_busy),
+    .port_free(update_port_free),
     .update_read(update_read),
     .update_write(update_write),
-    .update_confirm(update_confirm),
+    .update_record(update_record),
+    .update_ghash(update_ghash),
     .update_line(update_line),
     .update_data(update_data),
-    .update_read_granted(update_read_granted),
-    .update_write_granted(update_write_granted),
     .read_data(state_data)
   );
 
@@ -518,7 +545,6 @@ module tcc_bank
     .victim_dir(victim_dir),
     .victim_line(compare_line),
     .victim_resync(victim_resync),
-    .tail_read(tail_read),
     .state_data(state_data),
     .entry_conn(entry_conn),
     .entry_eng(entry_eng),

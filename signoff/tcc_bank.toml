@@ -82,8 +82,8 @@ reason = "scan flops replace the plain ones after the floorplan, and the chains 
 # ports that the specification leaves unused in the bank
 [[allow]]
 what = "unread_input"
-names = ["ans_conn", "upd_conn[0]", "upd_conn[1]", "upd_flags[1]", "upd_flags[2]", "upd_flags[3]"]
-reason = "a bank keeps one resync start outstanding and knows its line, so the answer's connection ID is not needed; upd_conn[1:0] is the bank's own number; update flag bits 3 to 1 are reserved"
+names = ["ans_conn", "upd_conn[0]", "upd_conn[1]", "upd_flags[3]"]
+reason = "a bank keeps one resync start outstanding and knows its line, so the answer's connection ID is not needed; upd_conn[1:0] is the bank's own number; update flag bit 3 is reserved"
 
 [[allow]]
 what = "constant_output"

@@ -8,12 +8,12 @@ export OUT THREADS LIMIT
 
 RUN := ./run_model.sh
 
-PASSING := protocol protocol_no_reset protocol_resync bank_pipeline bank_head_replay
+PASSING := protocol protocol_no_reset protocol_resync bank_pipeline bank_head_replay bank_commit
 FAILING := protocol_memory_order protocol_short_reset protocol_credit_apart \
   protocol_confirm_in_sequence protocol_update_in_resync protocol_start_after_cancel \
   bank_no_row_bypass bank_row_landing bank_no_entry_pins bank_waiting_entry_way \
   bank_stop_late bank_stop_planned bank_update_no_hold \
-  bank_update_uncounted bank_head_replay_four
+  bank_update_uncounted bank_head_replay_four bank_commit_unkept
 
 .PHONY: model check faults clean $(PASSING) $(FAILING)
 
@@ -52,6 +52,9 @@ bank_pipeline:
 
 bank_head_replay:
 	@$(RUN) $@ bank_pipeline pass HEAD_REPLAY=true MISS_ENTRIES=2
+
+bank_commit:
+	@$(RUN) $@ bank_pipeline pass COMMITS=1 MISS_ENTRIES=2
 
 # broken variants, each with the failure it must show
 protocol_memory_order:
@@ -98,6 +101,9 @@ bank_update_uncounted:
 
 bank_head_replay_four:
 	@$(RUN) $@ bank_pipeline 'liveness property "every lookup answered" violated' HEAD_REPLAY=true
+
+bank_commit_unkept:
+	@$(RUN) $@ bank_pipeline "commit writes a line it does not hold" COMMITS=1 MISS_ENTRIES=2 COMMIT_KEEPS_LINE=false
 
 clean:
 	rm -rf $(OUT)

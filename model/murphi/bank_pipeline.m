@@ -16,6 +16,8 @@ const
   HEAD_REPLAY: false;
   UPDATE_HOLD: true;
   UPDATE_COUNTED: true;
+  COMMITS: 0;
+  COMMIT_KEEPS_LINE: true;
 
 type
   context_t: scalarset(CONTEXTS);
@@ -29,6 +31,7 @@ type
   -- fill pairs: all key words as one pair, then words 16 and 17, then 18 and 19
   pair_t: enum { KEY_PAIR, STATE_LOW_PAIR, STATE_HIGH_PAIR };
   operation_t: enum { NONE, LOOKUP, REPLAY, FILL };
+  hold_phase_t: enum { HOLD_READ, HOLD_MERGE, HOLD_WRITE };
 
   tag_row_t: array [way_t] of context_t;
 
@@ -82,12 +85,20 @@ var
   compare: stage_t;
   second: stage_t;
 
-  -- update register and its tag read
+  -- update register and its tag read; a commit is a host message without a pin
   update_valid: boolean;
   update_read: boolean;
+  update_commit: boolean;
   update_context: context_t;
   update_row: tag_row_t;
   update_ready: boolean;
+
+  -- commit held from its compare until its write
+  hold_valid: boolean;
+  hold_phase: hold_phase_t;
+  hold_context: context_t;
+  hold_way: way_t;
+  commits_left: 0..COMMITS;
 
   -- registered requests to the dispatcher
   stop_bank: boolean;
@@ -129,6 +140,9 @@ function eligible(w: way_t): boolean;
 begin
   if !valid[w] & !filling[w] then
     return true;
+  end;
+  if COMMIT_KEEPS_LINE & hold_valid & hold_way = w then
+    return false;
   end;
   return valid[w] & pins[w] = 0 & (ENTRY_PINS -> !any_entry_on_way(w))
          & (!dirty[w] | !write_back_valid);
@@ -197,7 +211,7 @@ begin
   if compare.kind = LOOKUP & compare.context = c then
     n := n + 1;
   end;
-  if UPDATE_COUNTED & update_valid & update_context = c then
+  if UPDATE_COUNTED & update_valid & !update_commit & update_context = c then
     n := n + 1;
   end;
   return n;
@@ -281,9 +295,15 @@ begin
   clear_stage(second);
   update_valid := false;
   update_read := false;
+  update_commit := false;
   undefine update_context;
   undefine update_row;
   update_ready := true;
+  hold_valid := false;
+  undefine hold_phase;
+  undefine hold_context;
+  undefine hold_way;
+  commits_left := COMMITS;
   stop_bank := false;
   stop_seen := false;
   req_replay := false;
@@ -298,7 +318,7 @@ end;
 
 -- one clock cycle
 procedure clock(issue: operation_t; lookup_context: context_t;
-                send_update: boolean; new_update: context_t; drain: boolean);
+                send_update: boolean; commit: boolean; new_update: context_t; drain: boolean);
 var
   state_use: array [group_t] of 0..3;
   key_use: 0..2;
@@ -314,6 +334,7 @@ var
   land_row: boolean;
   loaded_row: boolean;
   start_update_read: boolean;
+  fill_busy: boolean;
   next_req_replay: boolean;
   next_stop: boolean;
 begin
@@ -371,9 +392,8 @@ begin
     tag_use := tag_use + 1;
   end;
 
-  -- update tag read in a free cycle
-  start_update_read := update_valid & !update_read & tag_use = 0
-    & (UPDATE_HOLD -> (issue != FILL & compare.kind != FILL));
+  -- update tag read in a free cycle, none while a commit is held
+  start_update_read := update_valid & !update_read & tag_use = 0 & !hold_valid;
   if start_update_read then
     tag_use := tag_use + 1;
   end;
@@ -535,6 +555,61 @@ begin
     lru := 1 - w;
   end;
 
+  -- A fill word for state SRAMs 2 to 5 in the fill word register (word 17 in the second
+  -- cycle of the low pair, word 18 in the first of the high pair) voids the update's
+  -- compare, and the update reads its tags again.
+  fill_busy := (second.kind = FILL & second.pair = STATE_LOW_PAIR)
+               | (compare.kind = FILL & compare.pair = STATE_HIGH_PAIR);
+  if update_read & UPDATE_HOLD & fill_busy then
+    update_read := false;
+    undefine update_row;
+  end;
+
+  -- commit held: read SRAM 3 in a free cycle, compare, then write SRAMs 2 and 3 in a
+  -- free cycle
+  if hold_valid then
+    if hold_phase = HOLD_READ then
+      if state_use[1] = 0 then
+        state_use[1] := 1;
+        hold_phase := HOLD_MERGE;
+      end;
+    elsif hold_phase = HOLD_MERGE then
+      hold_phase := HOLD_WRITE;
+    elsif state_use[1] = 0 then
+      state_use[1] := 1;
+      assert valid[hold_way] & state_owner[hold_way] = hold_context "commit writes a line it does not hold";
+      hold_valid := false;
+      undefine hold_phase;
+      undefine hold_context;
+      undefine hold_way;
+    end;
+  end;
+
+  -- commit compare: hold the line
+  if update_read & update_commit then
+    c := update_context;
+    row := row_seen(update_row, land_row);
+    found := false;
+    for x: way_t do
+      if match(row, c, x) & valid[x] then
+        found := true;
+        w := x;
+      end;
+    end;
+    if found then
+      hold_valid := true;
+      hold_phase := HOLD_READ;
+      hold_context := c;
+      hold_way := w;
+      dirty[w] := true;
+    end;
+    update_read := false;
+    update_valid := false;
+    update_commit := false;
+    undefine update_context;
+    undefine update_row;
+  end;
+
   -- update compare: release a pin and write state words 2 to 5
   if update_read then
     c := update_context;
@@ -577,10 +652,15 @@ begin
     error "key SRAM port conflict";
   end;
 
-  -- engine side: a new update is taken when ready
+  -- engine side: a new update is taken when ready; the host sends commits
   if send_update then
-    owed[new_update] := owed[new_update] - 1;
+    if commit then
+      commits_left := commits_left - 1;
+    else
+      owed[new_update] := owed[new_update] - 1;
+    end;
     update_valid := true;
+    update_commit := commit;
     update_context := new_update;
   end;
   update_ready := !update_valid;
@@ -624,16 +704,19 @@ end;
 
 -- Inputs that a cycle ignores are tied to the others, so that the same cycle
 -- is not fired once for every value of them.
-ruleset issue: operation_t; c: context_t; send_update: boolean; u: context_t; drain: boolean do
+ruleset issue: operation_t; c: context_t; send_update: boolean; commit: boolean; u: context_t;
+        drain: boolean do
   rule "clock"
     may_issue(issue, c)
     & (issue != LOOKUP -> c = u)
-    & (send_update -> (update_ready & owed[u] > 0))
+    & (send_update -> update_ready)
+    & (send_update & !commit -> owed[u] > 0)
+    & (commit -> (send_update & commits_left > 0))
     & (!send_update -> (issue = LOOKUP | c = u))
     & (drain -> write_back_valid)
   ==>
   begin
-    clock(issue, c, send_update, u, drain);
+    clock(issue, c, send_update, commit, u, drain);
   end;
 end;
 
@@ -682,8 +765,15 @@ cover "stop seen by the dispatcher"
 cover "compare takes the tag row register"
   (compare.kind = LOOKUP | compare.kind = REPLAY) & row_pending;
 
-cover "update held behind a fill pair"
-  update_valid & !update_read & compare.kind = FILL;
+cover "update waits beside a fill pair"
+  update_valid & !update_read & (compare.kind = FILL | second.kind = FILL);
+
+-- The commit covers hold trivially in runs without commits.
+cover "commit held"
+  COMMITS = 0 | (hold_valid & hold_phase = HOLD_WRITE);
+
+cover "commit held while a lookup reads the state"
+  COMMITS = 0 | (hold_valid & hold_phase = HOLD_READ & (compare.kind = LOOKUP | compare.kind = REPLAY));
 
 cover "miss waits for the write-back buffer"
   write_back_valid & exists i: entry_t do i < entry_count & !entries[i].has_way end;

@@ -10,6 +10,7 @@ module tcc_bank_lines
   input  logic [SETS*WAYS-1:0] waiting_lines,
   input  logic holding,
   input  logic [LINE_W-1:0] holding_line,
+  output logic holding_waiting,
 
   // four ways of the set in the compare cycle, and its victim
   input  logic [4:0] set,
@@ -17,6 +18,7 @@ module tcc_bank_lines
   output logic [WAYS-1:0] way_filling,
   output logic [WAYS-1:0] way_resync,
   output logic [WAYS-1:0] way_pinned,
+  output logic [WAYS-1:0] way_waiting,
   output logic victim_found,
   output logic [1:0] victim_way,
   output logic victim_valid,
@@ -32,13 +34,22 @@ module tcc_bank_lines
   input  logic allocate,
   input  logic make_dirty,
   input  logic confirm,
+  input  logic restart,
   input  logic touch,
+
+  // commit written on the held line
+  input  logic commit_done,
 
   // RX hit in its second cycle
   input  logic [LINE_W-1:0] hit_line,
   input  logic hit_dirty,
   input  logic hit_resync,
   output logic hit_slot,
+  output logic hit_waiting,
+
+  // wait ended by an RX lookup past the confirmed position
+  input  logic wait_end,
+  input  logic [LINE_W-1:0] wait_line,
 
   // fill completion
   input  logic fill_done,
@@ -57,6 +68,7 @@ module tcc_bank_lines
   logic [LINES-1:0] line_dirty;
   logic [LINES-1:0] line_resync;
   logic [LINES-1:0] line_slot;
+  logic [LINES-1:0] line_waiting;
   logic [SETS-1:0][WAYS-1:0][4:0] line_pin;
   logic [SETS-1:0][2:0] lru;
 
@@ -65,6 +77,7 @@ module tcc_bank_lines
   logic [SETS-1:0][WAYS-1:0] dirty_by_set;
   logic [SETS-1:0][WAYS-1:0] resync_by_set;
   logic [SETS-1:0][WAYS-1:0] slot_by_set;
+  logic [SETS-1:0][WAYS-1:0] waiting_by_set;
 
   logic [WAYS-1:0][4:0] way_pin;
   logic [WAYS-1:0][4:0] pin_next;
@@ -76,6 +89,9 @@ module tcc_bank_lines
   logic [LINES-1:0] resync_set;
   logic [LINES-1:0] filled;
   logic [LINES-1:0] confirmed;
+  logic [LINES-1:0] restarted;
+  logic [LINES-1:0] committed;
+  logic [LINES-1:0] wait_ended;
   logic [LINES-1:0] taken;
   logic [LINES-1:0] line_free;
   logic [SETS-1:0] set_found;
@@ -93,12 +109,14 @@ module tcc_bank_lines
   assign dirty_by_set = line_dirty;
   assign resync_by_set = line_resync;
   assign slot_by_set = line_slot;
+  assign waiting_by_set = line_waiting;
 
   // read the set
   assign way_valid = valid_by_set[set];
   assign way_filling = filling_by_set[set];
   assign way_resync = resync_by_set[set];
   assign way_pin = line_pin[set];
+  assign way_waiting = waiting_by_set[set];
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
@@ -128,6 +146,8 @@ module tcc_bank_lines
   // Read the hit's slot flag in its result cycle rather than its compare cycle, so that a
   // slot taken in between holds back a second start.
   assign hit_slot = line_slot[hit_line];
+  assign hit_waiting = line_waiting[hit_line];
+  assign holding_waiting = line_waiting[holding_line];
 
   assign victim_found = set_found[set];
   assign victim_way = set_victim[set];
@@ -153,6 +173,9 @@ module tcc_bank_lines
       resync_set[i] = hit_line == LINE_W'(i) && hit_resync;
       filled[i] = fill_line == LINE_W'(i) && fill_done;
       confirmed[i] = decided[i] && confirm;
+      restarted[i] = decided[i] && restart && line_resync[i];
+      committed[i] = holding_line == LINE_W'(i) && commit_done;
+      wait_ended[i] = wait_line == LINE_W'(i) && wait_end;
       taken[i] = slot_line == LINE_W'(i) && slot_taken;
     end
   end
@@ -184,14 +207,31 @@ module tcc_bank_lines
             line_resync[i] <= 1'b1;
           end else if (filled[i]) begin
             line_resync[i] <= fill_resync;
-          end else if (confirmed[i]) begin
+          end else if (committed[i]) begin
             line_resync[i] <= 1'b0;
           end
-          if (confirmed[i]) begin
+          if (confirmed[i] || restarted[i]) begin
             line_slot[i] <= 1'b0;
           end else if (taken[i]) begin
             line_slot[i] <= 1'b1;
           end
+        end
+      end
+    end
+  end
+
+  // Wait for the record number from a confirmation until a commit, restart or fill. An
+  // allocation leaves the flag alone, to keep it off the victim path, because the fill
+  // that follows clears it and a filling line is never read for it.
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
+      line_waiting <= '0;
+    end else begin
+      for (int i = 0; i < LINES; i++) begin
+        if (confirmed[i]) begin
+          line_waiting[i] <= 1'b1;
+        end else if (filled[i] || committed[i] || restarted[i] || wait_ended[i]) begin
+          line_waiting[i] <= 1'b0;
         end
       end
     end

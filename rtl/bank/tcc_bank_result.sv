@@ -15,6 +15,9 @@ module tcc_bank_result
   input  logic [SEQ_W-1:0] result_next,
   input  logic result_resync,
   input  logic result_slot,
+  input  logic [LINE_W-1:0] result_line,
+  input  logic result_waiting,
+  input  logic result_held,
   input  logic [7:0][63:0] state_data,
   input  logic [BEAT_W-1:0] key_data,
 
@@ -24,6 +27,8 @@ module tcc_bank_result
   output logic hit_dirty,
   output logic hit_resync,
   output logic start_wanted,
+  output logic wait_end,
+  output logic [LINE_W-1:0] wait_line,
 
   // bank output register
   output logic rsp_valid,
@@ -41,8 +46,15 @@ module tcc_bank_result
   logic tail_valid;
   logic beat_load;
   logic data_clk;
+  logic ghash_clk;
   logic [STATUS_W-1:0] status;
   logic [209:0] side;
+  logic [SEQ_W-1:0] header_distance;
+  logic past_header;
+  logic [GHASH_W-1:0] ghash;
+  logic [GHASH_W-1:0] ghash_held;
+  logic beat0_load;
+  logic beat1_load;
 
   // check the RX sequence against the expected one
   assign rx = !result_eng;
@@ -55,9 +67,27 @@ module tcc_bank_result
   assign sequence_data = {state_data[7][63:33], resync_after, result_next};
   assign hit_dirty = sequence_write;
   assign hit_resync = sequence_write && !result_resync && mismatch;
-  assign start_wanted = sequence_write && resync_after && !result_slot;
+  assign start_wanted = sequence_write && resync_after && !result_slot && !result_waiting;
 
-  // form the sideband from the state as found; offset and next header share macro 3
+  // End the wait a cycle later when the segment runs past the confirmed position. A
+  // confirmation of the line in the same cycle writes a new position that this read
+  // missed, so the lookup then leaves the wait alone.
+  assign header_distance = result_next - state_data[3][63:32];
+  assign past_header = !header_distance[SEQ_W-1] && header_distance != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
+      wait_end <= 1'b0;
+    end else begin
+      wait_end <= sequence_write && result_waiting && past_header && !result_held;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wait_line <= result_line;
+  end
+
+  // form the sideband from the state as found
   assign side = {
     resync_after,
     state_data[6][0],
@@ -67,6 +97,20 @@ module tcc_bank_result
     state_data[1][31:0],
     state_data[0]
   };
+
+  // keep the partial GHASH of the same read for beat 1
+  assign ghash = {state_data[5], state_data[4]};
+
+  tcc_clock_gate u_ghash_gate (
+    .clk(clk),
+    .enable(result_hit),
+    .test_enable(scan_en),
+    .gclk(ghash_clk)
+  );
+
+  always_ff @(posedge ghash_clk) begin
+    ghash_held <= ghash;
+  end
 
   // follow with beat 1 a cycle later
   always_ff @(posedge clk) begin
@@ -110,9 +154,13 @@ module tcc_bank_result
     .gclk(data_clk)
   );
 
+  assign beat0_load = result_hit && rst_local_n;
+  assign beat1_load = tail_valid && rst_local_n;
+
   always_ff @(posedge data_clk) begin
     rsp_data <= {BEAT_W{beat_load && rst_local_n}} & key_data;
-    rsp_side[209:0] <= {210{result_hit && rst_local_n}} & side;
+    rsp_side[209:GHASH_W] <= {(210-GHASH_W){beat0_load}} & side[209:GHASH_W];
+    rsp_side[GHASH_W-1:0] <= ({GHASH_W{beat0_load}} & side[GHASH_W-1:0]) | ({GHASH_W{beat1_load}} & ghash_held);
   end
 
   // tie sideband bits 255:210 to zero

@@ -9,27 +9,26 @@ module tcc_bank_state
   input  logic compare_read,
   input  logic [LINE_W-1:0] compare_line,
 
-  // expected-sequence write and victim tail read in the result cycle
+  // expected-sequence write in the result cycle
   input  logic [LINE_W-1:0] result_line,
   input  logic sequence_write,
   input  logic [63:0] sequence_data,
-  input  logic tail_read,
 
   // fill words 16 to 19
   input  logic fill_valid,
   input  logic [LINE_W-1:0] fill_line,
   input  logic [FILL_WORD_W-1:0] fill_word,
   input  logic [FILL_W-1:0] fill_data,
-  input  logic [63:0] carry_data,
+  output logic fill_busy,
 
   // update read and write
+  output logic port_free,
   input  logic update_read,
   input  logic update_write,
-  input  logic update_confirm,
+  input  logic update_record,
+  input  logic update_ghash,
   input  logic [LINE_W-1:0] update_line,
   input  logic [3:0][63:0] update_data,
-  output logic update_read_granted,
-  output logic update_write_granted,
 
   output logic [7:0][63:0] read_data
 );
@@ -53,34 +52,31 @@ module tcc_bank_state
     end
   end
 
-  assign fill_write = {{2{fill_words[3]}}, {3{fill_words[2]}}, fill_words[1], {2{fill_words[0]}}};
+  assign fill_write = {{2{fill_words[3]}}, {2{fill_words[2]}}, {2{fill_words[1]}}, {2{fill_words[0]}}};
 
-  // Swap state bits 223:208 into macro 4 and GHASH bits 271:256 into macro 3. An engine
-  // update then reads back only macro 4, which lookups never read, and keeps pace with them.
+  // SRAM j holds state bits 64j+63:64j; the fill writes bits 223:208 as zero
   assign fill_value[0] = fill_data[63:0];
   assign fill_value[1] = fill_data[127:64];
   assign fill_value[2] = fill_data[63:0];
-  assign fill_value[3] = {carry_data[63:32], fill_data[15:0], carry_data[15:0]};
-  assign fill_value[4] = {fill_data[63:16], carry_data[31:16]};
+  assign fill_value[3] = {fill_data[127:96], 16'd0, fill_data[79:64]};
+  assign fill_value[4] = fill_data[63:0];
   assign fill_value[5] = fill_data[127:64];
   assign fill_value[6] = fill_data[63:0];
   assign fill_value[7] = fill_data[127:64];
 
-  // grant the update a cycle in which its macros are free
-  assign update_read_granted = update_read && (update_confirm ? !(compare_read || fill_write[3]) : !(tail_read || fill_write[4]));
-  assign update_write_granted = update_write && !compare_read && !fill_words[2] && (update_confirm || !(tail_read || fill_words[1]));
+  // tell the update stage when a fill or a lookup takes the SRAMs it writes
+  assign fill_busy = fill_words[1] || fill_words[2];
+  assign port_free = !compare_read && !fill_words[1];
 
-  // read and write macro 3 for a confirmation, read 4 and write 2 to 5 for an engine update
-  assign update_reads = {3'b000, update_read_granted && !update_confirm, update_read_granted && update_confirm, 3'b000};
-  assign update_writes = {2'b00, {2{update_write_granted && !update_confirm}}, update_write_granted,
-                          update_write_granted && !update_confirm, 2'b00};
+  // read SRAM 3 for a commit
+  assign update_reads = {4'b0000, update_read, 3'b000};
 
-  // drive the macro ports
+  // write SRAM 3 always, SRAM 2 with a record number and SRAMs 4 and 5 with a GHASH
+  assign update_writes = {2'b00, {2{update_write && update_ghash}}, update_write, update_write && update_record, 2'b00};
+
+  // drive the SRAM ports
   for (genvar j = 0; j < MACROS; j++) begin : g_port
-    if (j == 4 || j == 5) begin : g_tail
-      assign enable[j] = tail_read || fill_write[j] || update_reads[j] || update_writes[j];
-      assign address[j] = tail_read ? result_line : (fill_write[j] ? fill_line : update_line);
-    end else if (j == 7) begin : g_sequence
+    if (j == 7) begin : g_sequence
       assign enable[j] = compare_read || fill_write[j] || sequence_write;
       assign address[j] = compare_read ? compare_line : (fill_write[j] ? fill_line : result_line);
     end else begin : g_lookup

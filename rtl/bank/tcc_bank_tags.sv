@@ -36,6 +36,9 @@ module tcc_bank_tags
   logic pending_half;
   logic [ROW_W-1:0] pending_row;
   logic [4:0] address;
+  logic [4:0] idle_set;
+  logic take_issue;
+  logic take_replay;
   logic [1:0] enable;
   logic [1:0] write;
   logic [1:0][ROW_W-1:0] read_data;
@@ -43,9 +46,13 @@ module tcc_bank_tags
   logic [ROW_W-1:0] chosen_row;
   logic [ROW_W-1:0] new_row;
 
-  // share the port: issue, replay, pending write, then update read
+  // Share the port: issue, replay, pending write, then update read. The address is an
+  // AND-OR of three sets so that the issue pins pass one gate after their decode.
   assign update_granted = update_request && !iss_valid && !pending;
-  assign address = iss_valid ? (iss_replay ? replay_set : iss_set) : (pending ? pending_set : update_set);
+  assign idle_set = pending ? pending_set : update_set;
+  assign take_issue = iss_valid && !iss_replay;
+  assign take_replay = iss_valid && iss_replay;
+  assign address = ({5{take_issue}} & iss_set) | ({5{take_replay}} & replay_set) | ({5{!iss_valid}} & idle_set);
 
   for (genvar h = 0; h < 2; h++) begin : g_macro
     assign write[h] = !iss_valid && pending && pending_half == h;

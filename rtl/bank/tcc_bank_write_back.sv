@@ -22,8 +22,7 @@ module tcc_bank_write_back
   input  logic [LINE_W-1:0] victim_line,
   input  logic victim_resync,
 
-  // victim state: words 0-3, 6 and 7 a cycle after the push, 4 and 5 a cycle later
-  output logic tail_read,
+  // victim state, read with the miss's own lookup
   input  logic [7:0][63:0] state_data,
 
   // miss-table entries for fill requests
@@ -53,14 +52,11 @@ module tcc_bank_write_back
   logic [WB_DEPTH-1:0][HIGH_W-1:0] buffer_high;
   logic [WB_DEPTH-1:0] header_clk;
   logic [WB_DEPTH-1:0] low_clk;
-  logic [WB_DEPTH-1:0] high_clk;
   logic [INDEX_W-1:0] free_index;
   logic allocate;
 
   logic low_pending;
-  logic high_pending;
   logic [INDEX_W-1:0] low_index;
-  logic [INDEX_W-1:0] high_index;
 
   logic [QUEUE-1:0] queue_write_back;
   logic [QUEUE-1:0][INDEX_W-1:0] queue_index;
@@ -68,6 +64,7 @@ module tcc_bank_write_back
   logic [1:0] queue_head;
   logic [1:0] queue_tail;
   logic [2:0] queue_count;
+  logic [2:0] queue_count_next;
   logic queue_pop;
 
   logic [2:0] phase;
@@ -75,8 +72,8 @@ module tcc_bank_write_back
   logic load;
   logic [INDEX_W-1:0] send_index;
   logic [1:0] send_entry;
-  logic [7:0][63:0] physical;
-  logic [7:0][63:0] logical;
+  logic [7:0][63:0] stored;
+  logic [7:0][63:0] sent;
   logic [WBQ_W-1:0] beat;
 
   // find a free entry and any entry of this context
@@ -96,23 +93,18 @@ module tcc_bank_write_back
   assign available = buffer_valid != '1;
   assign allocate = push && push_dirty;
 
-  // capture the victim state over two cycles
+  // capture the victim state a cycle after the push
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
       low_pending <= 1'b0;
-      high_pending <= 1'b0;
     end else begin
       low_pending <= allocate;
-      high_pending <= low_pending;
     end
   end
 
   always_ff @(posedge clk) begin
     low_index <= free_index;
-    high_index <= low_index;
   end
-
-  assign tail_read = low_pending;
 
   for (genvar b = 0; b < WB_DEPTH; b++) begin : g_buffer
     tcc_clock_gate u_header_gate (
@@ -127,13 +119,6 @@ module tcc_bank_write_back
       .enable(low_pending && low_index == INDEX_W'(b)),
       .test_enable(scan_en),
       .gclk(low_clk[b])
-    );
-
-    tcc_clock_gate u_high_gate (
-      .clk(clk),
-      .enable(high_pending && high_index == INDEX_W'(b)),
-      .test_enable(scan_en),
-      .gclk(high_clk[b])
     );
 
     logic [CONN_W-1:0] conn;
@@ -152,9 +137,6 @@ module tcc_bank_write_back
 
     always_ff @(posedge low_clk[b]) begin
       low <= {state_data[7], state_data[6], state_data[3], state_data[2], state_data[1], state_data[0]};
-    end
-
-    always_ff @(posedge high_clk[b]) begin
       high <= {state_data[5], state_data[4]};
     end
 
@@ -166,6 +148,15 @@ module tcc_bank_write_back
     assign buffer_high[b] = high;
   end
 
+  // Count from both late inputs, the push and wbq_ready, through one multiplexer at the end.
+  always_comb begin
+    case ({push, queue_pop})
+      2'b10: queue_count_next = queue_count + 3'd1;
+      2'b01: queue_count_next = queue_count - 3'd1;
+      default: queue_count_next = queue_count;
+    endcase
+  end
+
   // queue a write-back, when there is one, then the fill request
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
@@ -175,7 +166,7 @@ module tcc_bank_write_back
     end else begin
       queue_head <= queue_head + 2'(queue_pop);
       queue_tail <= queue_tail + 2'(push);
-      queue_count <= queue_count + 3'(push) - 3'(queue_pop);
+      queue_count <= queue_count_next;
     end
   end
 
@@ -194,25 +185,19 @@ module tcc_bank_write_back
   assign load = queue_count != 3'd0 && (!wbq_valid || wbq_ready);
   assign queue_pop = load && beat_kind == PHASE_FILL;
 
-  // undo the swap of macros 3 and 4 and put back the resync flag
-  assign {physical[7], physical[6], physical[3], physical[2], physical[1], physical[0]} = buffer_low[send_index];
-  assign {physical[5], physical[4]} = buffer_high[send_index];
-  assign logical[0] = physical[0];
-  assign logical[1] = physical[1];
-  assign logical[2] = physical[2];
-  assign logical[3] = {physical[3][63:32], physical[4][15:0], physical[3][15:0]};
-  assign logical[4] = {physical[4][63:16], physical[3][31:16]};
-  assign logical[5] = physical[5];
-  assign logical[6] = physical[6];
-  assign logical[7] = {physical[7][63:33], buffer_resync[send_index], physical[7][31:0]};
+  // put back the resync flag
+  assign {stored[7], stored[6], stored[3], stored[2], stored[1], stored[0]} = buffer_low[send_index];
+  assign {stored[5], stored[4]} = buffer_high[send_index];
+  assign sent[6:0] = stored[6:0];
+  assign sent[7] = {stored[7][63:33], buffer_resync[send_index], stored[7][31:0]};
 
   always_comb begin
     case (beat_kind)
       3'd0: beat = {94'd0, buffer_line[send_index], buffer_dir[send_index], buffer_conn[send_index], MSG_WRITE_BACK};
-      3'd1: beat = {logical[1], logical[0]};
-      3'd2: beat = {logical[3], logical[2]};
-      3'd3: beat = {logical[5], logical[4]};
-      3'd4: beat = {logical[7], logical[6]};
+      3'd1: beat = {sent[1], sent[0]};
+      3'd2: beat = {sent[3], sent[2]};
+      3'd3: beat = {sent[5], sent[4]};
+      3'd4: beat = {sent[7], sent[6]};
       default: beat = {94'd0, entry_conn[send_entry][6:2], entry_way[send_entry], entry_eng[send_entry],
                        entry_conn[send_entry], MSG_FILL_REQ};
     endcase
