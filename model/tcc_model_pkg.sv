@@ -20,7 +20,7 @@ package tcc_model_pkg;
 
   // counter registers, by word address
   localparam int COUNTER_FIRST = 4;
-  localparam int COUNTER_LAST = 14;
+  localparam int COUNTER_LAST = 15;
   localparam int HITS = 4;
   localparam int MISSES = 5;
   localparam int EVICTIONS = 6;
@@ -32,6 +32,7 @@ package tcc_model_pkg;
   localparam int RESYNC_CONFIRMED = 12;
   localparam int RESYNC_TIMEOUTS = 13;
   localparam int FILLS = 14;
+  localparam int RESYNC_RETRIED = 15;
 
   function automatic string counter_name(int index);
     case (index)
@@ -46,6 +47,7 @@ package tcc_model_pkg;
       RESYNC_CONFIRMED: return "RESYNC_CONFIRMED";
       RESYNC_TIMEOUTS: return "RESYNC_TIMEOUTS";
       FILLS: return "FILLS";
+      RESYNC_RETRIED: return "RESYNC_RETRIED";
       default: return "?";
     endcase
   endfunction
@@ -60,6 +62,7 @@ package tcc_model_pkg;
   localparam int IDLE_UNIT = 256;
   localparam int IDLE_MARGIN = 64;
   localparam int SCANNER_SLOTS = 64;
+  localparam int QUEUE_DEPTH = 8;
 
   // AES S-box, built from the field inverse
   logic [7:0] sbox_table [256];
@@ -168,6 +171,21 @@ package tcc_model_pkg;
     return side;
   endfunction
 
+  // beat 1 carries the partial GHASH of the same snapshot
+  function automatic logic [SIDE_W-1:0] ghash_sideband_of(logic [STATE_W-1:0] state);
+    logic [SIDE_W-1:0] side;
+    side = '0;
+    side[127:0] = state[383:256];
+    return side;
+  endfunction
+
+  // Tell whether a segment ending at seq_end runs past a position, modulo 2^32.
+  function automatic bit runs_past(logic [SEQ_W-1:0] seq_end, logic [SEQ_W-1:0] position);
+    logic [SEQ_W-1:0] distance;
+    distance = seq_end - position;
+    return distance != 0 && !distance[SEQ_W-1];
+  endfunction
+
   function automatic int unsigned context_id(logic [CONN_W-1:0] conn, bit direction);
     return {7'h0, direction, conn};
   endfunction
@@ -189,6 +207,8 @@ package tcc_model_pkg;
   // a change of record state that may land late
   class state_event;
     bit is_confirm;
+    bit wait_cancelled;
+    bit receive;
     logic [RSEQ_W-1:0] rec_seq;
     logic [SEQ_W-1:0] next_hdr;
     logic [OFFSET_W-1:0] offset;
@@ -199,10 +219,10 @@ package tcc_model_pkg;
       logic [STATE_W-1:0] result;
       result = state;
       if (is_confirm) begin
-        result[STATE_RESYNC] = 1'b0;
         result[255:224] = next_hdr;
         result[207:192] = '0;
-      end else begin
+      end else if (!(receive && state[STATE_RESYNC])) begin
+        // an RX update that lands in resync releases its pin and writes nothing
         result[191:128] = rec_seq;
         result[207:192] = offset;
         result[255:224] = next_hdr;
@@ -210,6 +230,18 @@ package tcc_model_pkg;
       end
       return result;
     endfunction
+  endclass
+
+  // A confirmation on its way into the host's queue. Confirmations made
+  // within CONFIRM_CYCLES of each other may enter in either order, so when
+  // the queue can overflow, which of them were retried stays open until the
+  // host reads the queue.
+  class confirmation;
+    logic [CONN_W-1:0] conn;
+    logic [SEQ_W-1:0] position;
+    longint cycle;
+    state_event change;
+    bit open;
   endclass
 
   class lookup_record;
@@ -247,6 +279,8 @@ package tcc_model_pkg;
     int responses;
     int last_status;
     logic [SIDE_W-1:0] last_side;
+    logic [SIDE_W-1:0] last_ghash_side;
+    bit waiting;
 
     function new(logic [CONN_W-1:0] conn_value, bit direction_value);
       conn = conn_value;
@@ -268,6 +302,8 @@ package tcc_model_pkg;
       responses = 0;
       last_status = -1;
       last_side = '0;
+      last_ghash_side = '0;
+      waiting = 0;
     endfunction
   endclass
 
@@ -297,6 +333,8 @@ package tcc_model_pkg;
     bit core_in_reset;
     int confirmations_sent;
     bit verbose;
+    confirmation queue[$];
+    bit confirmed_flow[int unsigned];
 
     function new();
       scan_chain = 3;
@@ -373,8 +411,10 @@ package tcc_model_pkg;
         contexts[id].written_back = 0;
         contexts[id].write_back_owed = 0;
         contexts[id].start_owed = 0;
+        contexts[id].waiting = 0;
       end
       line_owner.delete();
+      queue.delete();
       for (int d = 0; d < 2; d++) for (int t = 0; t < 16; t++) tag_busy[d][t] = 0;
       slots.delete();
       clear_counters();
@@ -438,7 +478,7 @@ package tcc_model_pkg;
     // passed, so the state after each prefix of them is tried.
     function void check_response(bit direction, logic [TAG_W-1:0] tag, logic [STATUS_W-1:0] status,
                                  logic [BEAT_W-1:0] data0, logic [SIDE_W-1:0] side,
-                                 logic [BEAT_W-1:0] data1, longint cycle);
+                                 logic [BEAT_W-1:0] data1, logic [SIDE_W-1:0] side1, longint cycle);
       lookup_record lookup;
       context_entry ctx;
       logic [STATE_W-1:0] candidate;
@@ -460,6 +500,7 @@ package tcc_model_pkg;
       ctx = entry(lookup.conn, direction);
       name = context_name(lookup.conn, direction);
       counter[HITS]++;
+      expire_idle(lookup.accept_cycle);
       if (lookup.may_miss || ctx.fill_cycle > lookup.accept_cycle) possible_misses++;
 
       // acceptance order within the context
@@ -500,22 +541,23 @@ package tcc_model_pkg;
             first_status = expected_status;
             first_resync = resync_after;
           end
-          if (matched < 0 && status === expected_status && side === sideband_of(candidate, resync_after)) begin
+          if (matched < 0 && status === expected_status && side === sideband_of(candidate, resync_after)
+              && side1 === ghash_sideband_of(candidate)) begin
             matched = k;
           end
         end
       end
       if (matched < 0) begin
-        report_error($sformatf("%s tag %0d %s seq 0x%08h: status %0d side %064h, expected status %0d side %064h",
-                               direction ? "TX" : "RX", tag, name, lookup.seq, status, side,
-                               first_status, sideband_of(first_candidate, first_resync)));
+        report_error($sformatf("%s tag %0d %s seq 0x%08h: status %0d side %064h beat 1 %032h, expected status %0d side %064h beat 1 %032h",
+                               direction ? "TX" : "RX", tag, name, lookup.seq, status, side, side1[127:0],
+                               first_status, sideband_of(first_candidate, first_resync),
+                               first_candidate[383:256]));
         matched = required;
       end
 
       // commit the events the block has shown, then the lookup's own change
       for (int k = 0; k < matched; k++) begin
-        ctx.state = ctx.pending[0].apply(ctx.state);
-        void'(ctx.pending.pop_front());
+        land_event(ctx);
       end
       predict(direction, ctx.state, lookup.seq, expected_status, resync_after);
       if (!direction) begin
@@ -524,6 +566,14 @@ package tcc_model_pkg;
         ctx.dirty = 1;
         if (expected_status == ST_OUT_OF_ORDER || (expected_status == ST_RESYNC && ctx.start_owed)) begin
           scanner_start(lookup.conn, cycle);
+        end
+
+        // A segment past the confirmed position ends the wait, and the next
+        // lookup sends a new start.
+        if (ctx.waiting && runs_past(lookup.seq + SEQ_W'(lookup.len), ctx.state[255:224])) begin
+          ctx.waiting = 0;
+          ctx.start_owed = 1;
+          if (verbose) $display("  model %0d: %s passes its confirmed position", cycle, name);
         end
       end
       if (verbose) begin
@@ -534,6 +584,14 @@ package tcc_model_pkg;
       ctx.responses++;
       ctx.last_status = status;
       ctx.last_side = side;
+      ctx.last_ghash_side = side1;
+    endfunction
+
+    // Apply the oldest pending event; a confirmation makes the line wait.
+    function void land_event(context_entry ctx);
+      ctx.state = ctx.pending[0].apply(ctx.state);
+      if (ctx.pending[0].is_confirm && !ctx.pending[0].wait_cancelled) ctx.waiting = 1;
+      void'(ctx.pending.pop_front());
     endfunction
 
     // updates
@@ -571,6 +629,7 @@ package tcc_model_pkg;
         change.next_hdr = next_hdr;
         change.offset = offset;
         change.ghash = ghash;
+        change.receive = !direction;
         change.deadline = cycle + UPDATE_CYCLES;
         ctx.pending.push_back(change);
         ctx.dirty = 1;
@@ -640,6 +699,7 @@ package tcc_model_pkg;
       end
       victim.pending.delete();
       victim.start_owed = 0;
+      victim.waiting = 0;
       if (!victim.direction) begin
         slot = find_slot(victim.conn);
         if (slot >= 0) slots.delete(slot);
@@ -708,11 +768,13 @@ package tcc_model_pkg;
       key_beats(key_beat[255:0], key_beat[383:256], aes256, ctx.beat0, ctx.beat1);
       ctx.state = state_beat;
       ctx.state[STATE_KEY_SIZE] = aes256;
+      ctx.state[223:208] = '0;
       ctx.pending.delete();
       ctx.dirty = 0;
       ctx.filled = 1;
       ctx.fill_cycle = cycle;
       ctx.start_owed = !direction && ctx.state[STATE_RESYNC];
+      ctx.waiting = 0;
       counter[FILLS]++;
     endfunction
 
@@ -735,8 +797,9 @@ package tcc_model_pkg;
       for (int i = slots.size() - 1; i >= 0; i--) begin
         if (cycle - slots[i].last_activity >= limit) begin
           if (verbose) $display("  model %0d: slot of conn 0x%06h idles out", cycle, slots[i].conn);
-          slots.delete(i);
           counter[RESYNC_TIMEOUTS]++;
+          restart(slots[i].conn, cycle);
+          slots.delete(i);
         end
       end
     endfunction
@@ -777,19 +840,138 @@ package tcc_model_pkg;
     function void confirm(logic [CONN_W-1:0] conn, logic [SEQ_W-1:0] position, longint cycle);
       context_entry ctx;
       state_event change;
+      confirmation entered;
+      logic [STATE_W-1:0] state;
       ctx = entry(conn, 0);
       counter[RESYNC_CONFIRMED]++;
       confirmations_sent++;
+      confirmed_flow[int'(conn)] = 1;
       if (verbose) $display("  model %0d: confirm conn 0x%06h at 0x%08h", cycle, conn, position);
-      if (!(ctx.resident && ctx.filled)) begin
-        counter[UPDATES_DROPPED]++;
+
+      entered = new();
+      entered.conn = conn;
+      entered.position = position;
+      entered.cycle = cycle;
+      entered.open = 0;
+      // A flow out of resync drops its confirmation, which still enters the queue.
+      state = latest_state(conn, 0);
+      if (ctx.resident && ctx.filled && state[STATE_RESYNC]) begin
+        change = new();
+        change.is_confirm = 1;
+        change.next_hdr = position;
+        change.deadline = cycle + CONFIRM_CYCLES;
+        entered.change = change;
+      end
+
+      // room in the queue whatever the order
+      if (queue.size() < QUEUE_DEPTH) begin
+        queue.push_back(entered);
+        land_confirmation(entered);
         return;
       end
-      change = new();
-      change.is_confirm = 1;
-      change.next_hdr = position;
-      change.deadline = cycle + CONFIRM_CYCLES;
-      ctx.pending.push_back(change);
+
+      // The queue may be full, so this one or a recent one is retried.
+      entered.open = 1;
+      queue.push_back(entered);
+      foreach (queue[i]) begin
+        if (!queue[i].open && cycle - queue[i].cycle <= CONFIRM_CYCLES) reopen(queue[i]);
+      end
+    endfunction
+
+    function void land_confirmation(confirmation entered);
+      context_entry ctx;
+      ctx = entry(entered.conn, 0);
+      if (entered.change == null) counter[UPDATES_DROPPED]++;
+      else ctx.pending.push_back(entered.change);
+    endfunction
+
+    // Take back a confirmation's effect until the queue shows whether it
+    // entered. One that a lookup has already shown stays entered.
+    function void reopen(confirmation entered);
+      context_entry ctx;
+      ctx = entry(entered.conn, 0);
+      if (entered.change == null) begin
+        counter[UPDATES_DROPPED]--;
+        entered.open = 1;
+        return;
+      end
+      foreach (ctx.pending[i]) begin
+        if (ctx.pending[i] == entered.change) begin
+          ctx.pending.delete(i);
+          entered.open = 1;
+          return;
+        end
+      end
+    endfunction
+
+    // The host read an entry: find it among the confirmations that can be
+    // oldest and remove it. Returns 0 when none matches.
+    function bit take_confirmation(logic [CONN_W-1:0] conn, logic [SEQ_W-1:0] position);
+      confirmation entered;
+      foreach (queue[i]) begin
+        if (queue[i].conn == conn && queue[i].position == position
+            && queue[i].cycle - queue[0].cycle <= CONFIRM_CYCLES) begin
+          entered = queue[i];
+          queue.delete(i);
+          if (entered.open) land_confirmation(entered);
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // The host found the queue empty: every open confirmation was retried.
+    // Returns the number of entered ones the block has lost.
+    function int settle_confirmations(longint cycle);
+      int missing;
+      missing = 0;
+      foreach (queue[i]) begin
+        if (queue[i].open) begin
+          counter[RESYNC_RETRIED]++;
+          restart(queue[i].conn, cycle);
+        end else begin
+          missing++;
+        end
+      end
+      queue.delete();
+      return missing;
+    endfunction
+
+    // A restart makes a resident line in resync send a new start on its next
+    // RX lookup and stop waiting. Confirmations still in flight land without
+    // a wait.
+    function void restart(logic [CONN_W-1:0] conn, longint cycle);
+      context_entry ctx;
+      logic [STATE_W-1:0] state;
+      ctx = entry(conn, 0);
+      if (!(ctx.resident && ctx.filled)) return;
+      state = latest_state(conn, 0);
+      if (!state[STATE_RESYNC]) return;
+      ctx.start_owed = 1;
+      ctx.waiting = 0;
+      foreach (ctx.pending[i]) ctx.pending[i].wait_cancelled = 1;
+      if (verbose) $display("  model %0d: restart conn 0x%06h", cycle, conn);
+    endfunction
+
+    // The host's commit of a record number, taken when every earlier event
+    // has landed.
+    function void commit(logic [CONN_W-1:0] conn, logic [RSEQ_W-1:0] record, logic [SEQ_W-1:0] position,
+                         longint cycle);
+      context_entry ctx;
+      ctx = entry(conn, 0);
+      while (ctx.pending.size() > 0) land_event(ctx);
+      if (!(ctx.resident && ctx.filled) || !ctx.waiting || ctx.state[255:224] != position) begin
+        counter[UPDATES_DROPPED]++;
+        if (verbose) $display("  model %0d: commit conn 0x%06h at 0x%08h dropped", cycle, conn, position);
+        return;
+      end
+      ctx.state[191:128] = record;
+      ctx.state[255:224] = position;
+      ctx.state[207:192] = '0;
+      ctx.state[STATE_RESYNC] = 1'b0;
+      ctx.waiting = 0;
+      ctx.dirty = 1;
+      if (verbose) $display("  model %0d: commit conn 0x%06h at 0x%08h", cycle, conn, position);
     endfunction
 
     function void payload_word(logic [CONN_W-1:0] conn, logic [SEQ_W-1:0] seq, int bytes,

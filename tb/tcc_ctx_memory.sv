@@ -76,6 +76,7 @@ module tcc_ctx_memory
   longint write_back_count = 0;
   longint fills_sent = 0;
   longint link_up_cycle = -1;
+  longint fills_dropped = 0;
   longint first_credit_cycle = -1;
   longint last_state_beat_cycle[int unsigned];
 
@@ -145,6 +146,7 @@ module tcc_ctx_memory
   endfunction
 
   function void link_reset();
+    fills_dropped += fills.size() + sending;
     first_credit_cycle = -1;
     block_credits = 0;
     bench_credits = 0;

@@ -61,6 +61,7 @@ module tcc_engine
   update_request_t update_queue[$];
   bit held[int unsigned];
   int unreleased[int unsigned];
+  logic [GHASH_W-1:0] written_ghash[int unsigned];
 
   // update timing, set by the tests
   int update_delay_min = 1;
@@ -103,6 +104,7 @@ module tcc_engine
   longint update_count = 0;
   longint offer_cycles = 0;
   longint tag_stall_cycles = 0;
+  longint pin_stall_cycles = 0;
   longint max_accept_wait = 0;
   longint max_accept_gap = 0;
   longint last_accept_cycle = -1;
@@ -194,6 +196,7 @@ module tcc_engine
     update_count = 0;
     offer_cycles = 0;
     tag_stall_cycles = 0;
+    pin_stall_cycles = 0;
     max_accept_wait = 0;
     max_accept_gap = 0;
     last_accept_cycle = -1;
@@ -303,10 +306,7 @@ module tcc_engine
       report_error($sformatf("%s beat 1 tag %0d status %0d after beat 0 tag %0d status %0d",
                              NAME, rsp_tag, rsp_status, beat0_tag, beat0_status));
     end
-    if (rsp_side !== '0) begin
-      report_error($sformatf("%s sideband not zero on beat 1 of tag %0d", NAME, rsp_tag));
-    end
-    model.check_response(DIRECTION, beat0_tag, beat0_status, beat0_data, beat0_side, rsp_data, beat0_cycle);
+    model.check_response(DIRECTION, beat0_tag, beat0_status, beat0_data, beat0_side, rsp_data, rsp_side, beat0_cycle);
     status_log.push_back(beat0_status);
     tag_busy[beat0_tag] = 0;
     tag_overdue[beat0_tag] = 0;
@@ -337,7 +337,9 @@ module tcc_engine
     // Keep each context within its pin budget: lookups outstanding or
     // answered and not yet released by an accepted update.
     if (!offering && lookup_queue.size() > 0 && lookup_queue[0].earliest <= cycle + 1
-        && !(unreleased.exists(int'(lookup_queue[0].conn)) && unreleased[int'(lookup_queue[0].conn)] >= pin_budget)) begin
+        && unreleased.exists(int'(lookup_queue[0].conn)) && unreleased[int'(lookup_queue[0].conn)] >= pin_budget) begin
+      pin_stall_cycles++;
+    end else if (!offering && lookup_queue.size() > 0 && lookup_queue[0].earliest <= cycle + 1) begin
       free_tag = -1;
       for (int i = 0; i < 16 && free_tag < 0; i++) begin
         if (!tag_busy[(int'(next_tag) + i) % 16]) free_tag = (int'(next_tag) + i) % 16;
@@ -364,6 +366,7 @@ module tcc_engine
                             current_update.offset, current_update.ghash, current_update.flags, cycle,
                             current_update.bogus);
       update_count++;
+      if (!current_update.bogus && current_update.flags[0]) written_ghash[int'(current_update.conn)] = current_update.ghash;
       if (!current_update.bogus && unreleased.exists(int'(current_update.conn))) begin
         unreleased[int'(current_update.conn)]--;
       end

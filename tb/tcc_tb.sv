@@ -14,6 +14,13 @@ module tcc_tb;
   localparam logic [11:0] ADDR_SCAN_IDLE = 12'h008;
   localparam logic [11:0] ADDR_STATUS = 12'h00C;
   localparam logic [11:0] ADDR_COUNTER_CLEAR = 12'h040;
+  localparam logic [11:0] ADDR_RESYNC_CONN = 12'h044;
+  localparam logic [11:0] ADDR_RESYNC_POS = 12'h048;
+  localparam logic [11:0] ADDR_RESYNC_POP = 12'h04C;
+  localparam logic [11:0] ADDR_RECORD_LO = 12'h050;
+  localparam logic [11:0] ADDR_RECORD_HI = 12'h054;
+  localparam logic [11:0] ADDR_RECORD_POS = 12'h058;
+  localparam logic [11:0] ADDR_RESYNC_COMMIT = 12'h05C;
   localparam logic [31:0] ID_VALUE = 32'h7CC0_0001;
   localparam int COUNTER_WAIT_LIMIT = 12;
 
@@ -479,6 +486,116 @@ module tcc_tb;
     next_header = ctx.last_side[207:176];
   endtask
 
+  // Read the oldest confirmation, match it with one the model made and pop
+  // it. Found is clear when the queue is empty.
+  task automatic take_confirmation(string where, output bit found, output logic [CONN_W-1:0] conn);
+    logic [31:0] data;
+    logic [31:0] position;
+    bit slverr;
+    int waits;
+    apb_access(0, ADDR_RESYNC_CONN, 32'h0, data, slverr, waits);
+    conn = '0;
+    found = 0;
+    if (slverr || data[30:24] != 0) begin
+      report_error($sformatf("%s: RESYNC_CONN reads 0x%08h with pslverr %b", where, data, slverr));
+    end
+    if (!data[31]) begin
+      if (data != 0) report_error($sformatf("%s: RESYNC_CONN reads 0x%08h with the queue empty", where, data));
+      return;
+    end
+    apb_access(0, ADDR_RESYNC_POS, 32'h0, position, slverr, waits);
+    if (slverr) report_error($sformatf("%s: RESYNC_POS read gives pslverr", where));
+    if (!model.take_confirmation(data[23:0], position)) begin
+      report_error($sformatf("%s: queue entry conn 0x%06h at 0x%08h was not confirmed, or not among the oldest",
+                             where, data[23:0], position));
+    end
+    write_expect(ADDR_RESYNC_POP, 32'h1);
+    conn = data[23:0];
+    found = 1;
+  endtask
+
+  // Read the queue until empty, then settle what the model left open.
+  task automatic drain_confirmations(string where, output logic [CONN_W-1:0] taken[$]);
+    logic [CONN_W-1:0] conn;
+    bit found;
+    int missing;
+    taken.delete();
+    for (int i = 0; i <= QUEUE_DEPTH; i++) begin
+      take_confirmation(where, found, conn);
+      if (!found) break;
+      taken.push_back(conn);
+    end
+    read_expect(ADDR_RESYNC_CONN, 32'h0);
+    read_expect(ADDR_RESYNC_POS, 32'h0);
+    missing = model.settle_confirmations(cycle);
+    if (missing != 0) report_error($sformatf("%s: %0d confirmations missing from the queue", where, missing));
+    $display("[%0d] %s: %0d confirmations read from the queue", cycle, where, taken.size());
+  endtask
+
+  // Read one expected entry and pop it.
+  task automatic take_expected(logic [CONN_W-1:0] conn, logic [SEQ_W-1:0] position, string where);
+    read_expect(ADDR_RESYNC_CONN, {8'h80, conn});
+    read_expect(ADDR_RESYNC_POS, position);
+    write_expect(ADDR_RESYNC_POP, 32'h1);
+    if (!model.take_confirmation(conn, position)) begin
+      report_error($sformatf("%s: conn 0x%06h at 0x%08h was not confirmed in the model", where, conn, position));
+    end
+  endtask
+
+  // Write a record number and its header position, then commit them.
+  task automatic commit_record(logic [CONN_W-1:0] conn, logic [RSEQ_W-1:0] record, logic [SEQ_W-1:0] position);
+    write_expect(ADDR_RECORD_LO, record[31:0]);
+    write_expect(ADDR_RECORD_HI, record[63:32]);
+    write_expect(ADDR_RECORD_POS, position);
+    write_expect(ADDR_RESYNC_COMMIT, {8'h00, conn});
+    wait_cycles(CONFIRM_CYCLES);
+    model.commit(conn, record, position, cycle);
+  endtask
+
+  // Send an RX segment at a given place in the flow.
+  task automatic rx_segment(logic [CONN_W-1:0] conn, logic [SEQ_W-1:0] seq, logic [LEN_W-1:0] len, string where);
+    rx_engine.queue_lookup(conn, seq, len);
+    flow_next_seq[int'(conn)] = seq + SEQ_W'(len);
+    wait_quiet(where);
+  endtask
+
+  // Put a flow into resync at a known place and return where its stream
+  // continues.
+  task automatic resync_at(logic [CONN_W-1:0] conn, output logic [SEQ_W-1:0] resume, input string where);
+    logic [SEQ_W-1:0] seq;
+    if (!model.is_resident(conn, 1'b0)) begin
+      rx_in_order(conn);
+      wait_quiet(where);
+    end
+    seq = next_seq(conn) + SEQ_W'(5000);
+    rx_segment(conn, seq, 16'd1000, where);
+    wait_cycles(40);
+    resume = seq + SEQ_W'(1000);
+  endtask
+
+  // Send three chained headers from the resume point. A chain of three
+  // confirms at resume + 182.
+  task automatic confirm_at(logic [CONN_W-1:0] conn, logic [SEQ_W-1:0] resume, output logic [SEQ_W-1:0] position);
+    byte_queue_t stream;
+    fill_stream(stream, 192);
+    put_header(stream, 10, 8'd23, 16'h0303, 100);
+    put_header(stream, 115, 8'd23, 16'h0303, 17);
+    put_header(stream, 137, 8'd23, 16'h0303, 40);
+    send_words(conn, resume, stream, 0, 192);
+    position = resume + SEQ_W'(182);
+    wait_cycles(CONFIRM_CYCLES + 8);
+  endtask
+
+  function automatic void expect_sideband(logic [CONN_W-1:0] conn, int status, logic [SEQ_W-1:0] position,
+                                          string what);
+    context_entry ctx;
+    ctx = model.entry(conn, 1'b0);
+    if (ctx.last_status != status || ctx.last_side[207:176] != position || ctx.last_side[175:160] != 0) begin
+      report_error($sformatf("%s: status %0d next header 0x%08h offset %0d, expected status %0d at 0x%08h offset 0",
+                             what, ctx.last_status, ctx.last_side[207:176], ctx.last_side[175:160], status, position));
+    end
+  endfunction
+
   // ---------------------------------------------------------------- workload
 
   task automatic test_workload();
@@ -489,6 +606,7 @@ module tcc_tb;
     int scan_first[$];
     int scan_words[$];
     byte_queue_t streams[64];
+    byte_queue_t stream;
     int order[$];
     longint start;
     longint window_start;
@@ -504,6 +622,11 @@ module tcc_tb;
     logic [SEQ_W-1:0] header;
     real hits_per_cycle;
     real words_per_cycle;
+    real shared_per_cycle;
+    logic [CONN_W-1:0] shared_tx[$];
+    logic [CONN_W-1:0] queued[$];
+    longint rx_shared;
+    longint tx_shared;
 
     for (int set = 0; set < 32; set++) begin
       for (int index = 1; index <= 2; index++) begin
@@ -558,9 +681,8 @@ module tcc_tb;
     for (int e = 0; e < 2; e++) begin
       $display("[%0d] workload: %s hit latency %0d and %0d edges at the two launch phases",
                cycle, e ? "TX" : "RX", latency_seen[e][0], latency_seen[e][1]);
-      if (!((latency_seen[e][0] == 6 && latency_seen[e][1] == 7)
-            || (latency_seen[e][0] == 7 && latency_seen[e][1] == 6))) begin
-        report_error($sformatf("workload: %s hit latency %0d and %0d, expected 6 at its issue phase and 7 at the other",
+      if (latency_seen[e][0] != 6 || latency_seen[e][1] != 6) begin
+        report_error($sformatf("workload: %s hit latency %0d and %0d, expected 6 at both launch phases",
                                e ? "TX" : "RX", latency_seen[e][0], latency_seen[e][1]));
       end
     end
@@ -572,8 +694,9 @@ module tcc_tb;
       scan_base.push_back(random32());
       scan_first.push_back(random_range(0, 63));
       scan_words.push_back((scan_first[f] + 64 * 6 + 5 + 63) / 64);
-      fill_stream(streams[f], 64 * scan_words[f]);
-      for (int k = 0; k < 7; k++) put_header(streams[f], scan_first[f] + 64 * k, 8'(random_range(20, 24)), 16'h0303, 59);
+      fill_stream(stream, 64 * scan_words[f]);
+      for (int k = 0; k < 7; k++) put_header(stream, scan_first[f] + 64 * k, 8'(random_range(20, 24)), 16'h0303, 59);
+      streams[f] = stream;
       words_total += scan_words[f];
     end
     start = cycle;
@@ -621,21 +744,40 @@ module tcc_tb;
     wait_quiet("workload sustained", 60000);
 
     // Each payload word carries a header of its flow's chain, so a lost word
-    // leaves the flow unconfirmed and still in resync.
+    // leaves the flow unconfirmed. The first eight confirmations fill the
+    // host's queue and the rest reach their banks as restarts, which send a
+    // new start on the next lookup.
     confirmed = 0;
     words_confirmed = 0;
-    foreach (scan_flows[f]) rx_in_order(scan_flows[f]);
+    foreach (scan_flows[f]) begin
+      if (model.confirmed_flow.exists(int'(scan_flows[f]))) begin
+        confirmed++;
+        words_confirmed += scan_words[f];
+      end else begin
+        report_error($sformatf("workload: flow 0x%06h not confirmed", scan_flows[f]));
+      end
+    end
+    drain_confirmations("workload payload", queued);
+    if (model.counter[RESYNC_RETRIED] != 64 - QUEUE_DEPTH) begin
+      report_error($sformatf("workload: %0d confirmations retried, expected %0d", model.counter[RESYNC_RETRIED],
+                             64 - QUEUE_DEPTH));
+    end
+    check_counters("workload payload");
+    start = cycle;
+    foreach (scan_flows[f]) rx_in_order(scan_flows[f], 0, start + 16 * f);
     wait_quiet("workload payload check");
     foreach (scan_flows[f]) begin
       context_entry ctx;
       ctx = model.entry(scan_flows[f], 1'b0);
-      if (ctx.last_status == ST_HIT && ctx.last_side[207:176] == scan_base[f] + SEQ_W'(scan_first[f] + 64 * 7)) begin
-        confirmed++;
-        words_confirmed += scan_words[f];
-      end else begin
-        report_error($sformatf("workload: flow 0x%06h not confirmed at 0x%08h (status %0d, next header 0x%08h)",
-                               scan_flows[f], scan_base[f] + SEQ_W'(scan_first[f] + 64 * 7), ctx.last_status,
-                               ctx.last_side[207:176]));
+      if (ctx.last_status != ST_RESYNC) begin
+        report_error($sformatf("workload: flow 0x%06h status %0d after its confirmation, expected resync",
+                               scan_flows[f], ctx.last_status));
+      end
+      foreach (queued[i]) begin
+        if (queued[i] == scan_flows[f]) begin
+          expect_sideband(scan_flows[f], ST_RESYNC, scan_base[f] + SEQ_W'(scan_first[f] + 64 * 7),
+                          $sformatf("workload: queued flow 0x%06h", scan_flows[f]));
+        end
       end
     end
     words_per_cycle = real'(words_confirmed)
@@ -645,9 +787,42 @@ module tcc_tb;
              payload.last_word_cycle - payload.first_word_cycle + 1);
     check_counters("workload end");
 
+    // Both engines with hits queued for bank 0 alone: each engine's TX
+    // contexts take the third way of sets 0 to 15.
+    $display("[%0d] workload: RX and TX hits queued for bank 0 alone", cycle);
+    for (int set = 0; set < 16; set++) shared_tx.push_back(make_conn(0, set, 3));
+    foreach (shared_tx[i]) tx_lookup(shared_tx[i]);
+    wait_quiet("workload shared bank prefill");
+    for (int i = 0; i < 400; i++) begin
+      rx_in_order(rx_flows[i % rx_flows.size()]);
+      tx_lookup(shared_tx[i % shared_tx.size()]);
+    end
+    wait_cycles(100);
+    rx_before = rx_engine.beat0_count;
+    tx_before = tx_engine.beat0_count;
+    wait_cycles(int'(window_cycles));
+    rx_shared = rx_engine.beat0_count - rx_before;
+    tx_shared = tx_engine.beat0_count - tx_before;
+    shared_per_cycle = real'(rx_shared + tx_shared) / real'(window_cycles);
+    $display("[%0d] workload: bank 0 shared, %0d beat-0 deliveries in %0d cycles (RX %0d, TX %0d)", cycle,
+             rx_shared + tx_shared, window_cycles, rx_shared, tx_shared);
+    if (rx_engine.lookup_queue.size() == 0 || tx_engine.lookup_queue.size() == 0) begin
+      report_error("workload: an engine ran out of bank 0 lookups inside the measured window");
+    end
+    if (rx_shared + tx_shared < window_cycles / 2 - 1 || rx_shared + tx_shared > window_cycles / 2 + 1) begin
+      report_error($sformatf("workload: bank 0 took %0.3f lookups a cycle from both engines, expected 0.5",
+                             shared_per_cycle));
+    end
+    if (rx_shared < window_cycles / 4 - 2 || tx_shared < window_cycles / 4 - 2) begin
+      report_error($sformatf("workload: engines do not alternate on bank 0 (RX %0d, TX %0d in %0d cycles)",
+                             rx_shared, tx_shared, window_cycles));
+    end
+    wait_quiet("workload shared bank", 60000);
+
     $display("FIGURE bench_hits_per_cycle %0.3f", hits_per_cycle);
     $display("FIGURE bench_scan_words_per_cycle %0.3f", words_per_cycle);
     $display("FIGURE bench_hit_latency_cycles %0d", worst_latency);
+    $display("FIGURE shared_bank_hits_per_cycle %0.3f", shared_per_cycle);
     if (hits_per_cycle < 1.0) report_error($sformatf("workload: %0.3f hits a cycle, expected 1", hits_per_cycle));
     if (words_total != payload.words_sent) report_error("workload: payload words not all sent");
   endtask
@@ -834,7 +1009,50 @@ module tcc_tb;
       end
     end
     rx_engine.flag_percent = 70;
+    check_counters("misses lookup-only");
+    ghash_checks();
     check_counters("misses end");
+  endtask
+
+  function automatic void expect_ghash(logic [CONN_W-1:0] conn, bit direction, logic [GHASH_W-1:0] ghash, string what);
+    context_entry ctx;
+    ctx = model.entry(conn, direction);
+    if (ctx.last_ghash_side !== {128'h0, ghash}) begin
+      report_error($sformatf("%s: beat 1 sideband %064h, expected GHASH %032h", what, ctx.last_ghash_side, ghash));
+    end
+  endfunction
+
+  // Beat 1 returns the GHASH of the last update, also after a write-back
+  // and a fill.
+  task automatic ghash_checks();
+    logic [CONN_W-1:0] conns[$];
+    logic [GHASH_W-1:0] ghash;
+    conns = {make_conn(2, 28, 1), make_conn(3, 28, 1)};
+    $display("[%0d] misses: partial GHASH on beat 1 through eviction and fill", cycle);
+    rx_engine.flag_percent = 100;
+    tx_engine.flag_percent = 100;
+    rx_in_order(conns[0]);
+    tx_lookup(conns[1]);
+    wait_quiet("ghash first lookups");
+    for (int round = 0; round < 2; round++) begin
+      for (int d = 0; d < 2; d++) begin
+        ghash = d ? tx_engine.written_ghash[int'(conns[d])] : rx_engine.written_ghash[int'(conns[d])];
+        if (d) tx_lookup(conns[d]);
+        else rx_in_order(conns[d]);
+        wait_quiet("ghash lookup");
+        expect_ghash(conns[d], 1'(d), ghash, $sformatf("GHASH %s", round ? "after a fill" : "while cached"));
+      end
+      for (int index = 0; index < 4; index++) begin
+        tx_lookup(make_conn(2, 28, 730 + index));
+        tx_lookup(make_conn(3, 28, 730 + index));
+      end
+      wait_quiet("ghash evictions");
+      foreach (conns[d]) begin
+        if (model.is_resident(conns[d], 1'(d))) report_error("ghash: the context was not evicted");
+      end
+    end
+    rx_engine.flag_percent = 70;
+    tx_engine.flag_percent = 70;
   endtask
 
   function automatic void check_fill_requests(logic [CONN_W-1:0] conn, bit direction, int expected, string what);
@@ -998,14 +1216,28 @@ module tcc_tb;
     while (!payload.idle()) wait_cycles(1);
   endtask
 
+  // A confirmed flow is in the queue once and then waits at its position
+  // for a record number, so its lookups stay in resync.
   task automatic expect_confirmation(logic [CONN_W-1:0] conn, bit confirmed, logic [SEQ_W-1:0] position, string what);
+    wait_cycles(CONFIRM_CYCLES + 8);
+    if (model.queue.size() != (confirmed ? 1 : 0)) begin
+      report_error($sformatf("%s: the model holds %0d confirmations, expected %0d", what, model.queue.size(),
+                             confirmed ? 1 : 0));
+    end
+    if (confirmed) take_expected(conn, position, what);
+    read_expect(ADDR_RESYNC_CONN, 32'h0);
+    expect_waiting(conn, confirmed, position, what);
+  endtask
+
+  task automatic expect_waiting(logic [CONN_W-1:0] conn, bit confirmed, logic [SEQ_W-1:0] position, string what);
     int status;
     logic [SEQ_W-1:0] header;
-    wait_cycles(CONFIRM_CYCLES + 8);
+    context_entry ctx;
     probe_flow(conn, status, header);
-    if (confirmed && (status != ST_HIT || header != position)) begin
-      report_error($sformatf("%s: status %0d next header 0x%08h, expected a confirmation at 0x%08h", what, status,
-                             header, position));
+    ctx = model.entry(conn, 1'b0);
+    if (confirmed && (status != ST_RESYNC || header != position || ctx.last_side[175:160] != 0)) begin
+      report_error($sformatf("%s: status %0d next header 0x%08h offset %0d, expected resync waiting at 0x%08h", what,
+                             status, header, ctx.last_side[175:160], position));
     end
     if (!confirmed && status != ST_RESYNC) begin
       report_error($sformatf("%s: status %0d, expected the flow still in resync", what, status));
@@ -1026,6 +1258,7 @@ module tcc_tb;
     longint start_at;
     logic [SEQ_W-1:0] bases[3];
     byte_queue_t streams[3];
+    logic [CONN_W-1:0] taken[$];
 
     // in-order segments start nothing, one out-of-order segment starts once
     flow = make_conn(1, 4, 1);
@@ -1201,12 +1434,16 @@ module tcc_tb;
     flows = {make_conn(3, 20, 1), make_conn(3, 21, 1), make_conn(3, 22, 1)};
     start_resync(flows, "resync interleaved start");
     $display("[%0d] resync: three flows word by word, long records", cycle);
+    // Build each stream in a plain queue and copy it in. The simulator
+    // drops an output or inout argument bound to an element of an array of
+    // queues, which left these streams empty and their words zero.
     for (int f = 0; f < 3; f++) begin
       bases[f] = (random32() & 32'hffff_8000) | 32'h0000_1000;
-      fill_stream(streams[f], 448);
-      put_header(streams[f], 10 + f, 8'd23, 16'h0303, 300);
-      put_header(streams[f], 315 + f, 8'd23, 16'h0303, 100);
-      put_header(streams[f], 420 + f, 8'd23, 16'h0303, 17);
+      fill_stream(stream, 448);
+      put_header(stream, 10 + f, 8'd23, 16'h0303, 300);
+      put_header(stream, 315 + f, 8'd23, 16'h0303, 100);
+      put_header(stream, 420 + f, 8'd23, 16'h0303, 17);
+      streams[f] = stream;
     end
     for (int w = 0; w < 7; w++) begin
       for (int f = 0; f < 3; f++) begin
@@ -1214,8 +1451,11 @@ module tcc_tb;
       end
     end
     while (!payload.idle()) wait_cycles(1);
+    wait_cycles(CONFIRM_CYCLES + 8);
+    drain_confirmations("word by word", taken);
+    if (taken.size() != 3) report_error($sformatf("word by word: %0d confirmations, expected 3", taken.size()));
     for (int f = 0; f < 3; f++) begin
-      expect_confirmation(flows[f], 1, bases[f] + SEQ_W'(442 + f), $sformatf("word by word, flow %0d", f));
+      expect_waiting(flows[f], 1, bases[f] + SEQ_W'(442 + f), $sformatf("word by word, flow %0d", f));
     end
 
     // one flow with its words three cycles apart
@@ -1288,7 +1528,141 @@ module tcc_tb;
     if (status != ST_HIT || model.counter[RESYNC_CONFIRMED] != confirmations) begin
       report_error("resync: a flow without a slot was confirmed");
     end
+    check_counters("resync payload without a slot");
+    record_number_checks();
+
+    // Eight starts in one bank back to back, none of them refused. Runs
+    // last, because a lost start leaves the counters apart from here on.
+    flows.delete();
+    for (int set = 24; set < 32; set++) flows.push_back(make_conn(2, set, 3));
+    foreach (flows[i]) rx_in_order(flows[i]);
+    wait_quiet("resync eight starts fill");
+    starts = model.counter[RESYNC_STARTS];
+    $display("[%0d] resync: eight flows of bank 2 out of order back to back", cycle);
+    foreach (flows[i]) rx_out_of_order(flows[i]);
+    wait_quiet("resync eight starts");
+    if (model.counter[RESYNC_STARTS] != starts + 8) report_error("resync: the eight starts were not all sent");
+    check_counter(RESYNC_STARTS, "eight starts in one bank back to back");
+    check_counter(RESYNC_TAKEN, "eight starts in one bank back to back");
+
     check_counters("resync end");
+  endtask
+
+  task automatic record_number_checks();
+    logic [CONN_W-1:0] flow;
+    logic [CONN_W-1:0] flows[$];
+    logic [SEQ_W-1:0] resume;
+    logic [SEQ_W-1:0] position;
+    logic [SEQ_W-1:0] resumes[$];
+    logic [SEQ_W-1:0] positions[$];
+    logic [RSEQ_W-1:0] record;
+    longint unsigned starts;
+    context_entry ctx;
+
+    // confirmation read, popped and committed by the host
+    $display("[%0d] resync: %0d scanner slots in use before the record number cases", cycle, model.slots.size());
+    flow = make_conn(1, 16, 1);
+    $display("[%0d] resync: record number committed by the host", cycle);
+    resync_at(flow, resume, "record number start");
+    confirm_at(flow, resume, position);
+    take_expected(flow, position, "record number");
+    read_expect(ADDR_RESYNC_CONN, 32'h0);
+    read_expect(ADDR_RESYNC_POS, 32'h0);
+    rx_segment(flow, resume, LEN_W'(position - resume), "record number segment before the commit");
+    expect_sideband(flow, ST_RESYNC, position, "segment up to the confirmed position");
+    record = random64();
+    commit_record(flow, record, position);
+    rx_in_order(flow, 16'd300);
+    wait_quiet("record number segment after the commit");
+    ctx = model.entry(flow, 1'b0);
+    expect_sideband(flow, ST_HIT, position, "first segment after the commit");
+    if (ctx.last_side[159:96] != record || ctx.last_side[209] != 1'b0) begin
+      report_error($sformatf("first segment after the commit: record 0x%016h resync %b, expected 0x%016h and 0",
+                             ctx.last_side[159:96], ctx.last_side[209], record));
+    end
+    $display("[%0d] resync: record 0x%016h committed at 0x%08h, status %0d", cycle, record, position, ctx.last_status);
+    check_counter(UPDATES_DROPPED, "commit applied");
+
+    // a commit at the wrong position is dropped and the flow keeps waiting
+    flow = make_conn(1, 17, 1);
+    $display("[%0d] resync: commit at a wrong position", cycle);
+    resync_at(flow, resume, "wrong position start");
+    confirm_at(flow, resume, position);
+    take_expected(flow, position, "wrong position");
+    record = random64();
+    commit_record(flow, record, position + SEQ_W'(1));
+    check_counter(UPDATES_DROPPED, "commit at a wrong position");
+    rx_segment(flow, resume, LEN_W'(position - resume), "wrong position segment");
+    expect_sideband(flow, ST_RESYNC, position, "segment after a wrong commit");
+    commit_record(flow, record, position);
+    rx_in_order(flow, 16'd64);
+    wait_quiet("wrong position then right");
+    expect_sideband(flow, ST_HIT, position, "segment after the right commit");
+
+    // a segment past the confirmed position ends the wait
+    flow = make_conn(1, 18, 1);
+    $display("[%0d] resync: segment past the confirmed position, late commit", cycle);
+    resync_at(flow, resume, "passing start");
+    confirm_at(flow, resume, position);
+    take_expected(flow, position, "passing");
+    starts = model.counter[RESYNC_STARTS];
+    rx_segment(flow, resume, LEN_W'(position - resume + 50), "passing segment");
+    expect_sideband(flow, ST_RESYNC, position, "segment past the confirmed position");
+    rx_in_order(flow, 16'd100);
+    wait_quiet("segment after passing");
+    if (model.counter[RESYNC_STARTS] != starts + 1) report_error("passing: no new start after the wait ended");
+    check_counter(RESYNC_STARTS, "new start after passing the confirmed position");
+    commit_record(flow, random64(), position);
+    check_counter(UPDATES_DROPPED, "late commit");
+    rx_in_order(flow, 16'd100);
+    wait_quiet("segment after a late commit");
+    expect_sideband(flow, ST_RESYNC, position, "segment after a late commit");
+
+    // a fill ends the wait
+    flow = make_conn(1, 19, 1);
+    $display("[%0d] resync: waiting flow evicted and filled again", cycle);
+    resync_at(flow, resume, "refill start");
+    confirm_at(flow, resume, position);
+    take_expected(flow, position, "refill");
+    for (int index = 0; index < 4; index++) tx_lookup(make_conn(1, 19, 720 + index));
+    wait_quiet("refill eviction");
+    if (model.is_resident(flow, 1'b0)) report_error("refill: the waiting flow was not evicted");
+    starts = model.counter[RESYNC_STARTS];
+    rx_segment(flow, resume, 16'd100, "refill segment");
+    expect_sideband(flow, ST_RESYNC, position, "segment after the refill");
+    if (model.counter[RESYNC_STARTS] != starts + 1) report_error("refill: no new start after the fill");
+    commit_record(flow, random64(), position);
+    check_counters("waiting flow filled again");
+
+    // nine confirmations unread: the ninth is retried as a restart
+    $display("[%0d] resync: nine confirmations with none read", cycle);
+    flows.delete();
+    for (int i = 0; i < 9; i++) flows.push_back(make_conn(1, 20 + i, 2));
+    foreach (flows[i]) begin
+      resync_at(flows[i], resume, "full queue start");
+      resumes.push_back(resume);
+    end
+    foreach (flows[i]) begin
+      confirm_at(flows[i], resumes[i], position);
+      positions.push_back(position);
+    end
+    check_counter(RESYNC_CONFIRMED, "ninth confirmation");
+    for (int i = 0; i < 8; i++) take_expected(flows[i], positions[i], "full queue");
+    read_expect(ADDR_RESYNC_CONN, 32'h0);
+    if (model.settle_confirmations(cycle) != 0) report_error("full queue: the model holds more entries");
+    if (model.counter[RESYNC_RETRIED] != 1) report_error("full queue: the ninth confirmation was not retried");
+    check_counter(RESYNC_RETRIED, "ninth confirmation");
+    starts = model.counter[RESYNC_STARTS];
+    rx_segment(flows[8], resumes[8], 16'd100, "retried flow segment");
+    ctx = model.entry(flows[8], 1'b0);
+    if (ctx.last_status != ST_RESYNC || ctx.last_side[207:176] == positions[8]) begin
+      report_error($sformatf("full queue: retried flow status %0d next header 0x%08h, expected resync without the position",
+                             ctx.last_status, ctx.last_side[207:176]));
+    end
+    if (model.counter[RESYNC_STARTS] != starts + 1) report_error("full queue: the retried flow sent no new start");
+    rx_segment(flows[0], resumes[0], LEN_W'(positions[0] - resumes[0]), "first queued flow segment");
+    expect_sideband(flows[0], ST_RESYNC, positions[0], "first queued flow");
+    check_counters("full queue");
   endtask
 
   // ---------------------------------------------------------------- scanner slots
@@ -1381,8 +1755,44 @@ module tcc_tb;
     $display("[%0d] slots: 64 new flows after the evictions", cycle);
     start_resync(flows, "slots third start");
     if (model.slots.size() != 64) report_error($sformatf("slots: %0d slots in use, expected 64", model.slots.size()));
+    idle_restart_checks();
     set_scan_idle(16'h0100);
     check_counters("slots end");
+  endtask
+
+  // A flow idle past SCAN_IDLE resumes in order: its slot was freed as a
+  // restart, so the next lookup starts it again and payload confirms it.
+  task automatic idle_restart_checks();
+    logic [CONN_W-1:0] flow;
+    logic [SEQ_W-1:0] base;
+    byte_queue_t stream;
+    longint unsigned starts;
+    longint unsigned timeouts;
+
+    $display("[%0d] slots: idle time of one unit frees every slot", cycle);
+    set_scan_idle(1);
+    wait_cycles(3 * IDLE_UNIT + 2 * IDLE_MARGIN);
+    check_counters("slots idle of 64 flows");
+    flow = make_conn(1, 31, 6);
+    $display("[%0d] slots: flow idle past the limit resumes in order", cycle);
+    start_one_resync(flow, "idle restart start");
+    if (!model.has_slot(flow)) report_error("idle restart: the flow has no slot");
+    starts = model.counter[RESYNC_STARTS];
+    timeouts = model.counter[RESYNC_TIMEOUTS];
+    wait_cycles(3 * IDLE_UNIT + 2 * IDLE_MARGIN);
+    rx_in_order(flow);
+    wait_quiet("idle restart lookup");
+    if (model.counter[RESYNC_TIMEOUTS] != timeouts + 1 || model.counter[RESYNC_STARTS] != starts + 1) begin
+      report_error($sformatf("idle restart: %0d timeouts and %0d starts, expected 1 and 1",
+                             model.counter[RESYNC_TIMEOUTS] - timeouts, model.counter[RESYNC_STARTS] - starts));
+    end
+    base = random32();
+    fill_stream(stream, 64);
+    for (int k = 0; k < 3; k++) put_header(stream, 9 + 22 * k, 8'd22, 16'h0303, 17);
+    send_words(flow, base, stream, 0, 64);
+    check_counter(RESYNC_TIMEOUTS, "idle restart");
+    check_counter(RESYNC_STARTS, "idle restart");
+    expect_confirmation(flow, 1, base + 75, "flow resumed after its idle time");
   endtask
 
   // ---------------------------------------------------------------- fairness
@@ -1419,6 +1829,9 @@ module tcc_tb;
     wait_quiet("fairness", 20000);
     $display("[%0d] fairness: %0d cycles, RX accept gap %0d, TX accept gap %0d, TX lookup wait %0d",
              cycle, cycle - start, rx_engine.max_accept_gap, tx_engine.max_accept_gap, tx_engine.max_accept_wait);
+    $display("[%0d] fairness: cycles stalled on the pin budget RX %0d TX %0d, on tags RX %0d TX %0d", cycle,
+             rx_engine.pin_stall_cycles, tx_engine.pin_stall_cycles, rx_engine.tag_stall_cycles,
+             tx_engine.tag_stall_cycles);
     if (tx_engine.max_accept_gap > 16 || tx_engine.max_accept_wait > 16) begin
       report_error($sformatf("fairness: TX waited %0d cycles between acceptances", tx_engine.max_accept_gap));
     end
@@ -1462,6 +1875,11 @@ module tcc_tb;
     read_expect(ADDR_SCAN_CHAIN, 32'd3, 32'h7);
     read_expect(ADDR_SCAN_IDLE, 32'h100, 32'hffff);
     read_expect(ADDR_STATUS, 32'h3, 32'h3);
+    read_expect(ADDR_RESYNC_CONN, 32'h0);
+    read_expect(ADDR_RESYNC_POS, 32'h0);
+    read_expect(ADDR_RECORD_LO, 32'h0);
+    read_expect(ADDR_RECORD_HI, 32'h0);
+    read_expect(ADDR_RECORD_POS, 32'h0);
     check_counters("registers reset");
 
     // configuration fields; bits above them are not specified
@@ -1477,14 +1895,33 @@ module tcc_tb;
     end
     write_expect(ADDR_SCAN_CHAIN, 32'd3);
     write_expect(ADDR_SCAN_IDLE, 32'h100);
+    for (int i = 0; i < 3; i++) begin
+      data = random32();
+      write_expect(ADDR_RECORD_LO + 12'(4 * i), data);
+      read_expect(ADDR_RECORD_LO + 12'(4 * i), data);
+      write_expect(ADDR_RECORD_LO + 12'(4 * i), ~data);
+      read_expect(ADDR_RECORD_LO + 12'(4 * i), ~data);
+    end
+
+    // pop and commit with nothing waiting
+    $display("[%0d] registers: pop of an empty queue, commit with no flow waiting", cycle);
+    write_expect(ADDR_RESYNC_POP, 32'h1);
+    read_expect(ADDR_RESYNC_CONN, 32'h0);
+    read_expect(ADDR_RESYNC_POS, 32'h0);
+    write_expect(ADDR_RESYNC_COMMIT, 32'h00ab_cdef);
+    wait_cycles(CONFIRM_CYCLES);
+    model.commit(24'habcdef, {random32(), random32()}, random32(), cycle);
+    check_counter(UPDATES_DROPPED, "commit with no flow waiting");
 
     // error responses
     $display("[%0d] registers: read-only and unlisted addresses", cycle);
     write_expect(ADDR_ID, 32'h1234_5678, 1);
     write_expect(ADDR_STATUS, 32'h0, 1);
     for (int index = COUNTER_FIRST; index <= COUNTER_LAST; index++) write_expect(12'(index * 4), 32'hffff_ffff, 1);
-    unlisted = {12'h03C, 12'h044, 12'h048, 12'h100, 12'h800, 12'hFFC, 12'h001, 12'h006, 12'h00B};
-    for (int i = 0; i < 4; i++) unlisted.push_back(12'h04C + 12'(4 * random_range(0, 900)));
+    write_expect(ADDR_RESYNC_CONN, 32'h8000_0001, 1);
+    write_expect(ADDR_RESYNC_POS, 32'h1, 1);
+    unlisted = {12'h060, 12'h064, 12'h100, 12'h800, 12'hFFC, 12'h001, 12'h006, 12'h00B, 12'h045, 12'h05E};
+    for (int i = 0; i < 4; i++) unlisted.push_back(12'h060 + 12'(4 * random_range(0, 900)));
     foreach (unlisted[i]) begin
       read_expect(unlisted[i], 32'h0, 32'hffff_ffff, 1);
       write_expect(unlisted[i], random32(), 1);
@@ -1529,8 +1966,9 @@ module tcc_tb;
     model.expire_idle(cycle);
     set_scan_idle(16'h0100);
     check_counters("registers events");
+    // The resync run fills the confirmation queue for RESYNC_RETRIED.
     for (int index = COUNTER_FIRST; index <= COUNTER_LAST; index++) begin
-      if (index != RESYNC_REFUSED && index != MISSES && model.counter[index] == 0) begin
+      if (index != RESYNC_REFUSED && index != RESYNC_RETRIED && index != MISSES && model.counter[index] == 0) begin
         report_error($sformatf("registers: the events did not reach %s", counter_name(index)));
       end
     end
@@ -1594,6 +2032,8 @@ module tcc_tb;
     else #(real'(random_range(60, 400)));
     release_core();
     first_transfers_after_core_reset(where);
+    $display("[%0d] %s: %0d fills dropped by context memory at core resets so far", cycle, where,
+             context_memory.fills_dropped);
   endtask
 
   task automatic test_core_reset();
@@ -1624,16 +2064,34 @@ module tcc_tb;
     send_words(flow, base, stream, 0, 128);
     expect_confirmation(flow, 1, base + 116, "chain of five after core reset");
 
-    // status and counters while the core is in reset
-    $display("[%0d] core reset: status and counter reads during reset", cycle);
+    // a confirmation left unread when the core is reset
+    flow = make_conn(2, 13, 3);
+    start_one_resync(flow, "core reset queued confirmation");
+    base = random32();
+    send_words(flow, base, stream, 0, 128);
+    wait_cycles(CONFIRM_CYCLES + 8);
+    read_expect(ADDR_RESYNC_CONN, {8'h80, flow});
+    read_expect(ADDR_RESYNC_POS, base + 116);
+
+    // status, counters and the queue while the core is in reset
+    $display("[%0d] core reset: status, counter and queue accesses during reset", cycle);
     assert_core_reset();
     wait_cycles(20);
     read_expect(ADDR_STATUS, 32'h0, 32'h3);
     read_expect(12'(HITS * 4), 32'h0, 32'hffff_ffff, 1);
     read_expect(ADDR_SCAN_CHAIN, 32'd5, 32'h7);
+    read_expect(ADDR_RESYNC_CONN, 32'h0, 32'h0, 1);
+    read_expect(ADDR_RESYNC_POS, 32'h0, 32'h0, 1);
+    write_expect(ADDR_RESYNC_POP, 32'h1, 1);
+    write_expect(ADDR_RESYNC_COMMIT, {8'h00, flow}, 1);
+    write_expect(ADDR_RECORD_POS, base + 116);
+    read_expect(ADDR_RECORD_POS, base + 116);
     release_core();
     first_transfers_after_core_reset("core reset reads");
     read_expect(ADDR_STATUS, 32'h3, 32'h3);
+    read_expect(ADDR_RESYNC_CONN, 32'h0);
+    read_expect(ADDR_RESYNC_POS, 32'h0);
+    read_expect(ADDR_RECORD_POS, base + 116);
 
     // a core reset at each point of a counter read
     transfer_cycles = cycle;
@@ -1705,6 +2163,19 @@ module tcc_tb;
     bit completed;
     bit write;
     real phase;
+
+    // record registers return to zero
+    $display("[%0d] APB reset: record registers cleared", cycle);
+    write_expect(ADDR_RECORD_LO, 32'hdead_beef);
+    write_expect(ADDR_RECORD_HI, 32'h0123_4567);
+    write_expect(ADDR_RECORD_POS, 32'h89ab_cdef);
+    read_expect(ADDR_RECORD_HI, 32'h0123_4567);
+    assert_apb_reset();
+    hold_minimum();
+    apb_reset_release_and_check("APB reset with record registers set", 3);
+    read_expect(ADDR_RECORD_LO, 32'h0);
+    read_expect(ADDR_RECORD_HI, 32'h0);
+    read_expect(ADDR_RECORD_POS, 32'h0);
 
     // mid-traffic: the core goes on and counters keep counting
     for (int round = 0; round < 2; round++) begin
@@ -1815,7 +2286,9 @@ module tcc_tb;
     byte_queue_t stream;
     int headers;
     int position;
+    int payloads;
     logic [7:0] record_type;
+    logic [CONN_W-1:0] taken[$];
 
     rx_engine.update_delay_max = 40;
     tx_engine.update_delay_max = 40;
@@ -1840,9 +2313,12 @@ module tcc_tb;
       end
       wait_quiet("random lookups", 80000);
 
-      // payload on resyncing stable flows, with random chains
+      // Payload on resyncing stable flows, with random chains. Eight flows
+      // at most, so the host's queue, drained after each round, never fills.
+      payloads = 0;
       foreach (stable[i]) begin
-        if (model.has_slot(stable[i])) begin
+        if (model.has_slot(stable[i]) && payloads < QUEUE_DEPTH) begin
+          payloads++;
           base = random32();
           fill_stream(stream, 256);
           headers = random_range(1, 5);
@@ -1860,6 +2336,7 @@ module tcc_tb;
         rx_in_order(conn, 0, cycle + random_range(0, 60));
       end
       wait_quiet("random payload", 80000);
+      drain_confirmations($sformatf("random round %0d", round), taken);
       if (round % 2 == 1) begin
         position = random_range(0, 3);
         conn = make_conn(position, 31, random_range(5000, 6000));
