@@ -109,8 +109,8 @@ proc keep_if_best {label result} {
     if {[llength $iterms] == 0} {
       continue
     }
-    if {[llength $iterms] > 1 || ![string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
-      error "eco: port [$bterm getName] lost its buffer"
+    if {[llength $iterms] > 1 || ![regexp {^(BUF|INV)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      error "eco: port [$bterm getName] lost its buffer or inverter"
     }
   }
 
@@ -311,7 +311,9 @@ foreach pin $moving {
 }
 puts "eco: [llength $moved_terms] pins moved"
 
-# put the cell on each moved port's net beside its new pin, inside the core
+# Put the cell on each moved port's net beside its new pin, inside the core.
+# Repair may have swapped a port's buffer for an inverter pair; the inverter on
+# the port then moves in its place.
 set core [$block getCoreArea]
 set buffers {}
 set port_nets {}
@@ -323,8 +325,8 @@ foreach bterm $moved_terms {
     continue
   }
   set inst [[lindex $iterms 0] getInst]
-  if {[llength $iterms] > 1 || ![string match BUF* [[$inst getMaster] getName]]} {
-    error "eco: port [$bterm getName] has no single buffer"
+  if {[llength $iterms] > 1 || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    error "eco: port [$bterm getName] has no single buffer or inverter"
   }
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set width [[$inst getMaster] getWidth]

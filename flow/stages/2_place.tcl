@@ -15,22 +15,6 @@ source flow/scan/stitch.tcl
 
 # buffer the ports and place again with the chains
 buffer_ports -buffer_cell $port_buffer
-
-# Keep every port's buffer through repair, which otherwise swapped some for
-# inverter pairs. The electrical rules ask for a buffer on each port, and the
-# I/O ECO moves these buffers with their pins.
-set kept 0
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq $port_buffer} {
-      [$iterm getInst] setDoNotTouch 1
-      incr kept
-    }
-  }
-}
-puts "place: $kept port buffers kept through repair"
 puts "place: second global placement"
 global_placement -timing_driven -routability_driven -density $place_density -skip_initial_place
 
