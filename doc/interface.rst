@@ -433,8 +433,11 @@ Payload tap and resync
      - First and last word of a segment; not used by the scanner.
 
 An RX lookup with status *out of order* sends a resync start for its flow to
-the scanner. Starts and cancels of one bank reach the scanner in the order
-in which the bank sent them, since a start that overtook an earlier cancel of
+the scanner. A bank queues up to four starts besides the one that waits for
+its answer; a start that finds them all in use is not sent (and not counted
+in RESYNC_STARTS), and its flow, still in resync without a slot, sends one
+on its next RX lookup. Starts and cancels of one bank reach the scanner in
+the order in which the bank sent them, since a start that overtook an earlier cancel of
 its flow would be cancelled in turn. The scanner takes the flow into one of its 64 slots, or refuses
 it when all are in use. A flow whose start was refused, or whose context was
 evicted and filled again while in resync, sends a new start on its next RX
