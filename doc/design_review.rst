@@ -118,31 +118,50 @@ column names the test or run that covers the row.
 Second review
 -------------
 
-A second reading of the plan found five more cases. They are listed here with
-their state in the present design.
+A second reading of the plan found five more cases. Each is listed with what
+the design now does and the test that shows it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 10 50
+   :widths: 30 8 37 25
 
    * - Failing case
      - Severity
-     - State
+     - Fix or reason for none
+     - Test or run
    * - After a resync the record number of the confirmed record is not known
        to anyone, so the stored number and the GCM nonce are wrong.
      - high
-     - Open. The confirmation sets the next header only. Listed in the
-       pending items.
+     - Fixed. A confirmation leaves the flow in resync, waiting for its
+       record number. The host reads the confirmed position from the
+       confirmation queue (RESYNC_CONN, RESYNC_POS) and commits the number
+       with RECORD_LO, RECORD_HI, RECORD_POS and RESYNC_COMMIT; the bank
+       applies a commit only at the confirmed position.
+     - ``+test=resync`` (commit, wrong position, late commit, full queue),
+       ``+test=core_reset``; the message model's resync configuration; the
+       reference model's scenarios.
    * - The stored partial GHASH is never returned in a response.
      - high
-     - Open. No response field carries it. Listed in the pending items.
+     - Fixed. Beat 1's sideband carries it in bits 127:0, from the same
+       state read as beat 0's fields.
+     - ``+test=misses`` (while cached and after eviction and fill); the
+       testbench's model checks beat 1's sideband of every response.
    * - A scanner slot freed by the idle time leaves its flow in resync.
      - medium
-     - Open, and stated as a limitation in the interface specification.
+     - Fixed. The scanner reports the freed slot, and the bank restarts the
+       flow's search on its next RX lookup.
+     - ``+test=slots`` (idle restart, then confirmation).
    * - A fill requested before a core reset arrives after the link restarts.
      - medium
-     - Handled by the specification: context memory drops every unanswered
-       fill request when it sees ``ctx_link_up`` low, within four cycles.
+     - Already handled by the specification: context memory drops every
+       unanswered fill request when it sees ``ctx_link_up`` low, within four
+       cycles, and the minimum reset covers that.
+     - ``+test=core_reset``, whose context memory counts the fills that it
+       drops at each reset; the message model's reset configurations.
    * - A bank used by both engines takes a lookup every three cycles.
      - medium
-     - Open; no test measures the shared-bank rate yet.
+     - Fixed. Both dispatchers issue in either parity and alternate on a
+       shared bank by its turn flag, and the bank applies an engine update
+       every two cycles, so that its pins do not hold the engines back.
+     - ``+test=workload`` prints ``FIGURE shared_bank_hits_per_cycle``
+       (0.500); ``+test=fairness``.

@@ -266,8 +266,25 @@ if {[catch {
   set utilization [expr {100.0 * $logic_area / ($core_area - $macro_area)}]
   say [format "utilization %.1f%%: %.1f um2 of cells over %.1f um2 of core less %.1f um2 of macros" \
          $utilization $logic_area $core_area $macro_area]
-  if {$level ne "tcc_top" && abs($utilization - 56.0) > 2.0} {
-    fail [format "utilization %.1f%% is more than 2 points from 56%%" $utilization]
+  # The partitions are sized for 56% at the end. The placed design still lacks
+  # the clock tree, hold buffers and repair, which the floorplan's settings
+  # count in as growth: it must leave that room, and no more than 2 points on
+  # top of it.
+  set low 54.0
+  set high 58.0
+  if {$level ne "tcc_top" && $stage eq "placed"} {
+    set settings [open flow/settings/$level.tcl]
+    set text [read $settings]
+    close $settings
+    if {![regexp -line {^set repair_growth ([0-9.]+)} $text -> growth]} {
+      fail "no repair_growth in flow/settings/$level.tcl"
+      set growth 0.0
+    }
+    set low [expr {56.0 / (1.0 + $growth) - 2.0}]
+    set high 56.0
+  }
+  if {$level ne "tcc_top" && ($utilization < $low || $utilization > $high)} {
+    fail [format "utilization %.1f%% is outside %.1f%% to %.1f%%" $utilization $low $high]
   }
 
   # check the pin sides
