@@ -67,8 +67,8 @@ reason = "request toggles of the APB slave, each taken into the core by a two-fl
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.config_chain*", "u_apb.config_idle*", "u_apb.counter_index*", "u_apb.counter_clear*"]
-reason = "held by the APB slave from its request toggle until the acknowledge returns; the core loads them only on a synchronized toggle"
+from = ["u_apb.config_chain*", "u_apb.config_idle*", "u_apb.counter_index*", "u_apb.counter_clear*", "u_apb.counter_pop*", "u_apb.counter_commit*", "u_apb.commit_conn*", "u_apb.commit_record*", "u_apb.commit_position*"]
+reason = "held by the APB slave from its request toggle until the acknowledge returns (the commit fields are loaded in the commit write's setup cycle, before the toggle, and no access starts before the acknowledge); the core loads them only on a synchronized toggle"
 
 # register crossing, core to APB
 [[crossing]]
@@ -83,10 +83,10 @@ reason = "held by the core from the counter capture until the next request; the 
 
 # scan
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "tcc_bank/scan_in*" = 0, "tcc_scanner/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched through the partitions after global placement"
+reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched through the partitions after global placement; the partitions' scan inputs, tied low in the RTL and driven by the top's chains in the layout, carry data only in shift mode and are held low in the comparison"
 
 # The scan ports carry no data in function mode, and take most of the period
 # there; chain 8 is in the APB domain.
@@ -105,8 +105,8 @@ output_ns = [0.0, 4.0]
 # inputs that the specification leaves unused
 [[allow]]
 what = "unread_input"
-names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[2*]", "apb_pwdata[30]", "apb_pwdata[31]", "ctx_in_dir", "ctx_in_conn[2]", "ctx_in_conn[3]", "ctx_in_conn[4]", "ctx_in_conn[5]", "ctx_in_conn[6]", "ctx_in_conn[7]", "ctx_in_conn[8]", "ctx_in_conn[9]", "ctx_in_conn[1*]", "ctx_in_conn[2*]"]
-reason = "no register has a writable bit above 15; a fill finds its line by the returned line number and its bank by conn[1:0], so the rest of the returned context name is not needed"
+names = ["ctx_in_dir", "ctx_in_conn[2]", "ctx_in_conn[3]", "ctx_in_conn[4]", "ctx_in_conn[5]", "ctx_in_conn[6]", "ctx_in_conn[7]", "ctx_in_conn[8]", "ctx_in_conn[9]", "ctx_in_conn[1*]", "ctx_in_conn[2*]"]
+reason = "a fill finds its line by the returned line number and its bank by conn[1:0], so the rest of the returned context name is not needed"
 
 # The bank's sideband bits 255 to 210 are constant zero, so its timing view
 # gives them no clock and they look asynchronous at the top.

@@ -61,11 +61,18 @@ run_targets() {
     CHECK_REPORT="$out/targets/$level.rpt" \
     bash -c "${CHECK_PNR//\{script\}/$root/flow/checks/targets.tcl}"
 }
+run_targets_placed() {
+  local level=$1 database=$2 lefs=$3
+  env CHECK_LEVEL="$level" CHECK_DB="$database" CHECK_STAGE=placed CHECK_LEFS="$lefs" \
+    CHECK_REPORT="$out/targets/$level.placed.rpt" \
+    bash -c "${CHECK_PNR//\{script\}/$root/flow/checks/targets.tcl}"
+}
 targets="$here/targets"
 bank_lefs="$CHECK_LEFS"
 top_lefs="$CHECK_LEFS $targets/tcc_bank.lef"
 expect targets_slvt "FAIL: SLVT is 50.0% of cells" run_targets tcc_bank "$targets/tcc_bank_bad.def" "$bank_lefs"
 expect targets_utilization "FAIL: utilization 0.0% is outside 54.0% to 58.0%" run_targets tcc_bank "$targets/tcc_bank_bad.def" "$bank_lefs"
+expect targets_placed_utilization "FAIL: utilization 0.0% is outside 44.3% to 56.0%" run_targets_placed tcc_bank "$targets/tcc_bank_bad.def" "$bank_lefs"
 expect targets_bank_pins "FAIL: pin scan_in[5] is on the south edge" run_targets tcc_bank "$targets/tcc_bank_bad.def" "$bank_lefs"
 expect targets_layers "FAIL: 1 wire shapes or vias reach M7, above M6" run_targets tcc_bank "$targets/tcc_bank_bad.def" "$bank_lefs"
 expect targets_orientation "FAIL: fakeram_256x128 pair key_2 and key_3 are R0 and R0" run_targets tcc_bank "$targets/tcc_bank_bad.def" "$bank_lefs"
