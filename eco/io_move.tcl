@@ -27,15 +27,10 @@ proc port_slack {ports property} {
   return $worst
 }
 
-# Extract the routed wires and read them back for each corner, because timing
-# sees an extraction only through a parasitics file.
+# time the routed wires at each corner
 proc time_design {stage} {
   global rc_rules pnr_dir corners eco_ports
-  extract_parasitics -ext_model_file $rc_rules
-  write_spef $pnr_dir/eco.spef
-  foreach corner $corners {
-    read_spef -corner $corner $pnr_dir/eco.spef
-  }
+  extract_design $pnr_dir/eco.spef
   report_stage $stage
   set result [dict create \
     setup [expr {[sta::worst_slack_cmd max] * 1e12}] \
@@ -338,33 +333,64 @@ foreach bterm $moved_terms {
 }
 puts "eco: [llength $buffers] port buffers moved to their pins, [expr {[llength $moved_terms] - [llength $buffers]}] ports drive nothing"
 
-# Take out the other buffers on the moved ports' paths, which were sized and
-# padded for the base's short wires.
+# Take out the repeaters between each moved port's cell and the logic, which
+# were sized and spaced for the wire to the base's pins. Buffers deeper in the
+# logic stay as the base has them.
 set keep [dict create]
-foreach name [concat $buffers [lmap inst $clock_insts {$inst getName}]] {
+foreach name [lmap inst $clock_insts {$inst getName}] {
   dict set keep $name 1
 }
-set moved_inputs [get_ports -quiet -filter "direction == input" [lmap bterm $moved_terms {$bterm getName}]]
-set moved_outputs [get_ports -quiet -filter "direction == output" [lmap bterm $moved_terms {$bterm getName}]]
 set stale {}
-foreach cell [concat [get_fanout -from $moved_inputs -only_cells -flat] [get_fanin -to $moved_outputs -only_cells -flat]] {
-  set inst [$block findInst [get_full_name $cell]]
-  if {$inst eq "NULL" || [dict exists $keep [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set on_port 0
+foreach name $buffers {
+  set inst [$block findInst $name]
+  set output [$inst getFirstOutput]
+  set input {}
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getBTerms]] > 0} {
-      set on_port 1
+    if {[$iterm isInputSignal]} {
+      set input $iterm
     }
   }
-  if {!$on_port} {
-    lappend stale $cell
+  if {[llength [[$output getNet] getBTerms]] > 0} {
+    # an output port: walk back from the port's cell to the logic
+    set net [$input getNet]
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [llength [$net getITerms]] != 2} break
+      set cell [$driver getInst]
+      if {[dict exists $keep [$cell getName]] || ![string match BUF* [[$cell getMaster] getName]]} break
+      lappend stale [$cell getName]
+      set net {}
+      foreach iterm [$cell getITerms] {
+        if {[$iterm isInputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+      if {$net eq {} || $net eq "NULL"} break
+    }
+  } else {
+    # an input port: walk forward from the port's cell to the logic
+    set net [$output getNet]
+    while {[llength [$net getITerms]] == 2} {
+      set load {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set load [$iterm getInst]
+        }
+      }
+      if {$load eq {} || [dict exists $keep [$load getName]] || ![string match BUF* [[$load getMaster] getName]]} break
+      lappend stale [$load getName]
+      set net [[$load getFirstOutput] getNet]
+      if {$net eq "NULL"} break
+    }
   }
 }
-if {[llength $stale]} {
-  remove_buffers $stale
+# remove_buffers with no cell would strip every buffer, the clock tree too
+set stale_cells [get_cells -quiet $stale]
+if {[llength $stale_cells] != [llength $stale]} {
+  error "eco: [llength $stale] repeaters found but [llength $stale_cells] cells matched"
+}
+if {[llength $stale_cells] > 0} {
+  remove_buffers $stale_cells
 }
 puts "eco: [llength $stale] buffers taken out behind the moved ports"
 

@@ -53,3 +53,5 @@ set black_boxes {fakeram* fakeregfile*}
 # setup about 4 ps better than sign-off's on the bank
 set repair_setup_margin 8
 set repair_hold_margin 3
+# pins of each level that get a delay cell ahead of them: {pins} cell ...
+set repair_delay_pins {}

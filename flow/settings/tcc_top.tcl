@@ -39,7 +39,9 @@ set grid_connects {
   {-layers {M5 M6}}
   {-layers {M6 M7} -cut_pitch {0.34 0.08}}
 }
-set macro_grid_halo 0.0
+# Keep the core grid's straps clear of the partitions' edges: cut at the edge, an M6
+# strap end stood 0.06 um from a bank's own M6 shape, a spacing fault.
+set macro_grid_halo 0.3
 set macro_grid_connects {
   {-layers {M6 M7} -cut_pitch {0.34 0.08}}
 }
@@ -64,3 +66,10 @@ set hold_margin 5
 # The last repair runs on extracted wires and keeps only 2 ps of hold in hand,
 # since at 10 ps it added 1,700 hold buffers to the bank.
 set route_hold_margin 2
+
+# repair on the routed layout
+# The APB reset synchronizer's reset pins missed removal by up to 15 ps in shift
+# mode, where the reset pin's minimum delay counts from the APB clock's mean
+# arrival and these flops are clocked later than the mean. One hold buffer
+# (about 35 ps at the fast corner) ahead of both pins covers it.
+set repair_delay_pins {{u_apb_reset.meta$_DFF_PN0_/RESETN u_apb_reset.held$_DFF_PN0_/RESETN} HB4xp67_ASAP7_75t_R}

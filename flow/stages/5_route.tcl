@@ -17,11 +17,7 @@ detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer $min_
 puts "route: [detailed_route_num_drvs] violations after the first route"
 
 # repair against extracted wires, then route the changed nets again
-extract_parasitics -ext_model_file $rc_rules
-write_spef $pnr_dir/route.spef
-foreach corner $corners {
-  read_spef -corner $corner $pnr_dir/route.spef
-}
+extract_design $pnr_dir/route.spef
 report_stage 5_route_before_repair
 global_route -start_incremental
 repair_timing -setup -setup_margin 0

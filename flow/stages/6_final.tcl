@@ -9,11 +9,7 @@ global_connect
 check_placement
 
 # extract and time each corner
-extract_parasitics -ext_model_file $rc_rules
-write_spef $pnr_dir/final.spef
-foreach corner $corners {
-  read_spef -corner $corner $pnr_dir/final.spef
-}
+extract_design $pnr_dir/final.spef
 report_stage 6_final
 report_clock_skew
 report_clock_latency

@@ -18,6 +18,17 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $repair_hold_margin
+
+# Delay cells ahead of the reset pins that miss removal in shift mode, which
+# the flow's function-mode constraints do not time
+foreach {pins cell} $repair_delay_pins {
+  set loads [get_pins $pins]
+  if {[llength $loads] != [llength $pins]} {
+    error "repair: delay pins not found: $pins"
+  }
+  insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name removal_delay -net_name removal_delay
+  puts "repair: $cell ahead of $pins"
+}
 set change [changes $before]
 legalize [concat [dict get $change added] [dict get $change resized]]
 set change [changes $before]
@@ -34,11 +45,7 @@ puts "route: [detailed_route_num_drvs] violations left"
 filler_placement $fill_cells
 global_connect
 check_placement
-extract_parasitics -ext_model_file $rc_rules
-write_spef $pnr_dir/final.spef
-foreach corner $corners {
-  read_spef -corner $corner $pnr_dir/final.spef
-}
+extract_design $pnr_dir/final.spef
 report_stage 7_repair
 
 # replace the final database, layout and netlist

@@ -124,3 +124,26 @@ proc report_stage {stage} {
   tee -append -quiet -file $file {report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1}
   puts "$stage: worst setup [sta::format_time [sta::worst_slack_cmd max] 1] ps, worst hold [sta::format_time [sta::worst_slack_cmd min] 1] ps, total negative setup [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
 }
+
+# Extract the routed wires and read them back for each corner. The technology
+# LEF gives the cuts no resistance, so they take the kit's via resistance from
+# its RC settings first (in kilohms there, in ohms on the layer).
+proc extract_design {spef} {
+  global platform rc_rules corners
+  set tech [ord::get_db_tech]
+  set settings [open $platform/setRC.tcl]
+  foreach line [split [read $settings] "\n"] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kilohms]} {
+      set layer [$tech findLayer $via]
+      if {$layer ne "NULL"} {
+        $layer setResistance [expr {$kilohms * 1000.0}]
+      }
+    }
+  }
+  close $settings
+  extract_parasitics -ext_model_file $rc_rules
+  write_spef $spef
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
