@@ -62,6 +62,12 @@ package tcc_model_pkg;
   localparam int IDLE_UNIT = 256;
   localparam int IDLE_MARGIN = 64;
   localparam int SCANNER_SLOTS = 64;
+  localparam int START_QUEUE = 4;
+  // Longest a start can hold its place in its bank's queue, from its lookup's
+  // response to the scanner's answer. Kept well above the round trip through
+  // the start arbiter and the scanner, because a value too low makes the
+  // model expect a start that the bank may have dropped.
+  localparam int START_HOLD_CYCLES = 24;
   localparam int QUEUE_DEPTH = 8;
 
   // AES S-box, built from the field inverse
@@ -274,6 +280,7 @@ package tcc_model_pkg;
     lookup_record lookups[$];
     int pins[$];
     bit start_owed;
+    bit start_doubtful;
     longint fill_cycle;
     int fill_requests;
     int responses;
@@ -297,6 +304,7 @@ package tcc_model_pkg;
       write_back_owed = 0;
       evicted_state = '0;
       start_owed = 0;
+      start_doubtful = 0;
       fill_cycle = -1;
       fill_requests = 0;
       responses = 0;
@@ -335,6 +343,8 @@ package tcc_model_pkg;
     bit verbose;
     confirmation queue[$];
     bit confirmed_flow[int unsigned];
+    longint start_release[4][$];
+    int starts_in_doubt;
 
     function new();
       scan_chain = 3;
@@ -347,6 +357,8 @@ package tcc_model_pkg;
 
     function void clear_counters();
       for (int i = 0; i < 16; i++) counter[i] = 0;
+      for (int b = 0; b < 4; b++) start_release[b].delete();
+      starts_in_doubt = 0;
       possible_misses = 0;
       fill_request_total = 0;
     endfunction
@@ -411,6 +423,7 @@ package tcc_model_pkg;
         contexts[id].written_back = 0;
         contexts[id].write_back_owed = 0;
         contexts[id].start_owed = 0;
+        contexts[id].start_doubtful = 0;
         contexts[id].waiting = 0;
       end
       line_owner.delete();
@@ -565,7 +578,7 @@ package tcc_model_pkg;
         ctx.state[STATE_RESYNC] = resync_after;
         ctx.dirty = 1;
         if (expected_status == ST_OUT_OF_ORDER || (expected_status == ST_RESYNC && ctx.start_owed)) begin
-          scanner_start(lookup.conn, cycle);
+          queue_start(lookup.conn, cycle);
         end
 
         // A segment past the confirmed position ends the wait, and the next
@@ -699,6 +712,7 @@ package tcc_model_pkg;
       end
       victim.pending.delete();
       victim.start_owed = 0;
+      victim.start_doubtful = 0;
       victim.waiting = 0;
       if (!victim.direction) begin
         slot = find_slot(victim.conn);
@@ -804,12 +818,64 @@ package tcc_model_pkg;
       end
     endfunction
 
+    // Count the starts that may still hold a place in a bank's queue. The
+    // places drain one at a time, so each start is taken to hold its place
+    // until START_HOLD_CYCLES after the later of its own lookup and the
+    // previous start's release.
+    function int starts_held(int bank, longint cycle);
+      while (start_release[bank].size() > 0 && start_release[bank][0] <= cycle) void'(start_release[bank].pop_front());
+      return start_release[bank].size();
+    endfunction
+
+    function int start_hold_remaining(int bank, longint cycle);
+      if (starts_held(bank, cycle) == 0) return 0;
+      return int'(start_release[bank][$] - cycle);
+    endfunction
+
+    // Send a start through its bank's queue. With fewer than four queued and
+    // one outstanding the start surely finds a place. Otherwise it may have
+    // been dropped, so the flow is held in doubt, out of the counters, until
+    // its next RX lookup, which sends it in either case.
+    function void queue_start(logic [CONN_W-1:0] conn, longint cycle);
+      context_entry ctx;
+      int bank;
+      int held;
+      longint freed;
+      ctx = entry(conn, 0);
+      bank = int'(conn[1:0]);
+      held = starts_held(bank, cycle);
+      freed = (held > 0) ? start_release[bank][$] : cycle;
+      start_release[bank].push_back(freed + START_HOLD_CYCLES);
+      if (held <= START_QUEUE) begin
+        scanner_start(conn, cycle);
+        return;
+      end
+
+      if (!ctx.start_doubtful) starts_in_doubt++;
+      ctx.start_doubtful = 1;
+      ctx.start_owed = 1;
+      $display("  model %0d: start of conn 0x%06h may find bank %0d's queue full", cycle, conn, bank);
+    endfunction
+
+    // Check a start counter read from the block. A start in doubt was either
+    // sent, and then taken or refused, or dropped uncounted.
+    function bit start_count_matches(int index, logic [31:0] data);
+      longint unsigned low;
+      low = counter[index];
+      if (index == RESYNC_STARTS || index == RESYNC_TAKEN || index == RESYNC_REFUSED) begin
+        return data >= low[31:0] && longint'(data) <= longint'(low) + starts_in_doubt;
+      end
+      return data === low[31:0];
+    endfunction
+
     function void scanner_start(logic [CONN_W-1:0] conn, longint cycle);
       int slot;
       scanner_slot fresh;
       context_entry ctx;
       ctx = entry(conn, 0);
       expire_idle(cycle);
+      if (ctx.start_doubtful) starts_in_doubt--;
+      ctx.start_doubtful = 0;
       counter[RESYNC_STARTS]++;
       slot = find_slot(conn);
       if (slot >= 0) begin

@@ -392,8 +392,9 @@ module tcc_tb;
           report_error($sformatf("%s: MISSES is %0d, expected %0d to %0d", where, data,
                                  model.fill_request_total, model.possible_misses));
         end
-      end else if (data !== expected[31:0]) begin
-        report_error($sformatf("%s: %s is %0d, expected %0d", where, counter_name(index), data, expected));
+      end else if (!model.start_count_matches(index, data)) begin
+        report_error($sformatf("%s: %s is %0d, expected %0d, %0d starts in doubt", where, counter_name(index), data,
+                               expected, model.starts_in_doubt));
       end
     end
     $display("[%0d] %s: counters read, hits %0d, fills %0d, evictions %0d, write-backs %0d, confirmed %0d",
@@ -406,9 +407,9 @@ module tcc_tb;
     bit slverr;
     int waits;
     apb_access(0, 12'(index * 4), 32'h0, data, slverr, waits);
-    if (slverr || data !== model.counter[index][31:0]) begin
-      report_error($sformatf("%s: %s is %0d (pslverr %b), expected %0d", where, counter_name(index), data, slverr,
-                             model.counter[index]));
+    if (slverr || !model.start_count_matches(index, data)) begin
+      report_error($sformatf("%s: %s is %0d (pslverr %b), expected %0d, %0d starts in doubt", where,
+                             counter_name(index), data, slverr, model.counter[index], model.starts_in_doubt));
     end
   endtask
 
@@ -1255,6 +1256,10 @@ module tcc_tb;
     logic [SEQ_W-1:0] header;
     longint unsigned confirmations;
     longint unsigned starts;
+    longint unsigned taken_before;
+    logic [31:0] data;
+    bit slverr;
+    int waits;
     longint start_at;
     logic [SEQ_W-1:0] bases[3];
     byte_queue_t streams[3];
@@ -1531,19 +1536,43 @@ module tcc_tb;
     check_counters("resync payload without a slot");
     record_number_checks();
 
-    // Eight starts in one bank back to back, none of them refused. Runs
-    // last, because a lost start leaves the counters apart from here on.
+    // Eight starts in one bank back to back. The first five find a place in
+    // the bank's queue, and the rest may find it full and be dropped, so the
+    // counters are held to bounds until every flow has looked up once more.
     flows.delete();
     for (int set = 24; set < 32; set++) flows.push_back(make_conn(2, set, 3));
     foreach (flows[i]) rx_in_order(flows[i]);
     wait_quiet("resync eight starts fill");
     starts = model.counter[RESYNC_STARTS];
+    taken_before = model.counter[RESYNC_TAKEN];
     $display("[%0d] resync: eight flows of bank 2 out of order back to back", cycle);
     foreach (flows[i]) rx_out_of_order(flows[i]);
     wait_quiet("resync eight starts");
-    if (model.counter[RESYNC_STARTS] != starts + 8) report_error("resync: the eight starts were not all sent");
+    if (model.counter[RESYNC_STARTS] != starts + START_QUEUE + 1 || model.starts_in_doubt != 3) begin
+      report_error($sformatf("resync: %0d sure starts and %0d in doubt, expected %0d and 3",
+                             model.counter[RESYNC_STARTS] - starts, model.starts_in_doubt, START_QUEUE + 1));
+    end
+    apb_access(0, 12'(RESYNC_STARTS * 4), 32'h0, data, slverr, waits);
+    $display("[%0d] resync: %0d of the eight starts sent", cycle, data - starts);
     check_counter(RESYNC_STARTS, "eight starts in one bank back to back");
     check_counter(RESYNC_TAKEN, "eight starts in one bank back to back");
+
+    // Send every flow of the burst one more segment. A flow whose start was
+    // dropped sends it now, and the others send none.
+    wait_cycles(model.start_hold_remaining(2, cycle));
+    $display("[%0d] resync: one more segment of each of the eight flows", cycle);
+    foreach (flows[i]) rx_in_order(flows[i]);
+    wait_quiet("resync eight starts again");
+    if (model.starts_in_doubt != 0) report_error("resync: starts still in doubt after the next lookups");
+    if (model.counter[RESYNC_STARTS] != starts + 8 || model.counter[RESYNC_TAKEN] != taken_before + 8) begin
+      report_error($sformatf("resync: %0d starts sent and %0d taken for the eight flows, expected 8 each",
+                             model.counter[RESYNC_STARTS] - starts, model.counter[RESYNC_TAKEN] - taken_before));
+    end
+    foreach (flows[i]) begin
+      if (!model.has_slot(flows[i])) report_error($sformatf("resync: flow 0x%06h has no slot", flows[i]));
+    end
+    check_counter(RESYNC_STARTS, "eight starts, next lookups");
+    check_counter(RESYNC_TAKEN, "eight starts, next lookups");
 
     check_counters("resync end");
   endtask
