@@ -69,7 +69,16 @@ ci: refmodel
 .PHONY: early early-tcc_bank early-tcc_scanner early-tcc_top ci
 
 # hand-off views of both revisions
-handoff: pnr views-tcc_bank views-tcc_scanner eco
+# The routed top is repaired once on the sign-off command's own extraction of
+# it, then merged again; the I/O ECO starts from the repaired top.
+$(BUILD)/tcc_top/pnr/7_repair.odb: $(BUILD)/tcc_top/pnr/6_final.odb flow/stages/7_repair.tcl
+	$(SIGNOFF) run signoff/tcc_top.toml -j $(SIGNOFF_JOBS) --only parasitics --out $(BUILD)/signoff/repair.tcc_top
+	$(MAKE) repair-tcc_top REPAIR_PARASITICS=$(BUILD)/signoff/repair.tcc_top/parasitics
+	$(MAKE) pnr-tcc_top
+
+top-repair: $(BUILD)/tcc_top/pnr/7_repair.odb
+
+handoff: pnr views-tcc_bank views-tcc_scanner top-repair eco
 
 # Rebuild every level and the ECO, then run sign-off at every level and the
 # project checks. Every run is made even when an earlier one fails, and the
@@ -82,4 +91,4 @@ signoff: handoff
 	$(MAKE) checks || status=1; \
 	exit $$status
 
-.PHONY: handoff signoff
+.PHONY: handoff signoff top-repair

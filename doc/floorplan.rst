@@ -7,15 +7,16 @@ one Liberty view a corner. The top places four banks and one scanner, routes on
 M1 to M7 and holds the dispatchers, the response crossbar, the context link and
 the APB slave. Every size below is worked out by the floorplan scripts from the
 synthesized netlist and the macro abstracts, so a new netlist gives a new
-outline without an edit. The figures come from the last layout run of 25
-December, on the netlists of that day (bank 20,016 cells, scanner 25,166 cells,
-top 24,468 cells).
+outline without an edit. The figures come from the layout runs of 26
+December at commit ``d657857`` (bank 21,206 cells, scanner 26,477 cells, top
+27,109 cells synthesized).
 
 Utilization is standard-cell area over core area less macro area. The floorplan
-sizes each partition so that the placed design sits at 56%. Placement adds a
-buffer on every port and some repair, 3% of the cell area in the scanner and 4%
-in the bank on the first runs, so the scripts count both in before they divide
-by 0.56.
+sizes each partition so that the routed design ends at 56%. The port buffers,
+repair, the clock tree and the hold buffers add to the synthesized cell area,
+21% in the bank and 13% in the scanner on the first full layouts, so the
+scripts count that growth in before they divide by 0.56. The partitions are
+therefore placed at about 48% and 51% and end at 54.4% and 55.6%.
 
 Cache bank
 ----------
@@ -155,7 +156,14 @@ the first estimate of 335 um because of the RX pins. The scanner stands against
 the east edge above bank 3. The RX lookup and update pins are on the east edge
 below the scanner and the RX response pins above it. The TX pins are on the
 west edge, the context link and APB pins in the west third of the north edge,
-and the clock, reset, test and scan pins in the middle third. The partitions
+and the clock, reset, test and scan pins in the middle third. The thirds are
+counted on the die, and the link's pins stop 0.5 um short of the west third's
+end, since pins snap to their tracks. The link's registers, the fill buffer
+and the expander (1,511 flops in this netlist) are fenced in a region of 140
+by 40 um in the middle of the north side, about halfway between this
+revision's link pins and the revised chip's in the east third, so that the
+I/O ECO moves only pins and port cells. The middle also evens out the fill
+bus's wires to the four banks. The partitions
 are placed on a 0.144 by 0.192 um grid, which keeps their M3, M4, M5 and M6
 pins on the top's tracks.
 
@@ -165,7 +173,9 @@ the foot of the band, and 4% of the die was over capacity in global routing,
 against 0.2% with it. Signal wires are kept off M7 over the partitions, whose
 timing views count on nothing over them.
 
-The top's grid has M1 and M2 rails and M5 and M6 straps in the band, and M7
+The top's grid stops 0.3 um short of each partition: cut at the edge, an M6
+strap end stood 0.06 um from a bank's own M6 shape. The grid has M1 and M2
+rails and M5 and M6 straps in the band, and M7
 straps (0.544 um, a pair every 10.8 um) over the whole die, which are the top's
 supply pins. Over each partition the M7 straps join the partition's M6 pins.
 The vias between M6 and M7 are spaced 0.34 by 0.08 um apart, because the

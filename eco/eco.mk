@@ -49,7 +49,7 @@ $(ECO)/tcc_top/synth:
 	ln -sfn ../../tcc_top/synth $@
 
 # move the link's pins and port buffers on the routed base, and repair what the move breaks
-$(ECO_PNR)/5_route.odb: $(ECO_BASE)/final.odb eco/io_move.tcl $(ECO)/pins/pin_placement.tcl $(ECO_PNR)/flow.sdc \
+$(ECO_PNR)/5_route.odb: $(ECO_BASE)/final.odb $(ECO_BASE)/7_repair.odb eco/io_move.tcl $(ECO)/pins/pin_placement.tcl $(ECO_PNR)/flow.sdc \
   flow/stages/setup.tcl flow/settings/common.tcl flow/settings/tcc_top.tcl | $(ECO)/tcc_bank $(ECO)/tcc_scanner
 	@echo "eco: tcc_top I/O move"
 	@start=$$(date +%s) && \

@@ -1,0 +1,31 @@
+name,figure,value
+tcc_bank,bench_bench_hit_latency_cycles,6
+tcc_bank,bench_bench_hits_per_cycle,1
+tcc_bank,bench_bench_scan_words_per_cycle,1
+tcc_bank,bench_shared_bank_hits_per_cycle,0.5
+tcc_bank,cell_area_um2,4288.94
+tcc_bank,core_area_um2,22141.1
+tcc_bank,die_area_um2,22464.3
+tcc_bank,excepted_endpoints,0
+tcc_bank,exceptions,4
+tcc_bank,hold_slack_ns,0.007064
+tcc_bank,period_ns,1.067
+tcc_bank,setup_slack_ns,0.006836
+tcc_bank,synth_cells,21206
+tcc_bank,timed_endpoints,29162
+tcc_bank,wire_length_um,435036
+tcc_scanner,bench_bench_hit_latency_cycles,6
+tcc_scanner,bench_bench_hits_per_cycle,1
+tcc_scanner,bench_bench_scan_words_per_cycle,1
+tcc_scanner,bench_shared_bank_hits_per_cycle,0.5
+tcc_scanner,cell_area_um2,4779.15
+tcc_scanner,core_area_um2,8828.48
+tcc_scanner,die_area_um2,9032.6
+tcc_scanner,excepted_endpoints,0
+tcc_scanner,exceptions,4
+tcc_scanner,hold_slack_ns,0.006346
+tcc_scanner,period_ns,1.067
+tcc_scanner,setup_slack_ns,0.033702
+tcc_scanner,synth_cells,26477
+tcc_scanner,timed_endpoints,23958
+tcc_scanner,wire_length_um,203349
