@@ -1574,6 +1574,7 @@ module tcc_tb;
     check_counter(RESYNC_STARTS, "eight starts, next lookups");
     check_counter(RESYNC_TAKEN, "eight starts, next lookups");
 
+    mixed_wait_checks();
     check_counters("resync end");
   endtask
 
@@ -1692,6 +1693,101 @@ module tcc_tb;
     rx_segment(flows[0], resumes[0], LEN_W'(positions[0] - resumes[0]), "first queued flow segment");
     expect_sideband(flows[0], ST_RESYNC, positions[0], "first queued flow");
     check_counters("full queue");
+  endtask
+
+  // Flows of one bank in different resync states side by side, over sets
+  // whose line numbers differ in single bits, so that an action taken on
+  // the wrong line shows in a neighbour. Way 0 keeps its slot until the
+  // idle time restarts it, ways 1 and 3 wait and are committed, and way 2
+  // runs past its confirmed position before its commit.
+  task automatic mixed_wait_checks();
+    int sets[6] = '{11, 27, 16, 17, 19, 21};
+    logic [CONN_W-1:0] flows[$];
+    logic [SEQ_W-1:0] resumes[$];
+    logic [SEQ_W-1:0] positions[$];
+    logic [RSEQ_W-1:0] records[$];
+    logic [SEQ_W-1:0] resume;
+    logic [SEQ_W-1:0] position;
+    logic [CONN_W-1:0] taken[$];
+    context_entry ctx;
+
+    // free every slot first
+    $display("[%0d] resync: idle time frees the slots before the mixed cases", cycle);
+    drain_confirmations("mixed start", taken);
+    set_scan_idle(1);
+    wait_cycles(3 * IDLE_UNIT + 2 * IDLE_MARGIN);
+    check_counters("mixed slots freed");
+    set_scan_idle(16'h0100);
+
+    // fill four ways of each set and put them in resync
+    foreach (sets[s]) begin
+      for (int k = 0; k < 4; k++) flows.push_back(make_conn(0, sets[s], 40 + k));
+    end
+    $display("[%0d] resync: %0d flows of bank 0 into resync", cycle, flows.size());
+    foreach (flows[i]) begin
+      resync_at(flows[i], resume, "mixed start");
+      resumes.push_back(resume);
+      positions.push_back(0);
+      records.push_back(random64());
+    end
+
+    // confirm ways 1 to 3, two sets at a time to keep the queue from filling
+    for (int s = 0; s < 6; s += 2) begin
+      $display("[%0d] resync: confirmations in sets %0d and %0d", cycle, sets[s], sets[s + 1]);
+      for (int i = 4 * s; i < 4 * s + 8; i++) begin
+        if (i % 4 != 0) begin
+          confirm_at(flows[i], resumes[i], position);
+          positions[i] = position;
+        end
+      end
+      for (int i = 4 * s; i < 4 * s + 8; i++) begin
+        if (i % 4 != 0) take_expected(flows[i], positions[i], "mixed");
+      end
+      read_expect(ADDR_RESYNC_CONN, 32'h0);
+    end
+
+    // send the waiting flows up to their positions, way 2 beyond it
+    $display("[%0d] resync: segments up to and past the confirmed positions", cycle);
+    foreach (flows[i]) begin
+      if (i % 4 == 2) begin
+        rx_segment(flows[i], resumes[i], LEN_W'(positions[i] - resumes[i] + 50), "mixed passing");
+      end else if (i % 4 != 0) begin
+        rx_segment(flows[i], resumes[i], LEN_W'(positions[i] - resumes[i]), "mixed waiting");
+        expect_sideband(flows[i], ST_RESYNC, positions[i], "mixed waiting");
+      end
+    end
+
+    // restart the slots of way 0 by the idle time
+    $display("[%0d] resync: idle time restarts way 0 while the others wait", cycle);
+    set_scan_idle(1);
+    wait_cycles(3 * IDLE_UNIT + 2 * IDLE_MARGIN);
+    check_counters("mixed restarts");
+    set_scan_idle(16'h0100);
+
+    // commit every confirmed flow
+    $display("[%0d] resync: commits for every confirmed flow", cycle);
+    foreach (flows[i]) begin
+      if (i % 4 != 0) commit_record(flows[i], records[i], positions[i]);
+    end
+    check_counter(UPDATES_DROPPED, "mixed commits");
+
+    // look up every flow in order
+    $display("[%0d] resync: one more segment of every flow", cycle);
+    foreach (flows[i]) rx_in_order(flows[i], 16'd200);
+    wait_quiet("mixed final segments");
+    foreach (flows[i]) begin
+      ctx = model.entry(flows[i], 1'b0);
+      if (i % 4 == 1 || i % 4 == 3) begin
+        expect_sideband(flows[i], ST_HIT, positions[i], $sformatf("mixed committed flow 0x%06h", flows[i]));
+        if (ctx.last_side[159:96] != records[i]) begin
+          report_error($sformatf("mixed committed flow 0x%06h: record 0x%016h, expected 0x%016h", flows[i],
+                                 ctx.last_side[159:96], records[i]));
+        end
+      end else if (ctx.last_status != ST_RESYNC) begin
+        report_error($sformatf("mixed flow 0x%06h: status %0d, expected resync", flows[i], ctx.last_status));
+      end
+    end
+    check_counters("mixed end");
   endtask
 
   // ---------------------------------------------------------------- scanner slots
