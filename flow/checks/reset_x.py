@@ -32,7 +32,11 @@ def main():
     failures = []
 
     # gather the sources
-    models = [str(Path(args.cells) / name) for name in cells.MODEL_FILES]
+    # the RTL's wrappers instantiate kit cells of more than one threshold flavor
+    try:
+        models = cells.simulation_models(Path(args.cells), out / "cells")
+    except ValueError as error:
+        return finish(out, [str(error)], [])
     sources = models + args.rtl + [args.bench]
     missing = [path for path in sources if not Path(path).is_file()]
     if missing:
