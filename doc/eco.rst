@@ -146,9 +146,10 @@ on lines that begin with ``eco:``.
    whenever the script repairs.
 4. It removes the fill, opens an incremental global route, moves every pin
    whose place differs between the two placements, and puts the cell on each
-   moved port's net (the port buffer) beside its new pin. The other buffers on
-   the moved ports' paths were sized and padded for hold on the base's short
-   wires, so it takes them out.
+   moved port's net (the port buffer, or the inverter that repair put in its
+   place) beside its new pin. The repeaters between that cell and the logic
+   were sized and spaced for the wire to the base's pins, so it takes them
+   out; buffers deeper in the logic stay as the base has them.
 5. It legalizes the moved buffers with every other cell locked, drops the
    wires of the nets that changed, closes the incremental route and routes in
    detail.
@@ -161,7 +162,7 @@ on lines that begin with ``eco:``.
    session only, since repair goes by the worst slack and would stop on a path
    that it may not change.
 7. After the move and after each round it checks that every moved port still
-   has its buffer, that no clock cell was added, moved or resized, and that at
+   has its buffer or inverter, that no clock cell was added, moved or resized, and that at
    most 12% of the instances were added or moved, and stops if one fails.
    Rerouting can undo a good round, so the script keeps the best round: the
    first whose link and response ports meet setup and hold, then the one with
@@ -220,13 +221,11 @@ because port buffers move and buffers are added and taken out.
 Results
 -------
 
-The figures come from the ECO run of 26 December at 01:15 (``make eco``) on the
-base top layout written at 23:26 on 25 December, with the partition views of
-23:17 (bank) and 23:19 (scanner). Slack is the router's own timing of its
-extraction before fill, at the slow corner for setup and at both corners for
-hold, with the revised constraints, so the base column already has the 587 ps
-response budget. The last two rows of slew come from the finishing stage's
-extraction with fill.
+The figures come from the ECO run of 26 December at 05:45 (``make eco``) on
+the base top of 05:42, which is the top after its repair stage, with the
+partition views of 04:55 (bank) and 04:59 (scanner). Slack is the router's
+own timing of its extraction before fill, with the revised constraints, so
+the base column already has the 587 ps response budget.
 
 .. list-table::
    :header-rows: 1
@@ -234,35 +233,19 @@ extraction with fill.
    * - Figure
      - Base
      - After the move
-     - After repair (round 8)
-   * - Worst setup slack, link inputs
-     - 224.7 ps
-     - -465.8 ps
-     - 11.8 ps
-   * - Worst setup slack, link outputs
-     - 326.3 ps
-     - 
-     - 13.6 ps
-   * - Worst setup slack, responses
-     - -12.5 ps (4 endpoints)
-     - 
-     - 10.8 ps
+     - Kept round (5 of 8)
+   * - Worst setup slack, link and response ports
+     - -43.4 ps
+     - -570.3 ps
+     - +7.2 ps
    * - Worst hold slack, link and response ports
-     - 19.9 ps
-     - 39.9 ps
-     - 39.9 ps
-   * - Worst setup and hold slack of the whole top
-     - -12.5 ps, 8.2 ps
-     - -465.8 ps, 9.6 ps
-     - 1.2 ps, 9.8 ps
+     - 30.2 ps
+     - -27.2 ps
+     - 30.5 ps
    * - Slew and load violations
      - 0, 0
-     - 2,085, 282
-     - 1, 0
-   * - Slew violations with fill (finishing stage)
-     - 0
-     - 
-     - 1 (``hold117213/A``, 370 ps against 320 ps)
+     - 1,262, 218
+     - 0, 0
    * - Routing violations
      - 0
      - 0
@@ -271,95 +254,63 @@ extraction with fill.
 .. list-table::
    :header-rows: 1
 
-   * - Change against the base (76,816 instances)
+   * - Change against the base (76,749 instances)
      - Count
    * - Instances added
-     - 1,993
+     - 1,749
    * - Instances moved
-     - 1,100
+     - 1,107
    * - Instances resized
-     - 1,094
+     - 936
    * - Instances removed
-     - 2,461
+     - 1,880
    * - Added or moved (limit 12%)
-     - 4.03%
+     - 3.72%
    * - Clock cells added, moved or resized (limit 0)
      - 0
-   * - Partition instances changed (limit 2%)
-     - 0
-   * - Equivalence with the RTL (``make eco-equiv``)
-     - equivalent
 
-The move first left the link inputs at -466 ps with 2,085 slew violations,
-because the 1,073 port buffers then drove 200 to 400 um of wire to the link
-registers. The 2,461 buffers taken out were mostly hold padding on the link
-inputs, which the longer wires make unnecessary. Eight repair rounds brought
-the link paths back above zero, and the responses from -12.5 ps to 10.8 ps.
-Slack moved by up to 60 ps between rounds as the repaired nets were routed
-again, which is why the script keeps the best round. A try with 30 ps of
-setup margin and a 20% slew margin was worse (-225 ps after five rounds), and
-one with no slew margin left 21 slew violations after the finishing stage's
-extraction, against one with the 10% margin now used.
+The base misses the revised 587 ps response budget by 43.4 ps, since its
+response registers were placed for 480 ps; the ECO's repair rounds mend that
+together with the link paths. The link's registers, fill buffer and expander
+now stand in the middle of the north side, so the moved link inputs and
+outputs cross about half the die where the first ECO run, with the registers
+under the west-third pins, crossed up to 400 um of the band and ended with 46
+slew misses at sign-off. The repeaters taken out are only those between each
+moved port's cell and the logic.
 
 The sign-off probe of that database (``signoff run signoff/tcc_top_eco.toml
---only timing,logic``, 26 December 02:20, 37 minutes) gave:
+--only frozen,parasitics,slack,electrical,equiv,routing``, 26 December 06:42)
+gave:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-     - Against the base's whole run of 25 December
    * - ``frozen``
-     - pass: ports, clock tree, logic and outline unchanged; 1,993 cells
-       added, 1,100 moved, 1,094 resized, 2,461 removed, 7,091 nets rerouted
-     - 
-   * - ``size``, ``structure``, ``parasitics``, ``corners``, ``clocks``,
-       ``sdc``, ``constrained``, ``exceptions``
-     - pass (clock skew 33 ps, insertion 498 ps, port skew 17 ps)
-     - 
-   * - ``electrical``
-     - fail: 46 pins over the 320 ps slew limit at SS (worst 375 ps at
-       ``output34821/A``, the buffer of ``ctx_out_conn[3]``), all on the long
-       ``ctx_out`` nets that the ECO buffered again
-     - the base passes
+     - pass: ports, clock tree, logic and outline unchanged
+   * - ``equiv``, ``parasitics``
+     - pass
    * - ``slack``
-     - fail: setup -17.6 ps at SS from ``u_fill.u_expander`` into
-       ``u_bank3/fill_data[45]`` (8 endpoints), removal -7.8 to -11.0 ps from
-       ``apb_presetn`` in shift mode
-     - the same paths and figures (7 setup endpoints)
-   * - ``crossings``
-     - fail: ``rst_n`` reaches the partitions' ``rst_n`` pins
-     - the same
-   * - ``equiv``, ``rtl``
-     - fail: 40 partition scan inputs differ (scan stitching)
-     - the same
+     - fail: setup -3.3 ps at SS on one endpoint, ``ctx_in_data[159]`` to
+       the fill buffer (``u_fill.g_port[1].slice[31]``); every other item
+       passes, removal in shift mode included
+   * - ``electrical``
+     - fail: 8 pins over the 320 ps slew limit at SS, the worst 350 ps at
+       fill-buffer flops fed from the moved ``ctx_in_data`` pins
 
-The project's layout checks on the ECO's database
-(``make check-targets-tcc_top BUILD=build/tcc_top_eco LINK_THIRD=east``)
-pass, with every link pin in the east third.
-
-So the only failure that the ECO itself adds is the slew on the link outputs.
-The router's own extraction of the same database found one pin over the
-limit, so sign-off's slow-corner extraction reads these long nets slower than
-the router does, by 17% or more on the worst pin. Raising the margin to 30% to cover that left the
-link inputs at -92 ps after eight rounds, with 3,528 cells added, and was not
-kept. ``make eco-equiv`` proves the ECO's netlist equal to the RTL (eqcheck,
-10 s).
-
-The link's registers (``u_fill``, ``u_link_out``) are placed under the
-west-third pins, at 150 to 250 um from the west edge, and not in the middle
-third that the plan gives them. The revised pins stand at 452 to 548 um, so
-each link input crosses 200 to 400 um of the crowded band, and the ECO ends
-with about 10 ps of slack on its paths. With the registers in the middle third
-it would cross about half that.
+The router's extraction of the finished database reads -0.2 ps and no slew
+violation, so sign-off's slow-corner extraction again reads the long link
+nets slower than the router does. A repair round on sign-off's own
+extraction, as the base's repair stage does, has not been run on the ECO.
+The whole sign-off run of the ECO configuration has not been made.
 
 Known limits
 ------------
 
-* The script takes a port's buffer to be the single buffer on the port's net.
-  A port net with no cell is moved alone, and any other structure stops the
-  script.
+* The script takes a port's cell to be the single buffer or inverter on the
+  port's net. A port net with no cell is moved alone, and any other structure
+  stops the script.
 * The script only repairs the ECO's own paths. If the base misses timing
   elsewhere, the revised top misses it too until the base is mended.
 * The repair converges slowly and unevenly (slack moved by up to 60 ps
