@@ -1534,6 +1534,9 @@ module tcc_tb;
       report_error("resync: a flow without a slot was confirmed");
     end
     check_counters("resync payload without a slot");
+    implausible_sweep_checks();
+    long_record_checks();
+    far_word_checks();
     record_number_checks();
 
     // Eight starts in one bank back to back. The first five find a place in
@@ -1576,6 +1579,122 @@ module tcc_tb;
 
     mixed_wait_checks();
     check_counters("resync end");
+  endtask
+
+  // Implausible candidates at every byte offset of a word and across word
+  // boundaries, with a chain of one, so that any one taken as a header would
+  // confirm at once. Candidates stand five bytes apart, and 64 of them over
+  // five contiguous words meet each of the 64 offsets once.
+  task automatic implausible_sweep_checks();
+    logic [15:0] versions[$];
+    int lengths[$];
+    logic [CONN_W-1:0] flow;
+    logic [SEQ_W-1:0] base;
+    byte_queue_t stream;
+
+    // list the implausible version and length fields
+    versions = {16'h0103, 16'h0302, 16'h0303};
+    lengths = {17, 16};
+    for (int k = 0; k < 16; k++) begin
+      if (k != 8 && k != 14) lengths.push_back(16640 + (1 << k));
+    end
+
+    flow = make_conn(0, 8, 50);
+    start_one_resync(flow, "sweep start");
+    set_scan_chain(1);
+    $display("[%0d] resync: implausible candidates at all 64 offsets, %0d kinds", cycle,
+             versions.size() + lengths.size() - 2);
+    for (int v = 0; v < versions.size(); v++) begin
+      for (int l = 0; l < lengths.size(); l++) begin
+        // pair a wrong version with length 17, and a wrong length with the right version
+        if ((versions[v] == 16'h0303) == (l == 0)) continue;
+        base = random32();
+        fill_stream(stream, 320);
+        for (int k = 0; k < 64; k++) begin
+          put_header(stream, 5 * k, 8'(20 + k % 5), versions[v], lengths[l]);
+        end
+        send_words(flow, base, stream, 0, 320);
+      end
+    end
+    expect_confirmation(flow, 0, 0, "implausible candidates at every offset");
+
+    // the slot is still open for a plausible header
+    base = random32();
+    fill_stream(stream, 64);
+    put_header(stream, 33, 8'd21, 16'h0303, 16640);
+    send_words(flow, base, stream, 0, 64);
+    expect_confirmation(flow, 1, base + 33 + 5 + 16640, "plausible header after the sweep");
+
+    // payload after the confirmation finds no slot
+    $display("[%0d] resync: payload of a confirmed flow whose slot is freed", cycle);
+    base = base + 33 + 5 + 16640;
+    fill_stream(stream, 128);
+    for (int k = 0; k < 5; k++) put_header(stream, 2 + 22 * k, 8'd23, 16'h0303, 17);
+    send_words(flow, base, stream, 0, 128);
+    expect_confirmation(flow, 0, 0, "payload after the confirmation");
+    set_scan_chain(3);
+  endtask
+
+  // Chains over the longest records, whose next header lies more than
+  // 16 KiB on, in positions with bit 14 set and clear. Only the words that
+  // hold a header are sent.
+  task automatic long_record_checks();
+    logic [CONN_W-1:0] flow;
+    logic [SEQ_W-1:0] base;
+    logic [SEQ_W-1:0] second;
+    logic [SEQ_W-1:0] third;
+    byte_queue_t stream;
+    int lengths[3] = '{16640, 16400, 16384};
+    int offsets[3] = '{36, 32, 20};
+
+    for (int f = 0; f < 3; f++) begin
+      flow = make_conn(0, 9, 50 + f);
+      start_one_resync(flow, "long record start");
+      $display("[%0d] resync: chain of three over records of %0d bytes from offset %0d", cycle, lengths[f], offsets[f]);
+      base = (random32() & 32'hffff_bfff) | (SEQ_W'(f % 2) << 14);
+      second = base + SEQ_W'(offsets[f] + 5 + lengths[f]);
+      third = second + SEQ_W'(5 + lengths[f]);
+      fill_stream(stream, 64);
+      put_header(stream, offsets[f], 8'd23, 16'h0303, lengths[f]);
+      send_words(flow, base, stream, 0, 64);
+      fill_stream(stream, 64);
+      put_header(stream, 8, 8'd23, 16'h0303, lengths[f]);
+      send_words(flow, second - SEQ_W'(8), stream, 0, 64);
+      fill_stream(stream, 64);
+      put_header(stream, 40, 8'd23, 16'h0303, 17);
+      send_words(flow, third - SEQ_W'(40), stream, 0, 64);
+      expect_confirmation(flow, 1, third + SEQ_W'(22), $sformatf("records of %0d bytes", lengths[f]));
+    end
+  endtask
+
+  // A word that starts less than half the sequence space past the expected
+  // header breaks the chain, which starts again in the next word. A word
+  // just over half the space on starts before the header, so the chain
+  // waits for it. Words go back to back to meet in the pipeline.
+  task automatic far_word_checks();
+    logic [CONN_W-1:0] flow;
+    logic [SEQ_W-1:0] base;
+    byte_queue_t stream;
+    byte_queue_t filler;
+    logic [SEQ_W-1:0] far[2] = '{32'h8000_0040, 32'h8001_0000};
+    logic [SEQ_W-1:0] confirmed[2] = '{173, 151};
+
+    for (int f = 0; f < 2; f++) begin
+      flow = make_conn(0, 10, 50 + f);
+      start_one_resync(flow, "far word start");
+      $display("[%0d] resync: word 0x%08h on from its flow's chain", cycle, far[f]);
+      base = random32();
+      fill_stream(stream, 192);
+      put_header(stream, 2, 8'd22, 16'h0303, 100);
+      for (int k = 0; k < 3; k++) put_header(stream, 107 + 22 * k, 8'd22, 16'h0303, 17);
+      payload.queue_word(flow, base, 64, word_from_stream(stream, 0, 64), cycle + 2);
+      fill_stream(filler, 64);
+      payload.queue_word(flow, base + far[f], 64, word_from_stream(filler, 0, 64), cycle + 2);
+      payload.queue_word(flow, base + 64, 64, word_from_stream(stream, 64, 64), cycle + 2);
+      payload.queue_word(flow, base + 128, 64, word_from_stream(stream, 128, 64), cycle + 2);
+      while (!payload.idle()) wait_cycles(1);
+      expect_confirmation(flow, 1, base + confirmed[f], $sformatf("word 0x%08h on", far[f]));
+    end
   endtask
 
   task automatic record_number_checks();
@@ -1880,9 +1999,80 @@ module tcc_tb;
     $display("[%0d] slots: 64 new flows after the evictions", cycle);
     start_resync(flows, "slots third start");
     if (model.slots.size() != 64) report_error($sformatf("slots: %0d slots in use, expected 64", model.slots.size()));
+    idle_timing_checks(flows);
     idle_restart_checks();
+    stale_slot_checks(flows);
     set_scan_idle(16'h0100);
     check_counters("slots end");
+  endtask
+
+  // Refresh every slot with one word a cycle, so that the slots age from
+  // 64 different cycles, and read RESYNC_TIMEOUTS just before the earliest
+  // may be freed and just after the last must be.
+  task automatic idle_timing_checks(logic [CONN_W-1:0] flows[$]);
+    longint first;
+    longint last;
+    longint limit;
+    longint unsigned timeouts;
+    logic [31:0] data;
+    bit slverr;
+    int waits;
+    byte_queue_t filler;
+
+    set_scan_idle(16);
+    limit = 16 * IDLE_UNIT;
+    $display("[%0d] slots: one word to each of %0d flows, idle time of 16 units", cycle, flows.size());
+    foreach (flows[i]) begin
+      fill_stream(filler, 64);
+      payload.queue_word(flows[i], random32(), 64, word_from_stream(filler, 0, 64), cycle + 2);
+    end
+    while (!payload.idle()) wait_cycles(1);
+    first = model.slots[0].last_activity;
+    last = first;
+    foreach (model.slots[i]) begin
+      if (model.slots[i].last_activity < first) first = model.slots[i].last_activity;
+      if (model.slots[i].last_activity > last) last = model.slots[i].last_activity;
+    end
+    timeouts = model.counter[RESYNC_TIMEOUTS];
+
+    // none freed before the idle time
+    wait_cycles(int'(first + limit - 80 - cycle));
+    apb_access(0, 12'(RESYNC_TIMEOUTS * 4), 32'h0, data, slverr, waits);
+    $display("[%0d] slots: %0d timeouts before the idle time", cycle, data - timeouts);
+    if (data != timeouts) report_error($sformatf("idle timing: %0d slots freed early", data - timeouts));
+
+    // every one freed by nine eighths of it
+    wait_cycles(int'(last + limit + limit / 8 + 200 - cycle));
+    apb_access(0, 12'(RESYNC_TIMEOUTS * 4), 32'h0, data, slverr, waits);
+    $display("[%0d] slots: %0d timeouts after the idle time", cycle, data - timeouts);
+    if (data != timeouts + flows.size()) begin
+      report_error($sformatf("idle timing: %0d slots freed, expected %0d", data - timeouts, flows.size()));
+    end
+    check_counters("idle timing");
+    if (model.slots.size() != 0) report_error($sformatf("idle timing: %0d slots left", model.slots.size()));
+  endtask
+
+  // Every slot is free now but still holds the connection it last served.
+  // Payload of those flows must find no slot and confirm nothing.
+  task automatic stale_slot_checks(logic [CONN_W-1:0] flows[$]);
+    logic [SEQ_W-1:0] base;
+    byte_queue_t stream;
+    longint unsigned confirmations;
+
+    $display("[%0d] slots: payload of %0d flows whose slots were freed", cycle, flows.size());
+    confirmations = model.counter[RESYNC_CONFIRMED];
+    foreach (flows[i]) begin
+      base = random32();
+      fill_stream(stream, 128);
+      for (int k = 0; k < 5; k++) put_header(stream, 2 + 22 * k, 8'd23, 16'h0303, 17);
+      payload.queue_word(flows[i], base, 64, word_from_stream(stream, 0, 64), cycle + 2);
+      payload.queue_word(flows[i], base + 64, 64, word_from_stream(stream, 64, 64), cycle + 2);
+    end
+    while (!payload.idle()) wait_cycles(1);
+    wait_cycles(CONFIRM_CYCLES + 8);
+    read_expect(ADDR_RESYNC_CONN, 32'h0);
+    if (model.counter[RESYNC_CONFIRMED] != confirmations) report_error("stale slots: the model confirmed a flow");
+    check_counter(RESYNC_CONFIRMED, "payload of flows with freed slots");
   endtask
 
   // A flow idle past SCAN_IDLE resumes in order: its slot was freed as a
