@@ -122,8 +122,9 @@ placement the check skips only the routing layers of wires, and says so.
      - ``tests/checks/targets/tcc_bank_bad.def`` (50%)
    * - Utilization
      - the partition's database
-     - 56%, within 2 points
-     - ``tcc_bank_bad.def`` (0.0%)
+     - 56%, within 2 points, when routed; when placed, at most 56% and at
+       least 56% less the growth that the floorplan counts in, less 2 points
+     - ``tcc_bank_bad.def`` (0.0%), routed and placed
    * - Plain channels
      - the top's database
      - at most 10 um wide
@@ -155,11 +156,11 @@ placement the check skips only the routing layers of wires, and says so.
 Results
 -------
 
-These figures come from the checks on the first complete layouts of all
-three levels (bank and scanner routed at 21:51 and 21:53, top at 22:02 on
-25 December, the first run to reach a routed top). Flat timing ran with
-``FLAT_SOURCE=layout``, because sign-off had not yet written parasitics for
-every level, so it used the layout's single extraction at both corners.
+These figures come from the checks on the layouts of 26 December (bank and
+scanner routed at 04:55 and 04:59, top routed at 05:25 and repaired at
+05:42, all at commit ``40dc22c``'s flow, on the RTL of ``ee895de``). Flat
+timing read the netlists and extraction of the sign-off runs of those
+layouts (``FLAT_SOURCE=signoff``).
 
 .. list-table::
    :header-rows: 1
@@ -170,61 +171,52 @@ every level, so it used the layout's single extraction at both corners.
      - Result
    * - Scan shift
      - ``tcc_bank``
-     - 8 chains of 691 or 692 flops, about 200 bits compared on each
+     - 8 chains of 710 or 711 flops, about 200 bits compared on each
      - pass
    * - Scan shift
      - ``tcc_scanner``
-     - 8 chains of 695 or 696 flops
+     - 8 chains of 729 or 730 flops
      - pass
    * - Scan shift
      - ``tcc_top``
-     - chains 0 to 7 of 4,290 to 4,296 flops through all five partitions,
-       chain 8 of 82 APB flops, 34,412 scan flops in all
+     - chains 0 to 7 of 4,476 to 4,482 flops through all five partitions,
+       chain 8 of 300 APB flops, 36,136 scan flops in all
      - pass
    * - Reset
      - ``tcc_top``
      - no control output X in 512 cycles after the shortest reset
      - pass
    * - Utilization
-     - ``tcc_bank``
-     - 64.9%
-     - fail
-   * - Utilization
-     - ``tcc_scanner``
-     - 62.7%
-     - fail
+     - ``tcc_bank``, ``tcc_scanner``
+     - 54.4% and 55.6% routed; 48.3% and 50.8% placed, inside the room that
+       the floorplan leaves for growth
+     - pass
    * - SLVT share
      - all three
-     - 0.2%, 1.0% and 0.0%
+     - 0.3%, 0.8% and 0.0%
      - pass
-   * - Pin sides
-     - ``tcc_top``
-     - ``ctx_out_data[97]`` to ``[99]`` at x 225.85 to 225.95 um, past the
-       west third (225.81 um)
-     - fail
    * - Pin sides, routing layers, SRAM pairs, chains, channels
      - all three
-     - every other pin on its edge, no wire above the level's top layer,
-       four facing pairs in each SRAM row, 8 or 9 chains stitched, no plain
-       channel over 10 um
+     - every pin on its edge and in its third, no wire above the level's top
+       layer, four facing pairs in each SRAM row, 8 or 9 chains stitched, no
+       plain channel over 10 um
      - pass
    * - Flat setup
      - func at SS
-     - -285.9 ps, on the paths from the partitions' last chain flops to
-       ``scan_out`` (427 ps output delay in function mode)
+     - -6.1 ps (2 endpoints), from bank 2's replay request into the TX
+       dispatcher's choice register; shift mode +1,477 ps
      - fail
    * - Flat hold
-     - both modes at FF
-     - -16.6 ps, on scan inputs of ``u_rx_response`` flops
-     - fail
+     - both modes
+     - +18.7 ps at SS, +6.4 ps at FF
+     - pass
    * - Flat skew and insertion
      - ``core_clk`` at SS and FF
-     - 58.7 ps and 515.2 ps at SS, 50.2 ps and 334.5 ps at FF
+     - 48.2 ps and 523.8 ps at SS, 44.5 ps and 341.6 ps at FF
      - pass
 
-The utilization of both partitions is 56% after global placement and grows
-with the clock tree and timing repair, so the floorplan must be sized for
-the cells that the routed layout holds.
+The top's own sign-off run, which times the partitions by their views, passes
+setup on the same replay path; flat timing reads it 6.1 ps short.
 
 Limits of the checks
 --------------------

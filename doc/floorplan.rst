@@ -246,65 +246,51 @@ adjustment are counted in the route stage's log and do not stop it.
 Results
 -------
 
-.. list-table:: Last layout run of 25 December, slow and fast corners, extracted wires
+.. list-table:: Layout runs of 26 December, slow and fast corners, extracted wires (router's timing)
    :header-rows: 1
 
    * - Level
      - Setup WNS (ps)
-     - Setup TNS (ps)
      - Hold WNS (ps)
      - Router DRC
      - Placed / final utilization
      - IR estimate VDD / VSS
    * - bank
-     - -7.4
-     - -114.2
-     - -40.2
+     - +0.6
+     - +7.3
      - 0
-     - 56.2% / 66.8%
-     - 0.87% / 0.81%
+     - 48.3% / 54.4%
+     - 0.90% / 0.86%
    * - scanner
-     - +32.8
+     - +15.7
+     - +6.8
      - 0
-     - +5.0
-     - 0
-     - 56.0% / 61.9%
-     - 0.58% / 1.04%
-   * - top
-     - -1.5
-     - -1.5
-     - +9.4
+     - 50.8% / 55.6%
+     - 0.45% / 0.42%
+   * - top, after its repair stage
+     - +13.1
+     - +7.0
      - 0
      - not held to 56%
-     - 0.61% / 0.63%
+     - 1.11% / 0.88%
 
-Every failing bank endpoint lies on a path from the issue or update pins.
-Signoff's slack and electrical checks, run on these bank and scanner layouts,
-agree. The bank misses setup by 10.5 ps on 79 endpoints from ``upd_valid`` and
-the issue pins, and hold by 35 ps on 15 tag SRAM pins from ``iss_replay``, in
-both modes. Every other slack and electrical item passes. The scanner passes
-every slack and electrical item, with 39.9 ps of setup and 4.8 ps of hold in
-hand. The top was not run through signoff. At the top's
-slow corner the banks' clock pins see 258 to 264 ps and the scanner's 355 ps,
-and the top's flops 552 to 575 ps. With the banks' own 285 to 331 ps and the
-scanner's 192 to 238 ps of latest internal clock paths from their views, the
-latest register is clocked about 594 ps after the clock pin, just inside the
-595 ps limit.
+Sign-off reads the partitions somewhat better than the router (bank +6.8 ps,
+scanner +33.7 ps of setup) and the routed top worse: before its repair stage
+it missed setup by 18.9 ps on a fill-bus path to bank 3 and removal by up to
+14.6 ps at the APB reset synchronizer in shift mode. The repair stage
+(``flow/stages/7_repair.tcl``) reads the sign-off run's own extraction of the
+routed top, repairs setup and hold with 8 ps and 3 ps in hand, puts a hold
+buffer ahead of the synchronizer's reset pins, legalizes only the new and
+resized cells and routes only the nets that changed. The top's whole
+sign-off run on the repaired layout passes slack in both modes at every
+corner.
 
 Open items
 ~~~~~~~~~~
 
-* Hold into the tag SRAMs from the issue pins misses by up to 40 ps at the fast
-  corner, and setup from the issue and update pins by up to 11 ps at the slow
-  corner. The constraints give these inputs a minimum delay of 0 and a maximum
-  of 775 ps, and the SRAMs need 50 ps of hold. A hold buffer costs about twice
-  its fast-corner delay at the slow corner, so no delay fits both checks. The
-  paths need a minimum input delay from the top's side, or a smaller maximum.
-* Utilization is 56% as placed but 62 to 67% at the end, mostly hold buffers.
-  About 1,700 of the bank's hold buffers sit on scan paths between flops of
-  different clock gates, which a chain order that keeps each clock gate's flops
-  together would spare.
 * The static IR figures are the router's estimates at the slow corner, not
-  signoff's. The top's figure leaves out the partitions' own drop.
-* Insertion delay and skew across the hierarchy are read from the views here,
-  not from flat timing.
+  sign-off's, which refuses the locked power table in the partitions. The
+  top's 1.11% on VDD is over its 0.8% share, and leaves out the partitions'
+  own drop.
+* Flat timing across the hierarchy reads 6.1 ps of setup short on one path
+  that the top's run on the partitions' views passes (:doc:`checks`).

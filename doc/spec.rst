@@ -54,8 +54,15 @@ The top is therefore carried at its synthesized size, recorded in
 bank change is made once, in the master.
 
 The write-back buffer depth ``WB_DEPTH`` (package ``tcc_pkg``) is the sizing
-parameter. It is 2, within the accepted range of 1 to 3. At 1 entry,
-back-to-back evictions stall a fill for one write-back.
+parameter. It is 2, within the accepted range of 1 to 3. The measured design
+is far above the estimate of 115,000 placed cells: 138,410 cells synthesized
+over all five partition places and the top, and 226,805 placed with the
+repeaters, clock trees and hold buffers (layouts of 26 December). One entry
+less would come nearest the estimate, by about 4,400 placed cells over the
+four banks, and would still be far above it. The depth was kept at 2 because
+at 1 entry back-to-back evictions stall a fill for one write-back; this
+departs from the plan's rule of choosing the depth nearest the estimate and
+is listed among the open items.
 
 Clocks, modes and resets
 ------------------------
