@@ -100,3 +100,30 @@ standard-cell area of the level.
      -
      - 0
      - 9,590
+   * - :doc:`signoff-2`
+     - tcc_bank
+     - sign-off
+     - +6.8
+     - 0
+     - +7.1
+     -
+     - 0
+     - 4,289
+   * - :doc:`signoff-2`
+     - tcc_scanner
+     - sign-off
+     - +33.7
+     - 0
+     - +6.3
+     -
+     - 0
+     - 4,779
+   * - :doc:`signoff-2`
+     - tcc_top
+     - sign-off
+     - +5.6
+     - 0
+     - +6.4
+     -
+     - 0 (router)
+     - 9,695

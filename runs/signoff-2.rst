@@ -65,3 +65,45 @@ bench exercised the new resync cases in bank 1 only, where the mutated copy is
 bank 0. A mixed case in bank 0 was added after these runs (commit
 ``d5f19e7``) and kills three more of the bank's survivors on the mutated
 netlist; the partitions were not run whole again.
+
+Top
+---
+
+The top was run at commit ``d5f19e7`` (from a clean work tree of that commit,
+so that no file changed during the run) on its layout of 05:42, which is the
+layout of 05:25 after the repair stage, and on the partitions' views and runs
+above. Before the repair, a run of its timing checks alone had missed removal
+by up to 14.6 ps at the APB reset synchronizer in shift mode (and, on the
+layout before the grid's keep-out, setup by 18.9 ps on a fill-bus path to
+bank 3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - tcc_top
+   * - bench, coverage, gatesim
+     - passed
+   * - mutants
+     - 30 of 30 caught (one more proved equivalent); control draw 16 of 20
+   * - slack
+     - passed: setup +5.6 ps (SS), hold +6.4 ps (FF), removal included, both
+       modes; the check is listed as failed only because the pending row of
+       the first round's miss was still there
+   * - equiv, rtl
+     - passed, with the partitions' stitched scan inputs held low in the
+       comparison
+   * - crossings
+     - passed: the raw core reset now reaches only its synchronizer, whose
+       test bypass is a cell of its own
+   * - power, grid, placement, macros, lvs, size, structure, design, lock,
+       corners, parasitics, clocks, electrical, sdc, constrained, exceptions
+     - passed
+   * - routing, drc, ir
+     - still running when these records were written
+   * - levels
+     - cannot pass: both partitions fail their mutant bars
+
+The project's flat timing of the same netlists and extraction (:doc:`../doc/checks`)
+reads setup 6.1 ps short on one path from bank 2's replay request into the
+TX dispatcher, which the top's run through the partitions' views passes.
