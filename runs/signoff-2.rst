@@ -96,11 +96,14 @@ bank 3).
    * - crossings
      - passed: the raw core reset now reaches only its synchronizer, whose
        test bypass is a cell of its own
-   * - power, grid, placement, macros, lvs, size, structure, design, lock,
-       corners, parasitics, clocks, electrical, sdc, constrained, exceptions
+   * - power, ir, grid, routing, placement, macros, lvs, size, structure,
+       design, lock, corners, parasitics, clocks, electrical, sdc,
+       constrained, exceptions
      - passed
-   * - routing, drc, ir
-     - still running when these records were written
+   * - drc
+     - not judged: the run was stopped after 100 minutes, with 348 of the
+       die's 544 windows checked, to land the day's work; it wrote no
+       report
    * - levels
      - cannot pass: both partitions fail their mutant bars
 
