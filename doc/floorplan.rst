@@ -290,7 +290,7 @@ Open items
 
 * The static IR figures are the router's estimates at the slow corner, not
   sign-off's, which refuses the locked power table in the partitions. The
-  top's 1.11% on VDD is over its 0.8% share, and leaves out the partitions'
-  own drop.
+  router reads the top at 1.11% on VDD, over its 0.8% share, where the top's
+  whole sign-off run passed its ir check.
 * Flat timing across the hierarchy reads 6.1 ps of setup short on one path
   that the top's run on the partitions' views passes (:doc:`checks`).
