@@ -145,10 +145,12 @@ if {[catch {
   if {$setup < 0} {
     fail [format "setup slack %.1f ps" $setup]
     report_checks -path_delay max -group_path_count 5 -format end
+    report_checks -path_delay max -format full_clock_expanded -fields {slew cap} -digits 1
   }
   if {$hold < 0} {
     fail [format "hold slack %.1f ps" $hold]
     report_checks -path_delay min -group_path_count 5 -format end
+    report_checks -path_delay min -format full_clock_expanded -fields {slew cap} -digits 1
   }
 
   # Measure clock arrival at every register of every level without the OCV derates,

@@ -73,3 +73,11 @@ set route_hold_margin 2
 # arrival and these flops are clocked later than the mean. One hold buffer
 # (about 35 ps at the fast corner) ahead of both pins covers it.
 set repair_delay_pins {{u_apb_reset.meta$_DFF_PN0_/RESETN u_apb_reset.held$_DFF_PN0_/RESETN} HB4xp67_ASAP7_75t_R}
+
+# The port budgets count from the mean clock arrival of the registers. With the
+# partitions' registers in that mean, as in the flat timing check, it lies 11 to
+# 12 ps later than over the top's own registers, which costs the lookup inputs
+# to the dispatchers as much. Repair the top with 30 ps in hand, which leaves
+# about 10 ps once the router's extraction (7 ps kinder than sign-off's) and
+# that shift are taken off. Only two endpoints were within 30 ps.
+set repair_setup_margin 30

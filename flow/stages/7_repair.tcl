@@ -26,6 +26,13 @@ foreach {pins cell} $repair_delay_pins {
   if {[llength $loads] != [llength $pins]} {
     error "repair: delay pins not found: $pins"
   }
+
+  # skip pins that a repair of an earlier database already serves
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
+  if {[llength $driver] && [string match removal_delay* [get_full_name [get_cells -of_objects $driver]]]} {
+    puts "repair: $cell already ahead of $pins"
+    continue
+  }
   insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name removal_delay -net_name removal_delay
   puts "repair: $cell ahead of $pins"
 }
