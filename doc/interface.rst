@@ -438,7 +438,9 @@ its answer; a start that finds them all in use is not sent (and not counted
 in RESYNC_STARTS), and its flow, still in resync without a slot, sends one
 on its next RX lookup. Starts and cancels of one bank reach the scanner in
 the order in which the bank sent them, since a start that overtook an earlier cancel of
-its flow would be cancelled in turn. The scanner takes the flow into one of its 64 slots, or refuses
+its flow would be cancelled in turn. A start that still waits in the bank's
+queue when its context is evicted is dropped there, and is not counted in
+RESYNC_STARTS. The scanner takes the flow into one of its 64 slots, or refuses
 it when all are in use. A flow whose start was refused, or whose context was
 evicted and filled again while in resync, sends a new start on its next RX
 lookup. A flow that already has a slot and is started again keeps its slot

@@ -281,6 +281,7 @@ package tcc_model_pkg;
     int pins[$];
     bit start_owed;
     bit start_doubtful;
+    longint start_held_until;
     longint fill_cycle;
     int fill_requests;
     int responses;
@@ -305,6 +306,7 @@ package tcc_model_pkg;
       evicted_state = '0;
       start_owed = 0;
       start_doubtful = 0;
+      start_held_until = -1;
       fill_cycle = -1;
       fill_requests = 0;
       responses = 0;
@@ -345,6 +347,7 @@ package tcc_model_pkg;
     bit confirmed_flow[int unsigned];
     longint start_release[4][$];
     int starts_in_doubt;
+    int starts_maybe_dropped;
 
     function new();
       scan_chain = 3;
@@ -359,6 +362,7 @@ package tcc_model_pkg;
       for (int i = 0; i < 16; i++) counter[i] = 0;
       for (int b = 0; b < 4; b++) start_release[b].delete();
       starts_in_doubt = 0;
+      starts_maybe_dropped = 0;
       possible_misses = 0;
       fill_request_total = 0;
     endfunction
@@ -688,7 +692,7 @@ package tcc_model_pkg;
                                  context_name(victim.conn, victim.direction), victim.pins.size()));
         end
         counter[EVICTIONS]++;
-        evict(victim);
+        evict(victim, cycle);
       end
       line_owner[place] = context_id(conn, direction);
       ctx.resident = 1;
@@ -699,8 +703,12 @@ package tcc_model_pkg;
       if (verbose) $display("  model %0d: fill request %s line %0d", cycle, context_name(conn, direction), line);
     endfunction
 
-    function void evict(context_entry victim);
+    function void evict(context_entry victim, longint cycle);
       int slot;
+
+      // A start that may still wait in the bank's queue is dropped with its
+      // line and never counted, so hold it in doubt from below.
+      if (!victim.direction && !victim.start_doubtful && cycle < victim.start_held_until) starts_maybe_dropped++;
       victim.resident = 0;
       victim.filled = 0;
       if (victim.written_back) begin
@@ -846,6 +854,7 @@ package tcc_model_pkg;
       held = starts_held(bank, cycle);
       freed = (held > 0) ? start_release[bank][$] : cycle;
       start_release[bank].push_back(freed + START_HOLD_CYCLES);
+      ctx.start_held_until = freed + START_HOLD_CYCLES;
       if (held <= START_QUEUE) begin
         scanner_start(conn, cycle);
         return;
@@ -863,7 +872,8 @@ package tcc_model_pkg;
       longint unsigned low;
       low = counter[index];
       if (index == RESYNC_STARTS || index == RESYNC_TAKEN || index == RESYNC_REFUSED) begin
-        return data >= low[31:0] && longint'(data) <= longint'(low) + starts_in_doubt;
+        return longint'(data) + longint'(starts_maybe_dropped) >= longint'(low[31:0])
+               && longint'(data) <= longint'(low) + starts_in_doubt;
       end
       return data === low[31:0];
     endfunction

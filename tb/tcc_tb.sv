@@ -1578,6 +1578,9 @@ module tcc_tb;
     check_counter(RESYNC_TAKEN, "eight starts, next lookups");
 
     mixed_wait_checks();
+    line_bookkeeping_checks();
+    start_eviction_checks();
+    commit_during_fill_checks();
     check_counters("resync end");
   endtask
 
@@ -1907,6 +1910,255 @@ module tcc_tb;
       end
     end
     check_counters("mixed end");
+  endtask
+
+  // Fill one set of bank 0 with four new RX flows, one miss at a time, so
+  // that each takes the way the tree LRU points to and the four take
+  // different ways. Return them by way.
+  task automatic fill_fresh_set(int set, int first, output logic [CONN_W-1:0] by_way[4]);
+    logic [CONN_W-1:0] flows[4];
+    bit seen[4];
+    context_entry ctx;
+
+    for (int k = 0; k < 4; k++) begin
+      flows[k] = make_conn(0, set, first + k);
+      rx_in_order(flows[k], 16'd100);
+      wait_quiet($sformatf("fresh set %0d", set));
+    end
+    seen = '{default: 0};
+    foreach (flows[k]) begin
+      ctx = model.entry(flows[k], 1'b0);
+      if (!model.is_resident(flows[k], 1'b0) || ctx.line / 4 != set || seen[ctx.line % 4]) begin
+        report_error($sformatf("fresh set %0d: flow 0x%06h resident %b on line %0d, expected a way of its own",
+                               set, flows[k], model.is_resident(flows[k], 1'b0), ctx.line));
+      end else begin
+        seen[ctx.line % 4] = 1;
+        by_way[ctx.line % 4] = flows[k];
+      end
+    end
+  endtask
+
+  // Flows of bank 0 on lines whose numbers differ from a busy neighbour in
+  // one bit, each through one resync action, so that an action decoded for
+  // the wrong line shows in the flow that owns it.
+  task automatic line_bookkeeping_checks();
+    logic [CONN_W-1:0] far[4];
+    logic [CONN_W-1:0] near[4];
+    logic [CONN_W-1:0] ways[4];
+    logic [CONN_W-1:0] committing[$];
+    logic [CONN_W-1:0] passing[$];
+    logic [CONN_W-1:0] flows[$];
+    logic [SEQ_W-1:0] resumes[$];
+    logic [SEQ_W-1:0] positions[$];
+    logic [RSEQ_W-1:0] records[$];
+    logic [SEQ_W-1:0] resume;
+    logic [SEQ_W-1:0] position;
+    logic [CONN_W-1:0] slot_flow;
+    longint unsigned starts;
+    context_entry ctx;
+
+    // Look up each flow whose start is in doubt, one at a time, so that the
+    // start counters below are exact.
+    wait_cycles(model.start_hold_remaining(0, cycle));
+    foreach (model.contexts[id]) begin
+      if (model.contexts[id].start_doubtful) flows.push_back(model.contexts[id].conn);
+    end
+    $display("[%0d] resync: %0d flows with a start in doubt looked up again", cycle, flows.size());
+    foreach (flows[i]) begin
+      rx_in_order(flows[i], 16'd100);
+      wait_quiet("starts in doubt");
+    end
+    if (model.starts_in_doubt != 0) report_error($sformatf("%0d starts still in doubt", model.starts_in_doubt));
+    check_counter(RESYNC_STARTS, "starts in doubt settled");
+    flows.delete();
+
+    // allocate in set 11 while set 27 is full, then look up set 27
+    $display("[%0d] resync: misses in set 11 of bank 0 with set 27 resident", cycle);
+    fill_fresh_set(27, 90, far);
+    fill_fresh_set(11, 90, near);
+    foreach (far[w]) rx_in_order(far[w], 16'd100);
+    wait_quiet("set 27 after set 11 misses");
+    check_counters("set 27 after set 11 misses");
+
+    // back-to-back misses in set 8 must give it four residents
+    $display("[%0d] resync: four new flows in set 8 of bank 0", cycle);
+    fill_fresh_set(8, 90, ways);
+
+    // pick the flows by line: 127, 28 and 66 commit, 67 and 6 pass
+    fill_fresh_set(31, 90, ways);
+    committing.push_back(ways[3]);
+    fill_fresh_set(7, 90, ways);
+    committing.push_back(ways[0]);
+    fill_fresh_set(16, 90, ways);
+    committing.push_back(ways[2]);
+    passing.push_back(ways[3]);
+    fill_fresh_set(1, 90, ways);
+    passing.push_back(ways[2]);
+    fill_fresh_set(6, 90, ways);
+    slot_flow = ways[1];
+    flows = {committing, passing};
+    $display("[%0d] resync: %0d flows on lines 127, 28, 66, 67 and 6 into resync", cycle, flows.size());
+
+    // a flow whose start was taken sends no second one
+    $display("[%0d] resync: second segment of the flow on line 25 after its start", cycle);
+    resync_at(slot_flow, resume, "line 25 start");
+    starts = model.counter[RESYNC_STARTS];
+    rx_segment(slot_flow, resume, 16'd100, "line 25 second segment");
+    if (model.counter[RESYNC_STARTS] != starts) report_error("line 25: a flow with a slot sent a new start");
+    check_counter(RESYNC_STARTS, "line 25 second segment");
+
+    // confirm all five and read the queue in order
+    foreach (flows[i]) begin
+      resync_at(flows[i], resume, "line start");
+      resumes.push_back(resume);
+    end
+    foreach (flows[i]) begin
+      confirm_at(flows[i], resumes[i], position);
+      positions.push_back(position);
+      records.push_back(random64());
+    end
+    foreach (flows[i]) take_expected(flows[i], positions[i], "line confirmations");
+    read_expect(ADDR_RESYNC_CONN, 32'h0);
+
+    // pass the positions on lines 67 and 6, stop short on the others
+    $display("[%0d] resync: lines 67 and 6 pass their positions while 127, 28 and 66 wait", cycle);
+    foreach (flows[i]) begin
+      if (i < committing.size()) begin
+        rx_segment(flows[i], resumes[i], LEN_W'(positions[i] - resumes[i]), "line waiting");
+      end else begin
+        rx_segment(flows[i], resumes[i], LEN_W'(positions[i] - resumes[i] + 50), "line passing");
+      end
+      expect_sideband(flows[i], ST_RESYNC, positions[i], $sformatf("line flow 0x%06h", flows[i]));
+    end
+
+    // commit the waiting lines, then look up every flow once more
+    $display("[%0d] resync: commits on lines 127, 28 and 66", cycle);
+    foreach (committing[i]) commit_record(committing[i], records[i], positions[i]);
+    check_counter(UPDATES_DROPPED, "line commits");
+    starts = model.counter[RESYNC_STARTS];
+    foreach (flows[i]) rx_in_order(flows[i], 16'd200);
+    wait_quiet("line final segments");
+    foreach (flows[i]) begin
+      ctx = model.entry(flows[i], 1'b0);
+      if (i < committing.size()) begin
+        expect_sideband(flows[i], ST_HIT, positions[i], $sformatf("line committed flow 0x%06h", flows[i]));
+        if (ctx.last_side[159:96] != records[i]) begin
+          report_error($sformatf("line committed flow 0x%06h: record 0x%016h, expected 0x%016h", flows[i],
+                                 ctx.last_side[159:96], records[i]));
+        end
+      end else if (ctx.last_status != ST_RESYNC) begin
+        report_error($sformatf("line passing flow 0x%06h: status %0d, expected resync", flows[i], ctx.last_status));
+      end
+    end
+    if (model.counter[RESYNC_STARTS] != starts + passing.size()) begin
+      report_error($sformatf("line passing flows: %0d new starts, expected %0d",
+                             model.counter[RESYNC_STARTS] - starts, passing.size()));
+    end
+    check_counters("line bookkeeping end");
+  endtask
+
+  // Evict a line of bank 0 around the send and answer of its resync start.
+  // Three flows of the set go out of order first with their updates held,
+  // so their starts queue ahead and their ways stay pinned, and a TX miss
+  // can take only the fourth flow's line. The miss comes two cycles later
+  // in each round, over sets whose middle set bit is 1.
+  task automatic start_eviction_checks();
+    int sets[12] = '{4, 5, 12, 13, 14, 15, 20, 22, 23, 28, 29, 30};
+    logic [CONN_W-1:0] ways[4];
+    logic [CONN_W-1:0] held[$];
+    int delay_max;
+    int late_percent;
+    longint start_at;
+
+    // free every slot first
+    set_scan_idle(1);
+    wait_cycles(3 * IDLE_UNIT + 2 * IDLE_MARGIN);
+    check_counters("start eviction slots freed");
+    set_scan_idle(16'h0100);
+
+    // release the started line's pin at once
+    delay_max = rx_engine.update_delay_max;
+    late_percent = rx_engine.late_update_percent;
+    rx_engine.update_delay_max = 1;
+    rx_engine.late_update_percent = 0;
+
+    foreach (sets[r]) begin
+      fill_fresh_set(sets[r], 100, ways);
+      held = {ways[0], ways[1], ways[3]};
+      foreach (held[i]) rx_engine.hold_updates(held[i]);
+      start_at = cycle + 4;
+      foreach (held[i]) rx_out_of_order(held[i], 16'd100, start_at);
+      rx_out_of_order(ways[2], 16'd100, start_at);
+      tx_lookup(make_conn(0, sets[r], 300), start_at + 8 + 2 * r);
+      wait_cycles(400);
+      if (!tx_engine.lookups_done()) begin
+        report_error($sformatf("start eviction in set %0d: TX miss not answered with a free line", sets[r]));
+      end
+      foreach (held[i]) rx_engine.release_updates(held[i]);
+      wait_quiet("start eviction");
+      if (model.is_resident(ways[2], 1'b0)) begin
+        report_error($sformatf("start eviction in set %0d: the started flow is still resident", sets[r]));
+      end
+    end
+    $display("[%0d] resync: lines evicted around their starts in %0d sets of bank 0", cycle, $size(sets));
+    rx_engine.update_delay_max = delay_max;
+    rx_engine.late_update_percent = late_percent;
+
+    // A slot kept for an evicted line would be freed by the idle time too.
+    set_scan_idle(1);
+    wait_cycles(3 * IDLE_UNIT + 2 * IDLE_MARGIN);
+    check_counters("start eviction slots idle");
+    set_scan_idle(16'h0100);
+  endtask
+
+  // Commit for a flow whose fill is in flight, on the line that the flow
+  // before it left waiting at the same position. The new flow is not
+  // resident until its fill lands, so its commit is dropped.
+  task automatic commit_during_fill_checks();
+    logic [CONN_W-1:0] ways[4];
+    logic [CONN_W-1:0] held[$];
+    logic [CONN_W-1:0] flow;
+    logic [SEQ_W-1:0] resume;
+    logic [SEQ_W-1:0] position;
+    int delay_min;
+    int delay_max;
+    context_entry ctx;
+
+    $display("[%0d] resync: commit while a new flow fills line 1, left waiting", cycle);
+    fill_fresh_set(0, 90, ways);
+    resync_at(ways[1], resume, "line 1 start");
+    confirm_at(ways[1], resume, position);
+    take_expected(ways[1], position, "line 1");
+
+    // pin the other three ways, so that the new flow takes line 1
+    held = {ways[0], ways[2], ways[3]};
+    foreach (held[i]) begin
+      rx_engine.hold_updates(held[i]);
+      rx_in_order(held[i], 16'd100);
+    end
+    while (!rx_engine.lookups_done()) next_cycle();
+
+    // hold the fill back while the host commits
+    delay_min = context_memory.fill_delay_min;
+    delay_max = context_memory.fill_delay_max;
+    context_memory.fill_delay_min = 1500;
+    context_memory.fill_delay_max = 1500;
+    flow = make_conn(0, 0, 95);
+    rx_in_order(flow, 16'd100);
+    wait_cycles(100);
+    ctx = model.entry(flow, 1'b0);
+    if (!ctx.resident || ctx.filled || ctx.line != 1) begin
+      report_error($sformatf("line 1: new flow resident %b filled %b on line %0d, expected its fill in flight on line 1",
+                             ctx.resident, ctx.filled, ctx.line));
+    end
+    commit_record(flow, random64(), position);
+    check_counter(UPDATES_DROPPED, "commit during the fill");
+    context_memory.fill_delay_min = delay_min;
+    context_memory.fill_delay_max = delay_max;
+
+    foreach (held[i]) rx_engine.release_updates(held[i]);
+    wait_quiet("line 1 fill");
+    check_counters("commit during the fill");
   endtask
 
   // ---------------------------------------------------------------- scanner slots
