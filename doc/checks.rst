@@ -160,7 +160,10 @@ These figures come from the checks on the layouts of 26 December (bank and
 scanner routed at 04:55 and 04:59, top routed at 05:25 and repaired at
 05:42, all at commit ``40dc22c``'s flow, on the RTL of ``ee895de``). Flat
 timing read the netlists and extraction of the sign-off runs of those
-layouts (``FLAT_SOURCE=signoff``).
+layouts (``FLAT_SOURCE=signoff``). Its rows give both that run and the run
+of 09:37 on 26 December, on the top repaired again at 09:21 with 30 ps of
+setup in hand (commit ``19ec23d``) and extracted by a sign-off run of its
+parasitics and slack.
 
 .. list-table::
    :header-rows: 1
@@ -203,9 +206,10 @@ layouts (``FLAT_SOURCE=signoff``).
      - pass
    * - Flat setup
      - func at SS
-     - -6.1 ps (2 endpoints), from bank 2's replay request into the TX
-       dispatcher's choice register; shift mode +1,477 ps
-     - fail
+     - -6.1 ps (2 endpoints), from ``tx_lkp_conn[1]`` into the TX
+       dispatcher's choice register for bank 2; +14.3 ps after the second
+       repair; shift mode +1,477 ps
+     - fail, then pass
    * - Flat hold
      - both modes
      - +18.7 ps at SS, +6.4 ps at FF
@@ -215,8 +219,13 @@ layouts (``FLAT_SOURCE=signoff``).
      - 48.2 ps and 523.8 ps at SS, 44.5 ps and 341.6 ps at FF
      - pass
 
-The top's own sign-off run, which times the partitions by their views, passes
-setup on the same replay path; flat timing reads it 6.1 ps short.
+The first miss was an input port path. The port budgets count from the mean
+clock arrival of the registers, and with the partitions' registers in that
+mean, as in the flat check, it lies 11 to 12 ps later than over the top's own
+registers, which the top's sign-off run sees. The top's run read the path at
++5.6 ps, flat timing at -6.1 ps. The top's repair stage now keeps 30 ps of
+setup in hand (only two endpoints were within 30 ps), and the top's sign-off
+slack went to +25.6 ps.
 
 Limits of the checks
 --------------------

@@ -65,7 +65,18 @@ $(ECO_PNR)/6_final.odb: $(ECO_PNR)/5_route.odb flow/stages/6_final.tcl
 	@$(ECO_ENV) $(call pnr_run,flow/stages/6_final.tcl,$(ECO_PNR)/6_final.log)
 	@grep -h "^6_final:\|^final:" $(ECO_PNR)/6_final.log
 
-$(ECO_PNR)/final.def $(ECO_PNR)/final.v $(ECO_PNR)/final.spef: $(ECO_PNR)/6_final.odb
+# Repair the finished ECO once on the sign-off command's own extraction of it,
+# as the base's repair stage does, since sign-off reads the long link nets
+# slower than the router's extraction.
+$(ECO_PNR)/7_repair.odb: $(ECO_PNR)/6_final.odb flow/stages/7_repair.tcl flow/stages/edits.tcl \
+  flow/settings/tcc_top.tcl $(ECO)/constraints/tcc_top.func.sdc
+	$(SIGNOFF) run signoff/tcc_top_eco.toml -j $(SIGNOFF_JOBS) --only parasitics --out $(BUILD)/signoff/repair.tcc_top_eco
+	@echo "eco: tcc_top repair"
+	@$(ECO_ENV) REPAIR_PARASITICS=$(BUILD)/signoff/repair.tcc_top_eco/parasitics \
+	  $(call pnr_run,flow/stages/7_repair.tcl,$(ECO_PNR)/7_repair.log)
+	@grep -h "^7_repair\|^repair:\|^route:" $(ECO_PNR)/7_repair.log
+
+$(ECO_PNR)/final.def $(ECO_PNR)/final.v $(ECO_PNR)/final.spef: $(ECO_PNR)/7_repair.odb
 	@test -f $@
 
 # merge the cell and partition layouts, as the base does

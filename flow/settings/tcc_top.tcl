@@ -81,3 +81,8 @@ set repair_delay_pins {{u_apb_reset.meta$_DFF_PN0_/RESETN u_apb_reset.held$_DFF_
 # about 10 ps once the router's extraction (7 ps kinder than sign-off's) and
 # that shift are taken off. Only two endpoints were within 30 ps.
 set repair_setup_margin 30
+
+# Sign-off reads the long link nets slower than the router does, and after the
+# I/O ECO 9 fill-buffer inputs fed from the moved link pins were up to 363 ps
+# against the 320 ps slew limit. Repair slew and load with a tenth in hand.
+set repair_slew_margin 10

@@ -16,6 +16,7 @@ set before [snapshot]
 # repair with the fill taken out, then legalize only new and resized cells
 remove_fillers
 global_route -start_incremental
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $repair_hold_margin
 
