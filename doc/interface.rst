@@ -518,6 +518,9 @@ These details are fixed as follows:
   most one slot is freed in a cycle, and none while a freed slot's restart
   waits for the confirmation port, which can delay a freeing beyond
   9\ *T*/8.
+* While SCAN_IDLE is 0, slots do not age. The idle time that a slot had
+  counted before is kept, and counting goes on once a non-zero value is
+  written, so the time spent at 0 does not count towards *T*.
 * When the previous word held fewer than four bytes, only its own bytes count
   for a header across the two words.
 * Lowering SCAN_CHAIN below a chain's current length makes the chain confirm

@@ -1011,7 +1011,7 @@ module tcc_tb;
     end
     rx_engine.flag_percent = 70;
     check_counters("misses lookup-only");
-    ghash_checks();
+    fork ghash_checks(); join
     check_counters("misses end");
   endtask
 
@@ -1534,10 +1534,11 @@ module tcc_tb;
       report_error("resync: a flow without a slot was confirmed");
     end
     check_counters("resync payload without a slot");
-    implausible_sweep_checks();
-    long_record_checks();
-    far_word_checks();
-    record_number_checks();
+    fork implausible_sweep_checks(); join
+    fork long_record_checks(); join
+    fork short_word_checks(); join
+    fork far_word_checks(); join
+    fork record_number_checks(); join
 
     // Eight starts in one bank back to back. The first five find a place in
     // the bank's queue, and the rest may find it full and be dropped, so the
@@ -1577,10 +1578,10 @@ module tcc_tb;
     check_counter(RESYNC_STARTS, "eight starts, next lookups");
     check_counter(RESYNC_TAKEN, "eight starts, next lookups");
 
-    mixed_wait_checks();
-    line_bookkeeping_checks();
-    start_eviction_checks();
-    commit_during_fill_checks();
+    fork mixed_wait_checks(); join
+    fork line_bookkeeping_checks(); join
+    fork start_eviction_checks(); join
+    fork commit_during_fill_checks(); join
     check_counters("resync end");
   endtask
 
@@ -1668,6 +1669,39 @@ module tcc_tb;
       send_words(flow, third - SEQ_W'(40), stream, 0, 64);
       expect_confirmation(flow, 1, third + SEQ_W'(22), $sformatf("records of %0d bytes", lengths[f]));
     end
+  endtask
+
+  // Short words whose data lanes past their end hold plausible headers at
+  // every offset. Those lanes are not part of the word, so nothing confirms.
+  // Lengths of 14 and 15 bytes differ from 30 and 31 in bit 4 only.
+  task automatic short_word_checks();
+    logic [CONN_W-1:0] flow;
+    logic [SEQ_W-1:0] base;
+    byte_queue_t stream;
+    int word_lengths[$] = '{5, 14, 15};
+
+    flow = make_conn(0, 11, 50);
+    start_one_resync(flow, "short word start");
+    set_scan_chain(1);
+    $display("[%0d] resync: headers past the end of a short word", cycle);
+    foreach (word_lengths[w]) begin
+      for (int s = 0; s < 5; s++) begin
+        base = random32();
+        fill_stream(stream, 64);
+        for (int p = word_lengths[w] + s; p + 4 < 64; p += 5) put_header(stream, p, 8'd23, 16'h0303, 17);
+        payload.queue_word(flow, base, word_lengths[w], word_from_stream(stream, 0, 64), cycle + 2);
+      end
+    end
+    while (!payload.idle()) wait_cycles(1);
+    expect_confirmation(flow, 0, 0, "headers past the end of a short word");
+
+    // free the slot with a plausible header
+    base = random32();
+    fill_stream(stream, 64);
+    put_header(stream, 12, 8'd22, 16'h0303, 300);
+    send_words(flow, base, stream, 0, 64);
+    expect_confirmation(flow, 1, base + 12 + 5 + 300, "plausible header after the short word");
+    set_scan_chain(3);
   endtask
 
   // A word that starts less than half the sequence space past the expected
@@ -2244,6 +2278,10 @@ module tcc_tb;
       report_error($sformatf("slots: %0d resyncing flows still cached after the evictions", model.slots.size()));
     end
     check_counters("slots evict all");
+    fork reused_slot_checks(); join
+    fork cancel_write_back_checks(); join
+    fork held_confirmation_checks(); join
+    fork timeout_neighbour_checks(); join
     flows.delete();
     for (int bank = 0; bank < 4; bank++) begin
       for (int set = 16; set < 32; set++) flows.push_back(make_conn(bank, set, 9));
@@ -2251,11 +2289,239 @@ module tcc_tb;
     $display("[%0d] slots: 64 new flows after the evictions", cycle);
     start_resync(flows, "slots third start");
     if (model.slots.size() != 64) report_error($sformatf("slots: %0d slots in use, expected 64", model.slots.size()));
-    idle_timing_checks(flows);
-    idle_restart_checks();
-    stale_slot_checks(flows);
+    fork idle_timing_checks(flows); join
+    fork idle_restart_checks(); join
+    fork idle_restart_conn_checks(); join
+    fork stale_slot_checks(flows); join
     set_scan_idle(16'h0100);
     check_counters("slots end");
+  endtask
+
+  // With every slot free, thirteen flows take slots 0 to 12 and a fourteenth
+  // takes slot 13. It confirms and frees the slot, which a new flow then
+  // takes. The new flow's first word starts where the old flow's last word
+  // ended, and the old tail completes a plausible header with it. The new
+  // flow has no byte history, so nothing confirms.
+  task automatic reused_slot_checks();
+    logic [CONN_W-1:0] fillers[$];
+    logic [CONN_W-1:0] first;
+    logic [CONN_W-1:0] second;
+    logic [SEQ_W-1:0] base;
+    byte_queue_t stream;
+
+    for (int k = 0; k < 13; k++) fillers.push_back(make_conn(k % 4, k / 4, 40));
+    first = make_conn(1, 3, 41);
+    second = make_conn(2, 3, 41);
+    $display("[%0d] slots: slot 13 taken again by a new flow", cycle);
+    set_scan_chain(1);
+    start_resync(fillers, "reused slot fillers");
+    start_one_resync(first, "reused slot first flow");
+
+    // end the old flow with the start of a header
+    base = random32();
+    fill_stream(stream, 64);
+    put_header(stream, 0, 8'd23, 16'h0303, 200);
+    stream[60] = 8'd22;
+    stream[61] = 8'h03;
+    stream[62] = 8'h03;
+    stream[63] = 8'h00;
+    send_words(first, base, stream, 0, 64);
+    expect_confirmation(first, 1, base + 205, "reused slot first flow");
+
+    // continue its byte stream in the new flow
+    start_one_resync(second, "reused slot second flow");
+    fill_stream(stream, 64);
+    stream[0] = 8'd100;
+    send_words(second, base + 64, stream, 0, 64);
+    expect_confirmation(second, 0, 0, "old tail in a reused slot");
+
+    // free every slot again
+    base = random32();
+    fill_stream(stream, 64);
+    put_header(stream, 9, 8'd24, 16'h0303, 40);
+    send_words(second, base, stream, 0, 64);
+    expect_confirmation(second, 1, base + 54, "new flow in a reused slot");
+    foreach (fillers[i]) begin
+      for (int index = 0; index < 4; index++) tx_lookup(make_conn(fillers[i][1:0], fillers[i][6:2], 640 + index));
+    end
+    wait_quiet("reused slot evictions");
+    if (model.slots.size() != 0) begin
+      report_error($sformatf("reused slot: %0d slots still in use after the evictions", model.slots.size()));
+    end
+    set_scan_chain(3);
+  endtask
+
+  // Eight flows send their words in turn, one a cycle, so each flow's next
+  // word comes eight cycles after its last and reads the state written back.
+  // Every header lies across a word boundary and needs the carried bytes.
+  // A cancel of another flow lands among the words and must leave the
+  // write-backs of these flows alone, so all eight confirm.
+  task automatic cancel_write_back_checks();
+    logic [CONN_W-1:0] flows[$];
+    logic [CONN_W-1:0] victim;
+    logic [CONN_W-1:0] taken[$];
+    logic [SEQ_W-1:0] bases[$];
+    byte_queue_t stream;
+    longint start;
+
+    $display("[%0d] slots: a cancel among the write-backs of eight flows", cycle);
+    set_scan_chain(7);
+    for (int k = 0; k < 8; k++) flows.push_back(make_conn(k % 4, 20 + k / 4, 42));
+    start_resync(flows, "cancel write-back flows");
+
+    victim = make_conn(1, 9, 42);
+    start_one_resync(victim, "cancel write-back victim");
+    foreach (flows[i]) bases.push_back(random32());
+
+    // send the words in turn and evict the victim among them
+    fill_stream(stream, 512);
+    for (int k = 0; k < 7; k++) put_header(stream, 62 + 64 * k, 8'd23, 16'h0303, 59);
+    start = cycle;
+    for (int w = 0; w < 8; w++) begin
+      foreach (flows[i]) begin
+        payload.queue_word(flows[i], bases[i] + SEQ_W'(64 * w), 64, word_from_stream(stream, 64 * w, 64), start + 2);
+      end
+    end
+
+    // The fourth miss evicts the victim about 30 cycles into the 64 words.
+    wait_cycles(20);
+    for (int index = 43; index < 47; index++) tx_lookup(make_conn(1, 9, index));
+    while (!payload.idle()) wait_cycles(1);
+    wait_quiet("cancel write-back eviction");
+    if (model.has_slot(victim)) report_error("cancel write-back: the victim kept its slot");
+    wait_cycles(CONFIRM_CYCLES + 8);
+    drain_confirmations("cancel write-back", taken);
+    if (taken.size() != 8) report_error($sformatf("cancel write-back: %0d flows confirmed, expected 8", taken.size()));
+    set_scan_chain(3);
+  endtask
+
+  // Fill slots 0 to 63 in order of start, then confirm seven flows and the
+  // flow of slot 58 in consecutive cycles. The output queue fills, so the
+  // last confirmations wait in their slots, and the payload of the flows in
+  // slots 59 to 63 keeps them there. A word of the flow of slot 58 in that
+  // time must not reach its slot, because the flow has no slot any more.
+  task automatic held_confirmation_checks();
+    logic [CONN_W-1:0] flows[$];
+    logic [CONN_W-1:0] burst[$];
+    logic [CONN_W-1:0] fillers[$];
+    logic [CONN_W-1:0] taken[$];
+    logic [SEQ_W-1:0] bases[$];
+    logic [SEQ_W-1:0] filler_seq[$];
+    byte_queue_t stream;
+    longint start;
+
+    $display("[%0d] slots: confirmations held in their slots", cycle);
+    if (model.slots.size() != 0) report_error($sformatf("held confirmation: %0d slots in use, expected 0",
+                                                        model.slots.size()));
+    set_scan_chain(1);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int set = 16; set < 32; set++) flows.push_back(make_conn(bank, set, 12));
+    end
+    burst = flows[0:57];
+    start_resync(burst, "held confirmation first slots");
+    start_one_resync(flows[58], "held confirmation slot 58");
+    fillers = flows[59:63];
+    start_resync(fillers, "held confirmation fillers");
+    if (model.slots.size() != 64) report_error($sformatf("held confirmation: %0d slots in use, expected 64",
+                                                         model.slots.size()));
+
+    // one confirming word for each flow of the burst, slot 58 last
+    burst = {flows[0:6], flows[58]};
+    start = cycle;
+    foreach (burst[i]) begin
+      bases.push_back(random32());
+      fill_stream(stream, 64);
+      put_header(stream, 3, 8'd23, 16'h0303, 17);
+      payload.queue_word(burst[i], bases[i], 64, word_from_stream(stream, 0, 64), start + 2);
+    end
+
+    // steady payload of the fillers, with a second word of slot 58 among it
+    foreach (fillers[i]) filler_seq.push_back(random32());
+    for (int w = 0; w < 40; w++) begin
+      if (w == 6) begin
+        fill_stream(stream, 64);
+        put_header(stream, 30, 8'd23, 16'h0303, 17);
+        payload.queue_word(flows[58], bases[7] + 64, 64, word_from_stream(stream, 0, 64), start + 2);
+      end
+      fill_stream(stream, 64);
+      payload.queue_word(fillers[w % 5], filler_seq[w % 5], 64, word_from_stream(stream, 0, 64), start + 2);
+      filler_seq[w % 5] += 64;
+    end
+    while (!payload.idle()) wait_cycles(1);
+    wait_cycles(CONFIRM_CYCLES + 8);
+    drain_confirmations("held confirmation", taken);
+    if (taken.size() != 8) report_error($sformatf("held confirmation: %0d flows confirmed, expected 8", taken.size()));
+
+    // free the other slots by the idle time
+    set_scan_idle(1);
+    wait_cycles(3 * IDLE_UNIT + 2 * IDLE_MARGIN);
+    model.expire_idle(cycle);
+    if (model.slots.size() != 0) begin
+      report_error($sformatf("held confirmation: %0d slots still in use after the idle time", model.slots.size()));
+    end
+    check_counter(RESYNC_TIMEOUTS, "held confirmation idle time");
+    set_scan_idle(0);
+    set_scan_chain(3);
+  endtask
+
+  // Take slots 0 to 11 in order. The even slots go idle together and time
+  // out one by one, while the flow of each odd slot sends eight words with a
+  // header across every word boundary. The odd flows' words are spread so
+  // that, for any phase of the idle ticks, one of them is in the pipeline's
+  // first stage when its even neighbour times out. Only the slot that times
+  // out may drop its words, so every odd flow confirms.
+  task automatic timeout_neighbour_checks();
+    logic [CONN_W-1:0] flows[$];
+    logic [CONN_W-1:0] taken[$];
+    logic [SEQ_W-1:0] base;
+    byte_queue_t stream;
+    longint start;
+
+    $display("[%0d] slots: odd neighbours busy while even slots time out", cycle);
+    set_scan_chain(7);
+    for (int k = 0; k < 12; k++) begin
+      flows.push_back(make_conn(k % 4, 12 + k / 4, 50));
+      start_one_resync(flows[k], "timeout neighbour start");
+    end
+    if (model.slots.size() != 12) report_error($sformatf("timeout neighbour: %0d slots in use, expected 12",
+                                                         model.slots.size()));
+
+    // Touch every slot before the idle time is set. The model counts idle
+    // time from the last touch even while SCAN_IDLE is 0.
+    fill_stream(stream, 64);
+    foreach (flows[k]) payload.queue_word(flows[k], random32(), 64, word_from_stream(stream, 0, 64));
+    while (!payload.idle()) wait_cycles(1);
+    set_scan_idle(1);
+
+    // touch the even slots together, the odd ones later
+    start = cycle;
+    fill_stream(stream, 64);
+    for (int k = 0; k < 12; k += 2) payload.queue_word(flows[k], random32(), 64, word_from_stream(stream, 0, 64));
+    for (int k = 1; k < 12; k += 2) payload.queue_word(flows[k], random32(), 64, word_from_stream(stream, 0, 64),
+                                                       start + 100);
+
+    // Start the odd flows' words four cycles before the first tick that can
+    // free an even slot, ten cycles apart, to cover 48 cycles of timeouts.
+    fill_stream(stream, 512);
+    for (int k = 0; k < 7; k++) put_header(stream, 62 + 64 * k, 8'd23, 16'h0303, 59);
+    for (int k = 1; k < 12; k += 2) begin
+      base = random32();
+      for (int w = 0; w < 8; w++) begin
+        payload.queue_word(flows[k], base + SEQ_W'(64 * w), 64, word_from_stream(stream, 64 * w, 64),
+                           start + IDLE_UNIT - 4 + 5 * (k - 1));
+      end
+    end
+    while (!payload.idle()) wait_cycles(1);
+    wait_cycles(CONFIRM_CYCLES + IDLE_MARGIN);
+    drain_confirmations("timeout neighbour", taken);
+    if (taken.size() != 6) report_error($sformatf("timeout neighbour: %0d flows confirmed, expected 6", taken.size()));
+    model.expire_idle(cycle);
+    if (model.slots.size() != 0) begin
+      report_error($sformatf("timeout neighbour: %0d slots still in use", model.slots.size()));
+    end
+    check_counter(RESYNC_TIMEOUTS, "timeout neighbour");
+    set_scan_idle(0);
+    set_scan_chain(3);
   endtask
 
   // Refresh every slot with one word a cycle, so that the slots age from
@@ -2360,6 +2626,33 @@ module tcc_tb;
     check_counter(RESYNC_TIMEOUTS, "idle restart");
     check_counter(RESYNC_STARTS, "idle restart");
     expect_confirmation(flow, 1, base + 75, "flow resumed after its idle time");
+  endtask
+
+  // The idle time frees the only slot in use, slot 0, for a flow whose
+  // connection ID has bit 3 clear. The restart must reach that flow, so its
+  // next lookup starts it again and payload confirms it.
+  task automatic idle_restart_conn_checks();
+    logic [CONN_W-1:0] flow;
+    logic [SEQ_W-1:0] base;
+    byte_queue_t stream;
+
+    flow = make_conn(2, 28, 6);
+    $display("[%0d] slots: idle restart of conn 0x%06h", cycle, flow);
+    start_one_resync(flow, "idle restart conn start");
+    if (model.slots.size() != 1) report_error($sformatf("idle restart conn: %0d slots in use, expected 1",
+                                                        model.slots.size()));
+    wait_cycles(3 * IDLE_UNIT + 2 * IDLE_MARGIN);
+    rx_in_order(flow);
+    wait_quiet("idle restart conn lookup");
+
+    // Send the payload at once, because the new slot idles out within
+    // 288 cycles and a full counter read takes longer.
+    base = random32();
+    fill_stream(stream, 64);
+    for (int k = 0; k < 3; k++) put_header(stream, 4 + 22 * k, 8'd24, 16'h0303, 17);
+    send_words(flow, base, stream, 0, 64);
+    check_counter(RESYNC_STARTS, "idle restart conn");
+    expect_confirmation(flow, 1, base + 70, "idle restart of a flow with bit 3 clear");
   endtask
 
   // ---------------------------------------------------------------- fairness
@@ -2986,18 +3279,22 @@ module tcc_tb;
     wait_link_up("initial reset");
     $display("[%0d] link up", cycle);
 
+    // Run every test, and every group of checks in the long tests, as a
+    // process of its own. The simulator builds each process into one C++
+    // function, and a single function for the whole sequence took longer to
+    // compile than the test runs.
     case (test_name)
-      "workload": test_workload();
-      "misses": test_misses();
-      "tag_race": test_tag_race();
-      "resync": test_resync();
-      "slots": test_slots();
-      "fairness": test_fairness();
-      "registers": test_registers();
-      "core_reset": test_core_reset();
-      "apb_reset": test_apb_reset();
-      "both_resets": test_both_resets();
-      "random": test_random();
+      "workload": fork test_workload(); join
+      "misses": fork test_misses(); join
+      "tag_race": fork test_tag_race(); join
+      "resync": fork test_resync(); join
+      "slots": fork test_slots(); join
+      "fairness": fork test_fairness(); join
+      "registers": fork test_registers(); join
+      "core_reset": fork test_core_reset(); join
+      "apb_reset": fork test_apb_reset(); join
+      "both_resets": fork test_both_resets(); join
+      "random": fork test_random(); join
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
