@@ -106,7 +106,7 @@ Running the ECO
      - Runs
    * - ``make eco``
      - the base layout if it is out of date, then the ECO, its finishing
-       stage and its GDS
+       and repair stages and its GDS
    * - ``make eco-pins``
      - the revised pin order alone
    * - ``make eco-equiv``
@@ -114,7 +114,7 @@ Running the ECO
        ``build/tcc_top_eco/tcc_top/equiv/``
 
 The ECO's results stand in ``build/tcc_top_eco/``. Its ``tcc_top/pnr/`` folder
-has the same files as the base's (``6_final.odb``, ``final.def``,
+has the same files as the base's (``6_final.odb``, ``7_repair.odb``, ``final.def``,
 ``final.v``, ``final.spef``, ``final.gds`` and the reports), because the
 base's finishing stage and GDS merge run on it unchanged. The folder also
 links to the partitions' folders for that reason. Sign-off of the revised top
@@ -172,7 +172,12 @@ on lines that begin with ``eco:``.
    resized or removed.
 
 The base's finishing stage then fills the rows, extracts, reports and writes
-the DEF, netlist and parasitics, and the base's GDS merge writes the GDS.
+the DEF, netlist and parasitics. A sign-off run of the parasitics check alone
+extracts that database (``build/signoff/repair.tcc_top_eco``), and the base's
+repair stage repairs slew, load, setup and hold on that extraction, as it does
+for the base, and replaces the final outputs. The delay cell that the base's
+repair put ahead of the APB reset synchronizer is already there, so the stage
+leaves it. The base's GDS merge then writes the GDS.
 
 Constraints
 -----------
@@ -221,11 +226,12 @@ because port buffers move and buffers are added and taken out.
 Results
 -------
 
-The figures come from the ECO run of 26 December at 05:45 (``make eco``) on
-the base top of 05:42, which is the top after its repair stage, with the
-partition views of 04:55 (bank) and 04:59 (scanner). Slack is the router's
-own timing of its extraction before fill, with the revised constraints, so
-the base column already has the 587 ps response budget.
+The figures come from the ECO run of 26 December at 10:50 (``make eco``) on
+the base top of 10:45, which is the top after its second repair (30 ps of
+setup in hand), with the partition views of 04:55 (bank) and 04:59
+(scanner). Slack is the router's own timing of its extraction, with the
+revised constraints, so the base column already has the 587 ps response
+budget.
 
 .. list-table::
    :header-rows: 1
@@ -233,54 +239,64 @@ the base column already has the 587 ps response budget.
    * - Figure
      - Base
      - After the move
-     - Kept round (5 of 8)
+     - Kept round (6 of 8)
+     - After the repair stage
    * - Worst setup slack, link and response ports
-     - -43.4 ps
-     - -570.3 ps
-     - +7.2 ps
+     - -26.3 ps
+     - -636.2 ps
+     - +10.0 ps
+     - -5.5 ps (whole top)
    * - Worst hold slack, link and response ports
      - 30.2 ps
-     - -27.2 ps
-     - 30.5 ps
+     - -32.7 ps
+     - 29.3 ps
+     - +6.9 ps (whole top)
    * - Slew and load violations
      - 0, 0
-     - 1,262, 218
+     - 1,274, 212
      - 0, 0
+     - 4 slew, 0 load
    * - Routing violations
      - 0
      - 0
      - 0
+     - 0
+
+The finishing stage read the kept round at +1.3 ps. The repair stage then
+read it on sign-off's own extraction at -6.4 ps (13.3 ps of TNS), added 56
+cells, resized 197 and moved 19, and routed 225 nets again. The router's own
+extraction reads the result worse (-5.5 ps on ``ctx_out_data[188]`` and 4
+fill-buffer inputs up to 372 ps of slew), while sign-off's extraction, which
+decides, reads it clean (below). The two extractions disagree on the long
+link nets in both directions, so the router's figures for them are a guide
+only. A repair stage with 30% of slew in hand instead of 10% was tried on
+the same database and made it worse (1,192 cells added, setup -49.3 ps),
+so it was dropped.
 
 .. list-table::
    :header-rows: 1
 
-   * - Change against the base (76,749 instances)
+   * - Change against the base (76,749 instances), counted by sign-off
      - Count
    * - Instances added
-     - 1,749
+     - 1,791
    * - Instances moved
-     - 1,107
+     - 1,116
    * - Instances resized
-     - 936
+     - 1,057
    * - Instances removed
      - 1,880
    * - Added or moved (limit 12%)
-     - 3.72%
+     - 3.79%
    * - Clock cells added, moved or resized (limit 0)
      - 0
 
-The base misses the revised 587 ps response budget by 43.4 ps, since its
-response registers were placed for 480 ps; the ECO's repair rounds mend that
-together with the link paths. The link's registers, fill buffer and expander
-now stand in the middle of the north side, so the moved link inputs and
-outputs cross about half the die where the first ECO run, with the registers
-under the west-third pins, crossed up to 400 um of the band and ended with 46
-slew misses at sign-off. The repeaters taken out are only those between each
-moved port's cell and the logic.
-
-The sign-off probe of that database (``signoff run signoff/tcc_top_eco.toml
---only frozen,parasitics,slack,electrical,equiv,routing``, 26 December 06:42)
-gave:
+The sign-off probes of that database gave these results. The first
+(``--only frozen,parasitics,slack,electrical,equiv``, 26 December 11:20)
+ran whole; the second, of most other checks at 11:45, was stopped after its
+corners check, when the machine had run out of memory with it and a whole
+run of the top side by side, so ``ir`` and ``routing`` were not judged
+there.
 
 .. list-table::
    :header-rows: 1
@@ -289,21 +305,26 @@ gave:
      - Result
    * - ``frozen``
      - pass: ports, clock tree, logic and outline unchanged
-   * - ``equiv``, ``parasitics``
-     - pass
    * - ``slack``
-     - fail: setup -3.3 ps at SS on one endpoint, ``ctx_in_data[159]`` to
-       the fill buffer (``u_fill.g_port[1].slice[31]``); every other item
-       passes, removal in shift mode included
+     - pass: setup +26.7 ps at SS, hold +6.5 ps at FF, both modes
    * - ``electrical``
-     - fail: 8 pins over the 320 ps slew limit at SS, the worst 350 ps at
-       fill-buffer flops fed from the moved ``ctx_in_data`` pins
+     - pass: no slew, capacitance or fanout over its limit
+   * - ``equiv``, ``rtl``, ``parasitics``, ``corners``, ``lock``,
+       ``design``, ``size``, ``structure``, ``crossings``, ``placement``,
+       ``grid``, ``power``, ``lvs``, ``macros``
+     - pass
+   * - ``routing``, ``ir``, ``drc``, ``clocks``, ``sdc``, ``constrained``,
+       ``exceptions``, ``bench``, ``coverage``, ``mutants``, ``gatesim``,
+       ``levels``, ``goals``
+     - not run on the ECO
 
-The router's extraction of the finished database reads -0.2 ps and no slew
-violation, so sign-off's slow-corner extraction again reads the long link
-nets slower than the router does. A repair round on sign-off's own
-extraction, as the base's repair stage does, has not been run on the ECO.
-The whole sign-off run of the ECO configuration has not been made.
+The base misses the revised 587 ps response budget by 26.3 ps, since its
+response registers were placed for 480 ps; the ECO's repair rounds mend that
+together with the link paths. The link's registers, fill buffer and expander
+stand in the middle of the north side, so the moved link inputs and outputs
+cross about half the die. The repeaters taken out are only those between each
+moved port's cell and the logic. The whole sign-off run of the ECO
+configuration has not been made.
 
 Known limits
 ------------

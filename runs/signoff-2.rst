@@ -108,5 +108,6 @@ bank 3).
      - cannot pass: both partitions fail their mutant bars
 
 The project's flat timing of the same netlists and extraction (:doc:`../doc/checks`)
-reads setup 6.1 ps short on one path from bank 2's replay request into the
-TX dispatcher, which the top's run through the partitions' views passes.
+reads setup 6.1 ps short on one input path, from ``tx_lkp_conn[1]`` into
+the TX dispatcher's choice register for bank 2, which the top's run through
+the partitions' views passes (:doc:`signoff-3` gives the cause and the fix).
