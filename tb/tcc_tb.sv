@@ -820,9 +820,9 @@ module tcc_tb;
     end
     wait_quiet("workload shared bank", 60000);
 
-    $display("FIGURE bench_hits_per_cycle %0.3f", hits_per_cycle);
-    $display("FIGURE bench_scan_words_per_cycle %0.3f", words_per_cycle);
-    $display("FIGURE bench_hit_latency_cycles %0d", worst_latency);
+    $display("FIGURE hits_per_cycle %0.3f", hits_per_cycle);
+    $display("FIGURE scan_words_per_cycle %0.3f", words_per_cycle);
+    $display("FIGURE hit_latency_cycles %0d", worst_latency);
     $display("FIGURE shared_bank_hits_per_cycle %0.3f", shared_per_cycle);
     if (hits_per_cycle < 1.0) report_error($sformatf("workload: %0.3f hits a cycle, expected 1", hits_per_cycle));
     if (words_total != payload.words_sent) report_error("workload: payload words not all sent");
