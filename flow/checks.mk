@@ -99,8 +99,16 @@ check-flat-timing:
 	  --partition-sdcs $(foreach part,$(CHECK_PARTITIONS),constraints/$(part).func.sdc constraints/$(part).shift.sdc) \
 	  --router '$(CHECK_PNR)' --out $(CHECKS_OUT)/flat_timing
 
+# IR drop summed over the levels, from each layout's static IR report
+check-ir-sum:
+	@mkdir -p $(CHECKS_OUT)/ir_sum
+	$(CHECK_PYTHON) flow/checks/ir_sum.py --top tcc_top=$(BUILD)/tcc_top/pnr/reports/ir_drop.rpt \
+	  --partitions $(foreach part,$(CHECK_PARTITIONS),$(part)=$(BUILD)/$(part)/pnr/reports/ir_drop.rpt) \
+	  --out $(CHECKS_OUT)/ir_sum/ir_sum.rpt
+
 # Run every check on the final results, and list those that failed.
-CHECK_ALL := check-reset $(foreach level,$(CHECK_LEVELS),check-scan-$(level) check-targets-$(level)) check-flat-timing
+CHECK_ALL := check-reset $(foreach level,$(CHECK_LEVELS),check-scan-$(level) check-targets-$(level)) check-flat-timing \
+  check-ir-sum
 checks:
 	@failed=""; for target in $(CHECK_ALL); do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
@@ -114,4 +122,4 @@ check-negative:
 	  CHECK_SLOW_LIBS="$(call check_libs,SS)" CHECK_FAST_LIBS="$(call check_libs,FF)" \
 	  CHECK_NEGATIVE_OUT=$(CHECKS_OUT)/negative bash tests/checks/run_negative.sh
 
-.PHONY: check-reset check-flat-timing checks check-negative
+.PHONY: check-reset check-flat-timing check-ir-sum checks check-negative

@@ -81,6 +81,10 @@ expect targets_channels "FAIL: the channel east of u_bank0 to u_bank1 is 30.000 
 expect targets_top_pins "FAIL: pin rx_lkp_valid is on the west edge" run_targets tcc_top "$targets/tcc_top_bad.def" "$top_lefs"
 expect targets_unchained "FAIL: scan flop edge_flop is on no chain" run_targets tcc_top "$targets/tcc_top_bad.def" "$top_lefs"
 
+# IR summed over the levels: a top at 1.5% over a partition at 0.8% on VDD
+expect ir_sum "FAIL: VDD through partition 2.30% above 2.0%" "$python" "$root/flow/checks/ir_sum.py" \
+  --top top="$here/ir_sum/top.rpt" --partitions partition="$here/ir_sum/partition.rpt" --out "$out/ir_sum.rpt"
+
 echo "negative: $passed passed, $failed failed"
 if [ $failed -ne 0 ]; then
   echo "negative: FAIL"
