@@ -23,6 +23,9 @@ Running the checks
      - the four-state reset simulation of the RTL
    * - ``make check-flat-timing``
      - flat timing of the top with its five partition copies
+   * - ``make check-ir-sum``
+     - static IR drop summed over the levels: the top's drop plus each
+       partition's own, on each supply net, at most 2%
    * - ``make check-targets-LEVEL``
      - the floorplan, scan and layout targets on the final database
    * - ``make check-placed-LEVEL``
@@ -116,6 +119,12 @@ placement the check skips only the routing layers of wires, and says so.
        at most 100 ps across the hierarchy, insertion delay at most 595 ps
      - ``tests/checks/flat_timing/``, whose second bank is clocked through
        twenty buffers (skew 458 ps at SS)
+   * - IR drop summed
+     - ``build/LEVEL/pnr/reports/ir_drop.rpt`` of every level, the router's
+       static estimate at the slow corner
+     - the top's drop plus each partition's, at most 2% on VDD and on VSS
+     - ``tests/checks/ir_sum/``, a top at 1.5% over a partition at 0.8% on
+       VDD (2.3%)
    * - SLVT share
      - the level's database
      - at most 25% of cells
@@ -161,9 +170,10 @@ scanner routed at 04:55 and 04:59, top routed at 05:25 and repaired at
 05:42, all at commit ``40dc22c``'s flow, on the RTL of ``ee895de``). Flat
 timing read the netlists and extraction of the sign-off runs of those
 layouts (``FLAT_SOURCE=signoff``). Its rows give both that run and the run
-of 09:37 on 26 December, on the top repaired again at 09:21 with 30 ps of
-setup in hand (commit ``19ec23d``) and extracted by a sign-off run of its
-parasitics and slack.
+of 13:04 on 26 December, on the top repaired again at 10:45 with 30 ps of
+setup in hand (flow of commit ``a2ba8b5``) and extracted by the top's whole
+sign-off run of that layout. The top's scan shift and target checks were run
+again on that layout at 13:05 and pass, with the same figures as below.
 
 .. list-table::
    :header-rows: 1
@@ -207,13 +217,19 @@ parasitics and slack.
    * - Flat setup
      - func at SS
      - -6.1 ps (2 endpoints), from ``tx_lkp_conn[1]`` into the TX
-       dispatcher's choice register for bank 2; +14.3 ps after the second
+       dispatcher's choice register for bank 2; +14.5 ps after the second
        repair; shift mode +1,477 ps
      - fail, then pass
    * - Flat hold
      - both modes
      - +18.7 ps at SS, +6.4 ps at FF
      - pass
+   * - IR drop summed over the levels
+     - all three
+     - VDD: top 1.11% + bank 0.90% = 2.01%, top + scanner 1.56%; VSS: 1.74%
+       and 1.30% (router's static estimates of the layouts, slow corner;
+       run at 14:27 on 26 December)
+     - fail
    * - Flat skew and insertion
      - ``core_clk`` at SS and FF
      - 48.2 ps and 523.8 ps at SS, 44.5 ps and 341.6 ps at FF
@@ -229,6 +245,11 @@ slack went to +25.6 ps.
 
 Limits of the checks
 --------------------
+
+The IR sum reads the router's estimates at every level, because sign-off
+refuses the partitions' power table. At the top the router's estimate (1.11%
+on VDD) is far above sign-off's own ir check of the same layout (0.22%), so
+the sum is likely pessimistic; with sign-off's top figure it would be 1.12%.
 
 Flat timing applies the top's constraints and, of the partitions' own, only
 the derates of library cells. Exceptions in the partitions' constraints are

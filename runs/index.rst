@@ -127,3 +127,21 @@ standard-cell area of the level.
      -
      - 0 (router)
      - 9,695
+   * - :doc:`signoff-3`
+     - tcc_bank
+     - sign-off
+     - +6.8
+     - 0
+     - +7.1
+     -
+     - 0
+     - 4,289
+   * - :doc:`signoff-3`
+     - tcc_top
+     - sign-off
+     - +27.6
+     - 0
+     - +6.4
+     -
+     - 0
+     - 9,696
