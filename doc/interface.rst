@@ -277,6 +277,13 @@ same engine, sees that update. For a lookup accepted earlier, or within 16
 cycles, the order is free: its sideband holds the state before or after the
 update.
 
+The same window decides an update that meets an RX lookup which puts its
+context into resync. An update accepted 16 or more cycles before that lookup
+is written, and one accepted 16 or more cycles after it writes nothing. For
+an update accepted within 16 cycles of the lookup, either way, the order is
+free: the update is written or not, and later lookups see the one outcome
+that the block chose.
+
 Context link
 ------------
 
