@@ -69,10 +69,12 @@ ci: refmodel
 .PHONY: early early-tcc_bank early-tcc_scanner early-tcc_top ci
 
 # hand-off views of both revisions
-# The routed top is repaired once on the sign-off command's own extraction of
-# it, then merged again; the I/O ECO starts from the repaired top.
-$(BUILD)/tcc_top/pnr/7_repair.odb: $(BUILD)/tcc_top/pnr/6_final.odb flow/stages/7_repair.tcl
-	$(SIGNOFF) run signoff/tcc_top.toml -j $(SIGNOFF_JOBS) --only parasitics --out $(BUILD)/signoff/repair.tcc_top
+# The routed top is repaired on the sign-off command's own extraction of it,
+# which is taken again only for a new layout, then merged again; the I/O ECO starts from the repaired top.
+$(BUILD)/tcc_top/pnr/7_repair.odb: $(BUILD)/tcc_top/pnr/6_final.odb flow/stages/7_repair.tcl \
+  $(BUILD)/tcc_top/pnr/settings/repair.tcl
+	test $(BUILD)/signoff/repair.tcc_top/parasitics/SS.spef -nt $(BUILD)/tcc_top/pnr/6_final.odb || \
+	  $(SIGNOFF) run signoff/tcc_top.toml -j $(SIGNOFF_JOBS) --only parasitics --out $(BUILD)/signoff/repair.tcc_top
 	$(MAKE) repair-tcc_top REPAIR_PARASITICS=$(BUILD)/signoff/repair.tcc_top/parasitics
 	$(MAKE) pnr-tcc_top
 

@@ -13,7 +13,7 @@ PNR_SECTIONS_1_floorplan := macros floorplan power-grid
 PNR_SECTIONS_2_place := placement
 PNR_SECTIONS_3_cts := clock-tree
 PNR_SECTIONS_5_route := detailed-routing
-PNR_SECTION_NAMES := macros|floorplan|power grid|placement|clock tree|detailed routing
+PNR_SECTION_NAMES := macros|floorplan|power grid|placement|clock tree|detailed routing|repair
 
 # scripts that each stage runs besides its own
 PNR_SCRIPTS_1_floorplan := flow/floorplan/plan.py flow/floorplan/inventory.tcl flow/floorplan/grid.tcl \
@@ -87,7 +87,8 @@ $(BUILD)/$(1)/pnr/$(1).png: $(BUILD)/$(1)/pnr/final.def flow/picture.tcl
 
 # Repair the routed layout on the extraction of a sign-off run of it
 # (REPAIR_PARASITICS, its parasitics folder), and replace the final outputs.
-repair-$(1): $(BUILD)/$(1)/pnr/6_final.odb flow/stages/7_repair.tcl flow/stages/edits.tcl
+repair-$(1): $(BUILD)/$(1)/pnr/6_final.odb flow/stages/7_repair.tcl flow/stages/edits.tcl \
+  $(BUILD)/$(1)/pnr/settings/repair.tcl
 	@test -f $$(REPAIR_PARASITICS)/SS.spef || (echo "repair: no sign-off parasitics in '$$(REPAIR_PARASITICS)'"; exit 1)
 	@test $$(REPAIR_PARASITICS)/SS.spef -nt $(BUILD)/$(1)/pnr/6_final.odb || (echo "repair: the parasitics are older than the layout"; exit 1)
 	@echo "pnr: $(1) 7_repair"

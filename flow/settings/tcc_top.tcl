@@ -67,7 +67,7 @@ set hold_margin 5
 # since at 10 ps it added 1,700 hold buffers to the bank.
 set route_hold_margin 2
 
-# repair on the routed layout
+# repair
 # The APB reset synchronizer's reset pins missed removal by up to 15 ps in shift
 # mode, where the reset pin's minimum delay counts from the APB clock's mean
 # arrival and these flops are clocked later than the mean. One hold buffer
@@ -86,3 +86,8 @@ set repair_setup_margin 30
 # I/O ECO 9 fill-buffer inputs fed from the moved link pins were up to 363 ps
 # against the 320 ps slew limit. Repair slew and load with a tenth in hand.
 set repair_slew_margin 10
+
+# Nets that the repair adds are routed through the crowded band over the
+# banks' pins, where one took a 406 um detour. Later rounds repair on the
+# layout's own extraction until setup, slew and load are met.
+set repair_rounds 6
