@@ -279,10 +279,12 @@ update.
 
 The same window decides an update that meets an RX lookup which puts its
 context into resync. An update accepted 16 or more cycles before that lookup
-is written, and one accepted 16 or more cycles after it writes nothing. For
-an update accepted within 16 cycles of the lookup, either way, the order is
-free: the update is written or not, and later lookups see the one outcome
-that the block chose.
+is written. One accepted 16 or more cycles after that lookup, and after the
+lookup's beat 0 has reached the engine, writes nothing. A lookup that waits
+in its bank's queue or behind a fill can act long after it was accepted,
+which is why its beat 0 counts. For an update in between, the order is free:
+the update is written or not, and later lookups see the one outcome that the
+block chose.
 
 Context link
 ------------

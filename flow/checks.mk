@@ -115,6 +115,21 @@ checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: FAIL:$$failed"; exit 1; fi; echo "checks: PASS"
 
+# Testbench runs on misses, evictions, fills and write-backs at every
+# write-back buffer depth that the specification allows, each on its own copy
+# of the package
+BENCH_DEPTHS ?= 1 2 3
+BENCH_DEPTH_TESTS ?= misses tag_race resync slots
+BENCH_SEEDS ?= 2 3
+comma := ,
+BENCH_DEPTH_RUNS ?= $(foreach test,$(BENCH_DEPTH_TESTS),test=$(test)) \
+  $(foreach seed,$(BENCH_SEEDS),test=random$(comma)seed=$(seed))
+BENCH_DEPTH_TIMEOUT ?= 600
+
+bench-depths:
+	$(CHECK_PYTHON) tb/bench_depths.py --models $(SRAM_MODELS) --cells $(KIT_CELL_MODELS) --sim '$(CHECK_SIM_RTL)' \
+	  --depths $(BENCH_DEPTHS) --runs $(BENCH_DEPTH_RUNS) --timeout $(BENCH_DEPTH_TIMEOUT) --out $(BUILD)/bench_depths
+
 # Show that each check fails on its bad input.
 check-negative:
 	CHECK_PYTHON=$(CHECK_PYTHON) CHECK_SIM_RTL='$(CHECK_SIM_RTL)' CHECK_SIM_NETLIST='$(CHECK_SIM_NETLIST)' \
@@ -122,4 +137,4 @@ check-negative:
 	  CHECK_SLOW_LIBS="$(call check_libs,SS)" CHECK_FAST_LIBS="$(call check_libs,FF)" \
 	  CHECK_NEGATIVE_OUT=$(CHECKS_OUT)/negative bash tests/checks/run_negative.sh
 
-.PHONY: check-reset check-flat-timing check-ir-sum checks check-negative
+.PHONY: check-reset check-flat-timing check-ir-sum checks check-negative bench-depths

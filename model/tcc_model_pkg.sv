@@ -215,20 +215,23 @@ package tcc_model_pkg;
     bit is_confirm;
     bit wait_cancelled;
     bit receive;
+    bit undecided;
     logic [RSEQ_W-1:0] rec_seq;
     logic [SEQ_W-1:0] next_hdr;
     logic [OFFSET_W-1:0] offset;
     logic [GHASH_W-1:0] ghash;
+    longint accept_cycle;
     longint deadline;
 
-    function logic [STATE_W-1:0] apply(logic [STATE_W-1:0] state);
+    // An RX update that lands in resync releases its pin and writes nothing,
+    // unless it is undecided and taken as written.
+    function logic [STATE_W-1:0] apply(logic [STATE_W-1:0] state, bit written_in_resync = 0);
       logic [STATE_W-1:0] result;
       result = state;
       if (is_confirm) begin
         result[255:224] = next_hdr;
         result[207:192] = '0;
-      end else if (!(receive && state[STATE_RESYNC])) begin
-        // an RX update that lands in resync releases its pin and writes nothing
+      end else if (!(receive && state[STATE_RESYNC]) || written_in_resync) begin
         result[191:128] = rec_seq;
         result[207:192] = offset;
         result[255:224] = next_hdr;
@@ -236,6 +239,14 @@ package tcc_model_pkg;
       end
       return result;
     endfunction
+  endclass
+
+  // One state that the block may hold: the base state it grew from and the
+  // undecided updates, by place in the event list, that it took as written.
+  class outcome;
+    logic [STATE_W-1:0] state;
+    int base;
+    bit [63:0] written;
   endclass
 
   // A confirmation on its way into the host's queue. Confirmations made
@@ -271,11 +282,14 @@ package tcc_model_pkg;
     logic [BEAT_W-1:0] beat0;
     logic [BEAT_W-1:0] beat1;
     logic [STATE_W-1:0] state;
+    logic [STATE_W-1:0] alternates[$];
     state_event pending[$];
+    longint resync_end;
     bit dirty;
     bit written_back;
     bit write_back_owed;
     logic [STATE_W-1:0] evicted_state;
+    logic [STATE_W-1:0] evicted_alternates[$];
     state_event evicted_pending[$];
     lookup_record lookups[$];
     int pins[$];
@@ -300,6 +314,7 @@ package tcc_model_pkg;
       beat0 = '0;
       beat1 = '0;
       state = '0;
+      resync_end = -1;
       dirty = 0;
       written_back = 0;
       write_back_owed = 0;
@@ -380,7 +395,9 @@ package tcc_model_pkg;
       return ctx.resident && ctx.filled;
     endfunction
 
-    // Give the state as the last answered lookup left it, with every event applied.
+    // Give the state as the last answered lookup left it, with every event
+    // applied and undecided updates taken as not written. Its resync flag and
+    // expected sequence number hold whichever way they went.
     function logic [STATE_W-1:0] latest_state(logic [CONN_W-1:0] conn, bit direction);
       context_entry ctx;
       logic [STATE_W-1:0] state;
@@ -388,6 +405,47 @@ package tcc_model_pkg;
       state = ctx.state;
       foreach (ctx.pending[i]) state = ctx.pending[i].apply(state);
       return state;
+    endfunction
+
+    // outcomes of undecided updates
+    function void keep_outcome(inout outcome list[$], input logic [STATE_W-1:0] state, input int base,
+                               input bit [63:0] written);
+      outcome fresh;
+      foreach (list[i]) if (list[i].state === state) return;
+      fresh = new();
+      fresh.state = state;
+      fresh.base = base;
+      fresh.written = written;
+      list.push_back(fresh);
+    endfunction
+
+    function void start_outcomes(output outcome list[$], input logic [STATE_W-1:0] bases[$]);
+      list.delete();
+      foreach (bases[b]) keep_outcome(list, bases[b], b, '0);
+    endfunction
+
+    // Apply event number place to every outcome. An undecided update splits
+    // each outcome in two, written first as not written; equal states are
+    // kept once, so the list stays short. The first outcome is always the one
+    // from the first base with every undecided update not written.
+    function void advance_outcomes(inout outcome list[$], input state_event change, input int place);
+      outcome next[$];
+      if (change.undecided && place >= 64) begin
+        report_error($sformatf("model: undecided update at place %0d of an event list, beyond 64", place));
+      end
+      foreach (list[i]) begin
+        keep_outcome(next, change.apply(list[i].state), list[i].base, list[i].written);
+        if (change.undecided && place < 64) begin
+          keep_outcome(next, change.apply(list[i].state, 1), list[i].base, list[i].written | (64'h1 << place));
+        end
+      end
+      list = next;
+    endfunction
+
+    function void context_bases(context_entry ctx, output logic [STATE_W-1:0] bases[$]);
+      bases.delete();
+      bases.push_back(ctx.state);
+      foreach (ctx.alternates[i]) bases.push_back(ctx.alternates[i]);
     endfunction
 
     function int pins_held(logic [CONN_W-1:0] conn, bit direction);
@@ -420,7 +478,9 @@ package tcc_model_pkg;
         contexts[id].resident = 0;
         contexts[id].filled = 0;
         contexts[id].pending.delete();
+        contexts[id].alternates.delete();
         contexts[id].evicted_pending.delete();
+        contexts[id].evicted_alternates.delete();
         contexts[id].lookups.delete();
         contexts[id].pins.delete();
         contexts[id].dirty = 0;
@@ -498,7 +558,9 @@ package tcc_model_pkg;
                                  logic [BEAT_W-1:0] data1, logic [SIDE_W-1:0] side1, longint cycle);
       lookup_record lookup;
       context_entry ctx;
-      logic [STATE_W-1:0] candidate;
+      logic [STATE_W-1:0] bases[$];
+      outcome candidates[$];
+      outcome chosen;
       logic [STATE_W-1:0] first_candidate;
       logic [STATUS_W-1:0] expected_status;
       logic [STATUS_W-1:0] first_status;
@@ -544,23 +606,27 @@ package tcc_model_pkg;
         report_error($sformatf("%s tag %0d %s beat 1 keys: %s", direction ? "TX" : "RX", tag, name, beat_difference(data1, ctx.beat1)));
       end
 
-      // status and sideband
+      // status and sideband, from each outcome of the undecided updates
       required = 0;
       foreach (ctx.pending[i]) if (ctx.pending[i].deadline <= lookup.accept_cycle) required = i + 1;
       matched = -1;
-      candidate = ctx.state;
-      for (int k = 0; k <= ctx.pending.size(); k++) begin
-        if (k > 0) candidate = ctx.pending[k-1].apply(candidate);
-        if (k >= required) begin
-          predict(direction, candidate, lookup.seq, expected_status, resync_after);
-          if (k == required) begin
-            first_candidate = candidate;
+      context_bases(ctx, bases);
+      start_outcomes(candidates, bases);
+      for (int k = 0; k <= ctx.pending.size() && matched < 0; k++) begin
+        if (k > 0) advance_outcomes(candidates, ctx.pending[k-1], k - 1);
+        if (k < required) continue;
+        foreach (candidates[c]) begin
+          predict(direction, candidates[c].state, lookup.seq, expected_status, resync_after);
+          if (k == required && c == 0) begin
+            first_candidate = candidates[c].state;
             first_status = expected_status;
             first_resync = resync_after;
+            chosen = candidates[c];
           end
-          if (matched < 0 && status === expected_status && side === sideband_of(candidate, resync_after)
-              && side1 === ghash_sideband_of(candidate)) begin
+          if (matched < 0 && status === expected_status && side === sideband_of(candidates[c].state, resync_after)
+              && side1 === ghash_sideband_of(candidates[c].state)) begin
             matched = k;
+            chosen = candidates[c];
           end
         end
       end
@@ -572,9 +638,12 @@ package tcc_model_pkg;
         matched = required;
       end
 
-      // commit the events the block has shown, then the lookup's own change
+      // Commit the events the block has shown, settling the undecided
+      // updates among them as it showed them, then the lookup's own change.
+      ctx.state = bases[chosen.base];
+      ctx.alternates.delete();
       for (int k = 0; k < matched; k++) begin
-        land_event(ctx);
+        land_event(ctx, chosen.written[k]);
       end
       predict(direction, ctx.state, lookup.seq, expected_status, resync_after);
       if (!direction) begin
@@ -583,6 +652,24 @@ package tcc_model_pkg;
         ctx.dirty = 1;
         if (expected_status == ST_OUT_OF_ORDER || (expected_status == ST_RESYNC && ctx.start_owed)) begin
           queue_start(lookup.conn, cycle);
+        end
+
+        // Updates near a lookup that puts the flow into resync stay undecided
+        // until a response or the write-back shows whether they were written.
+        // The window ends UPDATE_CYCLES after acceptance or with beat 0,
+        // whichever is later, because a lookup held in its bank's queue or
+        // behind a fill acts late. An update in the beat 0 cycle counts as
+        // inside the window.
+        if (expected_status == ST_OUT_OF_ORDER) begin
+          ctx.resync_end = lookup.accept_cycle + UPDATE_CYCLES;
+          if (cycle + 1 > ctx.resync_end) ctx.resync_end = cycle + 1;
+          foreach (ctx.pending[i]) begin
+            if (!ctx.pending[i].is_confirm && ctx.pending[i].receive
+                && ctx.pending[i].accept_cycle < ctx.resync_end
+                && lookup.accept_cycle - ctx.pending[i].accept_cycle < UPDATE_CYCLES) begin
+              ctx.pending[i].undecided = 1;
+            end
+          end
         end
 
         // A segment past the confirmed position ends the wait, and the next
@@ -605,8 +692,8 @@ package tcc_model_pkg;
     endfunction
 
     // Apply the oldest pending event; a confirmation makes the line wait.
-    function void land_event(context_entry ctx);
-      ctx.state = ctx.pending[0].apply(ctx.state);
+    function void land_event(context_entry ctx, bit written_in_resync = 0);
+      ctx.state = ctx.pending[0].apply(ctx.state, written_in_resync);
       if (ctx.pending[0].is_confirm && !ctx.pending[0].wait_cancelled) ctx.waiting = 1;
       void'(ctx.pending.pop_front());
     endfunction
@@ -647,7 +734,9 @@ package tcc_model_pkg;
         change.offset = offset;
         change.ghash = ghash;
         change.receive = !direction;
+        change.accept_cycle = cycle;
         change.deadline = cycle + UPDATE_CYCLES;
+        change.undecided = !direction && cycle < ctx.resync_end;
         ctx.pending.push_back(change);
         ctx.dirty = 1;
       end
@@ -716,9 +805,11 @@ package tcc_model_pkg;
       end else if (victim.dirty) begin
         victim.write_back_owed = 1;
         victim.evicted_state = victim.state;
+        victim.evicted_alternates = victim.alternates;
         victim.evicted_pending = victim.pending;
       end
       victim.pending.delete();
+      victim.alternates.delete();
       victim.start_owed = 0;
       victim.start_doubtful = 0;
       victim.waiting = 0;
@@ -730,24 +821,26 @@ package tcc_model_pkg;
 
     // Match written-back state. Every update was applied before eviction
     // because it held a pin; a confirmation may have been dropped.
-    function void check_written_state(context_entry ctx, logic [STATE_W-1:0] base, state_event events[$],
+    function void check_written_state(context_entry ctx, logic [STATE_W-1:0] bases[$], state_event events[$],
                                        logic [STATE_W-1:0] data);
-      logic [STATE_W-1:0] candidate;
+      outcome candidates[$];
+      logic [STATE_W-1:0] expected;
       int required;
       int matched;
       required = 0;
       foreach (events[i]) if (!events[i].is_confirm) required = i + 1;
       matched = -1;
-      candidate = base;
-      for (int k = 0; k <= events.size(); k++) begin
-        if (k > 0) candidate = events[k-1].apply(candidate);
-        if (k >= required && matched < 0 && candidate === data) matched = k;
+      start_outcomes(candidates, bases);
+      for (int k = 0; k <= events.size() && matched < 0; k++) begin
+        if (k > 0) advance_outcomes(candidates, events[k-1], k - 1);
+        if (k < required) continue;
+        foreach (candidates[c]) if (matched < 0 && candidates[c].state === data) matched = k;
       end
       if (matched < 0) begin
-        candidate = base;
-        foreach (events[i]) candidate = events[i].apply(candidate);
+        expected = bases[0];
+        foreach (events[i]) expected = events[i].apply(expected);
         report_error($sformatf("write-back of %s: state %0128h, expected %0128h",
-                               context_name(ctx.conn, ctx.direction), data, candidate));
+                               context_name(ctx.conn, ctx.direction), data, expected));
         return;
       end
       for (int k = matched; k < events.size(); k++) counter[UPDATES_DROPPED] += events[k].is_confirm;
@@ -758,18 +851,23 @@ package tcc_model_pkg;
     // first half of its eviction.
     function void write_back(logic [CONN_W-1:0] conn, bit direction, logic [STATE_W-1:0] data, longint cycle);
       context_entry ctx;
+      logic [STATE_W-1:0] bases[$];
       ctx = entry(conn, direction);
       counter[WRITE_BACKS]++;
       if (ctx.write_back_owed) begin
-        check_written_state(ctx, ctx.evicted_state, ctx.evicted_pending, data);
+        bases.push_back(ctx.evicted_state);
+        foreach (ctx.evicted_alternates[i]) bases.push_back(ctx.evicted_alternates[i]);
+        check_written_state(ctx, bases, ctx.evicted_pending, data);
         ctx.write_back_owed = 0;
         ctx.evicted_pending.delete();
+        ctx.evicted_alternates.delete();
         ctx.state = data;
       end else if (ctx.resident && ctx.filled && !ctx.written_back) begin
         if (!ctx.dirty) begin
           report_error($sformatf("write-back of %s, whose state did not change", context_name(conn, direction)));
         end
-        check_written_state(ctx, ctx.state, ctx.pending, data);
+        context_bases(ctx, bases);
+        check_written_state(ctx, bases, ctx.pending, data);
         ctx.written_back = 1;
       end else begin
         report_error($sformatf("unexpected write-back of %s", context_name(conn, direction)));
@@ -791,6 +889,8 @@ package tcc_model_pkg;
       ctx.state = state_beat;
       ctx.state[STATE_KEY_SIZE] = aes256;
       ctx.state[223:208] = '0;
+      ctx.alternates.delete();
+      ctx.resync_end = -1;
       ctx.pending.delete();
       ctx.dirty = 0;
       ctx.filled = 1;
@@ -1030,12 +1130,21 @@ package tcc_model_pkg;
     endfunction
 
     // The host's commit of a record number, taken when every earlier event
-    // has landed.
+    // has landed. Undecided updates that no response has shown are landed
+    // as not written, and the states they could have left are kept as
+    // alternates for the next response or write-back to choose from.
     function void commit(logic [CONN_W-1:0] conn, logic [RSEQ_W-1:0] record, logic [SEQ_W-1:0] position,
                          longint cycle);
       context_entry ctx;
+      logic [STATE_W-1:0] bases[$];
+      outcome candidates[$];
       ctx = entry(conn, 0);
+      context_bases(ctx, bases);
+      start_outcomes(candidates, bases);
+      foreach (ctx.pending[i]) advance_outcomes(candidates, ctx.pending[i], i);
       while (ctx.pending.size() > 0) land_event(ctx);
+      ctx.alternates.delete();
+      for (int c = 1; c < candidates.size(); c++) ctx.alternates.push_back(candidates[c].state);
       if (!(ctx.resident && ctx.filled) || !ctx.waiting || ctx.state[255:224] != position) begin
         counter[UPDATES_DROPPED]++;
         if (verbose) $display("  model %0d: commit conn 0x%06h at 0x%08h dropped", cycle, conn, position);
@@ -1045,6 +1154,13 @@ package tcc_model_pkg;
       ctx.state[255:224] = position;
       ctx.state[207:192] = '0;
       ctx.state[STATE_RESYNC] = 1'b0;
+      foreach (ctx.alternates[i]) begin
+        ctx.alternates[i][191:128] = record;
+        ctx.alternates[i][255:224] = position;
+        ctx.alternates[i][207:192] = '0;
+        ctx.alternates[i][STATE_RESYNC] = 1'b0;
+      end
+      ctx.resync_end = -1;
       ctx.waiting = 0;
       ctx.dirty = 1;
       if (verbose) $display("  model %0d: commit conn 0x%06h at 0x%08h", cycle, conn, position);

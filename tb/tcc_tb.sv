@@ -23,6 +23,7 @@ module tcc_tb;
   localparam logic [11:0] ADDR_RESYNC_COMMIT = 12'h05C;
   localparam logic [31:0] ID_VALUE = 32'h7CC0_0001;
   localparam int COUNTER_WAIT_LIMIT = 12;
+  localparam int EVICTION_ROUNDS = 4;
 
   // clocks and resets
   real period_ns = 1.067;
@@ -475,6 +476,47 @@ module tcc_tb;
     logic [CONN_W-1:0] conns[$];
     conns.push_back(conn);
     start_resync(conns, where);
+  endtask
+
+  // Send four more TX misses into each set whose old context is still
+  // cached, until every one is evicted. The tree LRU need not point at the
+  // old line within a set's first misses, and a miss whose dirty victim finds
+  // the write-back buffer full chooses again later, after the new lines have
+  // moved the tree. New contexts are numbered from first_index up.
+  task automatic evict_leftovers(logic [CONN_W-1:0] conns[$], bit directions[$], int first_index, string where);
+    int left;
+    int round;
+    logic [CONN_W-1:0] conn;
+    bit asked[int unsigned];
+
+    for (round = 0; round < EVICTION_ROUNDS; round++) begin
+      left = 0;
+      asked.delete();
+      foreach (conns[i]) begin
+        conn = conns[i];
+        if (!model.is_resident(conn, directions[i])) continue;
+        left++;
+        if (asked.exists(int'(conn[6:0]))) continue;
+        asked[int'(conn[6:0])] = 1;
+        for (int k = 0; k < 4; k++) tx_lookup(make_conn(conn[1:0], conn[6:2], first_index + 4 * round + k));
+      end
+      if (left == 0) break;
+      $display("[%0d] %s: %0d contexts still cached, four more misses in %0d sets", cycle, where, left, asked.size());
+      wait_quiet($sformatf("%s, eviction round %0d", where, round));
+    end
+    foreach (conns[i]) begin
+      if (model.is_resident(conns[i], directions[i])) begin
+        report_error($sformatf("%s: %s still cached after %0d more rounds of misses in its set", where,
+                               context_name(conns[i], directions[i]), EVICTION_ROUNDS));
+      end
+    end
+  endtask
+
+  // Evict RX contexts, as evict_leftovers.
+  task automatic evict_rx_leftovers(logic [CONN_W-1:0] conns[$], int first_index, string where);
+    bit directions[$];
+    foreach (conns[i]) directions.push_back(1'b0);
+    evict_leftovers(conns, directions, first_index, where);
   endtask
 
   // Look up a flow in order and return the status the block gave.
@@ -944,6 +986,8 @@ module tcc_tb;
     rx_in_order(conns[0]);
     rx_in_order(conns[1]);
     wait_quiet("misses write-back order");
+    check_fill_requests(conns[0], 1'b0, 2, "evicted context looked up again");
+    check_fill_requests(conns[1], 1'b0, 2, "evicted context looked up again");
     context_memory.credit_percent = 100;
 
     // a line rewritten with other keys, including a key-size change
@@ -967,6 +1011,7 @@ module tcc_tb;
       else rx_in_order(make_conn(1, 30, 60 + index));
     end
     wait_quiet("misses key rewrite");
+    evict_leftovers(conns[0:1], directions[0:1], 1120, "misses key rewrite");
     new_key(conns[0], 1'b0, 1'b0);
     new_key(conns[1], 1'b1, 1'b1);
     rx_in_order(conns[0]);
@@ -1048,6 +1093,7 @@ module tcc_tb;
         tx_lookup(make_conn(3, 28, 730 + index));
       end
       wait_quiet("ghash evictions");
+      evict_leftovers(conns, '{1'b0, 1'b1}, 1060 + 20 * round, "ghash evictions");
       foreach (conns[d]) begin
         if (model.is_resident(conns[d], 1'(d))) report_error("ghash: the context was not evicted");
       end
@@ -1513,6 +1559,9 @@ module tcc_tb;
       for (int index = 0; index < 4; index++) tx_lookup(make_conn(3, set, 700 + index));
     end
     wait_quiet("resync confirmed evictions");
+    flows.delete();
+    for (int set = 20; set <= 25; set++) flows.push_back(make_conn(3, set, 1));
+    evict_rx_leftovers(flows, 1080, "resync confirmed evictions");
     for (int set = 20; set <= 25; set++) begin
       if (model.is_resident(make_conn(3, set, 1), 1'b0)) report_error("resync: a confirmed flow was not evicted");
     end
@@ -1582,6 +1631,7 @@ module tcc_tb;
     fork line_bookkeeping_checks(); join
     fork start_eviction_checks(); join
     fork commit_during_fill_checks(); join
+    fork commit_bank_checks(); join
     check_counters("resync end");
   endtask
 
@@ -1812,6 +1862,7 @@ module tcc_tb;
     take_expected(flow, position, "refill");
     for (int index = 0; index < 4; index++) tx_lookup(make_conn(1, 19, 720 + index));
     wait_quiet("refill eviction");
+    evict_rx_leftovers('{flow}, 1100, "refill eviction");
     if (model.is_resident(flow, 1'b0)) report_error("refill: the waiting flow was not evicted");
     starts = model.counter[RESYNC_STARTS];
     rx_segment(flow, resume, 16'd100, "refill segment");
@@ -2195,6 +2246,49 @@ module tcc_tb;
     check_counters("commit during the fill");
   endtask
 
+  // A commit in every bank while hits of other flows in that bank keep its
+  // state SRAMs busy, so the held commit waits for a free cycle to read and
+  // to write. The flow's next segment must get the committed record.
+  task automatic commit_bank_checks();
+    logic [CONN_W-1:0] flow;
+    logic [CONN_W-1:0] busy[$];
+    bit directions[$];
+    logic [SEQ_W-1:0] resume;
+    logic [SEQ_W-1:0] position;
+    logic [RSEQ_W-1:0] record;
+    context_entry ctx;
+
+    for (int bank = 0; bank < 4; bank++) begin
+      $display("[%0d] resync: commit in bank %0d among hits of its neighbours", cycle, bank);
+      flow = make_conn(bank, 26, 60);
+      busy = {make_conn(bank, 27, 60), make_conn(bank, 28, 60), make_conn(bank, 27, 61), make_conn(bank, 28, 61)};
+      directions = {1'b0, 1'b0, 1'b1, 1'b1};
+      prefill(busy, directions, "bank commit neighbours");
+      resync_at(flow, resume, "bank commit start");
+      confirm_at(flow, resume, position);
+      take_expected(flow, position, "bank commit");
+      rx_segment(flow, resume, LEN_W'(position - resume), "bank commit segment before the commit");
+
+      // keep the bank busy for the whole commit
+      for (int i = 0; i < 150; i++) begin
+        rx_in_order(busy[i % 2], 16'd100);
+        tx_lookup(busy[2 + i % 2]);
+      end
+      record = random64();
+      commit_record(flow, record, position);
+      wait_quiet("bank commit hits");
+      rx_in_order(flow, 16'd300);
+      wait_quiet("bank commit segment after the commit");
+      ctx = model.entry(flow, 1'b0);
+      expect_sideband(flow, ST_HIT, position, $sformatf("bank %0d: first segment after the commit", bank));
+      if (ctx.last_side[159:96] != record || ctx.last_side[209] != 1'b0) begin
+        report_error($sformatf("bank %0d commit: record 0x%016h resync %b, expected 0x%016h and 0", bank,
+                               ctx.last_side[159:96], ctx.last_side[209], record));
+      end
+    end
+    check_counters("bank commits");
+  endtask
+
   // ---------------------------------------------------------------- scanner slots
 
   task automatic test_slots();
@@ -2228,6 +2322,7 @@ module tcc_tb;
       for (int index = 0; index < 8; index++) tx_lookup(make_conn(0, set, 600 + index));
     end
     wait_quiet("slots evict");
+    evict_rx_leftovers(flows[0:7], 1000, "slots evict");
     rx_in_order(extra);
     wait_quiet("slots taken after eviction");
     if (!model.has_slot(extra)) report_error("slots: the refused flow has no slot after evictions");
@@ -2274,6 +2369,7 @@ module tcc_tb;
       for (int index = 0; index < 4; index++) tx_lookup(make_conn(flows[i][1:0], flows[i][6:2], 620 + index));
     end
     wait_quiet("slots evict all");
+    evict_rx_leftovers(flows, 1020, "slots evict all");
     if (model.slots.size() != 0) begin
       report_error($sformatf("slots: %0d resyncing flows still cached after the evictions", model.slots.size()));
     end
@@ -2293,6 +2389,7 @@ module tcc_tb;
     fork idle_restart_checks(); join
     fork idle_restart_conn_checks(); join
     fork stale_slot_checks(flows); join
+    fork chain_hold_checks(); join
     set_scan_idle(16'h0100);
     check_counters("slots end");
   endtask
@@ -2345,6 +2442,7 @@ module tcc_tb;
       for (int index = 0; index < 4; index++) tx_lookup(make_conn(fillers[i][1:0], fillers[i][6:2], 640 + index));
     end
     wait_quiet("reused slot evictions");
+    evict_rx_leftovers(fillers, 1040, "reused slot evictions");
     if (model.slots.size() != 0) begin
       report_error($sformatf("reused slot: %0d slots still in use after the evictions", model.slots.size()));
     end
@@ -2373,6 +2471,21 @@ module tcc_tb;
     start_one_resync(victim, "cancel write-back victim");
     foreach (flows[i]) bases.push_back(random32());
 
+    // Fill the other three ways of the victim's set one miss at a time, which
+    // the tree LRU gives three ways other than the victim's, then pin them.
+    // A single miss then has only the victim's line to take, whatever the
+    // write-back buffer depth.
+    for (int index = 43; index < 46; index++) begin
+      tx_lookup(make_conn(1, 9, index));
+      wait_quiet("cancel write-back neighbours");
+    end
+    if (!model.is_resident(victim, 1'b0)) report_error("cancel write-back: the neighbours' misses evicted the victim");
+    for (int index = 43; index < 46; index++) begin
+      tx_engine.hold_updates(make_conn(1, 9, index));
+      tx_lookup(make_conn(1, 9, index));
+    end
+    while (!tx_engine.lookups_done()) wait_cycles(1);
+
     // send the words in turn and evict the victim among them
     fill_stream(stream, 512);
     for (int k = 0; k < 7; k++) put_header(stream, 62 + 64 * k, 8'd23, 16'h0303, 59);
@@ -2383,10 +2496,10 @@ module tcc_tb;
       end
     end
 
-    // The fourth miss evicts the victim about 30 cycles into the 64 words.
-    wait_cycles(20);
-    for (int index = 43; index < 47; index++) tx_lookup(make_conn(1, 9, index));
+    // The miss evicts the victim about 30 cycles into the 64 words.
+    tx_lookup(make_conn(1, 9, 46), start + 28);
     while (!payload.idle()) wait_cycles(1);
+    for (int index = 43; index < 46; index++) tx_engine.release_updates(make_conn(1, 9, index));
     wait_quiet("cancel write-back eviction");
     if (model.has_slot(victim)) report_error("cancel write-back: the victim kept its slot");
     wait_cycles(CONFIRM_CYCLES + 8);
@@ -2568,6 +2681,51 @@ module tcc_tb;
     end
     check_counters("idle timing");
     if (model.slots.size() != 0) report_error($sformatf("idle timing: %0d slots left", model.slots.size()));
+  endtask
+
+  // Take all 64 slots, then send eight flows at a time a chain of three
+  // whose third header lies in the second word. The flows send their words in
+  // turn, so each slot must hold its chain length of two for eight cycles
+  // between its words. Slots do not age meanwhile, and each group's eight
+  // confirmations fit the host's queue.
+  task automatic chain_hold_checks();
+    logic [CONN_W-1:0] flows[$];
+    logic [CONN_W-1:0] taken[$];
+    logic [SEQ_W-1:0] bases[8];
+    byte_queue_t stream;
+    longint start;
+
+    set_scan_idle(0);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int set = 16; set < 32; set++) flows.push_back(make_conn(bank, set, 13));
+    end
+    $display("[%0d] slots: chains held across words in all 64 slots", cycle);
+    start_resync(flows, "chain hold start");
+    if (model.slots.size() != 64) report_error($sformatf("chain hold: %0d slots in use, expected 64",
+                                                         model.slots.size()));
+    fill_stream(stream, 128);
+    put_header(stream, 10, 8'd23, 16'h0303, 17);
+    put_header(stream, 32, 8'd23, 16'h0303, 60);
+    put_header(stream, 97, 8'd23, 16'h0303, 17);
+    for (int group = 0; group < 8; group++) begin
+      start = cycle;
+      for (int f = 0; f < 8; f++) bases[f] = random32();
+      for (int w = 0; w < 2; w++) begin
+        for (int f = 0; f < 8; f++) begin
+          payload.queue_word(flows[8 * group + f], bases[f] + SEQ_W'(64 * w), 64, word_from_stream(stream, 64 * w, 64),
+                             start + 2);
+        end
+      end
+      while (!payload.idle()) wait_cycles(1);
+      wait_cycles(CONFIRM_CYCLES + 8);
+      drain_confirmations($sformatf("chain hold, slots %0d to %0d", 8 * group, 8 * group + 7), taken);
+      if (taken.size() != 8) begin
+        report_error($sformatf("chain hold, slots %0d to %0d: %0d flows confirmed, expected 8", 8 * group,
+                               8 * group + 7, taken.size()));
+      end
+    end
+    if (model.slots.size() != 0) report_error($sformatf("chain hold: %0d slots still in use", model.slots.size()));
+    check_counters("chain hold");
   endtask
 
   // Every slot is free now but still holds the connection it last served.

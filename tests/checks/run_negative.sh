@@ -85,6 +85,11 @@ expect targets_unchained "FAIL: scan flop edge_flop is on no chain" run_targets 
 expect ir_sum "FAIL: VDD through partition 2.30% above 2.0%" "$python" "$root/flow/checks/ir_sum.py" \
   --top top="$here/ir_sum/top.rpt" --partitions partition="$here/ir_sum/partition.rpt" --out "$out/ir_sum.rpt"
 
+# testbench at each write-back buffer depth: a buffer of no entries
+expect bench_depths "bench_depths: WB_DEPTH 0 test=misses: FAIL" \
+  "$python" "$root/tb/bench_depths.py" --models "$root"/models/*.sv \
+  --cells "$KIT_CELL_MODELS" --sim "$CHECK_SIM_RTL" --depths 0 --runs test=misses --out "$out/bench_depths"
+
 echo "negative: $passed passed, $failed failed"
 if [ $failed -ne 0 ]; then
   echo "negative: FAIL"
