@@ -54,15 +54,16 @@ The top is therefore carried at its synthesized size, recorded in
 bank change is made once, in the master.
 
 The write-back buffer depth ``WB_DEPTH`` (package ``tcc_pkg``) is the sizing
-parameter. It is 2, within the accepted range of 1 to 3. The measured design
-is far above the estimate of 115,000 placed cells: 138,410 cells synthesized
-over all five partition places and the top, and 226,805 placed with the
-repeaters, clock trees and hold buffers (layouts of 26 December). One entry
-less would come nearest the estimate, by about 4,400 placed cells over the
-four banks, and would still be far above it. The depth was kept at 2 because
-at 1 entry back-to-back evictions stall a fill for one write-back; this
-departs from the plan's rule of choosing the depth nearest the estimate and
-is listed among the open items.
+parameter, accepted from 1 to 3. It is 1, the depth that comes nearest the
+estimate of 115,000 placed cells. Each entry holds a 512-bit record state and
+its header, and one entry less took the bank from 21,206 to 20,574
+synthesized cells and 5,685 to 5,140 registers. At 1 entry a dirty eviction
+that finds the buffer full keeps its miss-table entry and chooses again once
+the entry has left, so back-to-back evictions stall a fill for one
+write-back. The hit path and its rates are not affected. The measured design
+stays far above the estimate, at 135,882 cells synthesized over all five
+partition places and the top (bank 20,574, scanner 26,477, top 27,109), and
+223,859 placed with the repeaters, clock trees and hold buffers.
 
 Clocks, modes and resets
 ------------------------

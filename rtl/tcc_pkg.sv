@@ -39,7 +39,7 @@ package tcc_pkg;
   localparam int TOP_CHAINS = 9;
 
   // write-back buffer entries per bank
-  localparam int WB_DEPTH = 2;
+  localparam int WB_DEPTH = 1;
 
   // response status codes
   localparam logic [1:0] ST_HIT = 2'd0;
