@@ -63,6 +63,7 @@ ci: refmodel
 	$(MAKE) gate-tcc_bank
 	$(MAKE) check-placed-tcc_bank
 	$(MAKE) check-negative
+	$(MAKE) bench-depths
 	$(MAKE) equiv-tcc_bank EQUIV_NETLIST_tcc_bank=$(BUILD)/tcc_bank/pnr/2_place.v
 	$(MAKE) early
 

@@ -35,6 +35,11 @@ Running the checks
      - every check on the final results, then a list of those that failed
    * - ``make check-negative``
      - every check on its bad input in ``tests/checks/``
+   * - ``make bench-depths``
+     - the testbench's miss, eviction, fill, resync and random runs at
+       ``WB_DEPTH`` 1, 2 and 3 in the simulator, each depth on its own copy
+       of the package (``BENCH_SEEDS`` and ``BENCH_DEPTH_TESTS`` choose the
+       runs); part of CI
 
 ``LEVEL`` is ``tcc_bank``, ``tcc_scanner`` or ``tcc_top``. The checks read
 only committed files and build results, so you must build the layouts (and,
