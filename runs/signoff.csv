@@ -1,22 +1,22 @@
 name,figure,value
-tcc_bank,bench_bench_hit_latency_cycles,6
-tcc_bank,bench_bench_hits_per_cycle,1
-tcc_bank,bench_bench_scan_words_per_cycle,1
+tcc_bank,bench_hit_latency_cycles,6
+tcc_bank,bench_hits_per_cycle,1
+tcc_bank,bench_scan_words_per_cycle,1
 tcc_bank,bench_shared_bank_hits_per_cycle,0.5
-tcc_bank,cell_area_um2,4288.94
-tcc_bank,core_area_um2,22141.1
-tcc_bank,die_area_um2,22464.3
+tcc_bank,cell_area_um2,4055.92
+tcc_bank,core_area_um2,21671.8
+tcc_bank,die_area_um2,21991.8
 tcc_bank,excepted_endpoints,0
 tcc_bank,exceptions,4
-tcc_bank,hold_slack_ns,0.007064
+tcc_bank,hold_slack_ns,0.008704
 tcc_bank,period_ns,1.067
-tcc_bank,setup_slack_ns,0.006836
-tcc_bank,synth_cells,21206
-tcc_bank,timed_endpoints,29162
-tcc_bank,wire_length_um,435036
-tcc_scanner,bench_bench_hit_latency_cycles,6
-tcc_scanner,bench_bench_hits_per_cycle,1
-tcc_scanner,bench_bench_scan_words_per_cycle,1
+tcc_bank,setup_slack_ns,0.001251
+tcc_bank,synth_cells,20574
+tcc_bank,timed_endpoints,26976
+tcc_bank,wire_length_um,417906
+tcc_scanner,bench_hit_latency_cycles,6
+tcc_scanner,bench_hits_per_cycle,1
+tcc_scanner,bench_scan_words_per_cycle,1
 tcc_scanner,bench_shared_bank_hits_per_cycle,0.5
 tcc_scanner,cell_area_um2,4779.15
 tcc_scanner,core_area_um2,8828.48
