@@ -20,8 +20,8 @@ column names the test or run that covers the row.
      - high
      - The tag SRAMs sample the set straight from the bank's pins, so the
        pipeline takes six cycles and the slot wait fits in the seventh.
-     - Testbench run ``test=latency`` (figure ``bench_hit_latency_cycles``,
-       both dispatch phases, RX and TX); placed timing of the issue path.
+     - Testbench run ``test=workload`` (figure ``bench_hit_latency_cycles``,
+       both launch phases, RX and TX); placed timing of the issue path.
    * - Flow A misses with three segments queued for one bank. With a
        two-entry miss table and stop seen two cycles late, A3 finds no entry
        after its tag read and is lost or overtakes A1 and A2.
@@ -30,7 +30,9 @@ column names the test or run that covers the row.
        than the lookups still in flight; a miss with no victim or write-back
        entry keeps its entry and retries.
      - Bank pipeline model in :doc:`protocol_model`; testbench run
-       ``test=miss`` (back-to-back segments of a new flow, dirty victims).
+       ``test=misses`` (back-to-back segments of a new flow, dirty victims),
+       at ``WB_DEPTH`` 1 in the bench and at 1, 2 and 3 in
+       ``make bench-depths``.
    * - With RX at full rate, bank 0 replays a filled miss in the slot that RX
        gives bank 1, and the engine receives the OR of two responses. A fill
        write in a key-read cycle is a port conflict.
@@ -38,7 +40,8 @@ column names the test or run that covers the row.
      - Replays and fill-write pairs are requested from the dispatchers and
        granted with slots under the same rule as lookups.
      - Testbench check that every beat 0 is followed by its beat 1 and every
-       response matches the model; runs ``test=workload`` and ``test=miss``.
+       response matches the model; runs ``test=workload`` and
+       ``test=misses``.
    * - RX sends one flow in bank 0 every even cycle; TX is barred from bank 0
        in every odd cycle, its bank 0 queue fills and TX stops.
      - medium
@@ -51,8 +54,8 @@ column names the test or run that covers the row.
      - high
      - The last tag row written is held in a register until the write lands;
        reads of that set take it and writes are built from it.
-     - Bank pipeline model; testbench run ``test=miss`` (two misses and a hit
-       in one set on consecutive lookups, keys checked).
+     - Bank pipeline model; testbench run ``test=tag_race`` (two misses and a
+       hit in one set on consecutive issues, keys checked).
    * - Segments 1 and 2 of a flow hit two cycles apart; only the engine's
        later update advanced the expected sequence, so segment 2 mismatched
        and the flow fell into resync.
@@ -66,20 +69,23 @@ column names the test or run that covers the row.
        schedule written over a used line simulates wrongly.
      - medium
      - The project models all four SRAMs itself.
-     - Testbench run ``test=miss`` (a line rewritten with a different key).
+     - Testbench run ``test=misses`` (lines rewritten with different keys).
    * - 64 flows enter resync and close or are evicted before N headers; no
        slot is ever freed and the next flow never resyncs.
      - high
      - Resync cancel on eviction, an answer to every start with a resend on
        the next lookup, the resync flag kept in the written-back state, and
        an idle timeout.
-     - Testbench run ``test=scanner`` (64 slots taken, flows evicted and
-       idled, a 65th flow resyncs).
+     - Testbench run ``test=slots`` (64 slots taken, a 65th flow refused,
+       flows evicted and idled, 64 new flows resync).
    * - Ways 0 to 2 pinned, X fills way 3, Y misses in the same set before X
        replays, evicts X, and X gets Y's keys or the two trade way 3.
      - high
      - Each miss-table entry counts as a pin until its replay hits.
-     - Bank pipeline model; testbench run ``test=pins``.
+     - Bank pipeline model, which holds the case itself. The testbench run
+       ``test=tag_race`` pins all four ways of a set by hits while a fifth
+       context misses; no directed test sets up a way held only by a waiting
+       miss, which the random runs reach by chance only.
    * - A core reset mid-fill leaves context memory one credit ahead, and
        outbound credits restart while write-backs are outstanding.
      - medium
@@ -92,8 +98,8 @@ column names the test or run that covers the row.
      - high
      - Plausible lengths are 17 to 16,640 bytes, so at most three headers a
        word; the slot is read one stage early.
-     - Placed timing of the scanner; testbench run ``test=scanner`` (three
-       minimum-length records in a word, a header across two words).
+     - Placed timing of the scanner; testbench run ``test=resync`` (three
+       minimum-length records in one word, a header across two words).
    * - The bank could not reach 56% utilization with 37% of its free area in
        pin channels.
      - medium

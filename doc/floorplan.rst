@@ -246,7 +246,7 @@ adjustment are counted in the route stage's log and do not stop it.
 Results
 -------
 
-.. list-table:: Layout runs of 26 December, slow and fast corners, extracted wires (router's timing)
+.. list-table:: Layout runs of 26 December at WB_DEPTH 1 (bank 15:28, scanner 15:29, top 17:03), slow and fast corners, extracted wires (router's timing)
    :header-rows: 1
 
    * - Level
@@ -256,42 +256,51 @@ Results
      - Placed / final utilization
      - IR estimate VDD / VSS
    * - bank
-     - +0.6
-     - +7.3
+     - +1.0
+     - +9.0
      - 0
-     - 48.3% / 54.4%
-     - 0.90% / 0.86%
+     - 48.3% / 54.7%
+     - 0.98% / 0.74%
    * - scanner
      - +15.7
      - +6.8
      - 0
      - 50.8% / 55.6%
      - 0.45% / 0.42%
-   * - top, after its repair stage (second repair, 09:21)
-     - +26.9
-     - +7.0
+   * - top, after its repair stage
+     - +30.5
+     - +9.1
      - 0
      - not held to 56%
-     - 1.11% / 0.88%
+     - 0.44% / 0.63%
 
-Sign-off reads the partitions somewhat better than the router (bank +6.8 ps,
-scanner +33.7 ps of setup) and the routed top worse: before its repair stage
-it missed setup by 18.9 ps on a fill-bus path to bank 3 and removal by up to
-14.6 ps at the APB reset synchronizer in shift mode. The repair stage
-(``flow/stages/7_repair.tcl``) reads the sign-off run's own extraction of the
-routed top, repairs setup and hold with 30 ps and 3 ps in hand, puts a hold
-buffer ahead of the synchronizer's reset pins, legalizes only the new and
-resized cells and routes only the nets that changed. The top's whole
-sign-off run on the first repaired layout (8 ps of setup in hand) passed
-slack in both modes at every corner with +5.6 ps, and the flat check read the
-same path 6.1 ps short (:doc:`checks`). With 30 ps in hand, the sign-off
-extraction of the second repaired layout reads +25.6 ps (a run of parasitics
-and slack alone, 09:35).
+The routed top reads +27.8 ps of setup before its repair stage. The repair
+stage (``flow/stages/7_repair.tcl``) reads the sign-off run's own extraction
+of the routed top, repairs slew, load, setup and hold with 10%, 30 ps and
+3 ps in hand, puts a hold buffer ahead of the APB reset synchronizer's reset
+pins, legalizes only the new and resized cells and routes only the nets that
+changed. It then extracts the layout and repeats on its own extraction until
+setup, slew and load are met, at most six rounds. The rounds are needed
+because a net that the repair adds can be routed round the crowded band
+between bank 3's pins and the scanner: after one round the top read
+-108.0 ps, where a new slew buffer had 406 um of wire to a load 52 um away.
+Five rounds brought it to +30.5 ps with no slew or load violation
+(:doc:`../runs/signoff-4`). The 30 ps of setup cover the later mean clock
+arrival that the partitions' registers give the port budgets in flat timing
+(:doc:`checks`).
+
+The router's IR estimate of the top is sensitive to local hot spots: the
+previous layout read 1.11% on VDD at a worst point, this one 0.44%, with
+nearly the same power (35.4 and 31.6 mW) and the same average drop (0.02%).
 
 Open items
 ~~~~~~~~~~
 
 * The static IR figures are the router's estimates at the slow corner, not
-  sign-off's, which refuses the locked power table in the partitions. The
-  router reads the top at 1.11% on VDD, over its 0.8% share, where the top's
-  whole sign-off run passed its ir check.
+  sign-off's, which refuses the locked power table in the partitions.
+* The RX lookup and update pins share 30 um of the east edge, between bank 3
+  and the scanner, with the bank's own wires. The global router puts 1,484 of
+  the top's 9,332 congestion markers there, and the repair stage needs
+  several rounds because its new nets detour round it. Moving the scanner
+  north would widen the gap at the cost of die height; it has not been
+  tried.
