@@ -145,3 +145,21 @@ standard-cell area of the level.
      -
      - 0
      - 9,696
+   * - :doc:`signoff-4`
+     - tcc_bank
+     - sign-off
+     - +1.3
+     - 0
+     - +8.7
+     -
+     - 0
+     - 4,056
+   * - :doc:`signoff-4`
+     - tcc_scanner
+     - sign-off
+     - +33.7
+     - 0
+     - +6.3
+     -
+     - 0
+     - 4,779

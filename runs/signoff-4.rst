@@ -122,3 +122,38 @@ The bank was run at commit ``084a252`` on the layout of 15:28.
 The uncovered branches are the else of a commit that waits for a free port
 in its write state (``tcc_bank_update.sv``) and the test-mode side of the
 partition's reset select, which no function-mode run reaches.
+
+Scanner
+-------
+
+::
+
+   tcc_scanner  SIGNOFF OPEN: 25 passed; open: power, ir
+
+The scanner was run at commit ``084a252`` on the layout of 15:29, which is
+the same layout as the second round's: its netlist does not use
+``WB_DEPTH``. Its first whole run since the second round passes the mutant
+bar that the second round missed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - tcc_scanner
+   * - coverage
+     - 99.3% of lines (271 of 273), 95.9% of branches (93 of 97)
+   * - mutants
+     - 27 of 30 caught (90%, bar 85%); control draw 17 of 20 (85%, bar 70%)
+   * - slack
+     - setup +33.7 ps (SS), hold +6.3 ps, both modes
+   * - power, ir
+     - refused by the command (``tool:`` rows)
+   * - drc, lvs, routing, equiv, gatesim and the rest
+     - passed
+
+The survivors are mutants 4, 11 and 21 of the main draw and 90, 91 and 106 of
+the control draw, with the reasoning of :doc:`signoff-3`; mutant 99 is now
+caught by the chain-hold case of ``test=slots``. None was proved equivalent.
+The uncovered lines are the restart of a slot on a second start for a flow
+that still holds it (``tcc_scanner_slots.sv``), which the bank is not seen
+to send: no sequence at the top's ports was found that reaches it.

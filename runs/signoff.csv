@@ -29,20 +29,20 @@ tcc_scanner,setup_slack_ns,0.033702
 tcc_scanner,synth_cells,26477
 tcc_scanner,timed_endpoints,23958
 tcc_scanner,wire_length_um,203349
-tcc_top,bench_bench_hit_latency_cycles,6
-tcc_top,bench_bench_hits_per_cycle,1
-tcc_top,bench_bench_scan_words_per_cycle,1
+tcc_top,bench_hit_latency_cycles,6
+tcc_top,bench_hits_per_cycle,1
+tcc_top,bench_scan_words_per_cycle,1
 tcc_top,bench_shared_bank_hits_per_cycle,0.5
-tcc_top,cell_area_um2,9695.64
-tcc_top,core_area_um2,263695
-tcc_top,die_area_um2,264848
+tcc_top,cell_area_um2,9909.14
+tcc_top,core_area_um2,261687
+tcc_top,die_area_um2,262836
 tcc_top,excepted_endpoints,2450
 tcc_top,exceptions,16
-tcc_top,hold_slack_ns,0.006404
+tcc_top,hold_slack_ns,0.00755
 tcc_top,max_delays_ns,11.067
 tcc_top,period_ns,1.067
-tcc_top,power_mw,18.8895
-tcc_top,setup_slack_ns,0.027624
+tcc_top,power_mw,19.0279
+tcc_top,setup_slack_ns,0.03055
 tcc_top,synth_cells,27109
 tcc_top,timed_endpoints,42034
-tcc_top,wire_length_um,3.82376e+06
+tcc_top,wire_length_um,3.82831e+06
