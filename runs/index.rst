@@ -163,3 +163,12 @@ standard-cell area of the level.
      -
      - 0
      - 4,779
+   * - :doc:`signoff-4`
+     - tcc_top
+     - sign-off
+     - +30.6
+     - 0
+     - +7.6
+     -
+     - 0
+     - 9,909

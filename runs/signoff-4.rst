@@ -157,3 +157,65 @@ caught by the chain-hold case of ``test=slots``. None was proved equivalent.
 The uncovered lines are the restart of a slot on a second start for a flow
 that still holds it (``tcc_scanner_slots.sv``), which the bank is not seen
 to send: no sequence at the top's ports was found that reaches it.
+
+Top
+---
+
+::
+
+   tcc_top  SIGNOFF OPEN: 28 passed; open: levels
+
+The top was run at commit ``160906f`` on the layout of 17:03 (five repair
+rounds), with the partitions' views of 15:28 and 15:29. Its levels check
+reads both partitions' runs above, which are OPEN, and is open under its
+``tool:`` row; nothing else is open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - tcc_top
+   * - bench, goals
+     - passed; goals 3 of 3 (hits 1.000 a cycle, scan words 1.000, hit
+       latency 6 of at most 7); 34.0 s of simulation in this run
+   * - coverage
+     - 99.9% of lines (1,461 of 1,463), 99.2% of branches (749 of 755)
+   * - mutants
+     - 30 of 30 caught (one more proved equivalent), control draw 20 of 20
+   * - slack
+     - setup +30.6 ps (func, SS), hold +7.6 ps (FF), both modes
+   * - ir
+     - 0.26% on VDD and 0.24% on VSS (limit 0.8%)
+   * - power
+     - 19.0 mW on the workload at TT
+   * - drc, routing, lvs
+     - passed, no marker
+   * - size
+     - 27,109 cells synthesized, 78,070 placed, 9,909 um2 of cells
+   * - equiv, rtl, gatesim, crossings, clocks, sdc, constrained,
+       exceptions, electrical, corners, parasitics, grid, macros, placement,
+       structure
+     - passed
+
+Project checks
+--------------
+
+On the layouts and sign-off extractions above, ``make checks`` passes every
+project check (26 December, 19:07 to 19:10):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing (top with its five partition copies, sign-off's
+       extractions)
+     - setup +26.7 ps at SS, hold +6.4 ps at FF; skew 77.3 ps and insertion
+       530.3 ps at SS (limits 100 ps and 595 ps)
+   * - IR sum over the levels (router estimates of the routed layouts,
+       the top's before its repair stage)
+     - 1.42% on VDD through the bank (top 0.44% + bank 0.98%), 1.37% on VSS,
+       against 2%; the previous layouts read 2.01%, mostly from a hot spot of
+       the top's estimate
+   * - targets and scan shift of every level, four-state reset
+     - pass; SLVT 0.2% (bank), 0.8% (scanner), 0.0% (top)
