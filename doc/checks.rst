@@ -170,15 +170,11 @@ placement the check skips only the routing layers of wires, and says so.
 Results
 -------
 
-These figures come from the checks on the layouts of 26 December (bank and
-scanner routed at 04:55 and 04:59, top routed at 05:25 and repaired at
-05:42, all at commit ``40dc22c``'s flow, on the RTL of ``ee895de``). Flat
-timing read the netlists and extraction of the sign-off runs of those
-layouts (``FLAT_SOURCE=signoff``). Its rows give both that run and the run
-of 13:04 on 26 December, on the top repaired again at 10:45 with 30 ps of
-setup in hand (flow of commit ``a2ba8b5``) and extracted by the top's whole
-sign-off run of that layout. The top's scan shift and target checks were run
-again on that layout at 13:05 and pass, with the same figures as below.
+These figures come from ``make checks`` at 19:07 on 26 December, on the
+layouts built with ``WB_DEPTH`` = 1 (bank and scanner routed at 15:28 and
+15:29, top routed and repaired in five rounds at 17:03, flow of commit
+``d47d27c``). Flat timing read the netlists and extractions of the whole
+sign-off runs of those layouts (``FLAT_SOURCE=signoff``).
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +185,7 @@ again on that layout at 13:05 and pass, with the same figures as below.
      - Result
    * - Scan shift
      - ``tcc_bank``
-     - 8 chains of 710 or 711 flops, about 200 bits compared on each
+     - 8 chains of 642 or 643 flops, about 200 bits compared on each
      - pass
    * - Scan shift
      - ``tcc_scanner``
@@ -197,8 +193,8 @@ again on that layout at 13:05 and pass, with the same figures as below.
      - pass
    * - Scan shift
      - ``tcc_top``
-     - chains 0 to 7 of 4,476 to 4,482 flops through all five partitions,
-       chain 8 of 300 APB flops, 36,136 scan flops in all
+     - chains 0 to 7 of 4,204 to 4,210 flops through all five partitions,
+       chain 8 of 300 APB flops
      - pass
    * - Reset
      - ``tcc_top``
@@ -206,12 +202,12 @@ again on that layout at 13:05 and pass, with the same figures as below.
      - pass
    * - Utilization
      - ``tcc_bank``, ``tcc_scanner``
-     - 54.4% and 55.6% routed; 48.3% and 50.8% placed, inside the room that
+     - 54.7% and 55.6% routed; 48.3% and 50.8% placed, inside the room that
        the floorplan leaves for growth
      - pass
    * - SLVT share
      - all three
-     - 0.3%, 0.8% and 0.0%
+     - 0.2%, 0.8% and 0.0%
      - pass
    * - Pin sides, routing layers, SRAM pairs, chains, channels
      - all three
@@ -221,40 +217,42 @@ again on that layout at 13:05 and pass, with the same figures as below.
      - pass
    * - Flat setup
      - func at SS
-     - -6.1 ps (2 endpoints), from ``tx_lkp_conn[1]`` into the TX
-       dispatcher's choice register for bank 2; +14.5 ps after the second
-       repair; shift mode +1,477 ps
-     - fail, then pass
+     - +26.7 ps; shift mode +1,378 ps
+     - pass
    * - Flat hold
      - both modes
      - +18.7 ps at SS, +6.4 ps at FF
      - pass
    * - IR drop summed over the levels
      - all three
-     - VDD: top 1.11% + bank 0.90% = 2.01%, top + scanner 1.56%; VSS: 1.74%
-       and 1.30% (router's static estimates of the layouts, slow corner;
-       run at 14:27 on 26 December)
-     - fail
+     - VDD: top 0.44% + bank 0.98% = 1.42%, top + scanner 0.89%; VSS: 1.37%
+       and 1.05% (router's static estimates of the layouts, slow corner)
+     - pass
    * - Flat skew and insertion
      - ``core_clk`` at SS and FF
-     - 48.2 ps and 523.8 ps at SS, 44.5 ps and 341.6 ps at FF
+     - 77.3 ps and 530.3 ps at SS, 63.4 ps and 348.4 ps at FF
      - pass
 
-The first miss was an input port path. The port budgets count from the mean
-clock arrival of the registers, and with the partitions' registers in that
-mean, as in the flat check, it lies 11 to 12 ps later than over the top's own
-registers, which the top's sign-off run sees. The top's run read the path at
-+5.6 ps, flat timing at -6.1 ps. The top's repair stage now keeps 30 ps of
-setup in hand (only two endpoints were within 30 ps), and the top's sign-off
-slack went to +25.6 ps.
+On the layouts of the third round the flat check first read setup 6.1 ps
+short on an input port path, from ``tx_lkp_conn[1]`` into the TX
+dispatcher's choice register for bank 2, where the top's own run read
++5.6 ps. The port budgets count from the mean clock arrival of the
+registers, and with the partitions' registers in that mean, as in the flat
+check, it lies 11 to 12 ps later than over the top's own registers. The
+top's repair stage has kept 30 ps of setup in hand since. The IR sum of the
+third round's layouts read 2.01% on VDD (fail), mostly from a hot spot in
+the router's estimate of that top (1.11%, against 0.44% now at nearly the
+same power).
 
 Limits of the checks
 --------------------
 
 The IR sum reads the router's estimates at every level, because sign-off
-refuses the partitions' power table. At the top the router's estimate (1.11%
-on VDD) is far above sign-off's own ir check of the same layout (0.22%), so
-the sum is likely pessimistic; with sign-off's top figure it would be 1.12%.
+refuses the partitions' power table. The router's estimate of the top moves
+with local hot spots (1.11% and 0.44% on two layouts at nearly the same
+power), and sign-off's own ir check of the top reads 0.26% on this one, so
+the sum is an estimate, not a sign-off figure. The top's estimate is taken
+before its repair stage.
 
 Flat timing applies the top's constraints and, of the partitions' own, only
 the derates of library cells. Exceptions in the partitions' constraints are
