@@ -7,9 +7,13 @@ one Liberty view a corner. The top places four banks and one scanner, routes on
 M1 to M7 and holds the dispatchers, the response crossbar, the context link and
 the APB slave. Every size below is worked out by the floorplan scripts from the
 synthesized netlist and the macro abstracts, so a new netlist gives a new
-outline without an edit. The figures come from the layout runs of 26
-December at commit ``d657857`` (bank 21,206 cells, scanner 26,477 cells, top
-27,109 cells synthesized).
+outline without an edit. The worked figures below come from the layout runs
+of 26 December at commit ``d657857`` (bank 21,206 cells, scanner 26,477 cells,
+top 27,109 cells synthesized, ``WB_DEPTH`` = 2). The layouts of the fourth
+round, at ``WB_DEPTH`` = 1 with 20,574 bank cells, came out at 159.084 x
+138.240 um (bank, core 137.160 um high with a 30.600 um north strip),
+95.040 x 95.040 um (scanner) and 677.430 x 387.990 um (top), by the same
+rules.
 
 Utilization is standard-cell area over core area less macro area. The floorplan
 sizes each partition so that the routed design ends at 56%. The port buffers,
