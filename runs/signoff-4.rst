@@ -219,3 +219,6 @@ project check (26 December, 19:07 to 19:10):
        the top's estimate
    * - targets and scan shift of every level, four-state reset
      - pass; SLVT 0.2% (bank), 0.8% (scanner), 0.0% (top)
+
+The picture of the top in ``runs/tcc_top.png`` is the router's image of this
+layout (17:04), written by ``flow/picture.tcl``.
