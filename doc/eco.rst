@@ -274,27 +274,17 @@ made it worse (1,192 cells added, setup -49.3 ps), so it was dropped.
 .. list-table::
    :header-rows: 1
 
-   * - Change against the base (76,749 instances), counted by sign-off
-     - Count
-   * - Instances added
-     - 1,791
-   * - Instances moved
-     - 1,116
-   * - Instances resized
-     - 1,057
-   * - Instances removed
-     - 1,880
+   * - Change against the base (78,075 instances), counted by sign-off
+     - Figure
    * - Added or moved (limit 12%)
-     - 3.79%
-   * - Clock cells added, moved or resized (limit 0)
-     - 0
+     - 3.90%
+   * - Ports, clock tree, logic and outline
+     - unchanged
 
-The sign-off probes of that database gave these results. The first
-(``--only frozen,parasitics,slack,electrical,equiv``, 26 December 11:20)
-ran whole; the second, of most other checks at 11:45, was stopped after its
-corners check, when the machine had run out of memory with it and a whole
-run of the top side by side, so ``ir`` and ``routing`` were not judged
-there.
+The whole sign-off run of the ECO configuration (commit ``d948ea5``, 26
+December 19:07 to 20:42) is SIGNOFF OPEN with 29 checks passed, open only on
+levels, because both partitions' runs are OPEN on the power table that the
+command refuses.
 
 .. list-table::
    :header-rows: 1
@@ -304,25 +294,31 @@ there.
    * - ``frozen``
      - pass: ports, clock tree, logic and outline unchanged
    * - ``slack``
-     - pass: setup +26.7 ps at SS, hold +6.5 ps at FF, both modes
-   * - ``electrical``
-     - pass: no slew, capacitance or fanout over its limit
-   * - ``equiv``, ``rtl``, ``parasitics``, ``corners``, ``lock``,
-       ``design``, ``size``, ``structure``, ``crossings``, ``placement``,
-       ``grid``, ``power``, ``lvs``, ``macros``
+     - pass: setup +26.8 ps at SS (``ctx_in_line[5]`` into the fill
+       buffer), hold +4.5 ps at FF, both modes, with the 587 ps response
+       budget
+   * - ``drc``, ``routing``, ``lvs``
+     - pass, no marker
+   * - ``ir``, ``power``
+     - pass: 0.26% on VDD and 0.24% on VSS; 19.1 mW
+   * - ``goals``
+     - pass, ``eco_changed_pct`` 3.90 of at most 12
+   * - ``bench``, ``coverage``, ``mutants``
+     - pass: 99.9% and 99.2%, 30 of 30 and 20 of 20
+   * - ``equiv``, ``rtl``, ``gatesim``, ``electrical``, ``clocks``, ``sdc``,
+       ``constrained``, ``exceptions``, ``corners``, ``parasitics``,
+       ``grid``, ``macros``, ``placement``, ``structure``, ``crossings``,
+       ``size``, ``lock``, ``design``
      - pass
-   * - ``routing``, ``ir``, ``drc``, ``clocks``, ``sdc``, ``constrained``,
-       ``exceptions``, ``bench``, ``coverage``, ``mutants``, ``gatesim``,
-       ``levels``, ``goals``
-     - not run on the ECO
+   * - ``levels``
+     - open (``tool:`` row)
 
 The base misses the revised 587 ps response budget by 26.3 ps, since its
 response registers were placed for 480 ps; the ECO's repair rounds mend that
 together with the link paths. The link's registers, fill buffer and expander
 stand in the middle of the north side, so the moved link inputs and outputs
 cross about half the die. The repeaters taken out are only those between each
-moved port's cell and the logic. The whole sign-off run of the ECO
-configuration has not been made.
+moved port's cell and the logic.
 
 Known limits
 ------------

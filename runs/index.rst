@@ -172,3 +172,12 @@ standard-cell area of the level.
      -
      - 0
      - 9,909
+   * - :doc:`signoff-4`
+     - tcc_top_eco
+     - sign-off
+     - +26.8
+     - 0
+     - +4.5
+     -
+     - 0
+     - 9,988

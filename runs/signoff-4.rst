@@ -222,3 +222,19 @@ project check (26 December, 19:07 to 19:10):
 
 The picture of the top in ``runs/tcc_top.png`` is the router's image of this
 layout (17:04), written by ``flow/picture.tcl``.
+
+I/O ECO
+-------
+
+::
+
+   tcc_top_eco  SIGNOFF OPEN: 29 passed; open: levels
+
+The ECO was rebuilt on the new top by ``make handoff`` (17:12) and run whole
+at commit ``d948ea5``. Its repair stage took four rounds (-36.6, +8.3, +15.3
+and +29.0 ps by the router). Sign-off counts 3.90% of the base's 78,075
+instances added or moved, ports, clock tree, logic and outline unchanged, and
+reads setup +26.8 ps (``ctx_in_line[5]`` into the fill buffer) and hold
++4.5 ps with the 587 ps response budget, ir 0.26%, power 19.1 mW, drc,
+routing and lvs clean, mutants 30 of 30 and 20 of 20. Levels is open for the
+same reason as at the top.
