@@ -189,13 +189,11 @@ copy to ``build/tcc_top_eco/constraints/`` for sign-off and patches the
 layout's copy alike. The patch must apply exactly. The shift-mode constraints
 are unchanged.
 
-Note that the locked limits already give the response ports a budget of
-480 ps, and sign-off binds the first matching entry, so the 587 ps entry in
-``signoff/tcc_top_eco.toml`` does not bind its ``sdc`` check. That was seen in
-an early run of the ECO's configuration on the base constraints, which passed.
-To cover that gap, ``make`` fails unless each patched copy sets 587 ps on
-``rx_rsp_*`` and ``tx_rsp_*``. Timing at 587 ps is judged by sign-off's slack
-check, which reads the patched file.
+The ECO's own limits give the response ports the revised 587 ps budget, and
+``signoff/tcc_top_eco.toml`` includes them in place of the top's, so sign-off's
+``sdc`` and slack checks hold the ECO to 587 ps. ``make`` also stops if a
+patched copy does not set 587 ps on ``rx_rsp_*`` and ``tx_rsp_*``, so a patch
+that lands on the wrong line is caught before the layout runs.
 
 Sign-off configuration
 ----------------------
@@ -331,5 +329,4 @@ Known limits
 * The repair converges slowly and unevenly (slack moved by up to 60 ps
   between rounds), because every round reroutes long nets across the crowded
   band. Eight rounds take about 12 minutes on four threads.
-* Sign-off's ``sdc`` check does not hold the revised 587 ps response budget,
-  as explained under Constraints. ``make`` checks it instead.
+

@@ -15,8 +15,8 @@ ECO_PATCH := patch -s -F 0 -r - -o -
 # folders, so that the base's finishing stage and GDS merge run on it unchanged.
 ECO_ENV = LEVEL=tcc_top BUILD=$(ECO) PNR_THREADS=$(ECO_THREADS) PNR_SDC=$(ECO_PNR)/flow.sdc
 
-# The sign-off configuration's budget for the responses is shadowed by the
-# locked base entry, so each patched copy is checked here for the revised one.
+# Each patched copy must carry the revised response budget of the ECO's limits,
+# so a patch that misses its line stops the build here.
 ECO_RESPONSE_OUTPUT_PS := 587
 ECO_RESPONSE_LINE := ^set_output_delay {\*}\$$core -max $(ECO_RESPONSE_OUTPUT_PS) \[get_ports {rx_rsp_\* tx_rsp_\*}\]$$
 eco_sdc_check = grep -q '$(ECO_RESPONSE_LINE)' $(1) || (echo "eco: $(1) has no $(ECO_RESPONSE_OUTPUT_PS) ps response budget"; exit 1)

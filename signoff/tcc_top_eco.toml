@@ -1,5 +1,5 @@
 # Context cache top, I/O ECO
-include = "signoff/tcc_top.limits.toml"
+include = "signoff/tcc_top_eco.limits.toml"
 design = "design.json"
 
 [vars]
@@ -27,12 +27,6 @@ sdc = ["$func_sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/tcc_top.shift.sdc"]
-
-# responses, revised chip floorplan
-[[timing.port]]
-name = ["rx_rsp_*", "tx_rsp_*"]
-modes = ["func"]
-output_ns = [0.0, 0.587]
 
 # share of the top's instances that the ECO may add or move
 [[goal]]
