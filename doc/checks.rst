@@ -125,11 +125,12 @@ placement the check skips only the routing layers of wires, and says so.
      - ``tests/checks/flat_timing/``, whose second bank is clocked through
        twenty buffers (skew 458 ps at SS)
    * - IR drop summed
-     - ``build/LEVEL/pnr/reports/ir_drop.rpt`` of every level, the router's
-       static estimate at the slow corner
+     - ``build/signoff/LEVEL/report.json`` of every level, the drop on each
+       supply net from sign-off's own ir check (set ``IR_SUM_TOP=tcc_top_eco``
+       for the ECO's top); the router's estimates are not read
      - the top's drop plus each partition's, at most 2% on VDD and on VSS
-     - ``tests/checks/ir_sum/``, a top at 1.5% over a partition at 0.8% on
-       VDD (2.3%)
+     - ``tests/checks/ir_sum/``, reports of a top at 1.5% over a partition at
+       0.8% on VDD (2.3%)
    * - SLVT share
      - the level's database
      - at most 25% of cells
@@ -247,12 +248,10 @@ same power).
 Limits of the checks
 --------------------
 
-The IR sum reads the router's estimates at every level, because sign-off
-refuses the partitions' power table. The router's estimate of the top moves
-with local hot spots (1.11% and 0.44% on two layouts at nearly the same
-power), and sign-off's own ir check of the top reads 0.26% on this one, so
-the sum is an estimate, not a sign-off figure. The top's estimate is taken
-before its repair stage.
+The IR sum reads sign-off's static drop of each level, each taken with the
+level's own supply pins held ideal. It adds the worst drops, wherever they
+are, so it overstates the drop at a partition cell far from the top's worst
+spot.
 
 Flat timing applies the top's constraints and, of the partitions' own, only
 the derates of library cells. Exceptions in the partitions' constraints are

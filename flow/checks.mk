@@ -99,11 +99,12 @@ check-flat-timing:
 	  --partition-sdcs $(foreach part,$(CHECK_PARTITIONS),constraints/$(part).func.sdc constraints/$(part).shift.sdc) \
 	  --router '$(CHECK_PNR)' --out $(CHECKS_OUT)/flat_timing
 
-# IR drop summed over the levels, from each layout's static IR report
+# IR drop summed over the levels, from each level's sign-off run
+IR_SUM_TOP ?= tcc_top
 check-ir-sum:
 	@mkdir -p $(CHECKS_OUT)/ir_sum
-	$(CHECK_PYTHON) flow/checks/ir_sum.py --top tcc_top=$(BUILD)/tcc_top/pnr/reports/ir_drop.rpt \
-	  --partitions $(foreach part,$(CHECK_PARTITIONS),$(part)=$(BUILD)/$(part)/pnr/reports/ir_drop.rpt) \
+	$(CHECK_PYTHON) flow/checks/ir_sum.py --top tcc_top=$(BUILD)/signoff/$(IR_SUM_TOP)/report.json \
+	  --partitions $(foreach part,$(CHECK_PARTITIONS),$(part)=$(BUILD)/signoff/$(part)/report.json) \
 	  --out $(CHECKS_OUT)/ir_sum/ir_sum.rpt
 
 # Run every check on the final results, and list those that failed.

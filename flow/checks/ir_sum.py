@@ -2,6 +2,7 @@
 """IR drop summed over the levels"""
 
 import argparse
+import json
 import re
 import sys
 from pathlib import Path
@@ -12,23 +13,26 @@ def fail(text):
     sys.exit(1)
 
 
-# read the worst drop of each supply net from a level's static IR report
+# read the worst drop of each supply net from a level's sign-off report
 def read_drops(path):
     if not path.is_file():
-        fail(f"no IR report {path}")
+        fail(f"no sign-off report {path}")
+    try:
+        report = json.loads(path.read_text())
+        check = report["checks"]["ir"]
+    except (ValueError, KeyError, TypeError):
+        fail(f"{path}: no ir check in the report")
+    if check.get("status") not in ("pass", "fail", "open"):
+        fail(f"{path}: the ir check did not run ({check.get('status')})")
     drops = {}
-    net = None
-    for line in path.read_text().splitlines():
-        found = re.match(r"Net\s*:\s*(\S+)", line)
-        if found:
-            net = found.group(1)
+    for item in check.get("items", []):
+        found = re.fullmatch(r"drop/(\w+)", item.get("name", ""))
+        if not found:
             continue
-        found = re.match(r"Percentage drop\s*:\s*([0-9.]+)\s*%", line)
-        if found:
-            if net is None:
-                fail(f"{path}: a percentage before any net")
-            drops[net] = float(found.group(1))
-            net = None
+        value = re.match(r"([0-9.]+) %", item.get("text", ""))
+        if not value:
+            fail(f"{path}: unreadable drop on {found.group(1)}: {item.get('text')!r}")
+        drops[found.group(1)] = float(value.group(1))
     if not drops:
         fail(f"{path}: no IR figure found")
     return drops
@@ -46,12 +50,12 @@ def main():
     # read every level
     top_name, top_path = args.top.split("=", 1)
     top = read_drops(Path(top_path))
-    print(f"ir_sum: {top_name}: " + ", ".join(f"{net} {top.get(net, float('nan')):.2f}%" for net in args.nets))
+    print(f"ir_sum: {top_name}: " + ", ".join(f"{net} {top.get(net, float('nan')):.3f}%" for net in args.nets))
     partitions = {}
     for item in args.partitions:
         name, path = item.split("=", 1)
         partitions[name] = read_drops(Path(path))
-        print(f"ir_sum: {name}: " + ", ".join(f"{net} {partitions[name].get(net, float('nan')):.2f}%" for net in args.nets))
+        print(f"ir_sum: {name}: " + ", ".join(f"{net} {partitions[name].get(net, float('nan')):.3f}%" for net in args.nets))
 
     # A partition's cells see the top's drop at its pins plus their own.
     lines = []
@@ -64,14 +68,16 @@ def main():
                 fail(f"{name} reports no drop on {net}")
             total = top[net] + drops[net]
             verdict = "PASS" if total <= args.limit else "FAIL"
-            lines.append(f"{net} {top_name} {top[net]:.2f}% + {name} {drops[net]:.2f}% = {total:.2f}% {verdict}")
+            lines.append(f"{net} {top_name} {top[net]:.3f}% + {name} {drops[net]:.3f}% = {total:.3f}% {verdict}")
             if verdict == "FAIL":
                 failed.append(f"{net} through {name} {total:.2f}% above {args.limit}%")
 
     # write the report
     out = Path(args.out)
     out.parent.mkdir(parents=True, exist_ok=True)
-    out.write_text("IR drop summed over the levels (router's static estimates, slow corner)\n\n" + "\n".join(lines) + "\n")
+    sources = ", ".join([top_path] + [item.split("=", 1)[1] for item in args.partitions])
+    out.write_text(f"IR drop summed over the levels, from sign-off's ir check ({sources})\n\n"
+                   + "\n".join(lines) + "\n")
     for line in lines:
         print(f"ir_sum: {line}")
     if failed:

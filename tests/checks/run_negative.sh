@@ -83,7 +83,7 @@ expect targets_unchained "FAIL: scan flop edge_flop is on no chain" run_targets 
 
 # IR summed over the levels: a top at 1.5% over a partition at 0.8% on VDD
 expect ir_sum "FAIL: VDD through partition 2.30% above 2.0%" "$python" "$root/flow/checks/ir_sum.py" \
-  --top top="$here/ir_sum/top.rpt" --partitions partition="$here/ir_sum/partition.rpt" --out "$out/ir_sum.rpt"
+  --top top="$here/ir_sum/top.json" --partitions partition="$here/ir_sum/partition.json" --out "$out/ir_sum.rpt"
 
 # testbench at each write-back buffer depth: a buffer of no entries
 expect bench_depths "bench_depths: WB_DEPTH 0 test=misses: FAIL" \
