@@ -112,6 +112,10 @@ Running the ECO
    * - ``make eco-equiv``
      - the equivalence job of the ECO's netlist against the RTL, in
        ``build/tcc_top_eco/tcc_top/equiv/``
+   * - ``make eco-checks``
+     - the project's checks of the revised top after its sign-off run: pin
+       sides with the link in the east third, flat timing with the revised
+       response budget, and the IR sum, in ``build/tcc_top_eco/checks/``
 
 The ECO's results stand in ``build/tcc_top_eco/``. Its ``tcc_top/pnr/`` folder
 has the same files as the base's (``6_final.odb``, ``7_repair.odb``, ``final.def``,
@@ -124,8 +128,7 @@ is
 
    signoff run signoff/tcc_top_eco.toml
 
-The project's own layout checks take the revised pin sides with
-``make check-targets-tcc_top BUILD=build/tcc_top_eco LINK_THIRD=east``.
+``make checks`` runs ``make eco-checks`` with the base's checks.
 
 How the script works
 --------------------

@@ -91,6 +91,19 @@ eco-equiv: $(ECO_PNR)/final.v | $(ECO)/tcc_top/synth
 	$(MAKE) --no-print-directory -f tools/tools.mk -f flow/synth.mk equiv-tcc_top \
 	  BUILD=$(ECO) EQUIV_NETLIST_tcc_top=$(ECO_PNR)/final.v
 
+# project checks on the ECO: pin sides with the link in the east third, flat
+# timing with the revised budgets, and the IR sum over the ECO's top
+ECO_CHECKS_OUT := $(ECO)/checks
+eco-checks: $(ECO)/constraints/tcc_top.func.sdc
+	@failed=""; \
+	$(MAKE) --no-print-directory check-targets-tcc_top BUILD=$(ECO) LINK_THIRD=east CHECKS_OUT=$(ECO_CHECKS_OUT) || failed="$$failed targets"; \
+	$(MAKE) --no-print-directory check-flat-timing FLAT_TOP=tcc_top_eco FLAT_FUNC_SDC=$(ECO)/constraints/tcc_top.func.sdc \
+	  CHECKS_OUT=$(ECO_CHECKS_OUT) || failed="$$failed flat-timing"; \
+	$(MAKE) --no-print-directory check-ir-sum IR_SUM_TOP=tcc_top_eco CHECKS_OUT=$(ECO_CHECKS_OUT) || failed="$$failed ir-sum"; \
+	if [ -n "$$failed" ]; then echo "eco-checks: FAIL:$$failed"; exit 1; fi; echo "eco-checks: PASS"
+
+CHECK_ALL += eco-checks
+
 eco-pins: $(ECO)/pins/pin_placement.tcl
 eco: $(ECO_PNR)/final.gds $(ECO)/constraints/tcc_top.func.sdc
-.PHONY: eco eco-pins eco-equiv
+.PHONY: eco eco-pins eco-equiv eco-checks

@@ -53,8 +53,13 @@ LINK_THIRD ?= west
 
 # Flat timing reads the netlist and per-corner parasitics that sign-off writes;
 # FLAT_SOURCE=layout takes the layout's own netlist and extraction instead.
+# FLAT_TOP names the sign-off run of the top, whose layout and extraction stand
+# for the top level, and FLAT_FUNC_SDC its function-mode constraints.
 FLAT_SOURCE ?= signoff
-flat_level_signoff = $(1)=$(BUILD)/signoff/$(1)/layout/final.v,$(BUILD)/signoff/$(1)/parasitics/{corner}.spef
+FLAT_TOP ?= tcc_top
+FLAT_FUNC_SDC ?= constraints/tcc_top.func.sdc
+flat_run = $(if $(filter tcc_top,$(1)),$(FLAT_TOP),$(1))
+flat_level_signoff = $(1)=$(BUILD)/signoff/$(call flat_run,$(1))/layout/final.v,$(BUILD)/signoff/$(call flat_run,$(1))/parasitics/{corner}.spef
 flat_level_layout = $(1)=$(BUILD)/$(1)/pnr/final.v,$(BUILD)/$(1)/pnr/final.spef
 
 # $(call check_targets_run,LEVEL,DATABASE,STAGE,REPORT)
@@ -94,7 +99,7 @@ check-flat-timing:
 	@mkdir -p $(CHECKS_OUT)/flat_timing
 	$(CHECK_PYTHON) flow/checks/flat_timing.py \
 	  --levels $(foreach level,tcc_top $(CHECK_PARTITIONS),$(call flat_level_$(FLAT_SOURCE),$(level))) \
-	  --mode func=constraints/tcc_top.func.sdc shift=constraints/tcc_top.shift.sdc \
+	  --mode func=$(FLAT_FUNC_SDC) shift=constraints/tcc_top.shift.sdc \
 	  --slow-libs $(call check_libs,SS) --fast-libs $(call check_libs,FF) \
 	  --partition-sdcs $(foreach part,$(CHECK_PARTITIONS),constraints/$(part).func.sdc constraints/$(part).shift.sdc) \
 	  --router '$(CHECK_PNR)' --out $(CHECKS_OUT)/flat_timing
