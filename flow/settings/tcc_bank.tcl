@@ -44,6 +44,15 @@ set macro_grid_halo 0.5
 set macro_grid_connects {
   {-layers {M4 M5}}
 }
+# A tag SRAM draws as much as a key SRAM from a sixth of the area, and one M5
+# strap of each net crossed it, so its drop was the bank's worst (9.2 mV).
+set macro_grid_straps {
+  fakeram_32x46 {M5 {width 0.12 spacing 0.072 pitch 1.08 offset 0.5}}
+}
+set macro_grid_strap_connects {
+  {-layers {M4 M5}}
+  {-layers {M5 M6}}
+}
 
 # placement
 set max_route_layer M6
