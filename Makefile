@@ -17,6 +17,7 @@ include flow/synth.mk
 include flow/pnr.mk
 -include flow/checks.mk
 -include eco/eco.mk
+include flow/handoff.mk
 
 # run the testbench and the quick checks of every level
 test:
@@ -81,7 +82,13 @@ $(BUILD)/tcc_top/pnr/7_repair.odb: $(BUILD)/tcc_top/pnr/6_final.odb flow/stages/
 
 top-repair: $(BUILD)/tcc_top/pnr/7_repair.odb
 
-handoff: pnr views-tcc_bank views-tcc_scanner top-repair eco
+# the top's hand-off views are written from the repaired layout
+$(BUILD)/tcc_top/views/tcc_top.lef $(foreach corner,$(PNR_CORNERS),$(BUILD)/tcc_top/views/tcc_top_$(corner).lib): \
+  $(BUILD)/tcc_top/pnr/7_repair.odb
+
+# Build both revisions, check the committed pin orders against the build, then
+# copy each revision's files into its own folder under $(BUILD)/handoff.
+handoff: pnr views-tcc_bank views-tcc_scanner top-repair eco check-pins handoff-base handoff-eco
 
 # Rebuild every level and the ECO, then run sign-off at every level and the
 # project checks. Every run is made even when an earlier one fails, and the

@@ -31,6 +31,9 @@ Running the checks
    * - ``make check-placed-LEVEL``
      - the same targets on the database after global placement, as CI runs
        them
+   * - ``make check-pins``
+     - the committed pin orders in ``doc/pins/`` against the build's, which
+       ``make handoff`` runs before it copies anything
    * - ``make checks``
      - every check on the final results, then a list of those that failed
    * - ``make check-negative``

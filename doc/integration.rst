@@ -7,42 +7,77 @@ how the levels fit together, and what changes between the two revisions.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout. The views are not
-committed, because they are rebuilt from the committed sources.
+``make handoff`` builds both revisions and copies the files that chip
+integration takes into a folder for each: ``build/handoff/base/`` for the base
+revision and ``build/handoff/eco/`` for the revised chip floorplan (I/O ECO).
+The files are copies, so you can take a folder away from the build. Each
+folder also holds ``manifest.tsv``, which lists every file with its size,
+SHA-256 digest, source in the build and purpose.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Base revision
-     - Revised chip floorplan (I/O ECO)
-   * - GDS
-     - ``build/tcc_top/pnr/final.gds``
-     - ``build/tcc_top_eco/final.gds``
-   * - DEF (routed database)
-     - ``build/tcc_top/pnr/final.def``
-     - ``build/tcc_top_eco/final.def``
-   * - Netlist
-     - ``build/tcc_top/pnr/final.v``
-     - ``build/tcc_top_eco/final.v``
-   * - Parasitics
-     - ``build/tcc_top/pnr/final.spef``
-     - ``build/tcc_top_eco/final.spef``
-   * - Constraints
-     - ``constraints/tcc_top.func.sdc``, ``constraints/tcc_top.shift.sdc``
-     - the same, with the response output delay of the revised floorplan
-   * - Pin order
-     - ``build/tcc_top/pnr/pin_order.csv``
-     - ``build/tcc_top_eco/pin_order.csv``
+   * - File
+     - Content
+   * - ``tcc_top.odb``
+     - routed database of the top, which only the layout flow's router reads
+       (other tools take the DEF)
+   * - ``tcc_top.def``
+     - routed layout of the top, with the partitions placed as blocks
+   * - ``tcc_top.gds``
+     - layout of the top merged with the partitions' and the cells' layouts,
+       with the SRAMs left as empty black boxes
+   * - ``tcc_top.v``, ``tcc_bank.v``, ``tcc_scanner.v``
+     - routed netlist of each level
+   * - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``, ``LEVEL_typical.spef``
+     - parasitics of each level at each corner
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - constraints of each level in each mode, as signed off
+   * - ``LEVEL.lef``
+     - abstract of each level
+   * - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``, ``LEVEL_typical.lib``
+     - timing model of each level at each corner
+   * - ``LEVEL.pins.csv``
+     - pin order of each level
+   * - ``manifest.tsv``
+     - the list of the folder's files
 
-Each partition hands the top a LEF abstract and one Liberty view for each
-corner (``build/tcc_bank/views/`` and ``build/tcc_scanner/views/``), written
-one corner to a session from constraints without the ports' driving cells.
-The bank's views serve all four placements. The partitions' GDS files are
-merged into the top's GDS, and their own GDS, DEF, netlist and parasitics are
-under ``build/tcc_bank/pnr/`` and ``build/tcc_scanner/pnr/``. The pin orders
-are written by the floorplan scripts in ``flow/floorplan/``, one CSV per
-level, with each edge's pins from its start to its end.
+``LEVEL`` is ``tcc_top``, ``tcc_bank`` or ``tcc_scanner``. The bank's views
+serve all four placements. In the ECO folder the top's files come from the
+ECO's layout under ``build/tcc_top_eco/``, and its function-mode constraints
+are the patched copy with the 587 ps response budget. The partitions' files
+are the same in both folders, because the ECO does not change the partitions.
+
+The abstracts and timing models of every level are written in the same way.
+Each corner's model is written in a router session of its own, from the
+function-mode constraints without the ports' driving cells. Note that the
+router leaves out of the top's models the exceptions that name an end point
+(``-to`` or ``-through``), which at the top are the bounds and hold exceptions
+of the clock crossings, so the top's models can be tighter than its
+constraints.
+
+The kit's extraction rules hold one process corner. The three SPEF files of a
+level therefore hold the same extraction, the layout's final one, and the
+corners differ only in their Liberty. ``make handoff`` fails if the rules ever
+hold more than one corner.
+
+The constraints source the sign-off command's ``sdc.tcl``, which takes each
+port budget from the mean clock arrival of the registers on the layout. You
+need that file to read the constraints in another tool.
+
+Pin orders
+~~~~~~~~~~
+
+The floorplan scripts write each level's pin order, and the ECO writes the
+revised top's. After a row that gives the width of the die, each row names a
+group of pins, the edge that holds them and the span of that edge that they
+may use, in microns. The pin placer sets each pin's place within its span,
+and the abstract and the DEF give the exact places. Copies of all four are committed as generated files in
+``doc/pins/`` (``tcc_bank.csv``, ``tcc_scanner.csv``, ``tcc_top.csv`` and
+``tcc_top_eco.csv``), each under a comment line that names ``make pins``.
+``make handoff`` runs ``make check-pins`` before it copies anything, and stops
+if a committed copy differs from the build. After a floorplan or pin change,
+run ``make pins`` and commit the new copies with the change.
 
 Levels and boundaries
 ---------------------

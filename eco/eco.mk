@@ -76,7 +76,7 @@ $(ECO_PNR)/7_repair.odb: $(ECO_PNR)/6_final.odb flow/stages/7_repair.tcl flow/st
 	  $(call pnr_run,flow/stages/7_repair.tcl,$(ECO_PNR)/7_repair.log)
 	@grep -h "^7_repair\|^repair:\|^route:" $(ECO_PNR)/7_repair.log
 
-$(ECO_PNR)/final.def $(ECO_PNR)/final.v $(ECO_PNR)/final.spef: $(ECO_PNR)/7_repair.odb
+$(ECO_PNR)/final.odb $(ECO_PNR)/final.def $(ECO_PNR)/final.v $(ECO_PNR)/final.spef: $(ECO_PNR)/7_repair.odb
 	@test -f $@
 
 # merge the cell and partition layouts, as the base does
@@ -85,6 +85,25 @@ $(ECO_PNR)/final.gds: $(ECO_PNR)/final.def flow/stages/merge_gds.py
 	klayout -zz -rd level=tcc_top -rd build=$(ECO) -r flow/stages/merge_gds.py \
 	  > $(ECO_PNR)/merge_gds.log 2>&1 || (tail -20 $(ECO_PNR)/merge_gds.log; exit 1)
 	@tail -2 $(ECO_PNR)/merge_gds.log
+
+# Hand-off views of the revised top, as the base writes its own: each corner in
+# a session of its own, from constraints without the ports' driving cells.
+ECO_VIEWS := $(ECO)/tcc_top/views
+ECO_VIEW_ENV = LEVEL=tcc_top BUILD=$(ECO) PNR_THREADS=$(ECO_THREADS) PNR_SDC=$(ECO_VIEWS)/tcc_top.sdc
+
+$(ECO_VIEWS)/tcc_top.sdc: $(ECO)/constraints/tcc_top.func.sdc
+	@mkdir -p $(@D)
+	sed -e '/set_driving_cell/d' $< > $@
+
+$(ECO_VIEWS)/tcc_top.lef: $(ECO_PNR)/final.def flow/stages/views.tcl $(ECO_VIEWS)/tcc_top.sdc
+	@echo "eco: tcc_top abstract"
+	@$(ECO_VIEW_ENV) VIEW=lef PNR_CORNER=slow $(call pnr_run,flow/stages/views.tcl,$(ECO_VIEWS)/lef.log)
+
+$(ECO_VIEWS)/tcc_top_%.lib: $(ECO_PNR)/final.def flow/stages/views.tcl $(ECO_VIEWS)/tcc_top.sdc
+	@echo "eco: tcc_top $* timing view"
+	@$(ECO_VIEW_ENV) VIEW=$* PNR_CORNER=$* $(call pnr_run,flow/stages/views.tcl,$(ECO_VIEWS)/$*.log)
+
+eco-views: $(ECO_VIEWS)/tcc_top.lef $(foreach corner,$(PNR_CORNERS),$(ECO_VIEWS)/tcc_top_$(corner).lib)
 
 # prove the ECO's netlist equal to the frozen RTL with the equivalence job, in the ECO's tree
 eco-equiv: $(ECO_PNR)/final.v | $(ECO)/tcc_top/synth
@@ -106,4 +125,4 @@ CHECK_ALL += eco-checks
 
 eco-pins: $(ECO)/pins/pin_placement.tcl
 eco: $(ECO_PNR)/final.gds $(ECO)/constraints/tcc_top.func.sdc
-.PHONY: eco eco-pins eco-equiv eco-checks
+.PHONY: eco eco-pins eco-equiv eco-checks eco-views

@@ -110,7 +110,7 @@ $(BUILD)/$(1)/pnr/$(2).odb: flow/stages/$(2).tcl flow/stages/setup.tcl flow/sett
 	$$(call pnr_stage,$(1),$(2))
 endef
 
-# hand-off views of a partition, each corner in a session of its own
+# hand-off views of a level, each corner in a session of its own
 define pnr_views
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/pnr/final.def flow/stages/views.tcl $(BUILD)/$(1)/views/$(1).sdc
 	@echo "pnr: $(1) abstract"
@@ -128,8 +128,8 @@ endef
 
 $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))
 $(foreach level,$(PNR_LEVELS),$(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage_rule,$(level),$(stage)))))
-$(foreach level,$(PNR_PARTITIONS),$(eval $(call pnr_views,$(level))))
-$(foreach level,$(PNR_PARTITIONS),$(foreach corner,$(PNR_CORNERS),$(eval $(call pnr_view_corner,$(level),$(corner)))))
+$(foreach level,$(PNR_LEVELS),$(eval $(call pnr_views,$(level))))
+$(foreach level,$(PNR_LEVELS),$(foreach corner,$(PNR_CORNERS),$(eval $(call pnr_view_corner,$(level),$(corner)))))
 
 pnr: $(foreach level,$(PNR_LEVELS),pnr-$(level))
 handoff: pnr $(foreach level,$(PNR_PARTITIONS),views-$(level))

@@ -90,6 +90,18 @@ expect bench_depths "bench_depths: WB_DEPTH 0 test=misses: FAIL" \
   "$python" "$root/tb/bench_depths.py" --models "$root"/models/*.sv \
   --cells "$KIT_CELL_MODELS" --sim "$CHECK_SIM_RTL" --depths 0 --runs test=misses --out "$out/bench_depths"
 
+# hand-off: a committed pin order with two pins swapped, and extraction rules of two process corners
+handoff="$here/handoff"
+mkdir -p "$out/handoff"
+"$python" "$root/flow/handoff.py" pins --write "$out/handoff/committed.csv=$handoff/pin_order.csv" > /dev/null
+sed -i 's/rsp_data\[1\] rsp_data\[2\]/rsp_data[2] rsp_data[1]/' "$out/handoff/committed.csv"
+expect handoff_pins "differs from $handoff/pin_order.csv at line 3" \
+  "$python" "$root/flow/handoff.py" pins --check "$out/handoff/committed.csv=$handoff/pin_order.csv"
+expect handoff_rc_corners "hold 2 process corners" \
+  "$python" "$root/flow/handoff.py" assemble --revision base --out "$out/handoff/folder" --top tcc_top --corners slow \
+  --rc-rules "$handoff/two_corners.rules" --levels "tcc_top=$handoff:$handoff:$handoff/pin_order.csv" \
+  --sdc "tcc_top.func=$handoff/pin_order.csv"
+
 echo "negative: $passed passed, $failed failed"
 if [ $failed -ne 0 ]; then
   echo "negative: FAIL"
