@@ -34,6 +34,12 @@ Running the checks
    * - ``make check-pins``
      - the committed pin orders in ``doc/pins/`` against the build's, which
        ``make handoff`` runs before it copies anything
+   * - ``make cell-classes``
+     - the placed cells of every level by class, with the whole design and
+       the top of the I/O ECO
+   * - ``make cell-classes-spec``
+     - the same, with the table written into the specification's
+       "Levels" section
    * - ``make checks``
      - every check on the final results, then a list of those that failed
    * - ``make check-negative``
@@ -99,6 +105,24 @@ physical cell has its centre in it. A non-scan flop is accepted only in a synchr
 (a register named ``meta`` and the flop that it drives). After global
 placement the check skips only the routing layers of wires, and says so.
 
+The cell class check reads the final database of every level, and of the
+I/O ECO's top, with the kit's SS Liberty, and puts every instance into one
+class. Blocks are SRAMs when their Liberty cell is a memory, or partitions.
+Fill and taps are told by their LEF class and by the names that the finishing
+and floorplan stages give them. Cells that a layout stage inserted carry the
+source type ``TIMING`` and the name of their stage: ``input`` and ``output``
+for the port buffers, ``clkbuf_`` for the clock tree, ``hold`` and
+``removal_delay`` for hold and removal delay buffers, ``rebuffer``,
+``load_slew`` and ``wire`` for repeaters and ``remap`` for logic that setup
+repair rebuilt. Port, hold and removal delay cells must be buffers in the
+Liberty, tree cells and repeaters buffers or inverters, and ``remap`` cells
+logic. The SRAM clock buffers, which the clock stage makes itself, are named
+``clkbuf_macro_`` and have no source type. Tie cells that repair adds are
+named after their load. Every other cell without a source type is the
+synthesized netlist's, sequential when its Liberty cell is a flop, latch or
+clock gate and logic otherwise. An instance that no rule takes fails the
+check. The whole design counts each partition as often as the top places it.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 24 30 30
@@ -163,6 +187,13 @@ placement the check skips only the routing layers of wires, and says so.
      - key and state SRAMs in facing pairs, MY west of R0, state row above
        the key row
      - ``tcc_bank_bad.def``, whose second key pair is R0 and R0
+   * - Cell classes
+     - ``build/LEVEL/pnr/final.odb`` of every level and
+       ``build/tcc_top_eco/tcc_top/pnr/final.odb``, the kit's SS Liberty
+     - every instance in exactly one class (the counts have no limit here,
+       and the specification compares them with its estimate)
+     - ``tests/checks/cell_classes/tcc_bank_bad.def``, whose repeater
+       ``split5`` has a name that no stage gives
    * - Scan chains
      - the level's database
      - 8 chains a partition, 9 at the top, chains 0 to 7 through the top's
@@ -237,6 +268,10 @@ sign-off runs of those layouts (``FLAT_SOURCE=signoff``).
      - 77.3 ps and 530.3 ps at SS, 63.4 ps and 348.4 ps at FF
      - pass
 
+``make cell-classes`` passes on the same layouts and on the I/O ECO's top
+(run at commit ``c7f683a``, 11 s), with every instance in a class. Its table
+is in :doc:`spec`, "Levels".
+
 On the layouts of the third round the flat check first read setup 6.1 ps
 short on an input port path, from ``tx_lkp_conn[1]`` into the TX
 dispatcher's choice register for bank 2, where the top's own run read
@@ -263,3 +298,12 @@ needs one shows as a violation there. The pin side rules leave
 ``clk`` and ``rst_n`` free, because the specification places them nowhere.
 The target check does not check keep-outs, the band of the top or the
 position of the partitions beyond their channels.
+
+The cell classes rest on the names that the router gives inserted cells, so a
+repair step that brings a new name fails the check until a rule is added for
+it. A synthesized buffer or inverter counts as logic wherever it lies, and a
+synthesized cell that repair resized keeps its class. The check compares the
+class counts only with the instance total of their own database. Their
+placed standard cells equal the placed counts of the sign-off runs on the
+layouts in the specification (28,390, 32,229 and 78,070), but the check does
+not read those runs.

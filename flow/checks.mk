@@ -112,6 +112,22 @@ check-ir-sum:
 	  --partitions $(foreach part,$(CHECK_PARTITIONS),$(part)=$(BUILD)/signoff/$(part)/report.json) \
 	  --out $(CHECKS_OUT)/ir_sum/ir_sum.rpt
 
+# Placed cells of every level by class, from the final databases. The whole
+# design counts each partition as often as the top places it.
+CELL_CLASS_LEVELS = $(foreach level,$(CHECK_LEVELS),$(level)=$(BUILD)/$(level)/pnr/final.odb) \
+  tcc_top_eco=$(BUILD)/tcc_top_eco/tcc_top/pnr/final.odb
+cell_classes_run = $(CHECK_PYTHON) flow/checks/cell_classes.py --levels $(CELL_CLASS_LEVELS) --top tcc_top \
+  --partitions $(CHECK_PARTITIONS) --libs $(call check_libs,SS) --router '$(CHECK_PNR)' --out $(CHECKS_OUT)/cell_classes
+
+cell-classes:
+	@mkdir -p $(CHECKS_OUT)/cell_classes
+	$(cell_classes_run)
+
+# the same, with the table written into the specification's Levels section
+cell-classes-spec:
+	@mkdir -p $(CHECKS_OUT)/cell_classes
+	$(cell_classes_run) --spec doc/spec.rst
+
 # Run every check on the final results, and list those that failed.
 CHECK_ALL := check-reset $(foreach level,$(CHECK_LEVELS),check-scan-$(level) check-targets-$(level)) check-flat-timing \
   check-ir-sum
@@ -143,4 +159,4 @@ check-negative:
 	  CHECK_SLOW_LIBS="$(call check_libs,SS)" CHECK_FAST_LIBS="$(call check_libs,FF)" \
 	  CHECK_NEGATIVE_OUT=$(CHECKS_OUT)/negative bash tests/checks/run_negative.sh
 
-.PHONY: check-reset check-flat-timing check-ir-sum checks check-negative bench-depths
+.PHONY: check-reset check-flat-timing check-ir-sum cell-classes cell-classes-spec checks check-negative bench-depths

@@ -85,6 +85,11 @@ expect targets_unchained "FAIL: scan flop edge_flop is on no chain" run_targets 
 expect ir_sum "FAIL: VDD through partition 2.30% above 2.0%" "$python" "$root/flow/checks/ir_sum.py" \
   --top top="$here/ir_sum/top.json" --partitions partition="$here/ir_sum/partition.json" --out "$out/ir_sum.rpt"
 
+# placed cells by class: a repeater named split5, which no layout stage gives
+expect cell_classes "FAIL: split5 (BUFx2_ASAP7_75t_L, CORE, source TIMING, Liberty buffer) matches no rule" \
+  "$python" "$root/flow/checks/cell_classes.py" --levels "tcc_bank=$here/cell_classes/tcc_bank_bad.def" \
+  --libs $CHECK_SLOW_LIBS --lefs $CHECK_LEFS --router "$CHECK_PNR" --out "$out/cell_classes"
+
 # testbench at each write-back buffer depth: a buffer of no entries
 expect bench_depths "bench_depths: WB_DEPTH 0 test=misses: FAIL" \
   "$python" "$root/tb/bench_depths.py" --models "$root"/models/*.sv \
