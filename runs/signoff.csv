@@ -3,17 +3,18 @@ tcc_bank,bench_hit_latency_cycles,6
 tcc_bank,bench_hits_per_cycle,1
 tcc_bank,bench_scan_words_per_cycle,1
 tcc_bank,bench_shared_bank_hits_per_cycle,0.5
-tcc_bank,cell_area_um2,4055.92
+tcc_bank,cell_area_um2,3957.68
 tcc_bank,core_area_um2,21671.8
 tcc_bank,die_area_um2,21991.8
 tcc_bank,excepted_endpoints,0
 tcc_bank,exceptions,4
-tcc_bank,hold_slack_ns,0.008704
+tcc_bank,hold_slack_ns,0.007966
 tcc_bank,period_ns,1.067
-tcc_bank,setup_slack_ns,0.001251
+tcc_bank,power_mw,71.7165
+tcc_bank,setup_slack_ns,0.006613
 tcc_bank,synth_cells,20574
 tcc_bank,timed_endpoints,26976
-tcc_bank,wire_length_um,417906
+tcc_bank,wire_length_um,427611
 tcc_scanner,bench_hit_latency_cycles,6
 tcc_scanner,bench_hits_per_cycle,1
 tcc_scanner,bench_scan_words_per_cycle,1
