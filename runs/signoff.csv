@@ -26,6 +26,7 @@ tcc_scanner,excepted_endpoints,0
 tcc_scanner,exceptions,4
 tcc_scanner,hold_slack_ns,0.006346
 tcc_scanner,period_ns,1.067
+tcc_scanner,power_mw,7.70159
 tcc_scanner,setup_slack_ns,0.033702
 tcc_scanner,synth_cells,26477
 tcc_scanner,timed_endpoints,23958
