@@ -225,9 +225,8 @@ module tcc_ctx_memory
     send_state_beat = 0;
   endfunction
 
-  // sample after both engines, at a fixed step past the falling edge
-  always @(negedge clk) begin
-    #0.02;
+  // sample after both engines
+  function void step();
     drive_valid = 0;
     if (generator == null) generator = new(bench_seed, 3);
     if (ctx_link_up !== 1'b1) begin
@@ -281,15 +280,19 @@ module tcc_ctx_memory
         send_state_beat = 1;
       end
     end
-  end
+  endfunction
 
   // Grant the first credit in the first cycle ctx_link_up is high, as soon
   // as the rising edge has settled, so the link's first transfer is tested.
+  // Wait only while the link is down, because every delay costs the
+  // simulator a time step of its own.
   always @(posedge clk) begin
-    #0.05;
-    if (!link_was_up && rst_n && ctx_link_up === 1'b1 && credit_percent > 0) begin
-      ctx_out_credit = 1'b1;
-      grant_next = 1;
+    if (!link_was_up) begin
+      #0.05;
+      if (!link_was_up && rst_n && ctx_link_up === 1'b1 && credit_percent > 0) begin
+        ctx_out_credit = 1'b1;
+        grant_next = 1;
+      end
     end
   end
 

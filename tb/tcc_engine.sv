@@ -397,11 +397,10 @@ module tcc_engine
     end
   endfunction
 
-  // Sample just after the falling edge and drive at the rising edge. The TX
-  // engine samples a step after RX, so the model sees the agents in a fixed
-  // order whatever the simulator.
-  always @(negedge clk) begin
-    #(DIRECTION ? 0.01 : 0.002);
+  // Sample at the falling edge and drive at the rising edge. The bench
+  // steps every agent in turn from one process, so the model sees the
+  // agents in a fixed order whatever the simulator.
+  function void step();
     if (!rst_n) begin
       reset_cycles++;
       engine_reset();
@@ -413,7 +412,7 @@ module tcc_engine
       drive_updates();
       check_overdue();
     end
-  end
+  endfunction
 
   always @(posedge clk) begin
     lkp_valid <= offering;

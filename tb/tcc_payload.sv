@@ -82,9 +82,8 @@ module tcc_payload
     last_word_cycle = -1;
   endfunction
 
-  // decide the next word after the other agents, at a fixed step
-  always @(negedge clk) begin
-    #0.03;
+  // decide the next word after the other agents
+  function void step();
     driving = 0;
     if (!rst_n) begin
       words.delete();
@@ -96,7 +95,7 @@ module tcc_payload
       if (first_word_cycle < 0) first_word_cycle = cycle + 1;
       last_word_cycle = cycle + 1;
     end
-  end
+  endfunction
 
   always @(posedge clk) begin
     rx_pay_valid <= driving;

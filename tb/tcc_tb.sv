@@ -213,6 +213,18 @@ module tcc_tb;
   // cycle count
   always @(posedge clk) cycle <= cycle + 1;
 
+  // Step the agents at the falling edge, in a fixed order, and the test
+  // after them. No output of the block changes at that edge, and a time
+  // step of their own would cost the simulator a pass over the whole design.
+  event agents_stepped;
+  always @(negedge clk) begin
+    rx_engine.step();
+    tx_engine.step();
+    context_memory.step();
+    payload.step();
+    -> agents_stepped;
+  end
+
   // Check the link stays down through a core reset.
   int core_reset_cycles = 0;
   always @(negedge clk) begin
@@ -285,11 +297,10 @@ module tcc_tb;
     return make_conn(bank, set, random_range(index_low, index_high));
   endfunction
 
-  // Step the test a little after the falling edge, once every agent has
-  // sampled, so its decisions never depend on the order of processes.
+  // Step the test at the falling edge, once every agent has sampled, so its
+  // decisions never depend on the order of processes.
   task automatic next_cycle();
-    @(negedge clk);
-    #0.1;
+    @(agents_stepped);
   endtask
 
   task automatic wait_cycles(int count);
