@@ -150,13 +150,24 @@ response buses across the die. Its height is the larger of two figures:
 * the horizontal wires that cross every vertical cut of the band, 2,576
   response bits and about 1,300 others, over the M4 and M6 tracks at 60% use,
   which gives 177.2 um;
-* the east edge, which takes 40 um over bank 3 for its pins to fan out, the
+* the east edge, which takes 50 um over bank 3 for its pins to fan out, the
   scanner with its 578 payload pins beside it, a 10 um gap and the 1,288 RX
-  response pins above, on M4 and M6 two tracks apart at 80% use, which gives
-  226.6 um.
+  response pins above, on M4 and M6 two tracks apart at 90% use, which gives
+  233.5 um.
 
-The band is therefore 226.8 um and the die 677.430 x 375.840 um, taller than
-the first estimate of 335 um because of the RX pins. The scanner stands against
+The band is therefore 233.6 um and the die 677.430 x 387.990 um, taller than
+the first estimate of 335 um because of the RX pins.
+
+The stretch over bank 3 was 40 um, with the RX response pins at 80% use, until
+the fifth round. The global router then put 2,790 of the top's 10,037
+congestion markers in the 160 um east of x = 520 um between bank 3 and the
+scanner, and nets that the repair stage added detoured round the scanner. One
+slew buffer's net took 376 um of wire for the 35 um to its load, by the die's
+east edge and over the scanner's north side, and missed the 320 ps slew limit
+with 382 ps at sign-off. At 50 um, with the response pins packed to 90% so that
+the outline stays, the same netlist has 122 markers there and 7,570 in all,
+the finished layout has +35.1 ps of setup by the router's estimate (+0.8 ps
+before), and one repair round meets setup, slew and load. The scanner stands against
 the east edge above bank 3. The RX lookup and update pins are on the east edge
 below the scanner and the RX response pins above it. The TX pins are on the
 west edge, the context link and APB pins in the west third of the north edge,
@@ -171,7 +182,7 @@ bus's wires to the four banks. The partitions
 are placed on a 0.144 by 0.192 um grid, which keeps their M3, M4, M5 and M6
 pins on the top's tracks.
 
-The placer keeps its cell density to 15% in the 40 um strip over the bank pins
+The placer keeps its cell density to 15% in the 50 um strip over the bank pins
 during global placement. Without that limit the response logic gathered along
 the foot of the band, and 4% of the die was over capacity in global routing,
 against 0.2% with it. Signal wires are kept off M7 over the partitions, whose
@@ -302,9 +313,8 @@ Open items
 
 * The static IR figures are the router's estimates at the slow corner, not
   sign-off's, which refuses the locked power table in the partitions.
-* The RX lookup and update pins share 30 um of the east edge, between bank 3
-  and the scanner, with the bank's own wires. The global router puts 1,484 of
-  the top's 9,332 congestion markers there, and the repair stage needs
-  several rounds because its new nets detour round it. Moving the scanner
-  north would widen the gap at the cost of die height; it has not been
-  tried.
+* The RX lookup and update pins share 40 um of the east edge, between bank 3
+  and the scanner, with the bank's own wires. With the scanner raised to 50 um
+  above the bank the global router puts 122 of its 7,570 congestion markers
+  there, but the stretch has no margin left in the outline for a further
+  rise.

@@ -11,8 +11,8 @@ set partition_gap 10.0
 set edge_space 5.0
 set band_track_use 0.6
 set band_other_wires 1300
-set pin_slot_use 0.8
-set bank_pin_escape 40.0
+set pin_slot_use 0.9
+set bank_pin_escape 50.0
 set escape_density 15
 # link registers, fill buffer and expander in the middle of the north side
 set link_fence_width 140.0
