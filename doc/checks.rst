@@ -303,7 +303,5 @@ The cell classes rest on the names that the router gives inserted cells, so a
 repair step that brings a new name fails the check until a rule is added for
 it. A synthesized buffer or inverter counts as logic wherever it lies, and a
 synthesized cell that repair resized keeps its class. The check compares the
-class counts only with the instance total of their own database. Their
-placed standard cells equal the placed counts of the sign-off runs on the
-layouts in the specification (28,390, 32,229 and 78,070), but the check does
-not read those runs.
+class counts only with the instance total of their own database, and does
+not read sign-off's runs.
