@@ -84,8 +84,10 @@ column names the test or run that covers the row.
      - Each miss-table entry counts as a pin until its replay hits.
      - Bank pipeline model, which holds the case itself. The testbench run
        ``test=tag_race`` pins all four ways of a set by hits while a fifth
-       context misses; no directed test sets up a way held only by a waiting
-       miss, which the random runs reach by chance only.
+       context misses. In ``test=misses`` a waiting miss holds its way
+       while its fill is in flight and, once the fill has landed, by its
+       entry alone, while the tree LRU points at the way and another context
+       misses in the set.
    * - A core reset mid-fill leaves context memory one credit ahead, and
        outbound credits restart while write-backs are outstanding.
      - medium

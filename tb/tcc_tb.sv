@@ -1068,6 +1068,7 @@ module tcc_tb;
     rx_engine.flag_percent = 70;
     check_counters("misses lookup-only");
     fork ghash_checks(); join
+    fork waiting_way_checks(); join
     check_counters("misses end");
   endtask
 
@@ -1111,6 +1112,219 @@ module tcc_tb;
     end
     rx_engine.flag_percent = 70;
     tx_engine.flag_percent = 70;
+  endtask
+
+  // ---------------------------------------------------------------- way held by a waiting miss
+
+  // Fill a fresh set with four RX contexts, one miss at a time, so that each
+  // takes a way of its own, and return them by way.
+  task automatic fill_set_by_way(int bank, int set, int first, output logic [CONN_W-1:0] by_way[4]);
+    logic [CONN_W-1:0] conn;
+    bit seen[4];
+    context_entry ctx;
+
+    seen = '{default: 0};
+    for (int k = 0; k < 4; k++) begin
+      conn = make_conn(bank, set, first + k);
+      rx_in_order(conn, 16'd100);
+      wait_quiet($sformatf("bank %0d set %0d by way", bank, set));
+      ctx = model.entry(conn, 1'b0);
+      if (!model.is_resident(conn, 1'b0) || ctx.line / 4 != set || seen[ctx.line % 4]) begin
+        report_error($sformatf("bank %0d set %0d: 0x%06h resident %b on line %0d, expected a way of its own", bank,
+                               set, conn, model.is_resident(conn, 1'b0), ctx.line));
+      end else begin
+        seen[ctx.line % 4] = 1;
+        by_way[ctx.line % 4] = conn;
+      end
+    end
+  endtask
+
+  // Hit a resident RX context, which makes its way the newest of its set,
+  // and wait until its update has been applied.
+  task automatic touch_way(logic [CONN_W-1:0] conn, string where);
+    context_entry ctx;
+    int responses;
+    longint start;
+
+    ctx = model.entry(conn, 1'b0);
+    responses = ctx.responses;
+    rx_in_order(conn, 16'd100);
+    start = cycle;
+    while (ctx.responses == responses || model.pins_held(conn, 1'b0) != 0) begin
+      wait_cycles(1);
+      if (cycle - start > 2000) begin
+        report_error($sformatf("%s: 0x%06h not answered and released after %0d cycles", where, conn, cycle - start));
+        return;
+      end
+    end
+    wait_cycles(UPDATE_CYCLES);
+  endtask
+
+  // Wait for a context's fill request and return the way it was given.
+  task automatic wait_fill_request(logic [CONN_W-1:0] conn, bit direction, int set, output int way, input string where);
+    context_entry ctx;
+    longint start;
+
+    ctx = model.entry(conn, direction);
+    start = cycle;
+    while (ctx.fill_requests == 0 && cycle - start < 2000) wait_cycles(1);
+    way = ctx.line % 4;
+    if (ctx.fill_requests != 1 || ctx.line / 4 != set) begin
+      report_error($sformatf("%s: %s has %0d fill requests, line %0d, expected one in set %0d", where,
+                             context_name(conn, direction), ctx.fill_requests, ctx.line, set));
+    end
+  endtask
+
+  task automatic wait_answered(logic [CONN_W-1:0] conn, bit direction, string where);
+    context_entry ctx;
+    longint start;
+
+    ctx = model.entry(conn, direction);
+    start = cycle;
+    while (ctx.responses == 0) begin
+      wait_cycles(1);
+      if (cycle - start > 4000) begin
+        report_error($sformatf("%s: %s not answered after %0d cycles", where, context_name(conn, direction),
+                               cycle - start));
+        return;
+      end
+    end
+  endtask
+
+  // A way held only by a waiting miss. In bank 3 a miss waits without a line
+  // in set 6, whose ways are all pinned, as the oldest RX entry. A second RX
+  // miss then takes a way of set 5, with its fill held back. While the fill
+  // is in flight, and after it has landed while the entry still waits behind
+  // the oldest one, the tree LRU is pointed at the way and a TX miss comes
+  // to set 5. Each TX miss must take the way that the tree points to among
+  // the others, and the waiting miss must be answered from its one fill. Its
+  // update is held, so that a bank that answers it at once keeps the way
+  // pinned instead.
+  task automatic waiting_way_checks();
+    localparam int BANK = 3;
+    localparam int SET = 5;
+    localparam int PINNED_SET = 6;
+    localparam int FILL_DELAY = 400;
+    logic [CONN_W-1:0] by_way[4];
+    logic [CONN_W-1:0] pins[$];
+    bit pin_directions[$];
+    logic [CONN_W-1:0] blocked;
+    logic [CONN_W-1:0] waiting;
+    logic [CONN_W-1:0] during_fill;
+    logic [CONN_W-1:0] after_fill;
+    int way;
+    int other_way;
+    int saved_fill_min;
+    int saved_fill_max;
+    int saved_late[2];
+    int saved_delay[2];
+    bit answered_early;
+    context_entry ctx;
+
+    $display("[%0d] misses: a way of bank %0d set %0d held only by a waiting miss", cycle, BANK, SET);
+    fill_set_by_way(BANK, SET, 700, by_way);
+
+    // Keep updates prompt, so that the touches fit inside the fill delay.
+    saved_fill_min = context_memory.fill_delay_min;
+    saved_fill_max = context_memory.fill_delay_max;
+    saved_late = '{rx_engine.late_update_percent, tx_engine.late_update_percent};
+    saved_delay = '{rx_engine.update_delay_max, tx_engine.update_delay_max};
+    rx_engine.late_update_percent = 0;
+    tx_engine.late_update_percent = 0;
+    rx_engine.update_delay_max = 12;
+    tx_engine.update_delay_max = 12;
+
+    // pin every way of set 6, then a miss there waits without a line
+    for (int k = 0; k < 4; k++) begin
+      pins.push_back(make_conn(BANK, PINNED_SET, 710 + k));
+      pin_directions.push_back(1'(k % 2));
+    end
+    prefill(pins, pin_directions, "waiting way pinned prefill");
+    foreach (pins[i]) begin
+      if (pin_directions[i]) begin
+        tx_engine.hold_updates(pins[i]);
+        tx_lookup(pins[i]);
+      end else begin
+        rx_engine.hold_updates(pins[i]);
+        rx_in_order(pins[i], 16'd100);
+      end
+    end
+    while (!(rx_engine.lookups_done() && tx_engine.lookups_done())) wait_cycles(1);
+    blocked = make_conn(BANK, PINNED_SET, 720);
+    rx_in_order(blocked, 16'd100);
+    wait_cycles(40);
+    check_fill_requests(blocked, 1'b0, 0, "waiting way, miss in the pinned set");
+
+    // give the waiting miss a way of set 5, with its fill held back
+    context_memory.fill_delay_min = FILL_DELAY;
+    context_memory.fill_delay_max = FILL_DELAY;
+    waiting = make_conn(BANK, SET, 730);
+    rx_engine.hold_updates(waiting);
+    rx_in_order(waiting, 16'd100);
+    wait_fill_request(waiting, 1'b0, SET, way, "waiting way");
+    $display("[%0d] misses: 0x%06h waits for its fill in way %0d", cycle, waiting, way);
+
+    // point the tree at the filling way, then miss in its set
+    touch_way(by_way[way ^ 1], "waiting way, neighbour");
+    touch_way(by_way[way ^ 2], "waiting way, other pair");
+    during_fill = make_conn(BANK, SET, 731);
+    tx_engine.hold_updates(during_fill);
+    tx_lookup(during_fill);
+    wait_fill_request(during_fill, 1'b1, SET, other_way, "waiting way, miss during the fill");
+    if (context_memory.state_beat_cycle(waiting, 1'b0) >= 0) begin
+      report_error("waiting way: the fill landed before the miss during the fill");
+    end
+    if (other_way != (way ^ 1)) begin
+      report_error($sformatf("waiting way: the miss during the fill took way %0d, expected way %0d beside the filling way %0d",
+                             other_way, way ^ 1, way));
+    end
+
+    // The fill lands. The tree then points at the waiting way again once the
+    // other miss's fill and a hit in the other pair have moved it.
+    while (context_memory.state_beat_cycle(waiting, 1'b0) < 0) wait_cycles(1);
+    wait_answered(during_fill, 1'b1, "waiting way, miss during the fill");
+    ctx = model.entry(waiting, 1'b0);
+    answered_early = ctx.responses != 0;
+    $display("[%0d] misses: fill of way %0d landed in cycle %0d, its miss %s answered while the head entry waits",
+             cycle, way, context_memory.state_beat_cycle(waiting, 1'b0), answered_early ? "was" : "was not");
+    touch_way(by_way[way ^ 2], "waiting way, other pair after the fill");
+    after_fill = make_conn(BANK, SET, 732);
+    tx_lookup(after_fill);
+    wait_fill_request(after_fill, 1'b1, SET, other_way, "waiting way, miss after the fill");
+    if (other_way != (way ^ 3)) begin
+      report_error($sformatf("waiting way: the miss after the fill took way %0d, expected way %0d, with way %0d waiting",
+                             other_way, way ^ 3, way));
+    end
+
+    // release the pinned set, so the head entry and then the waiting miss replay
+    foreach (pins[i]) begin
+      rx_engine.release_updates(pins[i]);
+      tx_engine.release_updates(pins[i]);
+    end
+    wait_answered(blocked, 1'b0, "waiting way, head entry");
+    wait_answered(waiting, 1'b0, "waiting way, waiting miss");
+    rx_engine.release_updates(waiting);
+    tx_engine.release_updates(during_fill);
+    context_memory.fill_delay_min = saved_fill_min;
+    context_memory.fill_delay_max = saved_fill_max;
+    rx_engine.late_update_percent = saved_late[0];
+    tx_engine.late_update_percent = saved_late[1];
+    rx_engine.update_delay_max = saved_delay[0];
+    tx_engine.update_delay_max = saved_delay[1];
+    wait_quiet("waiting way");
+
+    // check one fill and one answer each
+    check_fill_requests(waiting, 1'b0, 1, "waiting way, waiting miss");
+    check_fill_requests(blocked, 1'b0, 1, "waiting way, head entry");
+    check_fill_requests(during_fill, 1'b1, 1, "waiting way, miss during the fill");
+    check_fill_requests(after_fill, 1'b1, 1, "waiting way, miss after the fill");
+    foreach (pins[i]) check_fill_requests(pins[i], pin_directions[i], 1, "waiting way, pinned set");
+    ctx = model.entry(waiting, 1'b0);
+    if (ctx.responses != 1 || !model.is_resident(waiting, 1'b0) || ctx.line != 4 * SET + way) begin
+      report_error($sformatf("waiting way: 0x%06h answered %0d times, resident %b on line %0d, expected once on line %0d",
+                             waiting, ctx.responses, model.is_resident(waiting, 1'b0), ctx.line, 4 * SET + way));
+    end
+    check_counter(UPDATES_DROPPED, "waiting way");
   endtask
 
   function automatic void check_fill_requests(logic [CONN_W-1:0] conn, bit direction, int expected, string what);
@@ -2401,6 +2615,9 @@ module tcc_tb;
     fork idle_restart_conn_checks(); join
     fork stale_slot_checks(flows); join
     fork chain_hold_checks(); join
+    fork displaced_word_checks(); join
+    fork idle_pause_checks(); join
+    fork idle_parity_checks(); join
     set_scan_idle(16'h0100);
     check_counters("slots end");
   endtask
@@ -2737,6 +2954,170 @@ module tcc_tb;
     end
     if (model.slots.size() != 0) report_error($sformatf("chain hold: %0d slots still in use", model.slots.size()));
     check_counters("chain hold");
+  endtask
+
+  // Take all 64 slots and give each flow a chain of two whose next header
+  // is due 28 bytes past the end of its word. Each flow's next word starts
+  // 32 bytes past that end, well after its last, so the header lies before
+  // the word and the chain breaks, although the carried tail and the word's
+  // first byte would form a plausible header there. Nothing confirms. One
+  // flow then sends the same first word and a contiguous second word with
+  // the header in place, and confirms.
+  task automatic displaced_word_checks();
+    logic [CONN_W-1:0] flows[$];
+    logic [SEQ_W-1:0] bases[$];
+    logic [SEQ_W-1:0] base;
+    byte_queue_t first;
+    byte_queue_t displaced;
+    byte_queue_t contiguous;
+    longint unsigned confirmations;
+    int slot;
+
+    if (model.scan_chain != 3) set_scan_chain(3);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int set = 16; set < 32; set++) flows.push_back(make_conn(bank, set, 14));
+    end
+    $display("[%0d] slots: words that start past their chain's next header, in all 64 slots", cycle);
+    start_resync(flows, "displaced word start");
+    if (model.slots.size() != 64) report_error($sformatf("displaced word: %0d slots in use, expected 64",
+                                                         model.slots.size()));
+
+    // write headers at bytes 0 and 22, the next due at byte 92, and the first
+    // four bytes of a header in the last four
+    fill_stream(first, 64);
+    put_header(first, 0, 8'd23, 16'h0303, 17);
+    put_header(first, 22, 8'd23, 16'h0303, 65);
+    first[60] = 8'd23;
+    first[61] = 8'h03;
+    first[62] = 8'h03;
+    first[63] = 8'h00;
+    foreach (flows[i]) begin
+      bases.push_back(random32());
+      payload.queue_word(flows[i], bases[i], 64, word_from_stream(first, 0, 64), cycle + 2);
+    end
+    while (!payload.idle()) wait_cycles(1);
+    foreach (flows[i]) begin
+      slot = model.find_slot(flows[i]);
+      if (slot < 0 || model.slots[slot].chain_length != 2 || model.slots[slot].next_position != bases[i] + 92) begin
+        report_error($sformatf("displaced word: the model holds no chain of two for 0x%06h", flows[i]));
+      end
+    end
+
+    // send the next words 32 bytes on, their first byte ending the false header
+    confirmations = model.counter[RESYNC_CONFIRMED];
+    fill_stream(displaced, 64);
+    displaced[0] = 8'd40;
+    foreach (flows[i]) begin
+      payload.queue_word(flows[i], bases[i] + 96, 64, word_from_stream(displaced, 0, 64), cycle + 2);
+    end
+    while (!payload.idle()) wait_cycles(1);
+    wait_cycles(CONFIRM_CYCLES + 8);
+    read_expect(ADDR_RESYNC_CONN, 32'h0);
+    if (model.counter[RESYNC_CONFIRMED] != confirmations) report_error("displaced word: the model confirmed a flow");
+    check_counter(RESYNC_CONFIRMED, "displaced words");
+
+    // continue the same chain with a contiguous word, which confirms
+    base = random32();
+    fill_stream(contiguous, 64);
+    put_header(contiguous, 28, 8'd23, 16'h0303, 40);
+    payload.queue_word(flows[0], base, 64, word_from_stream(first, 0, 64), cycle + 2);
+    payload.queue_word(flows[0], base + 64, 64, word_from_stream(contiguous, 0, 64), cycle + 10);
+    while (!payload.idle()) wait_cycles(1);
+    expect_confirmation(flows[0], 1, base + 137, "contiguous word after a chain of two");
+  endtask
+
+  // Slots count no idle time while SCAN_IDLE is 0. Every slot in use was
+  // last touched while it was 0. SCAN_IDLE is set for a short window, well
+  // under one eighth of the idle time, and set again after a pause of one
+  // eighth. No slot may be freed before the idle time has passed with
+  // SCAN_IDLE set. A short idle time then frees them all.
+  task automatic idle_pause_checks();
+    localparam int IDLE = 24;
+    longint unsigned timeouts;
+    longint window_start;
+    longint window;
+    longint resumed;
+    longint limit;
+    int eighth;
+    int active;
+    logic [31:0] data;
+    bit slverr;
+    int waits;
+
+    active = model.slots.size();
+    limit = IDLE * IDLE_UNIT;
+    eighth = IDLE * IDLE_UNIT / 8;
+    $display("[%0d] slots: %0d slots in use, idle time set around a pause", cycle, active);
+    if (active == 0) report_error("idle pause: no slot in use");
+    apb_access(0, 12'(RESYNC_TIMEOUTS * 4), 32'h0, data, slverr, waits);
+    timeouts = data;
+
+    // set the idle time for a short window, then pause
+    write_expect(ADDR_SCAN_IDLE, 32'(IDLE));
+    window_start = cycle;
+    wait_config();
+    set_scan_idle(0);
+    window = cycle - window_start;
+    wait_cycles(eighth);
+
+    // check that none is freed before the idle time, counting the window
+    resumed = cycle;
+    set_scan_idle(IDLE);
+    wait_cycles(int'(resumed + limit - window - 200 - cycle));
+    apb_access(0, 12'(RESYNC_TIMEOUTS * 4), 32'h0, data, slverr, waits);
+    $display("[%0d] slots: %0d slots freed with at most %0d cycles of idle time set", cycle, data - timeouts,
+             window + cycle - resumed);
+    if (data != timeouts) report_error($sformatf("idle pause: %0d slots freed before the idle time", data - timeouts));
+
+    // free the rest with an idle time of one unit
+    set_scan_idle(1);
+    wait_cycles(2 * IDLE_UNIT / 8 + 200 + active);
+    apb_access(0, 12'(RESYNC_TIMEOUTS * 4), 32'h0, data, slverr, waits);
+    $display("[%0d] slots: %0d slots freed after the pause", cycle, data - timeouts);
+    if (data != timeouts + active) begin
+      report_error($sformatf("idle pause: %0d slots freed, expected %0d", data - timeouts, active));
+    end
+    model.expire_idle(cycle);
+    check_counter(RESYNC_TIMEOUTS, "idle pause");
+    if (model.slots.size() != 0) report_error($sformatf("idle pause: %0d slots left", model.slots.size()));
+    set_scan_idle(0);
+  endtask
+
+  // Let slot 0's last word fall on either parity of the idle timer's ticks.
+  // With every slot free, a flow takes slot 0, and a word leaves it a chain
+  // of two. Its next word, 64 cycles before the idle time ends, must find
+  // the slot and confirm. The timer ticks every 128 cycles, and the second
+  // round's first word is one cycle later in that phase.
+  task automatic idle_parity_checks();
+    localparam int IDLE = 4;
+    logic [CONN_W-1:0] flows[2];
+    logic [CONN_W-1:0] taken[$];
+    logic [SEQ_W-1:0] base;
+    byte_queue_t stream;
+    longint start;
+
+    $display("[%0d] slots: slot 0 idle for %0d cycles from either tick parity", cycle, IDLE * IDLE_UNIT - 64);
+    if (model.slots.size() != 0) report_error($sformatf("idle parity: %0d slots in use, expected none",
+                                                        model.slots.size()));
+    set_scan_idle(IDLE);
+    fill_stream(stream, 128);
+    put_header(stream, 10, 8'd23, 16'h0303, 17);
+    put_header(stream, 32, 8'd23, 16'h0303, 60);
+    put_header(stream, 97, 8'd23, 16'h0303, 17);
+    for (int round = 0; round < 2; round++) begin
+      flows[round] = make_conn(round + 1, 30, 15);
+      start_one_resync(flows[round], "idle parity start");
+      base = random32();
+      start = cycle + 4;
+      if (start % 2 != round) start++;
+      payload.queue_word(flows[round], base, 64, word_from_stream(stream, 0, 64), start);
+      payload.queue_word(flows[round], base + 64, 64, word_from_stream(stream, 64, 64), start + IDLE * IDLE_UNIT - 64);
+      while (!payload.idle()) wait_cycles(1);
+    end
+    wait_cycles(CONFIRM_CYCLES + 8);
+    drain_confirmations("idle parity", taken);
+    if (taken.size() != 2) report_error($sformatf("idle parity: %0d flows confirmed, expected 2", taken.size()));
+    set_scan_idle(0);
   endtask
 
   // Every slot is free now but still holds the connection it last served.
