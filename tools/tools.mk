@@ -25,3 +25,5 @@ EQUIV_THREADS := 4
 EQUIV_WALL_S := 3600
 
 include tools/equiv.mk
+
+include tools/proofs.mk
