@@ -227,6 +227,17 @@ because port buffers move and buffers are added and taken out.
 Results
 -------
 
+In the fifth round (``runs/signoff-5.rst``) the ECO was rebuilt on the top
+with the scanner 50 um above bank 3. Its move took out 1,104 buffers and its
+six repair rounds ended at +10.4 ps on the link and response ports (3.54% of
+instances added or moved by the script's count); the repair stage then ran
+five rounds to +25.4 ps with no slew or load violation. Sign-off's equiv,
+frozen, electrical and slack checks pass on it (setup +26.2 ps at SS from
+``ctx_in_data[511]`` into the fill buffer, hold +1.6 ps), with ports, clock
+tree, logic and outline unchanged. It has not run whole, and its base fails
+sign-off's ir check. The rest of this section gives the fourth round's
+figures.
+
 The figures come from the ECO run of 26 December at 17:12 (``make
 handoff``) on the base top of 17:03, with ``WB_DEPTH`` = 1 and the partition
 views of 15:28. Slack is the router's own timing of its extraction, with the

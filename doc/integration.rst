@@ -16,7 +16,12 @@ time and test the block, and says which of its figures are estimates.
 Each figure below names the run or file that it comes from. Unless a table
 says otherwise, the layouts are those of 26 December with ``WB_DEPTH`` = 1:
 the bank routed at 15:28, the scanner at 15:29, the base top at 17:03 after
-its repair stage and the ECO's top at 17:30.
+its repair stage and the ECO's top at 17:30. The layouts of the fifth round
+(``runs/signoff-5.rst``) differ in three ways that matter here: the bank has
+M5 straps of its own over its tag SRAMs, the scanner stands 10 um higher on
+the east edge (the pin spans below are this round's, from ``doc/pins/``), and
+sign-off's figures are those of that record, where the top's drop on VSS is
+1.42% at a bank with the partitions' power, above its 0.8% share.
 
 Outline and pins
 ----------------
@@ -75,17 +80,17 @@ the north edge are those of the die.
    * - RX lookups and updates
      - ``rx_lkp_*``, ``rx_upd_*``
      - 348
-     - east edge, y 153.780 to 183.870
+     - east edge, y 153.780 to 193.860
      - as in the base
    * - Payload tap
      - ``rx_pay_*``
      - 578
-     - east edge, y 183.870 to 278.910
+     - east edge, y 193.860 to 288.900
      - as in the base
    * - RX responses
      - ``rx_rsp_*``
      - 1,288
-     - east edge, y 288.910 to 387.450
+     - east edge, y 298.900 to 387.450
      - as in the base
    * - Context link
      - ``ctx_*``

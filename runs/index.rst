@@ -181,3 +181,48 @@ standard-cell area of the level.
      -
      - 0
      - 9,988
+   * - :doc:`signoff-5` (tag SRAM straps)
+     - tcc_bank
+     - sign-off, PASS
+     - +6.6
+     - 0
+     - +8.0
+     -
+     - 0
+     - 3,958
+   * - :doc:`signoff-5`
+     - tcc_scanner
+     - sign-off, PASS
+     - +33.7
+     - 0
+     - +6.3
+     -
+     - 0
+     - 4,779
+   * - :doc:`signoff-5` (scanner 40 um above bank 3)
+     - tcc_top
+     - repair (router), sign-off stopped after 20 checks
+     - +30.2
+     - 0
+     - +5.5
+     - 10,037 markers at global route
+     - 1 slew pin at sign-off
+     -
+   * - :doc:`signoff-5` (scanner 50 um above bank 3)
+     - tcc_top
+     - sign-off, FAIL on ir (VSS 1.42%)
+     - +44.4
+     - 0
+     - +4.4
+     - 7,570 markers at global route
+     - 0
+     - 9,690
+   * - :doc:`signoff-5`
+     - tcc_top_eco
+     - sign-off, equiv, frozen, electrical and slack only
+     - +26.2
+     - 0
+     - +1.6
+     -
+     - 0
+     - 9,779

@@ -35,19 +35,19 @@ tcc_top,bench_hit_latency_cycles,6
 tcc_top,bench_hits_per_cycle,1
 tcc_top,bench_scan_words_per_cycle,1
 tcc_top,bench_shared_bank_hits_per_cycle,0.5
-tcc_top,cell_area_um2,9909.14
+tcc_top,cell_area_um2,9689.56
 tcc_top,core_area_um2,261687
 tcc_top,die_area_um2,262836
 tcc_top,excepted_endpoints,2450
 tcc_top,exceptions,16
-tcc_top,hold_slack_ns,0.00755
+tcc_top,hold_slack_ns,0.004449
 tcc_top,max_delays_ns,11.067
 tcc_top,period_ns,1.067
-tcc_top,power_mw,19.0279
-tcc_top,setup_slack_ns,0.03055
+tcc_top,power_mw,313.27
+tcc_top,setup_slack_ns,0.044409
 tcc_top,synth_cells,27109
 tcc_top,timed_endpoints,42034
-tcc_top,wire_length_um,3.82831e+06
+tcc_top,wire_length_um,3.81654e+06
 tcc_top_eco,bench_hit_latency_cycles,6
 tcc_top_eco,bench_hits_per_cycle,1
 tcc_top_eco,bench_scan_words_per_cycle,1
