@@ -148,6 +148,36 @@ on its placed database read 4.57 mV (0.65%) on VSS, with 3.5 to 4.6 mV at the
 four banks. That grid is not in this round's layout: the top has to be built
 and run again with it, and the ECO after it.
 
+Testbench and scanner mutants
+-----------------------------
+
+The testbench now steps its four agents from one process at the falling
+edge, and the test after them on an event, where each agent and the test had
+waited for its own small delay past the edge. The simulator had evaluated
+the design about 8 times a cycle and now does 2.2 times, and the twelve runs
+took 21.8 s instead of 29.2 s back to back on the same loaded machine, with
+coverage and the mutant kills unchanged. The fourth round's 39.3 s was read
+under another load, so the two figures are not comparable.
+
+New directed cases catch three of the scanner's survivors. Mutants 21 and
+106, which ``runs/signoff-3.rst`` reasoned to be unobservable, are caught:
+21 by flows whose next word starts past a header that the chain expects
+inside it, 106 by an idle slot whose first tick falls on either parity.
+Mutant 91 is caught by pausing the idle time through ``SCAN_IDLE``. Mutant 4
+is proved equivalent, and mutant 90 with ``test_mode`` held at 0, both only
+in the context of the top's resync arbiter and the scanner's reset register
+(``make proof-request-ready`` and ``proof-request-unreset``); the same jobs
+on the whole scanner ended undecided. Mutant 11 is neither caught nor
+proved: four equivalence jobs ended undecided on their budget. With the new
+cases the scanner's mutants check reads 28 of 30 and 19 of 20 (run alone).
+
+The directed case for a way held only by a waiting miss passes. Its trace
+shows that a miss whose fill has landed still waits behind an older entry of
+its engine that cannot proceed, because the bank replays only the oldest
+entry of each engine. The specification and the bank pipeline model replay
+the oldest entry that can proceed. The answers stay correct, and no test
+checks the order yet, because it would fail.
+
 Project checks
 --------------
 
