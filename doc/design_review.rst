@@ -173,3 +173,28 @@ the design now does and the test that shows it.
        every two cycles, so that its pins do not hold the engines back.
      - ``+test=workload`` prints ``FIGURE shared_bank_hits_per_cycle``
        (0.500); ``+test=fairness``.
+
+Open findings
+-------------
+
+Two differences between the RTL and the specification were found while the
+directed tests of the fifth round were written. Neither is fixed yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - How it was found
+     - What covers it now
+   * - The bank replays only the oldest miss-table entry of each engine. The
+       specification and the bank pipeline model replay the oldest entry
+       that can proceed, so a miss whose fill has landed waits behind an
+       older one that cannot.
+     - Trace of the waiting-miss case in ``+test=misses``.
+     - Answers are checked and stay correct. No test checks the order,
+       because it would fail.
+   * - Writing ``SCAN_IDLE`` = 0 clears the scanner's idle tick counter, so
+       the part of a tick counted before the pause is lost and a slot can be
+       freed up to *T*/8 after 9\ *T*/8 of counted idle time.
+     - Reasoning on the RTL, not a test.
+     - ``+test=slots`` checks only that no slot is freed early.
