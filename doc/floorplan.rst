@@ -191,8 +191,15 @@ timing views count on nothing over them.
 The top's grid stops 0.3 um short of each partition: cut at the edge, an M6
 strap end stood 0.06 um from a bank's own M6 shape. The grid has M1 and M2
 rails and M5 and M6 straps in the band, and M7
-straps (0.544 um, a pair every 10.8 um) over the whole die, which are the top's
-supply pins. Over each partition the M7 straps join the partition's M6 pins.
+straps (0.544 um, a pair every 5.4 um) over the whole die, which are the top's
+supply pins. Sign-off draws each partition's current at the partition's
+middle, so the drop at a bank is set by the distance from there to the
+nearest strap of each net. With a pair every 10.8 um the top read 1.42% on
+VSS at bank 1, 4.3 um from its nearest strap (limit 0.8%). With 5.4 um,
+sign-off's own ir script on the routed top, before its repair stage, reads
+0.53% on VDD and 0.65% on VSS (``runs/signoff-5.rst``). The straps start
+2.6 um in from the core's west edge, since at 1.0 um the last VSS strap fell
+in the 5 um strip east of bank 3 and the scanner and was left unconnected. Over each partition the M7 straps join the partition's M6 pins.
 The vias between M6 and M7 are spaced 0.34 by 0.08 um apart, because the
 default arrays break the via spacing rule there. The clock enters on the north
 edge. The tree builder takes each partition's clock pin as a sink with the

@@ -145,8 +145,14 @@ for the top's M7 straps, in place of 10.8 um, halves that distance; with
 the same netlist it placed and routed globally with 7,418 congestion markers
 (7,570 before) and +23.3 ps of setup (+15.4 ps), and sign-off's ir script
 on its placed database read 4.57 mV (0.65%) on VSS, with 3.5 to 4.6 mV at the
-four banks. That grid is not in this round's layout: the top has to be built
-and run again with it, and the ECO after it.
+four banks. Routed (before the repair stage), the top with that grid has no
+router violation, +40.4 ps of setup and +9.5 ps of hold by the router, and
+sign-off's script reads 3.73 mV (0.53%) on VDD and 4.57 mV (0.65%) on VSS.
+The straps start 2.6 um in from the core's west edge: at 1.0 um the last VSS
+strap fell in the strip east of bank 3 and the scanner, where nothing joined
+it, and the script stopped on the unconnected shape. The settings carry this
+grid from the commit after this record, but the recorded top does not: the
+top has to be built and run whole again with it, and the ECO after it.
 
 Testbench and scanner mutants
 -----------------------------

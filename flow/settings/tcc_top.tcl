@@ -31,7 +31,7 @@ set grid_pin_layer M7
 set grid_straps {
   M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
   M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-  M7 {width 0.544 spacing 0.128 pitch 10.8 offset 1.0}
+  M7 {width 0.544 spacing 0.128 pitch 5.4 offset 2.6}
 }
 set grid_connects {
   {-layers {M1 M2}}
