@@ -198,8 +198,8 @@ nearest strap of each net. With a pair every 10.8 um the top read 1.42% on
 VSS at bank 1, 4.3 um from its nearest strap (limit 0.8%). With 5.4 um,
 sign-off's own ir script on the routed top, before its repair stage, reads
 0.53% on VDD and 0.65% on VSS (``runs/signoff-5.rst``). The straps start
-2.6 um in from the core's west edge, since at 1.0 um the last VSS strap fell
-in the 5 um strip east of bank 3 and the scanner and was left unconnected. Over each partition the M7 straps join the partition's M6 pins.
+2.6 um in from the core's west edge. That offset is the one that was
+checked; the trial at 1.0 um was not judged (see the run record). Over each partition the M7 straps join the partition's M6 pins.
 The vias between M6 and M7 are spaced 0.34 by 0.08 um apart, because the
 default arrays break the via spacing rule there. The clock enters on the north
 edge. The tree builder takes each partition's clock pin as a sink with the

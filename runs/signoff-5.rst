@@ -148,9 +148,11 @@ on its placed database read 4.57 mV (0.65%) on VSS, with 3.5 to 4.6 mV at the
 four banks. Routed (before the repair stage), the top with that grid has no
 router violation, +40.4 ps of setup and +9.5 ps of hold by the router, and
 sign-off's script reads 3.73 mV (0.53%) on VDD and 4.57 mV (0.65%) on VSS.
-The straps start 2.6 um in from the core's west edge: at 1.0 um the last VSS
-strap fell in the strip east of bank 3 and the scanner, where nothing joined
-it, and the script stopped on the unconnected shape. The settings carry this
+The straps start 2.6 um in from the core's west edge. A first trial at
+1.0 um stopped on an unconnected VSS shape east of bank 3, but that trial
+gave the script the old grid's pin shapes as its sources, so it decided
+nothing about the offset; the 2.6 um grid was then checked with the
+database's own pins as sources, as sign-off takes them. The settings carry this
 grid from the commit after this record, but the recorded top does not: the
 top has to be built and run whole again with it, and the ECO after it.
 
