@@ -196,7 +196,8 @@ supply pins. Sign-off draws each partition's current at the partition's
 middle, so the drop at a bank is set by the distance from there to the
 nearest strap of each net. With a pair every 10.8 um the top read 1.42% on
 VSS at bank 1, 4.3 um from its nearest strap (limit 0.8%). With 5.4 um,
-sign-off's own ir script on the routed top, before its repair stage, reads
+sign-off's ir analysis, run by hand on the routed top before its repair
+stage, reads
 0.53% on VDD and 0.65% on VSS (``runs/signoff-5.rst``). The straps start
 2.6 um in from the core's west edge. That offset is the one that was
 checked; the trial at 1.0 um was not judged (see the run record). Over each partition the M7 straps join the partition's M6 pins.

@@ -138,16 +138,18 @@ partition's current from one point at the middle of the partition, so the
 drop is set by how far that point lies from the nearest M7 strap of the net
 and by the M6 strap between them. The drops at the five partitions on VSS
 were 5.3, 9.96, 4.4, 5.0 and 0.8 mV; bank 1's middle lies 4.3 um from its
-nearest VSS strap, bank 2's 1.0 um. Running sign-off's own ir script on the
-placed top reproduced 9.96 mV exactly, so the script can judge a grid in
-about ten minutes on the placed database, before routing. A pitch of 5.4 um
+nearest VSS strap, bank 2's 1.0 um. The script that sign-off's run wrote for
+this analysis, run by hand outside the project on the placed top's DEF,
+reproduced 9.96 mV exactly, so a grid can be judged in about ten minutes on
+the placed database, before routing. Nothing of that script is kept in the
+project. A pitch of 5.4 um
 for the top's M7 straps, in place of 10.8 um, halves that distance; with
 the same netlist it placed and routed globally with 7,418 congestion markers
-(7,570 before) and +23.3 ps of setup (+15.4 ps), and sign-off's ir script
+(7,570 before) and +23.3 ps of setup (+15.4 ps), and that script
 on its placed database read 4.57 mV (0.65%) on VSS, with 3.5 to 4.6 mV at the
 four banks. Routed (before the repair stage), the top with that grid has no
 router violation, +40.4 ps of setup and +9.5 ps of hold by the router, and
-sign-off's script reads 3.73 mV (0.53%) on VDD and 4.57 mV (0.65%) on VSS.
+the script reads 3.73 mV (0.53%) on VDD and 4.57 mV (0.65%) on VSS.
 The straps start 2.6 um in from the core's west edge. A first trial at
 1.0 um stopped on an unconnected VSS shape east of bank 3, but that trial
 gave the script the old grid's pin shapes as its sources, so it decided
