@@ -174,11 +174,12 @@ the design now does and the test that shows it.
      - ``+test=workload`` prints ``FIGURE shared_bank_hits_per_cycle``
        (0.500); ``+test=fairness``.
 
-Open findings
--------------
+Findings of the fifth and sixth rounds
+--------------------------------------
 
 Two differences between the RTL and the specification were found while the
-directed tests of the fifth round were written. Neither is fixed yet.
+directed tests of the fifth round were written. The first is fixed; the
+second is open.
 
 .. list-table::
    :header-rows: 1
@@ -186,13 +187,22 @@ directed tests of the fifth round were written. Neither is fixed yet.
    * - Finding
      - How it was found
      - What covers it now
-   * - The bank replays only the oldest miss-table entry of each engine. The
+   * - The bank replayed only the oldest miss-table entry of each engine. The
        specification and the bank pipeline model replay the oldest entry
-       that can proceed, so a miss whose fill has landed waits behind an
-       older one that cannot.
+       that can proceed, so a miss whose fill had landed waited behind an
+       older one that could not. Fixed in the sixth round: the miss table
+       picks the oldest entry of the engine whose fill is in, or which may
+       retry for a victim, and keeps that choice from its request to the
+       grant. A first version chose again at the grant, when a new lookup
+       that found no victim could have taken the retry's turn; it then
+       replayed an entry whose fill was still in flight, which allocated a
+       second line for the same context (``+test=misses`` caught it as a
+       fill request for a cached context).
      - Trace of the waiting-miss case in ``+test=misses``.
-     - Answers are checked and stay correct. No test checks the order,
-       because it would fail.
+     - ``+test=misses``, case "a way held only by a waiting miss": the miss
+       whose fill has landed must be answered within 100 cycles while the
+       older miss in the pinned set waits. On the RTL before the fix it
+       failed ("not answered 100 cycles after its fill landed").
    * - Writing ``SCAN_IDLE`` = 0 clears the scanner's idle tick counter, so
        the part of a tick counted before the pause is lost and a slot can be
        freed up to *T*/8 after 9\ *T*/8 of counted idle time.

@@ -1205,6 +1205,7 @@ module tcc_tb;
     localparam int SET = 5;
     localparam int PINNED_SET = 6;
     localparam int FILL_DELAY = 400;
+    localparam int REPLAY_WAIT = 100;
     logic [CONN_W-1:0] by_way[4];
     logic [CONN_W-1:0] pins[$];
     bit pin_directions[$];
@@ -1281,12 +1282,24 @@ module tcc_tb;
 
     // The fill lands. The tree then points at the waiting way again once the
     // other miss's fill and a hit in the other pair have moved it.
+    // A granted replay takes the oldest entry of its engine that can proceed
+    // (Design specification, Miss, fill and write-back), so the miss whose fill has landed is answered
+    // while the older entry in the pinned set still waits.
     while (context_memory.state_beat_cycle(waiting, 1'b0) < 0) wait_cycles(1);
-    wait_answered(during_fill, 1'b1, "waiting way, miss during the fill");
     ctx = model.entry(waiting, 1'b0);
+    for (int wait_left = REPLAY_WAIT; wait_left > 0 && ctx.responses == 0; wait_left--) wait_cycles(1);
     answered_early = ctx.responses != 0;
     $display("[%0d] misses: fill of way %0d landed in cycle %0d, its miss %s answered while the head entry waits",
              cycle, way, context_memory.state_beat_cycle(waiting, 1'b0), answered_early ? "was" : "was not");
+    if (!answered_early) begin
+      report_error($sformatf("waiting way: 0x%06h not answered %0d cycles after its fill landed, behind an older miss that cannot proceed",
+                             waiting, REPLAY_WAIT));
+    end
+    ctx = model.entry(blocked, 1'b0);
+    if (ctx.responses != 0) begin
+      report_error("waiting way: the miss in the pinned set was answered while every way of its set was pinned");
+    end
+    wait_answered(during_fill, 1'b1, "waiting way, miss during the fill");
     touch_way(by_way[way ^ 2], "waiting way, other pair after the fill");
     after_fill = make_conn(BANK, SET, 732);
     tx_lookup(after_fill);

@@ -71,6 +71,7 @@ module tcc_bank_miss_table
   logic [ENTRIES-1:0] placed;
   logic [ENTRIES-1:0] fill_match;
   logic [ENTRIES-1:0] payload_clk;
+  logic [ENTRIES-1:0] can_go;
   logic [1:0][ENTRIES-1:0] head;
   logic [1:0][1:0] head_index;
   logic [1:0] head_valid;
@@ -78,6 +79,7 @@ module tcc_bank_miss_table
   logic [2:0] used;
   logic grant;
   logic last_eng;
+  logic ready_eng;
   logic [1:0] armed;
   logic insert_fill_match;
 
@@ -192,14 +194,23 @@ module tcc_bank_miss_table
     assign entry_tag[e] = tag;
   end
 
-  // find the oldest entry of each engine
+  // An entry can proceed once its fill is in, or, without a line, to retry for a victim
+  // after an event that can free one
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      can_go[e] = entry_valid[e] && (entry_has_line[e] ? entry_filled[e] : armed[entry_eng[e]]);
+    end
+  end
+
+  // find the oldest entry of each engine that can proceed; the entries of one flow
+  // can proceed together, so the oldest of them goes first
   always_comb begin
     for (int g = 0; g < 2; g++) begin
       head_index[g] = '0;
       for (int e = 0; e < ENTRIES; e++) begin
-        head[g][e] = entry_valid[e] && entry_eng[e] == 1'(g);
+        head[g][e] = can_go[e] && entry_eng[e] == 1'(g);
         for (int j = 0; j < ENTRIES; j++) begin
-          if (entry_valid[j] && entry_eng[j] == 1'(g) && older[j][e]) begin
+          if (can_go[j] && entry_eng[j] == 1'(g) && older[j][e]) begin
             head[g][e] = 1'b0;
           end
         end
@@ -211,7 +222,7 @@ module tcc_bank_miss_table
     end
   end
 
-  // Let a head without a line retry only after an event that can free a victim, a
+  // Let an entry without a line retry only after an event that can free a victim, a
   // write-back entry or the resync port, because each retry takes an issue slot of its engine.
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
@@ -227,21 +238,21 @@ module tcc_bank_miss_table
     end
   end
 
-  // let a head replay once its fill is in, or to retry for a victim
+  // ask for a replay while an entry can proceed, but not while one of its engine compares
   always_comb begin
     for (int g = 0; g < 2; g++) begin
       ready[g] = head_valid[g] && !(compare_replay && compare_eng == 1'(g));
-      if (entry_has_line[head_index[g]] ? !entry_filled[head_index[g]] : !armed[g]) begin
-        ready[g] = 1'b0;
-      end
     end
   end
 
   assign grant = iss_valid && iss_replay;
-  assign replay_index = head_index[req_replay_eng];
   assign replay_set = entry_conn[replay_index][6:2];
+  assign ready_eng = ready[1] && (!ready[0] || !last_eng);
 
-  // hold each request until granted, taking turns when both engines wait
+  // Hold each request until granted, taking turns when both engines wait. The entry is
+  // chosen with the request: until the grant, only a new lookup that finds no victim can
+  // change what may proceed, by taking the retry's turn, and the chosen entry then stays
+  // valid and keeps its line or its lack of one.
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
       req_replay <= 1'b0;
@@ -252,7 +263,13 @@ module tcc_bank_miss_table
       last_eng <= req_replay_eng;
     end else if (!req_replay && ready != 2'b00) begin
       req_replay <= 1'b1;
-      req_replay_eng <= ready[1] && (!ready[0] || !last_eng);
+      req_replay_eng <= ready_eng;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!req_replay) begin
+      replay_index <= head_index[ready_eng];
     end
   end
 
