@@ -38,14 +38,29 @@ define pnr_stage
 	@grep -h "^$(2):\|^[a-z]*: saved\|^route: [0-9]* violations" $(BUILD)/$(1)/pnr/$(2).log || true
 endef
 
+# The port budgets count from the registers' mean clock arrival, and the flow's
+# copy of a level's constraints shifts its core-clock input delays where that
+# mean reads differently from the flow than in sign-off (flow/shift_inputs.py):
+# - top: in the flat timing check, with the partitions' registers in the mean,
+#   the fast corner's reference lies up to 15 ps earlier than over the top's own
+#   registers, and an input to the top's fill buffer missed hold there by 0.5 ps.
+#   Minimum input delays start 15 ps early, so every stage repairs hold on them
+#   with that much in hand.
+# - bank: sign-off's extraction puts the mean arrival at the slow corner 14 ps
+#   later than the router's (285 against 270 ps), and the ans_taken input,
+#   +8.4 ps by the router, missed setup by 4.9 ps in sign-off. Maximum input
+#   delays end 15 ps late.
+PNR_INPUT_SHIFT_tcc_top := --min -15
+PNR_INPUT_SHIFT_tcc_bank := --max 15
+
 define pnr_level
 # The flow's copy of the function-mode constraints leaves scan_en free, so that
 # hold on the scan paths is repaired with the rest. Setup from scan_en and
 # through the scan ports is left out: they only carry data at the 10 ns shift
 # clock, where the shift-mode constraints time them.
-$(BUILD)/$(1)/pnr/flow.sdc: constraints/$(1).func.sdc flow/pnr.mk
+$(BUILD)/$(1)/pnr/flow.sdc: constraints/$(1).func.sdc flow/pnr.mk flow/shift_inputs.py
 	@mkdir -p $$(@D)
-	@sed -e '/set_case_analysis .*scan_en/d' $$< > $$@.new
+	@sed -e '/set_case_analysis .*scan_en/d' $$< | python3 flow/shift_inputs.py $$(PNR_INPUT_SHIFT_$(1)) > $$@.new
 	@echo 'set_false_path -setup -from [get_ports {scan_en scan_in*}]' >> $$@.new
 	@echo 'set_false_path -setup -to [get_ports scan_out*]' >> $$@.new
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@

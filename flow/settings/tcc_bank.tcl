@@ -24,7 +24,10 @@ set pin_min_tracks 2
 set core_margin 0.54
 # Growth of the cell area from synthesis to the routed layout: the clock tree,
 # hold buffers and repair took the level to 65.2% at the end of the first full layout, planned at 56% with 4%.
-set repair_growth 0.21
+# With 0.21 the fifth round's layout ended at 53.4% (3,957.7 um2 of cells on
+# 3,290.6 um2 synthesized): the grid of the tag SRAMs left fewer hold buffers.
+# 0.16 sizes the core for the growth measured there.
+set repair_growth 0.16
 # SRAM origins on the M4 pitch for their M4 pins; back-to-back pairs abut exactly
 set macro_snap {0.001 0.048}
 set floorplan_settings {macro_snap core_margin utilization repair_growth pin_channels tag_channel row_gap north_strip_min macro_halo pin_layers pin_min_tracks}
@@ -59,6 +62,13 @@ set max_route_layer M6
 set route_adjustment 0.25
 set place_padding 0
 set place_density 0.62
+# Setup repair weighs area against slack. With the weight that it starts from,
+# the replay change of the sixth round left the tag SRAMs' address from the
+# iss_replay input 8.4 ps short after routing, while the repair stopped with
+# 2,457 um2 of the core free because each further step cost more area than it
+# was worth at that weight. The bank has room: give a period's hundredth of
+# slack the worth of 20% of the area.
+set repair_area_per_period 20
 
 # clock tree
 set macro_clock_pins {clk}
