@@ -43,14 +43,17 @@ endef
 # mean reads differently from the flow than in sign-off (flow/shift_inputs.py):
 # - top: in the flat timing check, with the partitions' registers in the mean,
 #   the fast corner's reference lies up to 15 ps earlier than over the top's own
-#   registers, and an input to the top's fill buffer missed hold there by 0.5 ps.
-#   Minimum input delays start 15 ps early, so every stage repairs hold on them
-#   with that much in hand.
+#   registers, and a context-link input to the top's fill buffer missed hold
+#   there by 0.5 ps; the next four were within 4.5 ps, all on the link. The
+#   link's minimum input delays start 10 ps early, so every stage repairs hold
+#   on them with that much in hand. A 15 ps shift on every input put 10,000
+#   hold buffers into the top and left the lookup inputs' clock-gate enables
+#   36 ps short at global route.
 # - bank: sign-off's extraction puts the mean arrival at the slow corner 14 ps
 #   later than the router's (285 against 270 ps), and the ans_taken input,
 #   +8.4 ps by the router, missed setup by 4.9 ps in sign-off. Maximum input
 #   delays end 15 ps late.
-PNR_INPUT_SHIFT_tcc_top := --min -15
+PNR_INPUT_SHIFT_tcc_top := --min -10 --ports ctx_
 PNR_INPUT_SHIFT_tcc_bank := --max 15
 
 define pnr_level
