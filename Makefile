@@ -5,6 +5,8 @@ LEVELS := tcc_bank tcc_scanner tcc_top
 PARTITIONS := tcc_bank tcc_scanner
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
+# more options for the sign-off runs of make signoff, such as --record
+SIGNOFF_FLAGS ?=
 
 export BUILD
 
@@ -96,7 +98,7 @@ handoff: pnr views-tcc_bank views-tcc_scanner top-repair eco check-pins handoff-
 signoff: handoff
 	@status=0; \
 	for config in tcc_bank tcc_scanner tcc_top tcc_top_eco; do \
-	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) || status=1; \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) checks || status=1; \
 	exit $$status
