@@ -394,8 +394,94 @@ if {[llength $stale_cells] > 0} {
 }
 puts "eco: [llength $stale] buffers taken out behind the moved ports"
 
-# legalize the buffers and route their nets again
-legalize $buffers
+# Cells that stay between a moved port's cell and the logic were placed for the
+# base's pins too. In the sixth round the inverter that gives ctx_out_data[75]
+# the register's other polarity stood 160 um west of its register, beside the
+# base's pin, so the revised wire ran there and back (-45 ps after repair).
+# Move each cell of such a chain (a buffer or inverter whose net has one load)
+# onto the straight line from the logic to the port's cell: the one next to the
+# logic beside it, the others evenly spaced towards the port's cell. Set halfway,
+# a lone inverter left its register's held net 100 um long, and 158 slew
+# violations on those nets that repair may not change.
+proc single_input {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend found $iterm
+    }
+  }
+  return [expr {[llength $found] == 1 ? [lindex $found 0] : {}}]
+}
+proc chain_cell {inst} {
+  global keep
+  return [expr {![dict exists $keep [$inst getName]] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+    && [single_input $inst] ne {}}]
+}
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set straightened {}
+foreach name $buffers {
+  set port_cell [$block findInst $name]
+  set chain {}
+  set far {}
+  if {[llength [[[$port_cell getFirstOutput] getNet] getBTerms]] > 0} {
+    # an output port: walk back to the logic, collecting the chain from the logic's side
+    set net [[single_input $port_cell] getNet]
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set cell [$driver getInst]
+      if {[llength [$net getITerms]] != 2 || ![chain_cell $cell]} {
+        set far $cell
+        break
+      }
+      set chain [linsert $chain 0 $cell]
+      set net [[single_input $cell] getNet]
+    }
+  } else {
+    # an input port: walk forward to the logic, collecting the chain from the logic's side
+    set net [[$port_cell getFirstOutput] getNet]
+    while {[llength [$net getITerms]] == 2} {
+      set load {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set load [$iterm getInst]
+        }
+      }
+      if {$load eq {}} break
+      if {![chain_cell $load] || [$load getFirstOutput] eq "NULL" || [[$load getFirstOutput] getNet] eq "NULL"} {
+        set far $load
+        break
+      }
+      set chain [linsert $chain 0 $load]
+      set net [[$load getFirstOutput] getNet]
+    }
+  }
+  if {$far eq {} || [llength $chain] == 0} {
+    continue
+  }
+  lassign [centre $far] x0 y0
+  lassign [centre $port_cell] x1 y1
+  set count [llength $chain]
+  for {set k 1} {$k <= $count} {incr k} {
+    set cell [lindex $chain [expr {$k - 1}]]
+    set width [[$cell getMaster] getWidth]
+    set height [[$cell getMaster] getHeight]
+    set x [expr {round($x0 + ($x1 - $x0) * ($k - 1) / double($count) - $width / 2.0)}]
+    set y [expr {round($y0 + ($y1 - $y0) * ($k - 1) / double($count) - $height / 2.0)}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+    $cell setLocation $x $y
+    lappend straightened [$cell getName]
+  }
+}
+set straightened [lsort -unique $straightened]
+puts "eco: [llength $straightened] cells between the logic and the moved ports' cells moved onto the straight line"
+
+# legalize the buffers and the moved chains, and route their nets again
+legalize [concat $buffers $straightened]
 puts "eco: [drop_wires $base [changes $base] $port_nets] wires dropped"
 route_changes
 set after [time_design eco_move]
