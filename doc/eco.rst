@@ -153,10 +153,18 @@ on lines that begin with ``eco:``.
    place) beside its new pin. The repeaters between that cell and the logic
    were sized and spaced for the wire to the base's pins, so it takes them
    out; buffers deeper in the logic stay as the base has them.
-5. It legalizes the moved buffers with every other cell locked, drops the
-   wires of the nets that changed, closes the incremental route and routes in
-   detail.
-6. It extracts and times the result, and repairs slew (with a tenth of the
+5. The buffers and inverters that stay between a moved port's cell and its
+   logic, each with one input and a net with one load (such as the inverter
+   that gives a register's QN the port's polarity), were placed for the base's
+   pins too. The script moves each such chain onto the straight line from the
+   logic to the port's cell: the cell next to the logic beside it, the others
+   evenly spaced towards the port. On the sixth round's base, one such
+   inverter stood 160 um west of its register beside the base's pin, and the
+   link outputs ended 45.3 ps short after repair without this step.
+6. It legalizes the moved buffers and chains with every other cell locked,
+   drops the wires of the nets that changed, closes the incremental route and
+   routes in detail.
+7. It extracts and times the result, and repairs slew (with a tenth of the
    limit in hand), load, setup and hold on the ECO's paths in up to eight
    rounds. Each round is routed in detail
    and extracted before the next, because the routed wires of the long link
@@ -164,7 +172,7 @@ on lines that begin with ``eco:``.
    the ECO's paths are left out of each repair by false paths set in the
    session only, since repair goes by the worst slack and would stop on a path
    that it may not change.
-7. After the move and after each round it checks that every moved port still
+8. After the move and after each round it checks that every moved port still
    has its buffer or inverter, that no clock cell was added, moved or resized, and that at
    most 12% of the instances were added or moved, and stops if one fails.
    Rerouting can undo a good round, so the script keeps the best round: the
