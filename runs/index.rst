@@ -226,3 +226,48 @@ standard-cell area of the level.
      -
      - 0
      - 9,779
+   * - :doc:`signoff-6` (area weight, no input shift)
+     - tcc_bank
+     - sign-off, slack check alone: FAIL
+     - -4.9
+     -
+     - +7.5
+     -
+     - 0
+     - 4,038
+   * - :doc:`signoff-6`
+     - tcc_bank
+     - sign-off, PASS
+     - +10.6
+     - 0
+     - +9.2
+     -
+     - 0
+     - 4,041
+   * - :doc:`signoff-6`
+     - tcc_scanner
+     - sign-off, PASS
+     - +33.7
+     - 0
+     - +6.3
+     -
+     - 0
+     - 4,779
+   * - :doc:`signoff-6` (15 ps hold shift on every input)
+     - tcc_top
+     - global route, stopped
+     - -36.3
+     -
+     - +8.6
+     -
+     -
+     - 9,423
+   * - :doc:`signoff-6`
+     - tcc_top
+     - sign-off, FAIL on the stale pending row of ir only
+     - +33.6
+     - 0
+     - +6.8
+     - 7,587 markers at global route
+     - 0
+     - 9,974
