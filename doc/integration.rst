@@ -13,15 +13,14 @@ ports, registers and resets are specified in :doc:`interface` and the
 structure in :doc:`spec`. This guide gives what you need to place, supply,
 time and test the block, and says which of its figures are estimates.
 
-Each figure below names the run or file that it comes from. Unless a table
-says otherwise, the layouts are those of 26 December with ``WB_DEPTH`` = 1:
-the bank routed at 15:28, the scanner at 15:29, the base top at 17:03 after
-its repair stage and the ECO's top at 17:30. The layouts of the fifth round
-(``runs/signoff-5.rst``) differ in three ways that matter here: the bank has
-M5 straps of its own over its tag SRAMs, the scanner stands 10 um higher on
-the east edge (the pin spans below are this round's, from ``doc/pins/``), and
-sign-off's figures are those of that record, where the top's drop on VSS is
-1.42% at a bank with the partitions' power, above its 0.8% share.
+Each figure below names the run or file that it comes from. The outlines,
+pins, clock arrivals, base slacks, supplies, drop, power and scan chains are
+those of the sixth round (``runs/signoff-6.rst``): the bank signed off at
+``9b7afd6``, the scanner at ``5a8fb1d``, the base top's whole run at
+``349a796`` (every check passes; the verdict fails on a stale pending row of
+its ir check) and the project checks on those layouts. The I/O ECO's
+figures come from the ECO of ``39038de`` as the run record gives them. Where
+a table names an earlier run, its figures were not taken again.
 
 Outline and pins
 ----------------
@@ -35,12 +34,12 @@ Outline and pins
      - Origin in the top (um)
      - Signal pin layers
    * - ``tcc_top``
-     - 677.430 x 387.990
+     - 677.430 x 385.560
      - 265,000
      -
      - M5 and M7 on the north edge, M4 and M6 on the east and west edges
    * - ``tcc_bank``
-     - 159.084 x 138.240
+     - 159.084 x 135.810
      - 22,000
      - (5.616, 5.568), (174.672, 5.568), (343.728, 5.568) and
        (512.928, 5.568), all N
@@ -48,7 +47,7 @@ Outline and pins
    * - ``tcc_scanner``
      - 95.040 x 95.040
      - 9,100
-     - (577.008, 183.936), N
+     - (577.008, 191.616), N
      - M4
 
 The core lies 0.54 um inside the die on all four sides at all three
@@ -75,22 +74,22 @@ the north edge are those of the die.
    * - TX engine
      - ``tx_lkp_*``, ``tx_upd_*``, ``tx_rsp_*``
      - 1,636
-     - west edge, y 153.780 to 387.450
+     - west edge, y 151.350 to 385.020
      - as in the base
    * - RX lookups and updates
      - ``rx_lkp_*``, ``rx_upd_*``
      - 348
-     - east edge, y 153.780 to 193.860
+     - east edge, y 151.350 to 191.430
      - as in the base
    * - Payload tap
      - ``rx_pay_*``
      - 578
-     - east edge, y 193.860 to 288.900
+     - east edge, y 191.430 to 286.470
      - as in the base
    * - RX responses
      - ``rx_rsp_*``
      - 1,288
-     - east edge, y 298.900 to 387.450
+     - east edge, y 296.470 to 385.020
      - as in the base
    * - Context link
      - ``ctx_*``
@@ -166,32 +165,32 @@ ECO's clock tree is the base's, which sign-off's frozen check confirms.
      - Skew
    * - ``core_clk``
      - SS
-     - 480.7 ps
-     - 530.3 ps
-     - 77.3 ps
+     - 510.8 ps
+     - 559.2 ps
+     - 77.6 ps
    * - ``core_clk``
      - FF
-     - 306.1 ps
-     - 348.4 ps
-     - 63.4 ps
+     - 325.2 ps
+     - 358.4 ps
+     - 56.2 ps
    * - ``apb_clk``
      - SS
-     - 146.3 ps
-     - 153.6 ps
-     - 5.4 ps
+     - 145.4 ps
+     - 154.4 ps
+     - 8.6 ps
    * - ``apb_clk``
      - FF
-     - 94.3 ps
-     - 99.6 ps
-     - 5.2 ps
+     - 95.6 ps
+     - 102.8 ps
+     - 9.3 ps
 
 The mean arrivals come from the clocks check of the top's whole sign-off run
-at ``160906f``, which reads the partitions' Liberty models, and the latest
-arrivals and the skew from the flat timing check of ``make checks`` (26
-December 19:07), which reads the partitions' netlists too. The specification
-holds ``core_clk`` to 100 ps of skew and 595 ps of insertion delay across the
-hierarchy. The ECO's sign-off run reads the mean arrivals within 1 ps of the
-base's.
+at ``349a796``, which reads the partitions' Liberty models, and the latest
+arrivals and the skew from the flat timing check on that run's netlist and
+extraction with the partitions' own, which reads the partitions' netlists
+too. The specification holds ``core_clk`` to 100 ps of skew and 595 ps of
+insertion delay across the hierarchy. The ECO keeps the base's clock tree,
+which its frozen check confirms.
 
 ``rst_n`` resets the core domain and ``apb_presetn`` the APB domain. Both
 are active low. You may assert either asynchronously, alone or with the
@@ -300,24 +299,25 @@ partition alone.
      - Base revision
      - I/O ECO revision
    * - Setup, function mode, SS
-     - +30.6 ps, ``tx_upd_valid`` into the update port's ready register
+     - +33.6 ps, ``u_counters.bank_seen[9]`` into ``u_counters.count[95]``
      - +26.8 ps, ``ctx_in_line[5]`` into the fill buffer
    * - Setup to an output pin, function mode, SS
-     - +122.3 ps, ``rst_n`` to ``rx_upd_ready``
+     - +123.6 ps, ``u_tx_dispatch.lookup_ready`` to ``tx_lkp_ready``
      - +73.6 ps, to ``tx_rsp_data[922]``
    * - Hold, FF
-     - +7.6 ps
+     - +6.8 ps
      - +4.5 ps
    * - Flat timing of the top with the partitions' netlists
-     - setup +26.7 ps at SS, hold +6.4 ps at FF
+     - setup +32.9 ps at SS, hold +6.4 ps at FF
      - not run
 
-The base figures come from the top's whole sign-off run at ``160906f``, the
-ECO's from its whole run at ``d948ea5``, and the flat figures from
-``make checks`` on 26 December at 19:07. The sign-off figures time the
-partitions through their Liberty models, and all figures take the SRAM paths
-from one typical view, so they are estimates (see "Estimates and open
-items").
+The base figures come from the top's whole sign-off run at ``349a796`` and
+the flat figures from ``make check-flat-timing`` on it. The ECO's column
+still gives the figures of its whole run at ``d948ea5`` (26 December) until the
+sixth round's ECO run is recorded in ``runs/signoff-6.rst``. The sign-off
+figures time the partitions through their Liberty models, and all figures
+take the SRAM paths from one typical view, so they are estimates (see
+"Estimates and open items").
 
 Reading the constraints
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -335,9 +335,10 @@ Supplies
 --------
 
 The block has one supply pair, ``VDD`` and ``VSS``. The top's supply pins
-are its M7 straps, 0.544 um wide, a ``VDD`` and ``VSS`` pair every 10.8 um,
-which run north to south over the whole die (192 pin shapes of ``VDD`` and
-191 of ``VSS`` in sign-off's ir check). Connect the chip's grid to them from
+are its M7 straps, 0.544 um wide, a ``VDD`` and ``VSS`` pair every 5.4 um
+from 2.6 um in, which run north to south over the whole die (375 pin shapes
+of each net in sign-off's ir check). The pitch was 10.8 um until the fifth
+round, whose drop on ``VSS`` (1.42% at a bank) it halved. Connect the chip's grid to them from
 M8. Inside the block, the M7 straps join each partition's supply pins, which
 are the partition's M6 straps (0.288 um, a pair every 5.4 um). The vias
 between M6 and M7 are spaced 0.34 by 0.08 um, because the default arrays
@@ -361,53 +362,33 @@ figures. The block's documents do not give the chip's whole budget.
      - Run
    * - ``tcc_top``, base
      - 0.8%
-     - 0.26%
-     - 0.24%
-     - whole run at ``160906f``
-   * - ``tcc_top``, I/O ECO
-     - 0.8%
-     - 0.26%
-     - 0.24%
-     - whole run at ``d948ea5``
-   * - ``tcc_bank``, grid of 15:28
+     - 0.555%, at ``u_bank0``
+     - 0.680%, at ``u_bank2``
+     - whole run at ``349a796``
+   * - ``tcc_bank``
      - 1.2%
-     - 1.32%, over the limit
-     - 1.31%, over the limit
-     - power and ir checks alone, 26 December 21:32
-   * - ``tcc_bank``, grid of 21:52
-     - 1.2%
-     - 0.59%
-     - 0.58%
-     - whole run begun 26 December 21:54, read from the ir check's log
+     - 0.463%
+     - 0.535%
+     - whole run at ``9b7afd6``
    * - ``tcc_scanner``
      - 1.2%
-     - 1.13%
-     - 1.03%
-     - power and ir checks alone, 26 December 21:32
-   * - top and bank, grid of 15:28
+     - 1.130%
+     - 1.028%
+     - whole run at ``5a8fb1d``
+   * - top and bank
      - 2%
-     - 1.58%
-     - 1.55%
-     - added from the rows above
-   * - top and bank, grid of 21:52
-     - 2%
-     - 0.85%
-     - 0.82%
-     - added from the rows above
+     - 1.018%
+     - 1.215%
+     - ``make check-ir-sum`` on these reports
    * - top and scanner
      - 2%
-     - 1.39%
-     - 1.27%
-     - added from the rows above
+     - 1.685%
+     - 1.707%
+     - ``make check-ir-sum`` on these reports
 
-The sums were added by hand from these figures, and ``make check-ir-sum``
-has not been run on them. On the grid of
-15:28 the bank's worst point lay at a tag SRAM (``u_tags.g_macro[1]``), so
-the bank's grid was given dedicated M5 straps over each tag SRAM and laid
-out again at 21:52. The figure for that grid was read from the log of the
-ir check while the bank's whole run was still going, and the run's verdict
-is not recorded here. The top has not been laid out again on the views of
-the new bank.
+The top's drop includes each partition's power, which sign-off takes from
+that partition's own run and draws at the partition's middle. The I/O ECO
+keeps the base's grid; its drop is in its run record.
 
 .. list-table:: Power on the testbench's workload at TT
    :header-rows: 1
@@ -416,16 +397,17 @@ the new bank.
      - Power
      - Run
    * - ``tcc_top``
-     - 19.0 mW in the base, 19.1 mW in the ECO, the partitions left out
-     - whole runs at ``160906f`` and ``d948ea5``
+     - 313.6 mW with the partitions, 18.4 mW of it in the top's own cells
+     - whole run at ``349a796``
    * - ``tcc_bank``
-     - 71.8 mW with the activity of ``u_bank0``, 64.0 mW of it in the SRAMs
-     - power check alone, 26 December 21:32
+     - 71.9 mW with the activity of ``u_bank0``
+     - whole run at ``9b7afd6``
    * - ``tcc_scanner``
      - 7.70 mW
-     - power check alone, 26 December 21:32
+     - whole run at ``5a8fb1d``
 
-If all four banks draw what ``u_bank0`` does, the block draws about 314 mW.
+Sign-off counts each bank with the activity of the bank's own run, so the
+block's 313.6 mW assumes that all four banks draw what ``u_bank0`` does.
 The power and drop figures rest on the SRAMs' estimated power (see
 "Estimates and open items").
 
@@ -445,7 +427,7 @@ partition.
 
 The top's abstract blocks M1 to M7 over the whole outline and leaves M8 and
 M9 free (read in the abstract that ``make handoff`` wrote on 26 December at
-21:46). The chip's grid must cross the block on M8 to reach the M7 supply
+21:46; the sixth round's abstract was not read for it). The chip's grid must cross the block on M8 to reach the M7 supply
 pins. The abstract also lets the chip route signals on M8 and M9 over the
 block, but the block was extracted with nothing above M7, and the coupling
 of such wires onto the top's M7 wires is in none of the figures here. If you
@@ -477,7 +459,7 @@ the matching chain of each partition, from ``u_bank0`` to ``u_bank3`` and on
 to ``u_scanner``. Chain 8 holds the APB domain and is shifted by
 ``apb_pclk``.
 
-.. list-table:: Chains of the base revision (scan shift simulation of ``make checks``, 26 December 19:07)
+.. list-table:: Chains of the base revision (``make check-scan-tcc_top`` on the sixth round's layouts)
    :header-rows: 1
 
    * - Chain
@@ -487,44 +469,46 @@ to ``u_scanner``. Chain 8 holds the APB domain and is shifted by
    * - 0
      - ``clk``
      - 4,204
-     - 4,662
+     - 4,550
    * - 1
      - ``clk``
      - 4,209
-     - 4,361
+     - 4,271
    * - 2
      - ``clk``
-     - 4,205
-     - 4,325
+     - 4,209
+     - 4,333
    * - 3
      - ``clk``
      - 4,209
-     - 4,429
+     - 4,369
    * - 4
      - ``clk``
      - 4,205
-     - 4,465
+     - 4,507
    * - 5
      - ``clk``
      - 4,209
-     - 4,295
+     - 4,379
    * - 6
      - ``clk``
-     - 4,205
-     - 4,351
+     - 4,209
+     - 4,341
    * - 7
      - ``clk``
      - 4,210
-     - 4,266
+     - 4,258
    * - 8
      - ``apb_pclk``
      - 300
-     - 304
+     - 302
 
 Each flop inverts, because the kit's scan flop has only an inverted output,
-and inverters on a chain add more. Each chain of the base inverts an even
-number of times, so ``scan_out`` gives back the bits shifted in, uninverted,
-after as many shift cycles as the chain has flops. The ECO keeps the same
+and inverters on a chain add more. Chains 0, 7 and 8 of the base invert an
+even number of times and chains 1 to 6 an odd number, so after as many shift
+cycles as the chain has flops ``scan_out`` gives back the bits shifted in,
+inverted on chains 1 to 6. The count depends on the layout's repair, so take
+it from the table of the revision that you test. The ECO keeps the same
 chains and flop counts (its target check of 26 December 21:35), but its
 scan shift has not been simulated.
 
