@@ -152,3 +152,33 @@ ECO's sign-off run):
   0.535% = 1.215% and + 1.028% = 1.707%, against 2%.
 * ``make cell-classes-spec``: 132,941 cells of function and 228,460 placed
   standard cells, written into the specification's "Levels" section.
+
+Replay-order checker
+--------------------
+
+After the top's run, a checker was bound into every copy of the miss table
+(``tb/tcc_miss_order_check.sv``, ``66021ff``). From the table's state it
+works out which engine and entry each replay request must take, and compares
+the request in the next cycle. In the simulator it passes the twelve bench
+runs on the RTL and fails nine of them on the top's surviving mutant (the
+first error: ``u_bank1.u_miss_table.u_order_check: replay request for engine
+1 entry 0 (raised 0), expected engine 0 entry 1, the oldest that can
+proceed``). Sign-off's bench and gatesim checks of the bank pass with it, run
+alone (``--only bench,gatesim``). No whole run has it yet.
+
+The negative check of the bank's placed utilization expected the window of
+the old repair growth (44.3% to 56.0%) and failed the CI run of a fresh clone
+of ``09140d8``; it expects 46.3% to 56.0% since ``cda9600``.
+
+Not run in this round
+---------------------
+
+* ``make signoff`` from a clean checkout. One was started on a fresh clone of
+  ``349a796`` and stopped in its build stage, because its whole runs, one at
+  a time, take about 6.5 hours (bank 47 min, scanner 45 min, top 2 h 26 min
+  in this round, and the ECO about as long as the top), after about 1.5
+  hours of builds.
+* The top's whole run again, without the stale pending row.
+* ``make checks`` as one command; each of its targets was run alone on the
+  base, and the ECO's checks wait for its sign-off run.
+* The release runs.
