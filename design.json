@@ -76,7 +76,6 @@
     "files": [
       "model/tcc_model_pkg.sv",
       "tb/tcc_tb_pkg.sv",
-      "tb/tcc_miss_order_check.sv",
       "tb/tcc_apb_master.sv",
       "tb/tcc_ctx_memory.sv",
       "tb/tcc_engine.sv",

@@ -202,15 +202,15 @@ second is open.
      - ``+test=misses``, case "a way held only by a waiting miss": the miss
        whose fill has landed must be answered within 100 cycles while the
        older miss in the pinned set waits. On the RTL before the fix it
-       failed ("not answered 100 cycles after its fill landed"). A checker
-       bound into every copy of the miss table (``tb/tcc_miss_order_check.sv``)
-       works out from the table's state which engine and entry each replay
-       request must take, and compares the request in the next cycle. The
-       top's whole run at ``349a796`` left one mutant of the new choice alive
-       (an older entry of the other engine that can proceed holding an engine
-       back); with the checker, that mutant fails 9 of the 12 bench runs in
-       the simulator, and the RTL passes all 12. No sign-off run has the
-       checker yet.
+       failed ("not answered 100 cycles after its fill landed"). The top's
+       whole run at ``349a796`` left one mutant of the new choice alive: an
+       older entry of the other engine that can proceed holds an engine
+       back, which delays a replay by a few cycles and changes no answer. A
+       checker bound into the miss table caught it in the simulator, but
+       sign-off's design check refuses a bench that reaches inside the
+       design, and its mutants run on a netlist where no such binding
+       applies, so the checker was taken out again. No test catches the
+       mutant; one would have to time a replay across engines to the cycle.
    * - Writing ``SCAN_IDLE`` = 0 clears the scanner's idle tick counter, so
        the part of a tick counted before the pause is lost and a slot can be
        freed up to *T*/8 after 9\ *T*/8 of counted idle time.

@@ -157,14 +157,19 @@ Replay-order checker
 --------------------
 
 After the top's run, a checker was bound into every copy of the miss table
-(``tb/tcc_miss_order_check.sv``, ``66021ff``). From the table's state it
-works out which engine and entry each replay request must take, and compares
-the request in the next cycle. In the simulator it passes the twelve bench
-runs on the RTL and fails nine of them on the top's surviving mutant (the
-first error: ``u_bank1.u_miss_table.u_order_check: replay request for engine
-1 entry 0 (raised 0), expected engine 0 entry 1, the oldest that can
-proceed``). Sign-off's bench and gatesim checks of the bank pass with it, run
-alone (``--only bench,gatesim``). No whole run has it yet.
+(``66021ff``). From the table's state it worked out which engine and entry
+each replay request must take, and compared the request in the next cycle.
+In the simulator it passed the twelve bench runs on the RTL and failed nine
+of them on the top's surviving mutant (the first error:
+``u_bank1.u_miss_table.u_order_check: replay request for engine 1 entry 0
+(raised 0), expected engine 0 entry 1, the oldest that can proceed``), and
+sign-off's bench and gatesim checks of the bank passed with it, run alone.
+The CI run of a fresh clone of ``66021ff`` then failed sign-off's design
+check on it (``fail bench/inside: 1 places where the bench reaches inside
+the design: tb/tcc_miss_order_check.sv:85 bind tcc_bank_miss_table``), and
+its mutants check still left mutant 4 alive, since the mutants run on a
+netlist where the binding does not apply. The checker was taken out again.
+The mutant stays a listed survivor.
 
 The negative check of the bank's placed utilization expected the window of
 the old repair growth (44.3% to 56.0%) and failed the CI run of a fresh clone
