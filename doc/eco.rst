@@ -235,16 +235,71 @@ because port buffers move and buffers are added and taken out.
 Results
 -------
 
-In the fifth round (``runs/signoff-5.rst``) the ECO was rebuilt on the top
+In the sixth round (``runs/signoff-6.rst``) the ECO was built by ``make eco``
+at ``39038de`` on the base of that round, and ran whole at ``09140d8``:
+SIGNOFF PASS with 30 checks passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - After the move
+     - Kept round (3 of 8)
+     - After the repair stage
+   * - Worst setup slack, link and response ports (router)
+     - -13.2 ps
+     - -221.9 ps
+     - +10.4 ps
+     - +24.1 ps (whole top)
+   * - Worst hold slack, link and response ports (router)
+     - 25.6 ps
+     - -61.3 ps
+     - 17.1 ps
+     - +3.2 ps (whole top)
+   * - Slew and load violations
+     - 0, 0
+     - 1,012, 66
+     - 0, 0
+     - 0, 0
+
+The move took out 2,562 buffers behind the moved ports and moved 839 cells
+of chains onto the line from their logic to the port. The kept round left 12
+scan-input hold ends outside the ECO's paths at -3.4 ps, which the repair
+stage mended in its two rounds (226 cells added, 343 resized).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check of the whole run at ``09140d8``
+     - Result
+   * - ``frozen``
+     - pass: ports, clock tree, logic and outline unchanged
+   * - ``goals``
+     - pass: ``eco_changed_pct`` 5.03 of at most 12
+   * - ``slack``
+     - pass: setup +32.7 ps at SS (``tx_lkp_valid`` into the TX
+       dispatcher), hold +3.0 ps at FF (a scan input of the link's
+       registers), +69.9 ps to ``rx_rsp_side[190]`` with the 587 ps budget
+   * - ``ir``, ``power``
+     - pass: 0.555% on VDD and 0.680% on VSS, as in the base; 313.6 mW
+   * - ``mutants``, ``coverage``
+     - pass: 29 of 30 and 20 of 20; 99.9% of lines and 99.2% of branches
+   * - every other check
+     - pass
+   * - ``make eco-checks``
+     - pass: link pins in the east third, flat timing setup +5.0 ps at SS
+       and hold +3.0 ps at FF, IR sum at most 1.71%
+
+The rest of this section gives the fourth and fifth rounds' figures, on
+earlier bases. In the fifth round the ECO was rebuilt on the top
 with the scanner 50 um above bank 3. Its move took out 1,104 buffers and its
 six repair rounds ended at +10.4 ps on the link and response ports (3.54% of
 instances added or moved by the script's count); the repair stage then ran
 five rounds to +25.4 ps with no slew or load violation. Sign-off's equiv,
-frozen, electrical and slack checks pass on it (setup +26.2 ps at SS from
-``ctx_in_data[511]`` into the fill buffer, hold +1.6 ps), with ports, clock
-tree, logic and outline unchanged. It has not run whole, and its base fails
-sign-off's ir check. The rest of this section gives the fourth round's
-figures.
+frozen, electrical and slack checks passed on it (setup +26.2 ps at SS from
+``ctx_in_data[511]`` into the fill buffer, hold +1.6 ps); it did not run
+whole.
 
 The figures come from the ECO run of 26 December at 17:12 (``make
 handoff``) on the base top of 17:03, with ``WB_DEPTH`` = 1 and the partition

@@ -19,7 +19,7 @@ those of the sixth round (``runs/signoff-6.rst``): the bank signed off at
 ``9b7afd6``, the scanner at ``5a8fb1d``, the base top's whole run at
 ``349a796`` (every check passes; the verdict fails on a stale pending row of
 its ir check) and the project checks on those layouts. The I/O ECO's
-figures come from the ECO of ``39038de`` as the run record gives them. Where
+figures come from the ECO of ``39038de`` and its whole run at ``09140d8``. Where
 a table names an earlier run, its figures were not taken again.
 
 Outline and pins
@@ -300,21 +300,20 @@ partition alone.
      - I/O ECO revision
    * - Setup, function mode, SS
      - +33.6 ps, ``u_counters.bank_seen[9]`` into ``u_counters.count[95]``
-     - +26.8 ps, ``ctx_in_line[5]`` into the fill buffer
+     - +32.7 ps, ``tx_lkp_valid`` into the TX dispatcher
    * - Setup to an output pin, function mode, SS
      - +123.6 ps, ``u_tx_dispatch.lookup_ready`` to ``tx_lkp_ready``
-     - +73.6 ps, to ``tx_rsp_data[922]``
+     - +69.9 ps, to ``rx_rsp_side[190]``, with the 587 ps budget
    * - Hold, FF
      - +6.8 ps
-     - +4.5 ps
+     - +3.0 ps
    * - Flat timing of the top with the partitions' netlists
      - setup +32.9 ps at SS, hold +6.4 ps at FF
-     - not run
+     - setup +5.0 ps at SS, hold +3.0 ps at FF
 
-The base figures come from the top's whole sign-off run at ``349a796`` and
-the flat figures from ``make check-flat-timing`` on it. The ECO's column
-still gives the figures of its whole run at ``d948ea5`` (26 December) until the
-sixth round's ECO run is recorded in ``runs/signoff-6.rst``. The sign-off
+The base figures come from the top's whole sign-off run at ``349a796``, the
+ECO's from its whole run at ``09140d8`` (SIGNOFF PASS), and the flat figures
+from ``make check-flat-timing`` and ``make eco-checks`` on those runs. The sign-off
 figures time the partitions through their Liberty models, and all figures
 take the SRAM paths from one typical view, so they are estimates (see
 "Estimates and open items").
@@ -388,7 +387,8 @@ figures. The block's documents do not give the chip's whole budget.
 
 The top's drop includes each partition's power, which sign-off takes from
 that partition's own run and draws at the partition's middle. The I/O ECO
-keeps the base's grid; its drop is in its run record.
+keeps the base's grid, and its whole run at ``09140d8`` reads the same drop
+(0.555% and 0.680%).
 
 .. list-table:: Power on the testbench's workload at TT
    :header-rows: 1

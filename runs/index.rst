@@ -271,3 +271,12 @@ standard-cell area of the level.
      - 7,587 markers at global route
      - 0
      - 9,974
+   * - :doc:`signoff-6`
+     - tcc_top_eco
+     - sign-off, PASS
+     - +32.7
+     - 0
+     - +3.0
+     -
+     - 0
+     - 9,936

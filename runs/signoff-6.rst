@@ -153,6 +153,47 @@ ECO's sign-off run):
 * ``make cell-classes-spec``: 132,941 cells of function and 228,460 placed
   standard cells, written into the specification's "Levels" section.
 
+I/O ECO
+-------
+
+The ECO was built on this base with the I/O move of ``39038de``. Before it,
+the move took the link outputs to -45.3 ps after eight repair rounds: on
+``ctx_out_data[75]`` the register at x 338 um drove a buffer at 307 um, then
+the inverter that gives the port its polarity at 178 um, beside the base's
+pin in the west third, and from there the repaired wire ran back east to the
+new pin at 525 um. The script now moves the buffers and inverters left
+between a moved port's cell and its logic (one input, a net with one load)
+onto the line from the logic to the port's cell. Set halfway, a lone inverter
+left its register's net, which repair may not change, 100 um long, and 158
+slew violations stayed; placed beside the logic, the first of a chain leaves
+none. The move now touches 839 such cells; the kept round (3 of 8) ends at
++10.4 ps on the ECO's ports, with 12 scan-input hold ends outside them at
+-3.4 ps, which the finishing repair mends. The repair stage ended at
++24.1 ps and +3.2 ps by the router, with 4.73% of instances added or moved by
+the script's count.
+
+Whole run at ``09140d8`` (2 h 8 min): SIGNOFF PASS, 30 checks passed.
+
+.. code-block:: text
+
+   PASS  frozen       ports, clock_tree, logic, outline: 0 changes
+   PASS  slack        45 of 45 items passed
+         setup/func/SS: 0.032704 ns, tx_lkp_valid to u_tx_dispatch.chosen[3]
+         hold/func/FF: 0.002964 ns, u_link_out.g_slot[0].slot[63] to u_link_out.g_slot[1].slot[63]/SI
+         output_setup/func/SS: 0.069881 ns, to rx_rsp_side[190] (587 ps budget)
+   PASS  ir           drop/VDD 0.555 %, drop/VSS 0.67986 % (at most 0.8)
+   PASS  goals        eco_changed_pct 5.0283 (at most 12), die_area_um2 2.6119e+05
+   PASS  mutants      29 of 30 caught, 20 of 20
+   figures: cell_area_um2=9935.9 power_mw=313.57 setup_slack_ns=0.032704 hold_slack_ns=0.002964
+   SIGNOFF PASS tcc_top_eco: 30 passed
+
+The ECO's project checks (``make eco-checks``): the targets script with the
+link in the east third passes, and flat timing passes with setup +5.0 ps at
+SS and hold +3.0 ps at FF (skew 80.2 ps and insertion delay 559.7 ps at SS).
+The IR sum over the ECO's top passes with the same figures as the base's
+(1.685% on VDD and 1.707% on VSS at most), since the ECO keeps the grid and
+its drop is the base's to the hundredth.
+
 Replay-order checker
 --------------------
 
@@ -184,6 +225,5 @@ Not run in this round
   in this round, and the ECO about as long as the top), after about 1.5
   hours of builds.
 * The top's whole run again, without the stale pending row.
-* ``make checks`` as one command; each of its targets was run alone on the
-  base, and the ECO's checks wait for its sign-off run.
+* ``make checks`` as one command; each of its targets was run alone.
 * The release runs.

@@ -52,17 +52,17 @@ tcc_top_eco,bench_hit_latency_cycles,6
 tcc_top_eco,bench_hits_per_cycle,1
 tcc_top_eco,bench_scan_words_per_cycle,1
 tcc_top_eco,bench_shared_bank_hits_per_cycle,0.5
-tcc_top_eco,cell_area_um2,9987.84
-tcc_top_eco,core_area_um2,261687
-tcc_top_eco,die_area_um2,262836
-tcc_top_eco,eco_changed_pct,3.90235
+tcc_top_eco,cell_area_um2,9935.91
+tcc_top_eco,core_area_um2,260043
+tcc_top_eco,die_area_um2,261190
+tcc_top_eco,eco_changed_pct,5.02834
 tcc_top_eco,excepted_endpoints,2450
 tcc_top_eco,exceptions,16
-tcc_top_eco,hold_slack_ns,0.004482
+tcc_top_eco,hold_slack_ns,0.002964
 tcc_top_eco,max_delays_ns,11.067
 tcc_top_eco,period_ns,1.067
-tcc_top_eco,power_mw,19.0593
-tcc_top_eco,setup_slack_ns,0.026769
+tcc_top_eco,power_mw,313.573
+tcc_top_eco,setup_slack_ns,0.032704
 tcc_top_eco,synth_cells,27109
 tcc_top_eco,timed_endpoints,42034
-tcc_top_eco,wire_length_um,3.98037e+06
+tcc_top_eco,wire_length_um,3.89894e+06
