@@ -133,9 +133,10 @@ order and timing change; no test checks the order across engines yet.
 Project checks on these layouts
 -------------------------------
 
-Each run alone, as ``make checks`` runs them (``make checks`` itself was not
-run as one command in this round, and ``make eco-checks`` waits for the
-ECO's sign-off run):
+``make checks`` ran as one command after the ECO's run, at ``bb86f79`` on
+the layouts of this record, and passed in 5 min 25 s: reset, scan and
+targets of every level, flat timing, IR sum and ``make eco-checks``. Before
+that, each target had been run alone, with these results:
 
 * ``check-targets-tcc_bank``: PASS, utilization 57.5% (4,041.0 um2 of cells
   over 21,287.9 um2 of core less 14,261.2 um2 of macros), die 159.08 x
@@ -225,5 +226,4 @@ Not run in this round
   in this round, and the ECO about as long as the top), after about 1.5
   hours of builds.
 * The top's whole run again, without the stale pending row.
-* ``make checks`` as one command; each of its targets was run alone.
 * The release runs.
