@@ -41,7 +41,7 @@ clean:
 # hold a placed level to its constraints, macros and supplies
 gate-%: $(BUILD)/%/pnr/2_place.odb flow/stages/gate.tcl
 	@echo "gate: $*"
-	@LEVEL=$* PNR_SDC=$(BUILD)/$*/pnr/flow.sdc $(PNR_ENV) $(call pnr_run,flow/stages/gate.tcl,$(BUILD)/$*/pnr/gate.log)
+	@LEVEL=$* PNR_SDC=$(BUILD)/$*/pnr/flow.sdc $(call pnr_env,$*) $(call pnr_run,flow/stages/gate.tcl,$(BUILD)/$*/pnr/gate.log)
 	@grep "^gate:" $(BUILD)/$*/pnr/gate.log
 	@if grep -E "STA-036[0-9]|STA-0471" $(BUILD)/$*/pnr/gate.log; then \
 	  echo "gate: FAIL a constraint names something that does not exist"; exit 1; fi
@@ -93,11 +93,25 @@ $(BUILD)/tcc_top/views/tcc_top.lef $(foreach corner,$(PNR_CORNERS),$(BUILD)/tcc_
 handoff: pnr views-tcc_bank views-tcc_scanner top-repair eco check-pins handoff-base handoff-eco
 
 # Rebuild every level and the ECO, then run sign-off at every level and the
-# project checks. Every run is made even when an earlier one fails, and the
-# target fails if any did.
-signoff: handoff
+# project checks, one whole sign-off run at a time. The partitions are built
+# first; their runs (SIGNOFF_JOBS_BESIDE jobs each) then go beside the build of
+# the top, the ECO and the hand-off folders (the layouts' own thread counts, and
+# SIGNOFF_JOBS_BESIDE jobs for the extractions that the repairs read), whose
+# output goes to $(BUILD)/signoff-build.log. The top's and the ECO's runs follow
+# with SIGNOFF_JOBS jobs and nothing beside them. Every run is made even when an
+# earlier one fails, and the target fails if any did.
+SIGNOFF_JOBS_BESIDE ?= 6
+signoff:
+	$(MAKE) pnr-tcc_bank pnr-tcc_scanner views-tcc_bank views-tcc_scanner
 	@status=0; \
-	for config in tcc_bank tcc_scanner tcc_top tcc_top_eco; do \
+	echo "signoff: building the top, the ECO and the hand-off folders, log in $(BUILD)/signoff-build.log"; \
+	$(MAKE) handoff SIGNOFF_JOBS=$(SIGNOFF_JOBS_BESIDE) > $(BUILD)/signoff-build.log 2>&1 & build=$$!; \
+	for config in tcc_bank tcc_scanner; do \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS_BESIDE) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
+	if wait $$build; then echo "signoff: build done"; \
+	else status=1; echo "signoff: build FAILED"; tail -40 $(BUILD)/signoff-build.log; fi; \
+	for config in tcc_top tcc_top_eco; do \
 	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) checks || status=1; \

@@ -3,7 +3,13 @@
 BUILD ?= build
 PNR_LEVELS := tcc_bank tcc_scanner tcc_top
 PNR_PARTITIONS := tcc_bank tcc_scanner
+# Each level's layout runs on a pinned thread count, the one of the layouts
+# that were signed off, so that a rebuild repeats them: the detailed router's
+# result depends on its thread count. PNR_THREADS serves any other level.
 PNR_THREADS ?= 6
+PNR_THREADS_tcc_bank := 6
+PNR_THREADS_tcc_scanner := 4
+PNR_THREADS_tcc_top := 8
 PNR_CORNERS := slow fast typical
 PNR_STAGES := 1_floorplan 2_place 3_cts 4_groute 5_route 6_final
 
@@ -26,13 +32,14 @@ PNR_VIEWS = $(foreach part,$(PNR_PARTITIONS),$(BUILD)/$(part)/views/$(part).lef 
 PNR_INPUTS_tcc_top = $(PNR_VIEWS)
 
 # PNR_HOOK names a script of the router's own settings, which tools/tools.mk may set
-PNR_ENV = PNR_THREADS=$(PNR_THREADS) BUILD=$(BUILD) PNR_HOOK=$(PNR_HOOK)
+# $(call pnr_env,LEVEL): the environment of a layout script
+pnr_env = PNR_THREADS=$(or $(PNR_THREADS_$(1)),$(PNR_THREADS)) BUILD=$(BUILD) PNR_HOOK=$(PNR_HOOK)
 
 # $(call pnr_stage,LEVEL,STAGE): run one stage script in the router
 define pnr_stage
 	@echo "pnr: $(1) $(2)"
 	@start=$$(date +%s) && \
-	LEVEL=$(1) PNR_SDC=$(BUILD)/$(1)/pnr/flow.sdc $(PNR_ENV) \
+	LEVEL=$(1) PNR_SDC=$(BUILD)/$(1)/pnr/flow.sdc $(call pnr_env,$(1)) \
 	  $(call pnr_run,flow/stages/$(2).tcl,$(BUILD)/$(1)/pnr/$(2).log) && \
 	echo "pnr: $(1) $(2) done in $$(( $$(date +%s) - start )) s"
 	@grep -h "^$(2):\|^[a-z]*: saved\|^route: [0-9]* violations" $(BUILD)/$(1)/pnr/$(2).log || true
@@ -100,7 +107,7 @@ $(BUILD)/$(1)/pnr/final.gds: $(BUILD)/$(1)/pnr/final.def flow/stages/merge_gds.p
 
 # draw the layout
 $(BUILD)/$(1)/pnr/$(1).png: $(BUILD)/$(1)/pnr/final.def flow/picture.tcl
-	LEVEL=$(1) $(PNR_ENV) PICTURE_DEF=$$< PICTURE_PNG=$$@ PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
+	LEVEL=$(1) $(call pnr_env,$(1)) PICTURE_DEF=$$< PICTURE_PNG=$$@ PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/pnr/picture.log 2>&1 || (tail -20 $(BUILD)/$(1)/pnr/picture.log; exit 1)
 
 # Repair the routed layout on the extraction of a sign-off run of it
@@ -110,7 +117,7 @@ repair-$(1): $(BUILD)/$(1)/pnr/6_final.odb flow/stages/7_repair.tcl flow/stages/
 	@test -f $$(REPAIR_PARASITICS)/SS.spef || (echo "repair: no sign-off parasitics in '$$(REPAIR_PARASITICS)'"; exit 1)
 	@test $$(REPAIR_PARASITICS)/SS.spef -nt $(BUILD)/$(1)/pnr/6_final.odb || (echo "repair: the parasitics are older than the layout"; exit 1)
 	@echo "pnr: $(1) 7_repair"
-	@LEVEL=$(1) PNR_SDC=$(BUILD)/$(1)/pnr/flow.sdc REPAIR_PARASITICS=$$(REPAIR_PARASITICS) $(PNR_ENV) \
+	@LEVEL=$(1) PNR_SDC=$(BUILD)/$(1)/pnr/flow.sdc REPAIR_PARASITICS=$$(REPAIR_PARASITICS) $(call pnr_env,$(1)) \
 	  $$(call pnr_run,flow/stages/7_repair.tcl,$(BUILD)/$(1)/pnr/7_repair.log)
 	@grep -h "^7_repair\|^repair:\|^route:" $(BUILD)/$(1)/pnr/7_repair.log
 
@@ -132,7 +139,7 @@ endef
 define pnr_views
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/pnr/final.def flow/stages/views.tcl $(BUILD)/$(1)/views/$(1).sdc
 	@echo "pnr: $(1) abstract"
-	@LEVEL=$(1) VIEW=lef PNR_CORNER=slow PNR_SDC=$(BUILD)/$(1)/views/$(1).sdc $(PNR_ENV) $$(call pnr_run,flow/stages/views.tcl,$(BUILD)/$(1)/views/lef.log)
+	@LEVEL=$(1) VIEW=lef PNR_CORNER=slow PNR_SDC=$(BUILD)/$(1)/views/$(1).sdc $(call pnr_env,$(1)) $$(call pnr_run,flow/stages/views.tcl,$(BUILD)/$(1)/views/lef.log)
 
 views-$(1): $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(PNR_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
 .PHONY: views-$(1)
@@ -141,7 +148,7 @@ endef
 define pnr_view_corner
 $(BUILD)/$(1)/views/$(1)_$(2).lib: $(BUILD)/$(1)/pnr/final.def flow/stages/views.tcl $(BUILD)/$(1)/views/$(1).sdc
 	@echo "pnr: $(1) $(2) timing view"
-	@LEVEL=$(1) VIEW=$(2) PNR_CORNER=$(2) PNR_SDC=$(BUILD)/$(1)/views/$(1).sdc $(PNR_ENV) $$(call pnr_run,flow/stages/views.tcl,$(BUILD)/$(1)/views/$(2).log)
+	@LEVEL=$(1) VIEW=$(2) PNR_CORNER=$(2) PNR_SDC=$(BUILD)/$(1)/views/$(1).sdc $(call pnr_env,$(1)) $$(call pnr_run,flow/stages/views.tcl,$(BUILD)/$(1)/views/$(2).log)
 endef
 
 $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))
