@@ -8,6 +8,9 @@ revision is the layout that ``make`` builds from the frozen RTL and scripts.
 The revised one is made by a script on the routed base database, so the base
 stays as it is and can always be rebuilt.
 
+Release 1.0 ships both revisions; the README names its commit and the release
+record under ``runs/`` gives the ECO's sign-off run in it.
+
 What changes
 ------------
 
