@@ -3,6 +3,10 @@
 source flow/stages/setup.tcl
 load_stage $pnr_dir/3_cts.odb 1
 
+# the global router writes a congestion report only where an edge is above
+# capacity, so the reports of an earlier build go first
+file delete -force $report_dir/congestion.rpt $report_dir/congestion_repair.rpt
+
 # route on the gcell grid; overflow stops the flow here
 puts "groute: global routing"
 global_route -congestion_report_file $report_dir/congestion.rpt -verbose

@@ -4,11 +4,19 @@ source flow/stages/setup.tcl
 load_stage $pnr_dir/4_groute.odb 1
 
 # The global route stops the flow on overflow. Edges that only ate into the
-# headroom of the layer adjustment are counted here for the run record.
-set report [open $report_dir/congestion_repair.rpt]
-set crowded [regexp -all {violation type:} [read $report]]
-close $report
-puts "route: $crowded gcell edges above the adjusted capacity after global routing"
+# headroom of the layer adjustment are counted here for the run record. The
+# global router writes its report only when some edge is above the adjusted
+# capacity, and the global-route stage deletes the reports of earlier builds
+# first, so a missing report means no such edge.
+set report_file $report_dir/congestion_repair.rpt
+if {[file exists $report_file]} {
+  set report [open $report_file]
+  set crowded [regexp -all {violation type:} [read $report]]
+  close $report
+  puts "route: $crowded gcell edges above the adjusted capacity after global routing"
+} else {
+  puts "route: 0 gcell edges above the adjusted capacity after global routing (no congestion report written)"
+}
 
 # route on the tracks
 puts "route: detailed routing"
