@@ -117,4 +117,14 @@ signoff:
 	$(MAKE) checks || status=1; \
 	exit $$status
 
-.PHONY: handoff signoff top-repair
+# Release runs: every configuration with the release bars, one at a time. They
+# compare their figures with runs/signoff.csv, so they follow a make signoff
+# with --record whose record is committed.
+release: handoff
+	@status=0; \
+	for config in tcc_bank tcc_scanner tcc_top tcc_top_eco; do \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) --release || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: handoff signoff release top-repair

@@ -110,12 +110,14 @@ eco-equiv: $(ECO_PNR)/final.v | $(ECO)/tcc_top/synth
 	$(MAKE) --no-print-directory -f tools/tools.mk -f flow/synth.mk equiv-tcc_top \
 	  BUILD=$(ECO) EQUIV_NETLIST_tcc_top=$(ECO_PNR)/final.v
 
-# project checks on the ECO: pin sides with the link in the east third, flat
-# timing with the revised budgets, and the IR sum over the ECO's top
+# project checks on the ECO: pin sides with the link in the east third, scan
+# shift through the ECO's netlist, flat timing with the revised budgets, and
+# the IR sum over the ECO's top
 ECO_CHECKS_OUT := $(ECO)/checks
 eco-checks: $(ECO)/constraints/tcc_top.func.sdc
 	@failed=""; \
 	$(MAKE) --no-print-directory check-targets-tcc_top BUILD=$(ECO) LINK_THIRD=east CHECKS_OUT=$(ECO_CHECKS_OUT) || failed="$$failed targets"; \
+	$(MAKE) --no-print-directory check-scan-tcc_top BUILD=$(ECO) CHECKS_OUT=$(ECO_CHECKS_OUT) || failed="$$failed scan"; \
 	$(MAKE) --no-print-directory check-flat-timing FLAT_TOP=tcc_top_eco FLAT_FUNC_SDC=$(ECO)/constraints/tcc_top.func.sdc \
 	  CHECKS_OUT=$(ECO_CHECKS_OUT) || failed="$$failed flat-timing"; \
 	$(MAKE) --no-print-directory check-ir-sum IR_SUM_TOP=tcc_top_eco CHECKS_OUT=$(ECO_CHECKS_OUT) || failed="$$failed ir-sum"; \
