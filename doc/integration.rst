@@ -426,8 +426,9 @@ for it, outside the project's checks, and have no signal wire on M7 over a
 partition.
 
 The top's abstract blocks M1 to M7 over the whole outline and leaves M8 and
-M9 free (read in the abstract that ``make handoff`` wrote on 26 December at
-21:46; the sixth round's abstract was not read for it). The chip's grid must cross the block on M8 to reach the M7 supply
+M9 free, in both revisions (read in the abstracts ``tcc_top.lef`` of
+``build/handoff/base`` and ``build/handoff/eco`` that the clean-checkout
+``make signoff`` of ``352f926`` wrote). The chip's grid must cross the block on M8 to reach the M7 supply
 pins. The abstract also lets the chip route signals on M8 and M9 over the
 block, but the block was extracted with nothing above M7, and the coupling
 of such wires onto the top's M7 wires is in none of the figures here. If you
@@ -459,7 +460,7 @@ the matching chain of each partition, from ``u_bank0`` to ``u_bank3`` and on
 to ``u_scanner``. Chain 8 holds the APB domain and is shifted by
 ``apb_pclk``.
 
-.. list-table:: Chains of the base revision (``make check-scan-tcc_top`` on the sixth round's layouts)
+.. list-table:: Chains of the base revision (``make check-scan-tcc_top`` in the ``make signoff`` of release 1.0)
    :header-rows: 1
 
    * - Chain
@@ -509,8 +510,10 @@ even number of times and chains 1 to 6 an odd number, so after as many shift
 cycles as the chain has flops ``scan_out`` gives back the bits shifted in,
 inverted on chains 1 to 6. The count depends on the layout's repair, so take
 it from the table of the revision that you test. The ECO keeps the same
-chains and flop counts (its target check of 26 December 21:35), but its
-scan shift has not been simulated.
+chains, with the same flop and inversion counts: the scan-shift check on the
+ECO's netlist, now part of ``make eco-checks``, shifted every chain through
+and passed on the layouts of release 1.0 (27 December; the release's own
+``make signoff`` ran the ECO's checks without it).
 
 The block is constrained in function mode and scan shift mode only. Capture
 with ``test_mode`` high and ``scan_en`` low has no constraints, and the

@@ -280,3 +280,39 @@ standard-cell area of the level.
      -
      - 0
      - 9,936
+   * - :doc:`release-1.0` (clean checkout of ``352f926``)
+     - tcc_bank
+     - sign-off, PASS
+     - +10.6
+     - 0
+     - +9.2
+     -
+     - 0
+     - 4,041
+   * - :doc:`release-1.0`
+     - tcc_scanner
+     - sign-off, PASS
+     - +33.7
+     - 0
+     - +6.3
+     -
+     - 0
+     - 4,779
+   * - :doc:`release-1.0`
+     - tcc_top
+     - sign-off, PASS
+     - +33.6
+     - 0
+     - +6.8
+     -
+     - 0
+     - 9,974
+   * - :doc:`release-1.0`
+     - tcc_top_eco
+     - sign-off, PASS
+     - +32.7
+     - 0
+     - +3.0
+     -
+     - 0
+     - 9,936
