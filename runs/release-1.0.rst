@@ -117,11 +117,25 @@ on the same layouts, the scan-shift check on the ECO's netlist passed, with
 the base's chains, flop counts and inversions; ``make eco-checks`` now runs
 it.
 
+Release runs
+------------
+
+The release runs followed in the same clone and build, one at a time, with
+``--release``, which also compares each run's figures with the committed
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   tcc_bank     15:12-15:33  PASS  record  18 of 18 items passed
+                SIGNOFF PASS tcc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   tcc_scanner  15:33-15:50  PASS  record  18 of 18 items passed
+                SIGNOFF PASS tcc_scanner: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 What this record does not hold
 ------------------------------
 
-* The release runs (``signoff run ... --release`` for every configuration)
-  have not been made; they follow this record, on the same commit.
+* The release runs of ``tcc_top`` and ``tcc_top_eco``. The top's was
+  started at 15:50 after the scanner's; the ECO's has not run.
 * The surviving mutants are those of the sixth round: the top's number 4 in
   the bank's replay choice (no black-box test yet) and the scanner's 4, 11
   and 90 (4 and 90 proved equivalent in the top's context only; 11 neither
