@@ -130,12 +130,13 @@ The release runs followed in the same clone and build, one at a time, with
                 SIGNOFF PASS tcc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    tcc_scanner  15:33-15:50  PASS  record  18 of 18 items passed
                 SIGNOFF PASS tcc_scanner: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   tcc_top      15:50-17:13  PASS  record  19 of 19 items passed
+                SIGNOFF PASS tcc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 What this record does not hold
 ------------------------------
 
-* The release runs of ``tcc_top`` and ``tcc_top_eco``. The top's was
-  started at 15:50 after the scanner's; the ECO's has not run.
+* The release run of ``tcc_top_eco``; it has not run.
 * The surviving mutants are those of the sixth round: the top's number 4 in
   the bank's replay choice (no black-box test yet) and the scanner's 4, 11
   and 90 (4 and 90 proved equivalent in the top's context only; 11 neither
