@@ -130,7 +130,7 @@ The release runs followed in the same clone and build, one at a time, with
                 SIGNOFF PASS tcc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    tcc_scanner  15:33-15:50  PASS  record  18 of 18 items passed
                 SIGNOFF PASS tcc_scanner: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   tcc_top      15:50-17:13  PASS  record  19 of 19 items passed
+   tcc_top      15:50-17:11  PASS  record  19 of 19 items passed
                 SIGNOFF PASS tcc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 What this record does not hold
