@@ -87,5 +87,5 @@ reason = "a bank keeps one resync start outstanding and knows its line, so the a
 
 [[allow]]
 what = "constant_output"
-names = ["rsp_side[21*]", "rsp_side[22*]", "rsp_side[23*]", "rsp_side[24*]", "rsp_side[25*]"]
+names = ["rsp_side[210]", "rsp_side[211]", "rsp_side[212]", "rsp_side[213]", "rsp_side[214]", "rsp_side[215]", "rsp_side[216]", "rsp_side[217]", "rsp_side[218]", "rsp_side[219]", "rsp_side[220]", "rsp_side[221]", "rsp_side[222]", "rsp_side[223]", "rsp_side[224]", "rsp_side[225]", "rsp_side[226]", "rsp_side[227]", "rsp_side[228]", "rsp_side[229]", "rsp_side[230]", "rsp_side[231]", "rsp_side[232]", "rsp_side[233]", "rsp_side[234]", "rsp_side[235]", "rsp_side[236]", "rsp_side[237]", "rsp_side[238]", "rsp_side[239]", "rsp_side[240]", "rsp_side[241]", "rsp_side[242]", "rsp_side[243]", "rsp_side[244]", "rsp_side[245]", "rsp_side[246]", "rsp_side[247]", "rsp_side[248]", "rsp_side[249]", "rsp_side[250]", "rsp_side[251]", "rsp_side[252]", "rsp_side[253]", "rsp_side[254]", "rsp_side[255]"]
 reason = "sideband bits 255 to 210 are zero by the specification"

@@ -123,12 +123,12 @@ output_ns = [0.0, 4.0]
 # inputs that the specification leaves unused
 [[allow]]
 what = "unread_input"
-names = ["ctx_in_dir", "ctx_in_conn[2]", "ctx_in_conn[3]", "ctx_in_conn[4]", "ctx_in_conn[5]", "ctx_in_conn[6]", "ctx_in_conn[7]", "ctx_in_conn[8]", "ctx_in_conn[9]", "ctx_in_conn[1*]", "ctx_in_conn[2*]"]
+names = ["ctx_in_dir", "ctx_in_conn[2]", "ctx_in_conn[3]", "ctx_in_conn[4]", "ctx_in_conn[5]", "ctx_in_conn[6]", "ctx_in_conn[7]", "ctx_in_conn[8]", "ctx_in_conn[9]", "ctx_in_conn[10]", "ctx_in_conn[11]", "ctx_in_conn[12]", "ctx_in_conn[13]", "ctx_in_conn[14]", "ctx_in_conn[15]", "ctx_in_conn[16]", "ctx_in_conn[17]", "ctx_in_conn[18]", "ctx_in_conn[19]", "ctx_in_conn[20]", "ctx_in_conn[21]", "ctx_in_conn[22]", "ctx_in_conn[23]"]
 reason = "a fill finds its line by the returned line number and its bank by conn[1:0], so the rest of the returned context name is not needed"
 
 # The bank's sideband bits 255 to 210 are constant zero, so its timing view
 # gives them no clock and they look asynchronous at the top.
 [[crossing]]
 scheme = "static"
-from = ["u_bank*.rsp_side[21*]", "u_bank*.rsp_side[22*]", "u_bank*.rsp_side[23*]", "u_bank*.rsp_side[24*]", "u_bank*.rsp_side[25*]"]
+from = ["u_bank*.rsp_side[210]", "u_bank*.rsp_side[211]", "u_bank*.rsp_side[212]", "u_bank*.rsp_side[213]", "u_bank*.rsp_side[214]", "u_bank*.rsp_side[215]", "u_bank*.rsp_side[216]", "u_bank*.rsp_side[217]", "u_bank*.rsp_side[218]", "u_bank*.rsp_side[219]", "u_bank*.rsp_side[220]", "u_bank*.rsp_side[221]", "u_bank*.rsp_side[222]", "u_bank*.rsp_side[223]", "u_bank*.rsp_side[224]", "u_bank*.rsp_side[225]", "u_bank*.rsp_side[226]", "u_bank*.rsp_side[227]", "u_bank*.rsp_side[228]", "u_bank*.rsp_side[229]", "u_bank*.rsp_side[230]", "u_bank*.rsp_side[231]", "u_bank*.rsp_side[232]", "u_bank*.rsp_side[233]", "u_bank*.rsp_side[234]", "u_bank*.rsp_side[235]", "u_bank*.rsp_side[236]", "u_bank*.rsp_side[237]", "u_bank*.rsp_side[238]", "u_bank*.rsp_side[239]", "u_bank*.rsp_side[240]", "u_bank*.rsp_side[241]", "u_bank*.rsp_side[242]", "u_bank*.rsp_side[243]", "u_bank*.rsp_side[244]", "u_bank*.rsp_side[245]", "u_bank*.rsp_side[246]", "u_bank*.rsp_side[247]", "u_bank*.rsp_side[248]", "u_bank*.rsp_side[249]", "u_bank*.rsp_side[250]", "u_bank*.rsp_side[251]", "u_bank*.rsp_side[252]", "u_bank*.rsp_side[253]", "u_bank*.rsp_side[254]", "u_bank*.rsp_side[255]"]
 reason = "constant zero outputs of the bank partition"
