@@ -60,9 +60,9 @@ early: early-tcc_bank early-tcc_scanner early-tcc_top
 
 # continuous integration: bench, placed main partition and its proof, early constraints
 ci: refmodel
-	$(SIGNOFF) run signoff/tcc_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci.tcc_top
-	$(SIGNOFF) run signoff/tcc_bank.toml -j $(SIGNOFF_JOBS) --only lock,design --out $(BUILD)/signoff/ci.tcc_bank
-	$(SIGNOFF) run signoff/tcc_scanner.toml -j $(SIGNOFF_JOBS) --only lock,design --out $(BUILD)/signoff/ci.tcc_scanner
+	$(SIGNOFF) run signoff/tcc_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci.tcc_top
+	$(SIGNOFF) run signoff/tcc_bank.toml -j $(SIGNOFF_JOBS) --only lock,design,coverage --out $(BUILD)/signoff/ci.tcc_bank
+	$(SIGNOFF) run signoff/tcc_scanner.toml -j $(SIGNOFF_JOBS) --only lock,design,coverage --out $(BUILD)/signoff/ci.tcc_scanner
 	$(MAKE) gate-tcc_bank
 	$(MAKE) check-placed-tcc_bank
 	$(MAKE) check-negative
