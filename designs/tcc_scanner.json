@@ -77,14 +77,14 @@
     "plusargs": [
       "+test=workload",
       "+test=misses",
-      "+test=tag_race",
+      "+test=tag_race,held_update",
       "+test=resync",
       "+test=slots",
-      "+test=fairness",
-      "+test=registers",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=both_resets",
+      "+test=fairness,commit_race",
+      "+test=registers,late_confirmation",
+      "+test=core_reset,saturated_confirmation",
+      "+test=apb_reset,early_apb_transfer",
+      "+test=both_resets,idle_pause_phase",
       "+test=random +seed=2",
       "+test=random +seed=3"
     ]

@@ -229,8 +229,10 @@ package tcc_model_pkg;
       logic [STATE_W-1:0] result;
       result = state;
       if (is_confirm) begin
-        result[255:224] = next_hdr;
-        result[207:192] = '0;
+        if (!passed(state)) begin
+          result[255:224] = next_hdr;
+          result[207:192] = '0;
+        end
       end else if (!(receive && state[STATE_RESYNC]) || written_in_resync) begin
         result[191:128] = rec_seq;
         result[207:192] = offset;
@@ -238,6 +240,11 @@ package tcc_model_pkg;
         result[383:256] = ghash;
       end
       return result;
+    endfunction
+
+    // A confirmation behind the flow's expected sequence number writes nothing.
+    function bit passed(logic [STATE_W-1:0] state);
+      return is_confirm && runs_past(state[479:448], next_hdr);
     endfunction
   endclass
 
@@ -303,6 +310,11 @@ package tcc_model_pkg;
     logic [SIDE_W-1:0] last_side;
     logic [SIDE_W-1:0] last_ghash_side;
     bit waiting;
+    bit commit_sent;
+    bit commit_applied;
+    logic [RSEQ_W-1:0] commit_record;
+    logic [SEQ_W-1:0] commit_position;
+    int commit_pins;
 
     function new(logic [CONN_W-1:0] conn_value, bit direction_value);
       conn = conn_value;
@@ -329,6 +341,11 @@ package tcc_model_pkg;
       last_side = '0;
       last_ghash_side = '0;
       waiting = 0;
+      commit_sent = 0;
+      commit_applied = 0;
+      commit_record = '0;
+      commit_position = '0;
+      commit_pins = 0;
     endfunction
   endclass
 
@@ -355,6 +372,7 @@ package tcc_model_pkg;
     scanner_slot slots[$];
     int scan_chain;
     int scan_idle;
+    longint idle_pause_start;
     bit core_in_reset;
     int confirmations_sent;
     bit verbose;
@@ -367,6 +385,7 @@ package tcc_model_pkg;
     function new();
       scan_chain = 3;
       scan_idle = 16'h0100;
+      idle_pause_start = -1;
       core_in_reset = 1;
       verbose = 0;
       clear_counters();
@@ -489,6 +508,9 @@ package tcc_model_pkg;
         contexts[id].start_owed = 0;
         contexts[id].start_doubtful = 0;
         contexts[id].waiting = 0;
+        contexts[id].commit_sent = 0;
+        contexts[id].commit_applied = 0;
+        contexts[id].commit_pins = 0;
       end
       line_owner.delete();
       queue.delete();
@@ -502,9 +524,27 @@ package tcc_model_pkg;
       core_in_reset = 0;
     endfunction
 
-    function void apb_reset();
+    function void apb_reset(longint cycle = 0);
       scan_chain = 3;
-      scan_idle = 16'h0100;
+      configure_idle(16'h0100, cycle);
+    endfunction
+
+    // Slots keep the idle time counted before SCAN_IDLE was written 0, so
+    // the time at 0 is added to each slot's last activity. A slot touched
+    // meanwhile counts from the new value.
+    function void configure_idle(int value, longint cycle);
+      if (scan_idle != 0 && value == 0) begin
+        expire_idle(cycle);
+        idle_pause_start = cycle;
+      end
+      if (scan_idle == 0 && value != 0 && idle_pause_start >= 0) begin
+        foreach (slots[i]) begin
+          if (slots[i].last_activity <= idle_pause_start) slots[i].last_activity += cycle - idle_pause_start;
+          else slots[i].last_activity = cycle;
+        end
+        idle_pause_start = -1;
+      end
+      scan_idle = value;
     endfunction
 
     // lookups
@@ -630,6 +670,15 @@ package tcc_model_pkg;
           end
         end
       end
+      if (matched < 0 && response_after_commit(ctx, lookup, status, side, side1)) begin
+        matched = 0;
+        chosen = new();
+        chosen.state = ctx.state;
+        chosen.base = 0;
+        chosen.written = '0;
+        bases.delete();
+        bases.push_back(ctx.state);
+      end
       if (matched < 0) begin
         report_error($sformatf("%s tag %0d %s seq 0x%08h: status %0d side %064h beat 1 %032h, expected status %0d side %064h beat 1 %032h",
                                direction ? "TX" : "RX", tag, name, lookup.seq, status, side, side1[127:0],
@@ -692,10 +741,85 @@ package tcc_model_pkg;
     endfunction
 
     // Apply the oldest pending event; a confirmation makes the line wait.
+    // One that the flow's expected sequence number has passed is dropped and
+    // acts as a restart.
     function void land_event(context_entry ctx, bit written_in_resync = 0);
-      ctx.state = ctx.pending[0].apply(ctx.state, written_in_resync);
-      if (ctx.pending[0].is_confirm && !ctx.pending[0].wait_cancelled) ctx.waiting = 1;
-      void'(ctx.pending.pop_front());
+      state_event change;
+      change = ctx.pending.pop_front();
+      if (change.passed(ctx.state)) begin
+        counter[UPDATES_DROPPED]++;
+        ctx.waiting = 0;
+        if (ctx.state[STATE_RESYNC]) ctx.start_owed = 1;
+        if (verbose) $display("  model: confirmation of conn 0x%06h at 0x%08h lands behind the flow", ctx.conn,
+                              change.next_hdr);
+      end else if (change.is_confirm && !change.wait_cancelled) begin
+        ctx.waiting = 1;
+      end
+      ctx.state = change.apply(ctx.state, written_in_resync);
+    endfunction
+
+    function bit waits_after_pending(context_entry ctx, logic [STATE_W-1:0] state);
+      bit waits;
+      waits = ctx.waiting;
+      foreach (ctx.pending[i]) begin
+        if (ctx.pending[i].passed(state)) waits = 0;
+        else if (ctx.pending[i].is_confirm && !ctx.pending[i].wait_cancelled) waits = 1;
+        state = ctx.pending[i].apply(state);
+      end
+      return waits;
+    endfunction
+
+    function logic [STATE_W-1:0] committed_state(context_entry ctx, logic [STATE_W-1:0] state);
+      state[191:128] = ctx.commit_record;
+      state[255:224] = ctx.commit_position;
+      state[207:192] = '0;
+      state[STATE_RESYNC] = 1'b0;
+      return state;
+    endfunction
+
+    // Write a commit into a context that waits at its position. The pins
+    // held now belong to responses sent before the commit, and their updates
+    // write nothing.
+    function void apply_commit(context_entry ctx);
+      ctx.state = committed_state(ctx, ctx.state);
+      foreach (ctx.alternates[i]) ctx.alternates[i] = committed_state(ctx, ctx.alternates[i]);
+      ctx.commit_pins = ctx.pins.size();
+      ctx.resync_end = -1;
+      ctx.waiting = 0;
+      ctx.dirty = 1;
+      ctx.commit_applied = 1;
+    endfunction
+
+    // Try a response against the commit on its way: every pending event
+    // lands first, then the commit, then the lookup. Returns 1 and keeps
+    // that order when the response shows it.
+    function bit response_after_commit(context_entry ctx, lookup_record lookup, logic [STATUS_W-1:0] status,
+                                       logic [SIDE_W-1:0] side, logic [SIDE_W-1:0] side1);
+      logic [STATE_W-1:0] bases[$];
+      outcome candidates[$];
+      logic [STATE_W-1:0] state;
+      logic [STATUS_W-1:0] expected_status;
+      bit resync_after;
+      if (!ctx.commit_sent || ctx.commit_applied || lookup.direction) return 0;
+      context_bases(ctx, bases);
+      start_outcomes(candidates, bases);
+      foreach (ctx.pending[i]) advance_outcomes(candidates, ctx.pending[i], i);
+      foreach (candidates[c]) begin
+        if (!waits_after_pending(ctx, bases[candidates[c].base])) continue;
+        if (candidates[c].state[255:224] != ctx.commit_position) continue;
+        state = committed_state(ctx, candidates[c].state);
+        predict(1'b0, state, lookup.seq, expected_status, resync_after);
+        if (status === expected_status && side === sideband_of(state, resync_after)
+            && side1 === ghash_sideband_of(state)) begin
+          ctx.state = bases[candidates[c].base];
+          ctx.alternates.delete();
+          for (int k = 0; ctx.pending.size() > 0; k++) land_event(ctx, candidates[c].written[k]);
+          apply_commit(ctx);
+          if (verbose) $display("  model: commit of conn 0x%06h lands before tag %0d", ctx.conn, lookup.tag);
+          return 1;
+        end
+      end
+      return 0;
     endfunction
 
     // updates
@@ -725,6 +849,12 @@ package tcc_model_pkg;
       end
       if (ctx.written_back) begin
         report_error($sformatf("update for %s after its write-back: it was evicted while pinned", context_name(conn, direction)));
+      end
+      if (!direction && ctx.commit_pins > 0) begin
+        ctx.commit_pins--;
+        if (verbose) $display("  model %0d: update of %s owed from before its commit writes nothing", cycle,
+                              context_name(conn, direction));
+        return;
       end
       if (flags[0]) begin
         change = new();
@@ -786,6 +916,7 @@ package tcc_model_pkg;
       line_owner[place] = context_id(conn, direction);
       ctx.resident = 1;
       ctx.filled = 0;
+      ctx.commit_pins = 0;
       ctx.line = line;
       ctx.generation++;
       ctx.fill_requests++;
@@ -813,6 +944,7 @@ package tcc_model_pkg;
       victim.start_owed = 0;
       victim.start_doubtful = 0;
       victim.waiting = 0;
+      victim.commit_pins = 0;
       if (!victim.direction) begin
         slot = find_slot(victim.conn);
         if (slot >= 0) slots.delete(slot);
@@ -897,6 +1029,7 @@ package tcc_model_pkg;
       ctx.fill_cycle = cycle;
       ctx.start_owed = !direction && ctx.state[STATE_RESYNC];
       ctx.waiting = 0;
+      ctx.commit_pins = 0;
       counter[FILLS]++;
     endfunction
 
@@ -1129,6 +1262,17 @@ package tcc_model_pkg;
       if (verbose) $display("  model %0d: restart conn 0x%06h", cycle, conn);
     endfunction
 
+    // The host has begun a commit. Until commit() is called, a lookup of
+    // the flow may see it or not, and the model follows the response.
+    function void commit_sent(logic [CONN_W-1:0] conn, logic [RSEQ_W-1:0] record, logic [SEQ_W-1:0] position);
+      context_entry ctx;
+      ctx = entry(conn, 0);
+      ctx.commit_sent = 1;
+      ctx.commit_applied = 0;
+      ctx.commit_record = record;
+      ctx.commit_position = position;
+    endfunction
+
     // The host's commit of a record number, taken when every earlier event
     // has landed. Undecided updates that no response has shown are landed
     // as not written, and the states they could have left are kept as
@@ -1139,6 +1283,12 @@ package tcc_model_pkg;
       logic [STATE_W-1:0] bases[$];
       outcome candidates[$];
       ctx = entry(conn, 0);
+      ctx.commit_sent = 0;
+      if (ctx.commit_applied) begin
+        ctx.commit_applied = 0;
+        if (verbose) $display("  model %0d: commit conn 0x%06h at 0x%08h, shown by a lookup", cycle, conn, position);
+        return;
+      end
       context_bases(ctx, bases);
       start_outcomes(candidates, bases);
       foreach (ctx.pending[i]) advance_outcomes(candidates, ctx.pending[i], i);
@@ -1150,19 +1300,10 @@ package tcc_model_pkg;
         if (verbose) $display("  model %0d: commit conn 0x%06h at 0x%08h dropped", cycle, conn, position);
         return;
       end
-      ctx.state[191:128] = record;
-      ctx.state[255:224] = position;
-      ctx.state[207:192] = '0;
-      ctx.state[STATE_RESYNC] = 1'b0;
-      foreach (ctx.alternates[i]) begin
-        ctx.alternates[i][191:128] = record;
-        ctx.alternates[i][255:224] = position;
-        ctx.alternates[i][207:192] = '0;
-        ctx.alternates[i][STATE_RESYNC] = 1'b0;
-      end
-      ctx.resync_end = -1;
-      ctx.waiting = 0;
-      ctx.dirty = 1;
+      ctx.commit_record = record;
+      ctx.commit_position = position;
+      apply_commit(ctx);
+      ctx.commit_applied = 0;
       if (verbose) $display("  model %0d: commit conn 0x%06h at 0x%08h", cycle, conn, position);
     endfunction
 

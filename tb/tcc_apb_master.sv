@@ -17,7 +17,7 @@ module tcc_apb_master
   input  logic apb_pslverr
 );
 
-  localparam int HANG_LIMIT = 200;
+  int hang_limit = 200;
 
   longint apb_cycle = 0;
   longint reset_low_cycles = 0;
@@ -89,7 +89,7 @@ module tcc_apb_master
       if (apb_pready === 1'b1) break;
       if (apb_pready !== 1'b0) report_error($sformatf("apb_pready is %b", apb_pready));
       wait_cycles++;
-      if (wait_cycles > HANG_LIMIT) begin
+      if (wait_cycles > hang_limit) begin
         report_error($sformatf("APB access to 0x%03h never completes", address));
         abandon();
         return;

@@ -60,6 +60,7 @@ module tcc_engine
   lookup_request_t lookup_queue[$];
   update_request_t update_queue[$];
   bit held[int unsigned];
+  int allowance[int unsigned];
   int unreleased[int unsigned];
   logic [GHASH_W-1:0] written_ghash[int unsigned];
 
@@ -172,6 +173,19 @@ module tcc_engine
 
   function void release_updates(logic [CONN_W-1:0] conn);
     if (held.exists(int'(conn))) held.delete(int'(conn));
+    if (allowance.exists(int'(conn))) allowance.delete(int'(conn));
+  endfunction
+
+  // Let the oldest count updates of a held context go, and hold the rest.
+  function void release_some_updates(logic [CONN_W-1:0] conn, int count);
+    allowance[int'(conn)] = allowance.exists(int'(conn)) ? allowance[int'(conn)] + count : count;
+  endfunction
+
+  function int updates_waiting(logic [CONN_W-1:0] conn);
+    int count;
+    count = 0;
+    foreach (update_queue[i]) count += (update_queue[i].conn == conn);
+    return count + (update_offering && current_update.conn == conn);
   endfunction
 
   function int tags_outstanding();
@@ -215,6 +229,7 @@ module tcc_engine
     update_offering = 0;
     expect_beat1 = 0;
     held.delete();
+    allowance.delete();
     unreleased.delete();
     lookup_queue.delete();
     update_queue.delete();
@@ -374,16 +389,33 @@ module tcc_engine
     end else if (upd_ready === 1'bx || upd_ready === 1'bz) begin
       report_error($sformatf("%s update ready unknown", NAME));
     end
+    // Send the updates of one context in the order of its responses, so an
+    // update whose delay ran out waits behind an older one of its context.
+    // Contexts still pass each other freely.
     if (!update_offering) begin
       foreach (update_queue[i]) begin
-        if (update_queue[i].release_cycle <= cycle + 1 && !held.exists(int'(update_queue[i].conn))) begin
+        if (update_queue[i].release_cycle <= cycle + 1 && may_send(update_queue[i].conn)
+            && !older_update(i)) begin
           current_update = update_queue[i];
           update_queue.delete(i);
           update_offering = 1;
+          if (allowance.exists(int'(current_update.conn))) allowance[int'(current_update.conn)]--;
           break;
         end
       end
     end
+  endfunction
+
+  function bit may_send(logic [CONN_W-1:0] conn);
+    if (!held.exists(int'(conn))) return 1;
+    return allowance.exists(int'(conn)) && allowance[int'(conn)] > 0;
+  endfunction
+
+  function bit older_update(int place);
+    for (int i = 0; i < place; i++) begin
+      if (update_queue[i].conn == update_queue[place].conn) return 1;
+    end
+    return 0;
   endfunction
 
   // Report a lookup that has waited far beyond any fill and replay.

@@ -274,6 +274,12 @@ module tcc_tb;
     flow_next_seq[int'(conn)] = seq + SEQ_W'(len);
   endfunction
 
+  // Place a flow's payload ahead of its expected sequence number, so that
+  // its confirmations are never behind the flow.
+  function automatic logic [SEQ_W-1:0] stream_base(logic [CONN_W-1:0] conn);
+    return next_seq(conn) + SEQ_W'(random_range(1, 1 << 20));
+  endfunction
+
   function automatic void tx_lookup(logic [CONN_W-1:0] conn, longint earliest = 0);
     logic [SEQ_W-1:0] seq;
     seq = random32();
@@ -381,7 +387,7 @@ module tcc_tb;
   task automatic set_scan_idle(int value);
     write_expect(ADDR_SCAN_IDLE, 32'(value));
     wait_config();
-    model.scan_idle = value & 16'hffff;
+    model.configure_idle(value & 16'hffff, cycle);
   endtask
 
   // Read every counter and compare. MISSES is held to bounds, because a
@@ -448,7 +454,7 @@ module tcc_tb;
   task automatic assert_apb_reset();
     #0.13;
     apb_presetn = 1'b0;
-    model.apb_reset();
+    model.apb_reset(cycle);
   endtask
 
   task automatic wait_link_up(string where);
@@ -601,6 +607,7 @@ module tcc_tb;
     write_expect(ADDR_RECORD_LO, record[31:0]);
     write_expect(ADDR_RECORD_HI, record[63:32]);
     write_expect(ADDR_RECORD_POS, position);
+    model.commit_sent(conn, record, position);
     write_expect(ADDR_RESYNC_COMMIT, {8'h00, conn});
     wait_cycles(CONFIRM_CYCLES);
     model.commit(conn, record, position, cycle);
@@ -745,7 +752,7 @@ module tcc_tb;
     $display("[%0d] workload: sustained hits on both engines, payload on %0d resyncing flows", cycle, scan_flows.size());
     words_total = 0;
     foreach (scan_flows[f]) begin
-      scan_base.push_back(random32());
+      scan_base.push_back(stream_base(scan_flows[f]));
       scan_first.push_back(random_range(0, 63));
       scan_words.push_back((scan_first[f] + 64 * 6 + 5 + 63) / 64);
       fill_stream(stream, 64 * scan_words[f]);
@@ -1608,7 +1615,7 @@ module tcc_tb;
 
     // three minimum-length records in one word
     $display("[%0d] resync: three minimum-length records in one word", cycle);
-    base = random32();
+    base = stream_base(flow);
     fill_stream(stream, 64);
     put_header(stream, 3, 8'd23, 16'h0303, 17);
     put_header(stream, 25, 8'd20, 16'h0303, 17);
@@ -1620,7 +1627,7 @@ module tcc_tb;
     flow = make_conn(1, 5, 1);
     start_one_resync(flow, "resync straddle start");
     $display("[%0d] resync: header across two words", cycle);
-    base = random32();
+    base = stream_base(flow);
     fill_stream(stream, 192);
     put_header(stream, 61, 8'd22, 16'h0303, 40);
     put_header(stream, 106, 8'd21, 16'h0303, 17);
@@ -1632,7 +1639,7 @@ module tcc_tb;
     flow = make_conn(1, 6, 1);
     start_one_resync(flow, "resync gap start");
     $display("[%0d] resync: gap in the stream", cycle);
-    base = random32();
+    base = stream_base(flow);
     fill_stream(stream, 448);
     put_header(stream, 10, 8'd23, 16'h0303, 100);
     put_header(stream, 130, 8'd23, 16'h0303, 17);
@@ -1650,7 +1657,7 @@ module tcc_tb;
     flow = make_conn(1, 7, 1);
     start_one_resync(flow, "resync straddle gap start");
     $display("[%0d] resync: header across a gap, implausible candidates", cycle);
-    base = random32();
+    base = stream_base(flow);
     fill_stream(stream, 320);
     put_header(stream, 62, 8'd23, 16'h0303, 17);
     put_header(stream, 74, 8'd25, 16'h0303, 17);
@@ -1668,21 +1675,21 @@ module tcc_tb;
     start_resync(flows, "resync chain start");
     set_scan_chain(1);
     $display("[%0d] resync: chain of one, longest record", cycle);
-    base = random32();
+    base = stream_base(flows[0]);
     fill_stream(stream, 64);
     put_header(stream, 30, 8'd20, 16'h0303, 16640);
     send_words(flows[0], base, stream, 0, 64);
     expect_confirmation(flows[0], 1, base + 30 + 5 + 16640, "chain of one");
     set_scan_chain(0);
     $display("[%0d] resync: chain length 0 acts as 1", cycle);
-    base = random32();
+    base = stream_base(flows[1]);
     fill_stream(stream, 64);
     put_header(stream, 2, 8'd24, 16'h0303, 300);
     send_words(flows[1], base, stream, 0, 64);
     expect_confirmation(flows[1], 1, base + 2 + 5 + 300, "chain length 0");
     set_scan_chain(5);
     $display("[%0d] resync: chain of five", cycle);
-    base = random32();
+    base = stream_base(flows[2]);
     fill_stream(stream, 256);
     for (int k = 0; k < 5; k++) put_header(stream, 9 + 50 * k, 8'd23, 16'h0303, 45);
     send_words(flows[2], base, stream, 0, 192);
@@ -1691,7 +1698,7 @@ module tcc_tb;
     expect_confirmation(flows[2], 1, base + 259, "five of five headers");
     set_scan_chain(7);
     $display("[%0d] resync: chain of seven over short words", cycle);
-    base = random32();
+    base = stream_base(flows[3]);
     fill_stream(stream, 200);
     for (int k = 0; k < 7; k++) put_header(stream, 4 + 22 * k, 8'(20 + k % 5), 16'h0303, 17);
     send_words(flows[3], base, stream, 0, 40);
@@ -1727,7 +1734,7 @@ module tcc_tb;
     // drops an output or inout argument bound to an element of an array of
     // queues, which left these streams empty and their words zero.
     for (int f = 0; f < 3; f++) begin
-      bases[f] = (random32() & 32'hffff_8000) | 32'h0000_1000;
+      bases[f] = ((stream_base(flows[f]) + 32'h0000_8000) & 32'hffff_8000) | 32'h0000_1000;
       fill_stream(stream, 448);
       put_header(stream, 10 + f, 8'd23, 16'h0303, 300);
       put_header(stream, 315 + f, 8'd23, 16'h0303, 100);
@@ -1751,7 +1758,7 @@ module tcc_tb;
     flow = make_conn(3, 25, 1);
     start_one_resync(flow, "resync spaced words start");
     $display("[%0d] resync: one flow, words three cycles apart, long records", cycle);
-    base = (random32() & 32'hffff_8000) | 32'h0000_1000;
+    base = ((stream_base(flow) + 32'h0000_8000) & 32'hffff_8000) | 32'h0000_1000;
     fill_stream(stream, 448);
     put_header(stream, 12, 8'd21, 16'h0303, 300);
     put_header(stream, 317, 8'd21, 16'h0303, 100);
@@ -1767,7 +1774,7 @@ module tcc_tb;
     flow = make_conn(3, 23, 1);
     start_one_resync(flow, "resync broken chain start");
     $display("[%0d] resync: chain broken by a gap, no new chain in the same word", cycle);
-    base = random32();
+    base = stream_base(flow);
     fill_stream(stream, 256);
     put_header(stream, 20, 8'd23, 16'h0303, 43);
     for (int k = 0; k < 3; k++) put_header(stream, 132 + 22 * k, 8'd23, 16'h0303, 17);
@@ -1782,7 +1789,7 @@ module tcc_tb;
     flow = make_conn(3, 24, 1);
     start_one_resync(flow, "resync words after confirmation start");
     $display("[%0d] resync: words after the confirming word, back to back", cycle);
-    base = random32();
+    base = stream_base(flow);
     fill_stream(stream, 256);
     for (int k = 0; k < 12; k++) put_header(stream, 3 + 22 * k, 8'd22, 16'h0303, 17);
     confirmations = model.counter[RESYNC_CONFIRMED];
@@ -1810,7 +1817,7 @@ module tcc_tb;
     $display("[%0d] resync: payload of a flow that is not in resync", cycle);
     rx_in_order(flow);
     wait_quiet("resync no slot fill");
-    base = random32();
+    base = stream_base(flow);
     fill_stream(stream, 64);
     for (int k = 0; k < 3; k++) put_header(stream, 1 + 22 * k, 8'd23, 16'h0303, 17);
     confirmations = model.counter[RESYNC_CONFIRMED];
@@ -1900,7 +1907,7 @@ module tcc_tb;
       for (int l = 0; l < lengths.size(); l++) begin
         // pair a wrong version with length 17, and a wrong length with the right version
         if ((versions[v] == 16'h0303) == (l == 0)) continue;
-        base = random32();
+        base = stream_base(flow);
         fill_stream(stream, 320);
         for (int k = 0; k < 64; k++) begin
           put_header(stream, 5 * k, 8'(20 + k % 5), versions[v], lengths[l]);
@@ -1911,7 +1918,7 @@ module tcc_tb;
     expect_confirmation(flow, 0, 0, "implausible candidates at every offset");
 
     // the slot is still open for a plausible header
-    base = random32();
+    base = stream_base(flow);
     fill_stream(stream, 64);
     put_header(stream, 33, 8'd21, 16'h0303, 16640);
     send_words(flow, base, stream, 0, 64);
@@ -1943,7 +1950,7 @@ module tcc_tb;
       flow = make_conn(0, 9, 50 + f);
       start_one_resync(flow, "long record start");
       $display("[%0d] resync: chain of three over records of %0d bytes from offset %0d", cycle, lengths[f], offsets[f]);
-      base = (random32() & 32'hffff_bfff) | (SEQ_W'(f % 2) << 14);
+      base = ((stream_base(flow) + 32'h0000_4000) & 32'hffff_bfff) | (SEQ_W'(f % 2) << 14);
       second = base + SEQ_W'(offsets[f] + 5 + lengths[f]);
       third = second + SEQ_W'(5 + lengths[f]);
       fill_stream(stream, 64);
@@ -1974,7 +1981,7 @@ module tcc_tb;
     $display("[%0d] resync: headers past the end of a short word", cycle);
     foreach (word_lengths[w]) begin
       for (int s = 0; s < 5; s++) begin
-        base = random32();
+        base = stream_base(flow);
         fill_stream(stream, 64);
         for (int p = word_lengths[w] + s; p + 4 < 64; p += 5) put_header(stream, p, 8'd23, 16'h0303, 17);
         payload.queue_word(flow, base, word_lengths[w], word_from_stream(stream, 0, 64), cycle + 2);
@@ -1984,7 +1991,7 @@ module tcc_tb;
     expect_confirmation(flow, 0, 0, "headers past the end of a short word");
 
     // free the slot with a plausible header
-    base = random32();
+    base = stream_base(flow);
     fill_stream(stream, 64);
     put_header(stream, 12, 8'd22, 16'h0303, 300);
     send_words(flow, base, stream, 0, 64);
@@ -2008,7 +2015,7 @@ module tcc_tb;
       flow = make_conn(0, 10, 50 + f);
       start_one_resync(flow, "far word start");
       $display("[%0d] resync: word 0x%08h on from its flow's chain", cycle, far[f]);
-      base = random32();
+      base = stream_base(flow);
       fill_stream(stream, 192);
       put_header(stream, 2, 8'd22, 16'h0303, 100);
       for (int k = 0; k < 3; k++) put_header(stream, 107 + 22 * k, 8'd22, 16'h0303, 17);
@@ -2564,7 +2571,7 @@ module tcc_tb;
     rx_in_order(extra);
     wait_quiet("slots taken after eviction");
     if (!model.has_slot(extra)) report_error("slots: the refused flow has no slot after evictions");
-    base = random32();
+    base = stream_base(extra);
     fill_stream(stream, 64);
     for (int k = 0; k < 3; k++) put_header(stream, 5 + 22 * k, 8'd23, 16'h0303, 17);
     send_words(extra, base, stream, 0, 64);
@@ -2587,7 +2594,7 @@ module tcc_tb;
     end
     late = make_conn(3, 30, 5);
     start_one_resync(late, "slots late start");
-    base = random32();
+    base = stream_base(late);
     fill_stream(stream, 64);
     for (int k = 0; k < 3; k++) put_header(stream, 7 + 22 * k, 8'd21, 16'h0303, 17);
     send_words(late, base, stream, 0, 64);
@@ -2656,7 +2663,7 @@ module tcc_tb;
     start_one_resync(first, "reused slot first flow");
 
     // end the old flow with the start of a header
-    base = random32();
+    base = stream_base(first);
     fill_stream(stream, 64);
     put_header(stream, 0, 8'd23, 16'h0303, 200);
     stream[60] = 8'd22;
@@ -2674,7 +2681,7 @@ module tcc_tb;
     expect_confirmation(second, 0, 0, "old tail in a reused slot");
 
     // free every slot again
-    base = random32();
+    base = stream_base(second);
     fill_stream(stream, 64);
     put_header(stream, 9, 8'd24, 16'h0303, 40);
     send_words(second, base, stream, 0, 64);
@@ -2710,7 +2717,7 @@ module tcc_tb;
 
     victim = make_conn(1, 9, 42);
     start_one_resync(victim, "cancel write-back victim");
-    foreach (flows[i]) bases.push_back(random32());
+    foreach (flows[i]) bases.push_back(stream_base(flows[i]));
 
     // Fill the other three ways of the victim's set one miss at a time, which
     // the tree LRU gives three ways other than the victim's, then pin them.
@@ -2783,14 +2790,14 @@ module tcc_tb;
     burst = {flows[0:6], flows[58]};
     start = cycle;
     foreach (burst[i]) begin
-      bases.push_back(random32());
+      bases.push_back(stream_base(burst[i]));
       fill_stream(stream, 64);
       put_header(stream, 3, 8'd23, 16'h0303, 17);
       payload.queue_word(burst[i], bases[i], 64, word_from_stream(stream, 0, 64), start + 2);
     end
 
     // steady payload of the fillers, with a second word of slot 58 among it
-    foreach (fillers[i]) filler_seq.push_back(random32());
+    foreach (fillers[i]) filler_seq.push_back(stream_base(fillers[i]));
     for (int w = 0; w < 40; w++) begin
       if (w == 6) begin
         fill_stream(stream, 64);
@@ -2843,15 +2850,15 @@ module tcc_tb;
     // Touch every slot before the idle time is set. The model counts idle
     // time from the last touch even while SCAN_IDLE is 0.
     fill_stream(stream, 64);
-    foreach (flows[k]) payload.queue_word(flows[k], random32(), 64, word_from_stream(stream, 0, 64));
+    foreach (flows[k]) payload.queue_word(flows[k], stream_base(flows[k]), 64, word_from_stream(stream, 0, 64));
     while (!payload.idle()) wait_cycles(1);
     set_scan_idle(1);
 
     // touch the even slots together, the odd ones later
     start = cycle;
     fill_stream(stream, 64);
-    for (int k = 0; k < 12; k += 2) payload.queue_word(flows[k], random32(), 64, word_from_stream(stream, 0, 64));
-    for (int k = 1; k < 12; k += 2) payload.queue_word(flows[k], random32(), 64, word_from_stream(stream, 0, 64),
+    for (int k = 0; k < 12; k += 2) payload.queue_word(flows[k], stream_base(flows[k]), 64, word_from_stream(stream, 0, 64));
+    for (int k = 1; k < 12; k += 2) payload.queue_word(flows[k], stream_base(flows[k]), 64, word_from_stream(stream, 0, 64),
                                                        start + 100);
 
     // Start the odd flows' words four cycles before the first tick that can
@@ -2859,7 +2866,7 @@ module tcc_tb;
     fill_stream(stream, 512);
     for (int k = 0; k < 7; k++) put_header(stream, 62 + 64 * k, 8'd23, 16'h0303, 59);
     for (int k = 1; k < 12; k += 2) begin
-      base = random32();
+      base = stream_base(flows[k]);
       for (int w = 0; w < 8; w++) begin
         payload.queue_word(flows[k], base + SEQ_W'(64 * w), 64, word_from_stream(stream, 64 * w, 64),
                            start + IDLE_UNIT - 4 + 5 * (k - 1));
@@ -2896,7 +2903,7 @@ module tcc_tb;
     $display("[%0d] slots: one word to each of %0d flows, idle time of 16 units", cycle, flows.size());
     foreach (flows[i]) begin
       fill_stream(filler, 64);
-      payload.queue_word(flows[i], random32(), 64, word_from_stream(filler, 0, 64), cycle + 2);
+      payload.queue_word(flows[i], stream_base(flows[i]), 64, word_from_stream(filler, 0, 64), cycle + 2);
     end
     while (!payload.idle()) wait_cycles(1);
     first = model.slots[0].last_activity;
@@ -2950,7 +2957,7 @@ module tcc_tb;
     put_header(stream, 97, 8'd23, 16'h0303, 17);
     for (int group = 0; group < 8; group++) begin
       start = cycle;
-      for (int f = 0; f < 8; f++) bases[f] = random32();
+      for (int f = 0; f < 8; f++) bases[f] = stream_base(flows[8 * group + f]);
       for (int w = 0; w < 2; w++) begin
         for (int f = 0; f < 8; f++) begin
           payload.queue_word(flows[8 * group + f], bases[f] + SEQ_W'(64 * w), 64, word_from_stream(stream, 64 * w, 64),
@@ -3005,7 +3012,7 @@ module tcc_tb;
     first[62] = 8'h03;
     first[63] = 8'h00;
     foreach (flows[i]) begin
-      bases.push_back(random32());
+      bases.push_back(stream_base(flows[i]));
       payload.queue_word(flows[i], bases[i], 64, word_from_stream(first, 0, 64), cycle + 2);
     end
     while (!payload.idle()) wait_cycles(1);
@@ -3030,7 +3037,7 @@ module tcc_tb;
     check_counter(RESYNC_CONFIRMED, "displaced words");
 
     // continue the same chain with a contiguous word, which confirms
-    base = random32();
+    base = stream_base(flows[0]);
     fill_stream(contiguous, 64);
     put_header(contiguous, 28, 8'd23, 16'h0303, 40);
     payload.queue_word(flows[0], base, 64, word_from_stream(first, 0, 64), cycle + 2);
@@ -3120,7 +3127,7 @@ module tcc_tb;
     for (int round = 0; round < 2; round++) begin
       flows[round] = make_conn(round + 1, 30, 15);
       start_one_resync(flows[round], "idle parity start");
-      base = random32();
+      base = stream_base(flows[round]);
       start = cycle + 4;
       if (start % 2 != round) start++;
       payload.queue_word(flows[round], base, 64, word_from_stream(stream, 0, 64), start);
@@ -3143,7 +3150,7 @@ module tcc_tb;
     $display("[%0d] slots: payload of %0d flows whose slots were freed", cycle, flows.size());
     confirmations = model.counter[RESYNC_CONFIRMED];
     foreach (flows[i]) begin
-      base = random32();
+      base = stream_base(flows[i]);
       fill_stream(stream, 128);
       for (int k = 0; k < 5; k++) put_header(stream, 2 + 22 * k, 8'd23, 16'h0303, 17);
       payload.queue_word(flows[i], base, 64, word_from_stream(stream, 0, 64), cycle + 2);
@@ -3182,7 +3189,7 @@ module tcc_tb;
       report_error($sformatf("idle restart: %0d timeouts and %0d starts, expected 1 and 1",
                              model.counter[RESYNC_TIMEOUTS] - timeouts, model.counter[RESYNC_STARTS] - starts));
     end
-    base = random32();
+    base = stream_base(flow);
     fill_stream(stream, 64);
     for (int k = 0; k < 3; k++) put_header(stream, 9 + 22 * k, 8'd22, 16'h0303, 17);
     send_words(flow, base, stream, 0, 64);
@@ -3210,7 +3217,7 @@ module tcc_tb;
 
     // Send the payload at once, because the new slot idles out within
     // 288 cycles and a full counter read takes longer.
-    base = random32();
+    base = stream_base(flow);
     fill_stream(stream, 64);
     for (int k = 0; k < 3; k++) put_header(stream, 4 + 22 * k, 8'd24, 16'h0303, 17);
     send_words(flow, base, stream, 0, 64);
@@ -3378,7 +3385,7 @@ module tcc_tb;
     wait_quiet("registers dropped updates");
     flow = make_conn(2, 6, 1);
     start_one_resync(flow, "registers resync");
-    base = random32();
+    base = stream_base(flow);
     fill_stream(stream, 64);
     for (int k = 0; k < 3; k++) put_header(stream, 11 + 22 * k, 8'd23, 16'h0303, 17);
     send_words(flow, base, stream, 0, 64);
@@ -3481,7 +3488,7 @@ module tcc_tb;
     read_expect(ADDR_SCAN_CHAIN, 32'd5, 32'h7);
     flow = make_conn(2, 12, 3);
     start_one_resync(flow, "core reset resync");
-    base = random32();
+    base = stream_base(flow);
     fill_stream(stream, 128);
     for (int k = 0; k < 5; k++) put_header(stream, 6 + 22 * k, 8'd23, 16'h0303, 17);
     send_words(flow, base, stream, 0, 128);
@@ -3490,7 +3497,7 @@ module tcc_tb;
     // a confirmation left unread when the core is reset
     flow = make_conn(2, 13, 3);
     start_one_resync(flow, "core reset queued confirmation");
-    base = random32();
+    base = stream_base(flow);
     send_words(flow, base, stream, 0, 128);
     wait_cycles(CONFIRM_CYCLES + 8);
     read_expect(ADDR_RESYNC_CONN, {8'h80, flow});
@@ -3742,7 +3749,7 @@ module tcc_tb;
       foreach (stable[i]) begin
         if (model.has_slot(stable[i]) && payloads < QUEUE_DEPTH) begin
           payloads++;
-          base = random32();
+          base = stream_base(stable[i]);
           fill_stream(stream, 256);
           headers = random_range(1, 5);
           position = random_range(0, 40);
@@ -3768,6 +3775,724 @@ module tcc_tb;
       end
     end
     check_counters("random end");
+  endtask
+
+  // ---------------------------------------------------------------- resync races and early transfers
+
+  // Read a counter straight from the block.
+  task automatic read_counter(int index, output logic [31:0] value);
+    bit slverr;
+    int waits;
+    apb_access(0, 12'(index * 4), 32'h0, value, slverr, waits);
+    if (slverr) report_error($sformatf("read of %s gives pslverr", counter_name(index)));
+  endtask
+
+  // Wait until every RX lookup is answered, whatever updates are held.
+  task automatic wait_answered_rx(string where);
+    longint start;
+    start = cycle;
+    while (!rx_engine.lookups_done()) begin
+      next_cycle();
+      if (cycle - start > 4000) begin
+        report_error($sformatf("%s: RX lookups not answered after 4000 cycles", where));
+        break;
+      end
+    end
+    wait_cycles(8);
+  endtask
+
+  // Queue one word that holds a header at byte 10 of length 100, so that a
+  // chain of one confirms at base + 115.
+  function automatic logic [PAY_W-1:0] single_header_word();
+    byte_queue_t stream;
+    fill_stream(stream, 64);
+    put_header(stream, 10, 8'd23, 16'h0303, 100);
+    return word_from_stream(stream, 0, 64);
+  endfunction
+
+  // The APB reset is held for its minimum and released at each phase of
+  // apb_pclk. A read of ID or a write of RECORD_LO then begins with its setup
+  // phase at the first or the second falling edge after the release, and
+  // must complete.
+  task automatic test_early_apb_transfer();
+    logic [31:0] data;
+    logic [31:0] value;
+    bit slverr;
+    int waits;
+    bit completed;
+    int failures;
+    int trials;
+    realtime released;
+    realtime setup_edge;
+    int edges_after;
+
+    apb.hang_limit = 120;
+    failures = 0;
+    trials = 0;
+    for (int phase = 0; phase < 10; phase++) begin
+      for (int start = 1; start <= 2; start++) begin
+        for (int write = 0; write < 2; write++) begin
+          @(posedge apb_pclk);
+          assert_apb_reset();
+          hold_minimum();
+          #(real'(phase));
+          apb_presetn = 1'b1;
+          released = $realtime;
+          if (start == 2) @(negedge apb_pclk);
+          value = random32();
+
+          // rising edges from the release to the one that samples the setup phase
+          fork
+            apb.transfer(write, write ? ADDR_RECORD_LO : ADDR_ID, value, data, slverr, waits, completed);
+            begin
+              @(posedge apb_pclk iff (apb_psel === 1'b1 && apb_penable === 1'b0));
+              setup_edge = $realtime;
+            end
+          join
+          edges_after = int'($floor((setup_edge - released) / apb_period_ns)) + 1;
+          trials++;
+          if (!completed || slverr || (!write && data !== ID_VALUE)) begin
+            failures++;
+            report_error($sformatf("early transfer: %s at rising edge %0d after the APB reset (released %0.2f ns after an edge, setup at falling edge %0d): completed %b pslverr %b data 0x%08h, expected completion without error%s",
+                                   write ? "write of RECORD_LO" : "read of ID", edges_after, real'(phase) + 0.131,
+                                   start, completed, slverr, data,
+                                   write ? "" : $sformatf(" and 0x%08h", ID_VALUE)));
+          end else if (write) begin
+            read_expect(ADDR_RECORD_LO, value);
+          end
+        end
+      end
+      $display("[%0d] early transfer: release phase %0.2f ns done, %0d of %0d transfers failed so far", cycle,
+               real'(phase) + 0.131, failures, trials);
+    end
+    apb.hang_limit = 200;
+    read_expect(ADDR_SCAN_CHAIN, 32'd3, 32'h7);
+    check_counters("early transfer end");
+  endtask
+
+  // A commit and an RX lookup past the confirmed position meet in the
+  // flow's bank. The lookup is accepted x cycles after the edge that
+  // samples the commit write's setup phase, for every x over the write.
+  // Either the commit lands first, and the lookup is answered from the
+  // committed record, or the lookup ends the wait, the commit is dropped and
+  // counted, and the flow sends a new start on its next lookup.
+  task automatic test_commit_race();
+    logic [CONN_W-1:0] flow;
+    logic [SEQ_W-1:0] resume;
+    logic [SEQ_W-1:0] position;
+    logic [SEQ_W-1:0] seq;
+    logic [LEN_W-1:0] len;
+    logic [RSEQ_W-1:0] record;
+    logic [31:0] dropped_before;
+    logic [31:0] dropped_after;
+    logic [31:0] starts_before;
+    logic [31:0] starts_after;
+    logic [SIDE_W-1:0] racing_side;
+    int racing_status;
+    int next_status;
+    longint anchor;
+    longint accepted;
+    longint span;
+    bit lost;
+    int commit_first;
+    int lookup_first;
+    context_entry ctx;
+    string name;
+
+    set_scan_chain(1);
+    set_scan_idle(0);
+    commit_first = 0;
+    lookup_first = 0;
+    span = 100;
+    for (int x = 0; x <= span; x++) begin
+      lost = x % 2;
+      flow = make_conn(x % 4, 4 + (x / 4) % 24, 40 + x / 96);
+      resync_at(flow, resume, "commit race start");
+      payload.queue_word(flow, resume, 64, single_header_word());
+      while (!payload.idle()) wait_cycles(1);
+      position = resume + SEQ_W'(115);
+      wait_cycles(CONFIRM_CYCLES + 8);
+      take_expected(flow, position, "commit race");
+      read_counter(UPDATES_DROPPED, dropped_before);
+      read_counter(RESYNC_STARTS, starts_before);
+
+      // the commit, and the lookup past the position inside it
+      record = random64();
+      write_expect(ADDR_RECORD_LO, record[31:0]);
+      write_expect(ADDR_RECORD_HI, record[63:32]);
+      write_expect(ADDR_RECORD_POS, position);
+      model.commit_sent(flow, record, position);
+      seq = lost ? resume + SEQ_W'(20) : resume;
+      len = LEN_W'(position + SEQ_W'(50) - seq);
+      fork
+        begin
+          longint write_start;
+          write_start = cycle;
+          write_expect(ADDR_RESYNC_COMMIT, {8'h00, flow});
+          if (x == 0) begin
+            span = cycle - write_start;
+            $display("[%0d] commit race: the commit write takes %0d cycles, swept cycle by cycle", cycle, span);
+          end
+        end
+        begin
+          @(posedge apb_pclk iff (apb_psel === 1'b1 && apb_penable === 1'b0 && apb_paddr == ADDR_RESYNC_COMMIT));
+          anchor = cycle;
+          rx_engine.queue_lookup(flow, seq, len, anchor + x);
+          flow_next_seq[int'(flow)] = seq + SEQ_W'(len);
+        end
+      join
+      wait_answered_rx("commit race lookup");
+      accepted = rx_engine.last_accept_cycle - anchor;
+      wait_cycles(CONFIRM_CYCLES);
+      model.commit(flow, record, position, cycle);
+      wait_quiet("commit race lookup");
+      ctx = model.entry(flow, 1'b0);
+      racing_status = ctx.last_status;
+      racing_side = ctx.last_side;
+      rx_in_order(flow, 16'd100);
+      wait_quiet("commit race next lookup");
+      next_status = ctx.last_status;
+      read_counter(UPDATES_DROPPED, dropped_after);
+      read_counter(RESYNC_STARTS, starts_after);
+
+      name = $sformatf("commit race, lookup %0d cycles after the setup edge, %s", accepted,
+                       lost ? "after a lost segment" : "in sequence");
+      if (racing_status == ST_RESYNC) begin
+        lookup_first++;
+        if (next_status != ST_RESYNC) begin
+          report_error($sformatf("%s: the lookup past 0x%08h ended the wait (status 2), and yet the next lookup gets status %0d with record 0x%016h and next header 0x%08h: the commit was applied",
+                                 name, position, next_status, ctx.last_side[159:96], ctx.last_side[207:176]));
+        end
+        if (dropped_after - dropped_before != 1) begin
+          report_error($sformatf("%s: lookup first, UPDATES_DROPPED rose by %0d, expected 1 for the dropped commit", name,
+                                 dropped_after - dropped_before));
+        end
+        if (starts_after - starts_before != 1) begin
+          report_error($sformatf("%s: lookup first, RESYNC_STARTS rose by %0d, expected a new start on the next lookup",
+                                 name, starts_after - starts_before));
+        end
+      end else begin
+        commit_first++;
+        if (racing_status != (lost ? ST_OUT_OF_ORDER : ST_HIT) || racing_side[159:96] != record
+            || racing_side[207:176] != position || racing_side[175:160] != 0) begin
+          report_error($sformatf("%s: status %0d record 0x%016h next header 0x%08h offset %0d, expected status %0d with record 0x%016h at 0x%08h, or status 2",
+                                 name, racing_status, racing_side[159:96], racing_side[207:176],
+                                 racing_side[175:160], lost ? ST_OUT_OF_ORDER : ST_HIT, record, position));
+        end
+        if (dropped_after != dropped_before) begin
+          report_error($sformatf("%s: commit first, UPDATES_DROPPED rose by %0d", name, dropped_after - dropped_before));
+        end
+        if (starts_after - starts_before != (lost ? 1 : 0)) begin
+          report_error($sformatf("%s: commit first, RESYNC_STARTS rose by %0d, expected %0d", name,
+                                 starts_after - starts_before, lost ? 1 : 0));
+        end
+      end
+      if (x % 10 == 0 || x == span) begin
+        $display("[%0d] commit race: offset %0d done, %0d commits first, %0d lookups first", cycle, x, commit_first,
+                 lookup_first);
+      end
+    end
+    if (commit_first == 0 || lookup_first == 0) begin
+      report_error($sformatf("commit race: the sweep gave %0d commits first and %0d lookups first, so it missed the window",
+                             commit_first, lookup_first));
+    end
+    check_counters("commit race end");
+  endtask
+
+  // A payload word completes a chain of one at edge t and confirms P. The
+  // flow's next segment, in sequence, runs 100 bytes past P and is accepted
+  // at edge t + 1 + d. In either order the flow must not wait at P, its
+  // commit for P is dropped, and it sends a new start on its next lookup.
+  task automatic test_late_confirmation();
+    logic [CONN_W-1:0] flow;
+    logic [SEQ_W-1:0] resume;
+    logic [SEQ_W-1:0] position;
+    logic [RSEQ_W-1:0] record;
+    logic [31:0] dropped_before;
+    logic [31:0] dropped_after;
+    logic [31:0] starts_before;
+    logic [31:0] starts_after;
+    logic [SIDE_W-1:0] passing_side;
+    int passing_status;
+    longint word_at;
+    longint distance;
+    bit confirmation_first;
+    context_entry ctx;
+    string name;
+
+    set_scan_chain(1);
+    set_scan_idle(0);
+    for (int d = 0; d <= 15; d++) begin
+      flow = make_conn(d % 4, 8 + d, 60);
+      resync_at(flow, resume, "late confirmation start");
+      read_counter(UPDATES_DROPPED, dropped_before);
+      read_counter(RESYNC_STARTS, starts_before);
+      position = resume + SEQ_W'(115);
+
+      // the word that confirms, and the segment that passes P
+      word_at = cycle + 6;
+      payload.queue_word(flow, resume, 64, single_header_word(), word_at);
+      rx_engine.queue_lookup(flow, resume, LEN_W'(position + SEQ_W'(100) - resume), word_at + 1 + d);
+      flow_next_seq[int'(flow)] = position + SEQ_W'(100);
+      wait_quiet("late confirmation segment");
+      distance = rx_engine.last_accept_cycle - payload.last_word_cycle;
+      ctx = model.entry(flow, 1'b0);
+      passing_status = ctx.last_status;
+      passing_side = ctx.last_side;
+      confirmation_first = passing_side[207:176] == position;
+      name = $sformatf("late confirmation, lookup at edge t + %0d (%s first)", distance,
+                       confirmation_first ? "confirmation" : "lookup");
+
+      // the host reads the queue and commits P
+      wait_cycles(CONFIRM_CYCLES + 8);
+      take_expected(flow, position, name);
+      record = random64();
+      commit_record(flow, record, position);
+      read_counter(UPDATES_DROPPED, dropped_after);
+      rx_in_order(flow, 16'd100);
+      wait_quiet("late confirmation next segment");
+      read_counter(RESYNC_STARTS, starts_after);
+
+      if (passing_status != ST_RESYNC) begin
+        report_error($sformatf("%s: the segment past 0x%08h gets status %0d, expected 2", name, position, passing_status));
+      end
+      if (ctx.last_status != ST_RESYNC) begin
+        report_error($sformatf("%s: the next segment gets status %0d with record 0x%016h and next header 0x%08h, expected status 2: the flow waited for a position that its data had passed",
+                               name, ctx.last_status, ctx.last_side[159:96], ctx.last_side[207:176]));
+      end
+      if (dropped_after - dropped_before != (confirmation_first ? 1 : 2)) begin
+        report_error($sformatf("%s: UPDATES_DROPPED rose by %0d, expected %0d", name, dropped_after - dropped_before,
+                               confirmation_first ? 1 : 2));
+      end
+      if (starts_after - starts_before != 1) begin
+        report_error($sformatf("%s: RESYNC_STARTS rose by %0d, expected a new start on the next segment", name,
+                               starts_after - starts_before));
+      end
+      $display("[%0d] %s: statuses %0d then %0d", cycle, name, passing_status, ctx.last_status);
+    end
+    check_counters("late confirmation end");
+  endtask
+
+  // Hits before a resync hold their updates, with flag bit 0 set, until
+  // after the commit and a hit on the committed record. Those updates must
+  // write nothing; the update of the hit after the commit must write.
+  task automatic test_held_update();
+    logic [CONN_W-1:0] flow;
+    logic [SEQ_W-1:0] resume;
+    logic [SEQ_W-1:0] position;
+    logic [RSEQ_W-1:0] record;
+    logic [RSEQ_W-1:0] written_record;
+    logic [SEQ_W-1:0] written_header;
+    logic [OFFSET_W-1:0] written_offset;
+    int held;
+    context_entry ctx;
+    string name;
+
+    set_scan_chain(1);
+    set_scan_idle(0);
+    record = 64'h5eed;
+    for (int hits = 1; hits <= 3; hits++) begin
+      flow = make_conn(hits % 4, 12 + hits, 70);
+      name = $sformatf("held update, %0d hits held", hits);
+      rx_in_order(flow);
+      wait_quiet("held update fill");
+      ctx = model.entry(flow, 1'b0);
+
+      // hits whose updates wait, then a lost segment
+      rx_engine.flag_percent = 100;
+      rx_engine.hold_updates(flow);
+      repeat (hits) rx_in_order(flow, 16'd300);
+      wait_answered_rx(name);
+      if (ctx.last_status != ST_HIT) report_error($sformatf("%s: the last held hit got status %0d", name, ctx.last_status));
+      rx_out_of_order(flow, 16'd1000);
+      wait_answered_rx(name);
+      if (ctx.last_status != ST_OUT_OF_ORDER) begin
+        report_error($sformatf("%s: the lost segment got status %0d, expected 1", name, ctx.last_status));
+      end
+      resume = flow_next_seq[int'(flow)];
+      wait_cycles(40);
+
+      // confirmation, commit and a hit on the committed record
+      payload.queue_word(flow, resume, 64, single_header_word());
+      while (!payload.idle()) wait_cycles(1);
+      position = resume + SEQ_W'(115);
+      wait_cycles(CONFIRM_CYCLES + 8);
+      take_expected(flow, position, name);
+      commit_record(flow, record, position);
+      rx_engine.queue_lookup(flow, resume, 16'd200);
+      flow_next_seq[int'(flow)] = resume + SEQ_W'(200);
+      wait_answered_rx(name);
+      if (ctx.last_status != ST_HIT || ctx.last_side[159:96] != record || ctx.last_side[207:176] != position) begin
+        report_error($sformatf("%s: the segment after the commit gets status %0d record 0x%016h next header 0x%08h, expected 0 with 0x%016h at 0x%08h",
+                               name, ctx.last_status, ctx.last_side[159:96], ctx.last_side[207:176], record, position));
+      end
+      held = rx_engine.updates_waiting(flow);
+      if (held != hits + 2) report_error($sformatf("%s: %0d updates held, expected %0d", name, held, hits + 2));
+      written_record = rx_engine.update_queue[$].rec_seq;
+      written_header = rx_engine.update_queue[$].next_hdr;
+      written_offset = rx_engine.update_queue[$].offset;
+      rx_engine.flag_percent = 0;
+
+      // the updates of the hits before the resync
+      rx_engine.release_some_updates(flow, hits);
+      while (rx_engine.updates_waiting(flow) > 2) wait_cycles(1);
+      wait_cycles(UPDATE_CYCLES + 4);
+      rx_in_order(flow, 16'd100);
+      wait_answered_rx(name);
+      if (ctx.last_status != ST_HIT || ctx.last_side[159:96] != record || ctx.last_side[207:176] != position
+          || ctx.last_side[175:160] != 0) begin
+        report_error($sformatf("%s: after the held updates, status %0d record 0x%016h next header 0x%08h offset %0d, expected 0 with 0x%016h at 0x%08h offset 0",
+                               name, ctx.last_status, ctx.last_side[159:96], ctx.last_side[207:176],
+                               ctx.last_side[175:160], record, position));
+      end
+
+      // the rest, including the update of the hit after the commit
+      rx_engine.release_updates(flow);
+      wait_quiet(name);
+      wait_cycles(UPDATE_CYCLES);
+      rx_in_order(flow, 16'd100);
+      wait_quiet(name);
+      if (ctx.last_status != ST_HIT || ctx.last_side[159:96] != written_record
+          || ctx.last_side[207:176] != written_header || ctx.last_side[175:160] != written_offset) begin
+        report_error($sformatf("%s: after the update of the hit on the committed record, status %0d record 0x%016h next header 0x%08h offset %0d, expected 0 with 0x%016h at 0x%08h offset %0d",
+                               name, ctx.last_status, ctx.last_side[159:96], ctx.last_side[207:176],
+                               ctx.last_side[175:160], written_record, written_header, written_offset));
+      end
+      $display("[%0d] %s: committed record kept, later update written", cycle, name);
+    end
+    rx_engine.flag_percent = 70;
+    check_counters("held update end");
+  endtask
+
+  // With SCAN_IDLE at 16 (T of 4,096 cycles), each slot is left idle for
+  // T/4 + k(T/8 + 137) cycles before SCAN_IDLE is written 0 for 2T and then
+  // 16 again. One flow of each k gets its next word at T - 32 of counted idle
+  // time and must still confirm, another at 9T/8 + 32 and must not. Each
+  // round starts at another phase of the idle timer's ticks.
+  task automatic test_idle_pause_phase();
+    localparam int IDLE = 16;
+    localparam int PHASES = 5;
+    localparam int MARGIN = 32;
+    logic [CONN_W-1:0] flows[$];
+    logic [CONN_W-1:0] taken[$];
+    longint first_word[$];
+    longint probe_word[$];
+    int order[$];
+    longint idle_time;
+    longint plan;
+    longint paused;
+    longint resumed;
+    byte_queue_t stream;
+    logic [SEQ_W-1:0] bases[$];
+    bit confirmed;
+    int phase;
+    int late;
+    string name;
+
+    idle_time = IDLE * IDLE_UNIT;
+    set_scan_chain(3);
+    set_scan_idle(IDLE);
+    fill_stream(stream, 128);
+    put_header(stream, 10, 8'd23, 16'h0303, 17);
+    put_header(stream, 32, 8'd23, 16'h0303, 60);
+    put_header(stream, 97, 8'd23, 16'h0303, 17);
+    for (int round = 0; round < 4; round++) begin
+      wait_cycles(137 * round + 50);
+      flows.delete();
+      bases.delete();
+      for (int i = 0; i < 2 * PHASES; i++) flows.push_back(make_conn(i % 4, 2 + 7 * round + i / 4, 80));
+      start_resync(flows, "idle pause start");
+      foreach (flows[i]) bases.push_back(stream_base(flows[i]));
+
+      // first words, the latest k first
+      plan = cycle + 20 + idle_time / 4 + (PHASES - 1) * (idle_time / 8 + 137);
+      first_word.delete();
+      for (int i = 0; i < 2 * PHASES; i++) first_word.push_back(plan - idle_time / 4 - (i / 2) * (idle_time / 8 + 137) - i % 2);
+      order.delete();
+      for (int i = 2 * PHASES - 1; i >= 0; i--) order.push_back(i);
+      foreach (order[n]) payload.queue_word(flows[order[n]], bases[order[n]], 64, word_from_stream(stream, 0, 64),
+                                           first_word[order[n]]);
+      while (cycle < plan - 1) wait_cycles(1);
+
+      // the pause
+      write_expect(ADDR_SCAN_IDLE, 32'h0);
+      paused = cycle;
+      model.configure_idle(0, paused);
+      wait_cycles(int'(2 * idle_time));
+      write_expect(ADDR_SCAN_IDLE, 32'(IDLE));
+      resumed = cycle;
+      model.configure_idle(IDLE, resumed);
+
+      // probes at T - 32 and 9T/8 + 32 of counted idle time
+      probe_word.delete();
+      for (int i = 0; i < 2 * PHASES; i++) begin
+        probe_word.push_back(resumed - (paused - first_word[i])
+                             + ((i % 2) ? idle_time + idle_time / 8 + MARGIN : idle_time - MARGIN));
+      end
+      order.delete();
+      for (int i = 0; i < 2 * PHASES; i++) order.push_back(i);
+      order.sort() with (probe_word[item]);
+      foreach (order[n]) payload.queue_word(flows[order[n]], bases[order[n]] + 64, 64, word_from_stream(stream, 64, 64),
+                                           probe_word[order[n]]);
+      while (!payload.idle()) wait_cycles(1);
+      wait_cycles(CONFIRM_CYCLES + 8);
+
+      // the queue holds exactly the flows probed before T
+      drain_confirmations($sformatf("idle pause round %0d", round), taken);
+      late = 0;
+      for (int i = 0; i < 2 * PHASES; i++) begin
+        confirmed = 0;
+        foreach (taken[n]) if (taken[n] == flows[i]) confirmed = 1;
+        phase = i / 2;
+        name = $sformatf("idle pause round %0d, k = %0d, %0d cycles idle before the pause", round, phase,
+                         paused - first_word[i]);
+        if (i % 2 == 0 && !confirmed) begin
+          report_error($sformatf("%s: the slot was freed before %0d cycles of counted idle time", name,
+                                 idle_time - MARGIN));
+        end
+        if (i % 2 == 1 && confirmed) begin
+          late++;
+          report_error($sformatf("%s: the slot still held its chain at %0d cycles of counted idle time, beyond 9T/8 = %0d",
+                                 name, idle_time + idle_time / 8 + MARGIN, idle_time + idle_time / 8));
+        end
+      end
+      $display("[%0d] idle pause round %0d: paused %0d cycles, %0d slots late", cycle, round, resumed - paused, late);
+    end
+    set_scan_idle(0);
+    check_counters("idle pause end");
+  endtask
+
+  // Look up the flow in the RX stream and wait for the answer. Returns the
+  // cycle of acceptance and the status and sideband of the response.
+  task automatic answered_lookup(logic [CONN_W-1:0] conn, logic [SEQ_W-1:0] seq, logic [LEN_W-1:0] len,
+                                 longint earliest, string where, output longint accepted, output int status,
+                                 output logic [SIDE_W-1:0] side);
+    context_entry ctx;
+    int responses;
+    longint start;
+    ctx = model.entry(conn, 1'b0);
+    responses = ctx.responses;
+    accepted = -1;
+    start = cycle;
+    rx_engine.queue_lookup(conn, seq, len, earliest);
+    flow_next_seq[int'(conn)] = seq + SEQ_W'(len);
+    while (ctx.responses == responses) begin
+      next_cycle();
+      if (accepted < 0 && ctx.lookups.size() > 0) accepted = ctx.lookups[$].accept_cycle;
+      if (cycle - start > 2000) begin
+        report_error($sformatf("%s: no response 2000 cycles after the lookup was queued", where));
+        break;
+      end
+    end
+    status = ctx.last_status;
+    side = ctx.last_side;
+  endtask
+
+  // Let the load run and check that the bank took nearly one lookup every
+  // two cycles, so that the checks around it meet a saturated bank.
+  task automatic expect_saturated(int window, string where);
+    longint earlier;
+    longint taken;
+    earlier = rx_engine.accept_count + tx_engine.accept_count;
+    wait_cycles(window);
+    taken = rx_engine.accept_count + tx_engine.accept_count - earlier;
+    $display("[%0d] %s: %0d lookups taken in %0d cycles", cycle, where, taken, window);
+    if (taken * 20 < window * 9) begin
+      report_error($sformatf("%s: the bank took %0d lookups in %0d cycles, below 90%% of one in two cycles", where,
+                             taken, window));
+    end
+  endtask
+
+  // Both engines keep one bank busy with hits of the three other contexts
+  // in a flow's set, so that the bank takes a lookup every two cycles and
+  // every compare reads that set. Under this load a chain of one confirms
+  // the flow, the host commits, and the flow's lookups must show each within
+  // the interface's bounds.
+  task automatic test_saturated_confirmation();
+    localparam int BANK = 2;
+    localparam int SET = 9;
+    localparam int SETTLE = 200;
+    localparam int COMMIT_WINDOW = 16;
+    localparam int LATE_PROBES = 16;
+    localparam int PROBE_SPACING = 24;
+    logic [CONN_W-1:0] flow;
+    logic [CONN_W-1:0] neighbour;
+    logic [CONN_W-1:0] conns[$];
+    bit directions[$];
+    logic [SEQ_W-1:0] resume;
+    logic [SEQ_W-1:0] position;
+    logic [SEQ_W-1:0] seq;
+    logic [RSEQ_W-1:0] record;
+    logic [SIDE_W-1:0] side;
+    int status;
+    longint accepted;
+    longint word_at;
+    longint committed_at;
+    longint commit_start;
+    longint load_start;
+    longint load_cycles;
+    longint lookups_taken;
+    bit loading;
+    bit paused;
+    bit tx_turn;
+    int saved_late [2];
+
+    set_scan_chain(1);
+    set_scan_idle(0);
+    flow = make_conn(BANK, SET, 90);
+    neighbour = make_conn(BANK, SET, 91);
+
+    // Fill the set with both contexts of the flow and of a neighbour, one at
+    // a time. Concurrent misses can leave the tree LRU on a valid way while
+    // a way is still free.
+    conns.push_back(flow);
+    directions.push_back(1'b0);
+    conns.push_back(flow);
+    directions.push_back(1'b1);
+    conns.push_back(neighbour);
+    directions.push_back(1'b0);
+    conns.push_back(neighbour);
+    directions.push_back(1'b1);
+    for (int round = 0; round < 3; round++) begin
+      foreach (conns[i]) begin
+        if (model.is_resident(conns[i], directions[i])) continue;
+        if (directions[i]) tx_lookup(conns[i]);
+        else rx_in_order(conns[i]);
+        wait_quiet("saturated confirmation prefill");
+      end
+    end
+    resync_at(flow, resume, "saturated confirmation start");
+    foreach (conns[i]) begin
+      if (!model.is_resident(conns[i], directions[i])) begin
+        report_error($sformatf("saturated confirmation: %s is not cached after the prefill",
+                               context_name(conns[i], directions[i])));
+      end
+    end
+    position = resume + SEQ_W'(115);
+
+    // Send every update on time. A late one holds back the later updates of
+    // its context, and the pins it leaves stop that context's lookups.
+    saved_late[0] = rx_engine.late_update_percent;
+    saved_late[1] = tx_engine.late_update_percent;
+    rx_engine.late_update_percent = 0;
+    tx_engine.late_update_percent = 0;
+    rx_engine.clear_statistics();
+    tx_engine.clear_statistics();
+    loading = 1;
+    paused = 0;
+    load_start = cycle;
+    $display("[%0d] saturated confirmation: both engines load bank %0d set %0d", cycle, BANK, SET);
+
+    fork
+      // load, one queued lookup per engine at a time
+      begin
+        tx_turn = 0;
+        while (loading) begin
+          if (!paused && rx_engine.lookup_queue.size() == 0) rx_in_order(neighbour, 16'(random_range(64, 1460)));
+          if (!paused && tx_engine.lookup_queue.size() == 0) begin
+            tx_lookup(tx_turn ? neighbour : flow);
+            tx_turn = !tx_turn;
+          end
+          next_cycle();
+        end
+      end
+
+      begin
+        wait_cycles(SETTLE / 2);
+        expect_saturated(SETTLE, "saturated confirmation, before the word");
+
+        // the word that completes a chain of one, then a lookup 32 cycles on
+        payload.queue_word(flow, resume, 64, single_header_word(), cycle + 4);
+        while (!payload.idle()) wait_cycles(1);
+        word_at = payload.last_word_cycle;
+        while (cycle < word_at + CONFIRM_CYCLES - 4) next_cycle();
+        answered_lookup(flow, resume, 16'd50, word_at + CONFIRM_CYCLES, "saturated confirmation probe", accepted,
+                        status, side);
+        $display("[%0d] saturated confirmation: lookup at word + %0d gets status %0d, next header 0x%08h", cycle,
+                 accepted - word_at, status, side[207:176]);
+        if (accepted - word_at < CONFIRM_CYCLES) begin
+          report_error($sformatf("saturated confirmation: the lookup was taken %0d cycles after the word, too early to check",
+                                 accepted - word_at));
+        end
+        if (status != ST_RESYNC || side[207:176] != position || side[175:160] != 0) begin
+          report_error($sformatf("saturated confirmation: the lookup taken %0d cycles after the word gets status %0d next header 0x%08h offset %0d, expected the flow waiting at 0x%08h (status 2, offset 0)",
+                                 accepted - word_at, status, side[207:176], side[175:160], position));
+
+          // find how late the confirmation landed
+          seq = resume + SEQ_W'(50);
+          for (int probe = 0; probe < LATE_PROBES && side[207:176] != position; probe++) begin
+            answered_lookup(flow, seq, 16'd1, cycle + PROBE_SPACING, "saturated confirmation late probe", accepted,
+                            status, side);
+            seq += SEQ_W'(1);
+          end
+          $display("[%0d] saturated confirmation: %s", cycle, side[207:176] == position
+                   ? $sformatf("the confirmation is first seen by a lookup taken %0d cycles after the word",
+                               accepted - word_at)
+                   : $sformatf("the confirmation is still not seen %0d cycles after the word", accepted - word_at));
+        end
+
+        // the host reads the queue and commits, still under load
+        take_expected(flow, position, "saturated confirmation");
+
+        // Drain the load and build it up again, so that the commit meets a
+        // saturated bank whatever backlog of updates the confirmation left.
+        paused = 1;
+        wait_quiet("saturated confirmation pause");
+        paused = 0;
+        wait_cycles(SETTLE / 2);
+        expect_saturated(SETTLE, "saturated confirmation, before the commit");
+        record = random64();
+        write_expect(ADDR_RECORD_LO, record[31:0]);
+        write_expect(ADDR_RECORD_HI, record[63:32]);
+        write_expect(ADDR_RECORD_POS, position);
+        model.commit_sent(flow, record, position);
+        commit_start = cycle;
+        write_expect(ADDR_RESYNC_COMMIT, {8'h00, flow});
+        committed_at = cycle;
+        $display("[%0d] saturated confirmation: the commit write took %0d cycles", cycle, committed_at - commit_start);
+
+        // The write completes once the core has taken the commit, and an RX
+        // lookup 16 or more cycles after the commit must see it.
+        seq = next_seq(flow);
+        while (cycle < committed_at + COMMIT_WINDOW - 4) next_cycle();
+        answered_lookup(flow, seq, 16'd30, committed_at + COMMIT_WINDOW, "saturated confirmation commit",
+                        accepted, status, side);
+        model.commit(flow, record, position, cycle);
+        $display("[%0d] saturated confirmation: lookup at commit + %0d gets status %0d, record 0x%016h", cycle,
+                 accepted - committed_at, status, side[159:96]);
+        if (status != ST_HIT || side[159:96] != record || side[207:176] != position || side[175:160] != 0) begin
+          report_error($sformatf("saturated confirmation: the segment taken %0d cycles after the commit write gets status %0d record 0x%016h next header 0x%08h offset %0d, expected status 0 with record 0x%016h at 0x%08h offset 0",
+                                 accepted - committed_at, status, side[159:96], side[207:176], side[175:160],
+                                 record, position));
+        end
+
+        wait_cycles(SETTLE);
+        loading = 0;
+      end
+    join
+
+    // every load lookup answered and every update taken
+    load_cycles = cycle - load_start;
+    lookups_taken = rx_engine.accept_count + tx_engine.accept_count;
+    wait_quiet("saturated confirmation end");
+    $display("[%0d] saturated confirmation: %0d lookups in %0d cycles of load with one pause (%0.3f a cycle)",
+             cycle, lookups_taken, load_cycles, real'(lookups_taken) / real'(load_cycles));
+    $display("[%0d] saturated confirmation: cycles stalled on the pin budget RX %0d TX %0d, on tags RX %0d TX %0d",
+             cycle, rx_engine.pin_stall_cycles, tx_engine.pin_stall_cycles, rx_engine.tag_stall_cycles,
+             tx_engine.tag_stall_cycles);
+    if (rx_engine.beat0_count != rx_engine.accept_count || tx_engine.beat0_count != tx_engine.accept_count) begin
+      report_error($sformatf("saturated confirmation: responses RX %0d of %0d, TX %0d of %0d lookups",
+                             rx_engine.beat0_count, rx_engine.accept_count, tx_engine.beat0_count,
+                             tx_engine.accept_count));
+    end
+    if (rx_engine.update_count != rx_engine.beat0_count || tx_engine.update_count != tx_engine.beat0_count) begin
+      report_error($sformatf("saturated confirmation: updates taken RX %0d of %0d, TX %0d of %0d responses",
+                             rx_engine.update_count, rx_engine.beat0_count, tx_engine.update_count,
+                             tx_engine.beat0_count));
+    end
+    rx_engine.late_update_percent = saved_late[0];
+    tx_engine.late_update_percent = saved_late[1];
+    check_counters("saturated confirmation end");
   endtask
 
   // ---------------------------------------------------------------- run control
@@ -3807,8 +4532,15 @@ module tcc_tb;
     end
   end
 
+  // The watchdog allows 100 us for each test of the run.
   initial begin : watchdog
-    if (!$value$plusargs("timeout_ns=%d", timeout_ns)) timeout_ns = 100000;
+    string names;
+    int tests;
+    tests = 1;
+    if ($value$plusargs("test=%s", names)) begin
+      for (int i = 0; i < names.len(); i++) tests += (names[i] == ",");
+    end
+    if (!$value$plusargs("timeout_ns=%d", timeout_ns)) timeout_ns = 100000 * tests;
     #(real'(timeout_ns));
     report_error($sformatf("watchdog: test %s still running after %0d ns", test_name, timeout_ns));
     finish_run();
@@ -3842,11 +4574,50 @@ module tcc_tb;
     wait_link_up("initial reset");
     $display("[%0d] link up", cycle);
 
-    // Run every test, and every group of checks in the long tests, as a
-    // process of its own. The simulator builds each process into one C++
-    // function, and a single function for the whole sequence took longer to
-    // compile than the test runs.
-    case (test_name)
+    // Run the tests of a comma-separated list in turn, with both resets
+    // between them, so each starts as after the first reset.
+    begin
+      string remaining;
+      string name;
+      int test_count;
+      remaining = test_name;
+      test_count = 0;
+      while (remaining.len() > 0) begin
+        name = remaining;
+        remaining = "";
+        for (int i = 0; i < name.len(); i++) begin
+          if (name[i] == ",") begin
+            remaining = name.substr(i + 1, name.len() - 1);
+            name = name.substr(0, i - 1);
+            break;
+          end
+        end
+        if (test_count > 0) reset_between_tests(name);
+        $display("[%0d] test %s begins", cycle, name);
+        run_test(name);
+        test_count++;
+      end
+    end
+    finish_run();
+  end
+
+  task automatic reset_between_tests(string name);
+    wait_quiet($sformatf("before test %s", name));
+    assert_core_reset();
+    assert_apb_reset();
+    hold_minimum();
+    rst_n = 1'b1;
+    apb_presetn = 1'b1;
+    wait_link_up($sformatf("reset before test %s", name));
+    repeat (4) @(posedge apb_pclk);
+  endtask
+
+  // Run every test, and every group of checks in the long tests, as a
+  // process of its own. The simulator builds each process into one C++
+  // function, and a single function for the whole sequence took longer to
+  // compile than the test runs.
+  task automatic run_test(string name);
+    case (name)
       "workload": fork test_workload(); join
       "misses": fork test_misses(); join
       "tag_race": fork test_tag_race(); join
@@ -3858,9 +4629,14 @@ module tcc_tb;
       "apb_reset": fork test_apb_reset(); join
       "both_resets": fork test_both_resets(); join
       "random": fork test_random(); join
-      default: report_error($sformatf("unknown test %s", test_name));
+      "early_apb_transfer": fork test_early_apb_transfer(); join
+      "commit_race": fork test_commit_race(); join
+      "late_confirmation": fork test_late_confirmation(); join
+      "held_update": fork test_held_update(); join
+      "idle_pause_phase": fork test_idle_pause_phase(); join
+      "saturated_confirmation": fork test_saturated_confirmation(); join
+      default: report_error($sformatf("unknown test %s", name));
     endcase
-    finish_run();
-  end
+  endtask
 
 endmodule
