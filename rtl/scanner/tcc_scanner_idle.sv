@@ -31,10 +31,11 @@ module tcc_scanner_idle (
   assign tick_next = tick_count + 21'd1;
   assign tick = enabled && (tick_next >= tick_period);
 
+  // hold the part of a tick already counted while the idle time is 0
   always_ff @(posedge clk) begin
-    if (!reset_n || tick || !enabled) begin
+    if (!reset_n || tick) begin
       tick_count <= '0;
-    end else begin
+    end else if (enabled) begin
       tick_count <= tick_next;
     end
   end
