@@ -86,7 +86,7 @@ reason = "request toggles of the APB slave, each taken into the core by a two-fl
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.config_chain*", "u_apb.config_idle*", "u_apb.counter_index*", "u_apb.counter_clear*", "u_apb.counter_pop*", "u_apb.counter_commit*", "u_apb.commit_conn*", "u_apb.commit_record*", "u_apb.commit_position*"]
-reason = "held by the APB slave from its request toggle until the acknowledge returns (the commit fields are loaded in the commit write's setup cycle, before the toggle, and no access starts before the acknowledge); the core loads them only on a synchronized toggle"
+reason = "held by the APB slave from its request toggle until the acknowledge returns (the commit fields are loaded in the commit write's first cycle, before the toggle, and no access starts before the acknowledge); the core loads them only on a synchronized toggle. An APB reset can clear the toggle and the request fields while the core samples them, for a commit that waits for its bank too; each bit then reads as before or as reset, which gives the request as sent or a request with no clear, pop or commit, and the commit's connection, record and position have no reset"
 
 # register crossing, core to APB
 [[crossing]]
@@ -97,7 +97,7 @@ reason = "acknowledge toggles and status flags of the core, each taken into the 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core_registers.counter_value*", "u_core_registers.counter_valid*"]
-reason = "held by the core from the counter capture until the next request; the APB slave reads them only after the synchronized acknowledge"
+reason = "the core writes them only at the edge that toggles the acknowledge (the value and valid flag on a capture, the valid flag low on a request refused in a core reset) and has no reset on them, so they hold from that edge until the next request; the APB slave reads them only after the synchronized acknowledge"
 
 # scan
 [[inserted]]

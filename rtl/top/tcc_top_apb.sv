@@ -65,6 +65,7 @@ module tcc_top_apb (
   logic core_access;
   logic [31:0] local_value;
   logic setup;
+  logic start;
   logic waiting;
   logic sent;
   logic [2:0] chain;
@@ -126,8 +127,11 @@ module tcc_top_apb (
     end
   end
 
-  // find the setup cycle
+  // Start a transfer in its setup cycle, or in an access cycle that the slave has not
+  // answered, because a setup phase that falls in the last cycles of the APB reset is
+  // never seen.
   assign setup = apb_psel && !apb_penable;
+  assign start = setup || (apb_psel && !apb_pready && !waiting);
 
   always_ff @(posedge apb_pclk) begin
     if (!rst_n) begin
@@ -145,14 +149,14 @@ module tcc_top_apb (
       apb_pready <= 1'b0;
 
       // answer a local register in the first access cycle
-      if (setup && !core_access) begin
+      if (start && !core_access) begin
         apb_pready <= 1'b1;
         apb_pslverr <= refused;
         apb_prdata <= (refused || apb_pwrite) ? 32'd0 : local_value;
       end
 
       // start a counter access, or refuse it while the core is in reset
-      if (setup && core_access) begin
+      if (start && core_access) begin
         waiting <= core_ready_seen;
         sent <= 1'b0;
         apb_pready <= !core_ready_seen;
@@ -184,9 +188,9 @@ module tcc_top_apb (
     end
   end
 
-  // Write the configuration registers in the setup cycle, where the
-  // transfer's address and data are already stable, and send them to the
-  // core when changed or after a core reset.
+  // Write the configuration registers in the transfer's first cycle, where its
+  // address and data are already stable, and send them to the core when
+  // changed or after a core reset.
   always_ff @(posedge apb_pclk) begin
     if (!rst_n) begin
       chain <= 3'd3;
@@ -202,11 +206,11 @@ module tcc_top_apb (
         config_idle <= idle;
         dirty <= 1'b0;
       end
-      if (setup && apb_pwrite && is_chain) begin
+      if (start && apb_pwrite && is_chain) begin
         chain <= apb_pwdata[2:0];
         dirty <= 1'b1;
       end
-      if (setup && apb_pwrite && is_idle) begin
+      if (start && apb_pwrite && is_idle) begin
         idle <= apb_pwdata[15:0];
         dirty <= 1'b1;
       end
@@ -223,13 +227,13 @@ module tcc_top_apb (
       record_high <= '0;
       record_position <= '0;
     end else begin
-      if (setup && apb_pwrite && is_record_low) begin
+      if (start && apb_pwrite && is_record_low) begin
         record_low <= apb_pwdata;
       end
-      if (setup && apb_pwrite && is_record_high) begin
+      if (start && apb_pwrite && is_record_high) begin
         record_high <= apb_pwdata;
       end
-      if (setup && apb_pwrite && is_record_position) begin
+      if (start && apb_pwrite && is_record_position) begin
         record_position <= apb_pwdata;
       end
     end
@@ -239,7 +243,7 @@ module tcc_top_apb (
   // have no reset, so that an APB reset during the crossing cannot change
   // them under the core's capture.
   always_ff @(posedge apb_pclk) begin
-    if (setup && apb_pwrite && is_commit) begin
+    if (start && apb_pwrite && is_commit) begin
       commit_conn <= apb_pwdata[23:0];
       commit_record <= {record_high, record_low};
       commit_position <= record_position;

@@ -43,6 +43,7 @@ module tcc_top_core_registers (
   logic counter_request_seen;
   logic config_capture;
   logic counter_capture;
+  logic counter_refuse;
   logic [31:0] queue_conn_word;
   logic [31:0] queue_position_word;
   logic [31:0] access_value;
@@ -61,6 +62,7 @@ module tcc_top_core_registers (
   // sends the configuration again after a core reset.
   assign config_capture = rst_n && (config_request_seen != config_acknowledge);
   assign counter_capture = rst_n && (counter_request_seen != counter_acknowledge) && (commit_ready || !counter_commit);
+  assign counter_refuse = !rst_n && (counter_request_seen != counter_acknowledge);
 
   always_ff @(posedge clk) begin
     config_acknowledge <= config_request_seen;
@@ -92,11 +94,13 @@ module tcc_top_core_registers (
   assign queue_position_word = queue_valid ? queue_position : 32'd0;
   assign access_value = read_value | (queue_conn_word & {32{counter_index == INDEX_QUEUE_CONN}}) | (queue_position_word & {32{counter_index == INDEX_QUEUE_POSITION}});
 
+  // Change the valid flag only with the acknowledge toggle, so that it holds still
+  // while the APB side samples it after the toggle, also when a core reset follows.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      counter_valid <= 1'b0;
-    end else if (counter_capture) begin
+    if (counter_capture) begin
       counter_valid <= 1'b1;
+    end else if (counter_refuse) begin
+      counter_valid <= 1'b0;
     end
   end
 
