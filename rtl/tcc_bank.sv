@@ -93,6 +93,8 @@ module tcc_bank
   logic [CTAG_W:0] compare_key;
   logic [WAYS-1:0] match;
   logic [WAYS-1:0][WAY_ENTRY_W-1:0] ways;
+  logic [WAYS-1:0][4:0] way_owed;
+  logic row_pending;
   logic update_tag_request;
   logic [4:0] update_tag_set;
   logic update_tag_granted;
@@ -103,6 +105,7 @@ module tcc_bank
   logic [WAYS-1:0] way_filling;
   logic [WAYS-1:0] way_resync;
   logic [WAYS-1:0] way_pinned;
+  logic [WAYS-1:0][4:0] way_pins;
   logic [WAYS-1:0] way_waiting;
   logic victim_found;
   logic [1:0] victim_way;
@@ -168,7 +171,6 @@ module tcc_bank
   logic hit_resync;
   logic start_wanted;
   logic hit_waiting;
-  logic hit_held;
   logic wait_end;
   logic [LINE_W-1:0] wait_line;
 
@@ -179,15 +181,21 @@ module tcc_bank
   logic pin_decrement;
   logic make_dirty;
   logic confirm;
+  logic confirm_restart;
   logic restart;
   logic commit_done;
+  logic update_count_write;
+  logic [1:0] update_count_way;
+  logic [4:0] update_count_value;
   logic update_read;
+  logic update_read_expected;
   logic update_write;
   logic update_record;
   logic update_ghash;
   logic [LINE_W-1:0] update_line;
   logic [3:0][63:0] update_data;
   logic update_port_free;
+  logic update_expected_free;
   logic update_fill_busy;
   logic update_holding;
   logic [LINE_W-1:0] update_holding_line;
@@ -216,8 +224,10 @@ module tcc_bank
 
   assign decide_way = update_comparing ? update_way : lookup_way;
 
-  // a confirmation of the hit's line in its result cycle
-  assign hit_held = confirm && update_line == result_line;
+  // owed-update counts in the spare bits of the compared ways
+  for (genvar w = 0; w < WAYS; w++) begin : g_owed
+    assign way_owed[w] = ways[w][4:0];
+  end
 
   // wake waiting misses on events that can give them a victim
   assign wake = pin_decrement || retire || fill_done || update_finished || ev_write_back || (rs_valid && rs_ready);
@@ -235,6 +245,10 @@ module tcc_bank
     .allocate(allocate),
     .allocate_way(lookup_way),
     .allocate_entry(allocate_entry),
+    .count_write(update_count_write),
+    .count_way(update_count_way),
+    .count_value(update_count_value),
+    .row_pending(row_pending),
     .compare_key(compare_key),
     .read_set(read_set),
     .match(match),
@@ -253,6 +267,7 @@ module tcc_bank
     .way_filling(way_filling),
     .way_resync(way_resync),
     .way_pinned(way_pinned),
+    .way_pins(way_pins),
     .way_waiting(way_waiting),
     .victim_found(victim_found),
     .victim_way(victim_way),
@@ -266,9 +281,10 @@ module tcc_bank
     .pin_decrement(pin_decrement),
     .allocate(allocate),
     .make_dirty(make_dirty),
-    .confirm(confirm),
     .restart(restart),
     .touch(hit),
+    .confirm(confirm),
+    .confirm_restart(confirm_restart),
     .commit_done(commit_done),
     .hit_line(result_line),
     .hit_dirty(hit_dirty),
@@ -294,6 +310,7 @@ module tcc_bank
     .req_replay(req_replay),
     .req_replay_eng(req_replay_eng),
     .stop(stop),
+    .holding(update_holding),
     .replay_index(replay_index),
     .replay_set(replay_set),
     .compare_replay(compare_replay),
@@ -411,7 +428,6 @@ module tcc_bank
     .result_slot(result_slot),
     .result_line(result_line),
     .result_waiting(hit_waiting),
-    .result_held(hit_held),
     .state_data(state_data),
     .key_data(key_data),
     .sequence_write(sequence_write),
@@ -456,24 +472,40 @@ module tcc_bank
     .way_pinned(way_pinned),
     .way_resync(way_resync),
     .way_waiting(way_waiting),
+    .way_pins(way_pins),
+    .way_owed(way_owed),
     .fill_busy(update_fill_busy),
     .decide_way(update_way),
     .pin_decrement(pin_decrement),
     .make_dirty(make_dirty),
-    .confirm(confirm),
     .restart(restart),
+    .row_pending(row_pending),
+    .count_write(update_count_write),
+    .count_way(update_count_way),
+    .count_value(update_count_value),
+    .compare_valid(compare_valid),
+    .result_hit(result_hit),
+    .result_line(result_line),
+    .result_next(result_next),
+    .wait_end(wait_end),
+    .wait_line(wait_line),
     .port_free(update_port_free),
+    .expected_free(update_expected_free),
     .state_read(update_read),
+    .state_read_expected(update_read_expected),
     .state_write(update_write),
     .state_record(update_record),
     .state_ghash(update_ghash),
     .state_line(update_line),
     .state_data(update_data),
     .word3_header(state_data[3][63:32]),
+    .word7_expected(state_data[7][SEQ_W-1:0]),
     .holding_waiting(update_holding_waiting),
     .holding(update_holding),
     .holding_line(update_holding_line),
     .finished(update_finished),
+    .confirm(confirm),
+    .confirm_restart(confirm_restart),
     .commit_done(commit_done),
     .ev_upd_drop(ev_upd_drop)
   );
@@ -521,7 +553,9 @@ module tcc_bank
     .fill_data(fill_write_data),
     .fill_busy(update_fill_busy),
     .port_free(update_port_free),
+    .expected_free(update_expected_free),
     .update_read(update_read),
+    .update_read_expected(update_read_expected),
     .update_write(update_write),
     .update_record(update_record),
     .update_ghash(update_ghash),

@@ -18,6 +18,7 @@ module tcc_bank_lines
   output logic [WAYS-1:0] way_filling,
   output logic [WAYS-1:0] way_resync,
   output logic [WAYS-1:0] way_pinned,
+  output logic [WAYS-1:0][4:0] way_pins,
   output logic [WAYS-1:0] way_waiting,
   output logic victim_found,
   output logic [1:0] victim_way,
@@ -33,11 +34,12 @@ module tcc_bank_lines
   input  logic pin_decrement,
   input  logic allocate,
   input  logic make_dirty,
-  input  logic confirm,
   input  logic restart,
   input  logic touch,
 
-  // commit written on the held line
+  // held confirmation or commit acting on its line
+  input  logic confirm,
+  input  logic confirm_restart,
   input  logic commit_done,
 
   // RX hit in its second cycle
@@ -117,6 +119,7 @@ module tcc_bank_lines
   assign way_resync = resync_by_set[set];
   assign way_pin = line_pin[set];
   assign way_waiting = waiting_by_set[set];
+  assign way_pins = way_pin;
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
@@ -172,8 +175,8 @@ module tcc_bank_lines
       dirtied[i] = (decided[i] && make_dirty) || (hit_line == LINE_W'(i) && hit_dirty);
       resync_set[i] = hit_line == LINE_W'(i) && hit_resync;
       filled[i] = fill_line == LINE_W'(i) && fill_done;
-      confirmed[i] = decided[i] && confirm;
-      restarted[i] = decided[i] && restart && line_resync[i];
+      confirmed[i] = holding_line == LINE_W'(i) && confirm;
+      restarted[i] = ((decided[i] && restart) || (holding_line == LINE_W'(i) && confirm_restart)) && line_resync[i];
       committed[i] = holding_line == LINE_W'(i) && commit_done;
       wait_ended[i] = wait_line == LINE_W'(i) && wait_end;
       taken[i] = slot_line == LINE_W'(i) && slot_taken;

@@ -14,6 +14,7 @@ module tcc_bank_miss_table
   output logic req_replay,
   output logic req_replay_eng,
   output logic stop,
+  input  logic holding,
   output logic [1:0] replay_index,
   output logic [4:0] replay_set,
 
@@ -273,7 +274,8 @@ module tcc_bank_miss_table
     end
   end
 
-  // raise stop while one entry or none is free
+  // Raise stop while one entry or none is free, and while a confirmation or commit is held,
+  // so that the lookups in flight drain and leave it the state and tag cycles it needs.
   always_comb begin
     used = '0;
     for (int e = 0; e < ENTRIES; e++) begin
@@ -285,7 +287,7 @@ module tcc_bank_miss_table
     if (!rst_local_n) begin
       stop <= 1'b1;
     end else begin
-      stop <= used >= 3'(STOP_USED);
+      stop <= used >= 3'(STOP_USED) || holding;
     end
   end
 

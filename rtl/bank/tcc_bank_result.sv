@@ -17,7 +17,6 @@ module tcc_bank_result
   input  logic result_slot,
   input  logic [LINE_W-1:0] result_line,
   input  logic result_waiting,
-  input  logic result_held,
   input  logic [7:0][63:0] state_data,
   input  logic [BEAT_W-1:0] key_data,
 
@@ -69,9 +68,7 @@ module tcc_bank_result
   assign hit_resync = sequence_write && !result_resync && mismatch;
   assign start_wanted = sequence_write && resync_after && !result_slot && !result_waiting;
 
-  // End the wait a cycle later when the segment runs past the confirmed position. A
-  // confirmation of the line in the same cycle writes a new position that this read
-  // missed, so the lookup then leaves the wait alone.
+  // end the wait a cycle later when the segment runs past the confirmed position
   assign header_distance = result_next - state_data[3][63:32];
   assign past_header = !header_distance[SEQ_W-1] && header_distance != '0;
 
@@ -79,7 +76,7 @@ module tcc_bank_result
     if (!rst_local_n) begin
       wait_end <= 1'b0;
     end else begin
-      wait_end <= sequence_write && result_waiting && past_header && !result_held;
+      wait_end <= sequence_write && result_waiting && past_header;
     end
   end
 

@@ -23,7 +23,9 @@ module tcc_bank_state
 
   // update read and write
   output logic port_free,
+  output logic expected_free,
   input  logic update_read,
+  input  logic update_read_expected,
   input  logic update_write,
   input  logic update_record,
   input  logic update_ghash,
@@ -67,9 +69,10 @@ module tcc_bank_state
   // tell the update stage when a fill or a lookup takes the SRAMs it writes
   assign fill_busy = fill_words[1] || fill_words[2];
   assign port_free = !compare_read && !fill_words[1];
+  assign expected_free = !compare_read && !fill_words[3] && !sequence_write;
 
-  // read SRAM 3 for a commit
-  assign update_reads = {4'b0000, update_read, 3'b000};
+  // read SRAM 3 for a commit and SRAM 7 for a confirmation
+  assign update_reads = {update_read_expected, 3'b000, update_read, 3'b000};
 
   // write SRAM 3 always, SRAM 2 with a record number and SRAMs 4 and 5 with a GHASH
   assign update_writes = {2'b00, {2{update_write && update_ghash}}, update_write, update_write && update_record, 2'b00};
@@ -77,8 +80,8 @@ module tcc_bank_state
   // drive the SRAM ports
   for (genvar j = 0; j < MACROS; j++) begin : g_port
     if (j == 7) begin : g_sequence
-      assign enable[j] = compare_read || fill_write[j] || sequence_write;
-      assign address[j] = compare_read ? compare_line : (fill_write[j] ? fill_line : result_line);
+      assign enable[j] = compare_read || fill_write[j] || sequence_write || update_reads[j];
+      assign address[j] = compare_read ? compare_line : (fill_write[j] ? fill_line : (sequence_write ? result_line : update_line));
     end else begin : g_lookup
       assign enable[j] = compare_read || fill_write[j] || update_reads[j] || update_writes[j];
       assign address[j] = compare_read ? compare_line : (fill_write[j] ? fill_line : update_line);

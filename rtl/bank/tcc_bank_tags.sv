@@ -22,6 +22,12 @@ module tcc_bank_tags
   input  logic [1:0] allocate_way,
   input  logic [WAY_ENTRY_W-1:0] allocate_entry,
 
+  // owed-update count written into a way's spare bits
+  input  logic count_write,
+  input  logic [1:0] count_way,
+  input  logic [4:0] count_value,
+  output logic row_pending,
+
   // compare cycle
   input  logic [CTAG_W:0] compare_key,
   output logic [4:0] read_set,
@@ -45,6 +51,8 @@ module tcc_bank_tags
   logic [1:0][ROW_W-1:0] row;
   logic [ROW_W-1:0] chosen_row;
   logic [ROW_W-1:0] new_row;
+  logic [WAYS-1:0][WAY_ENTRY_W-1:0] counted_ways;
+  logic [ROW_W-1:0] count_row;
 
   // Share the port: issue, replay, pending write, then update read. The address is an
   // AND-OR of three sets so that the issue pins pass one gate after their decode.
@@ -94,11 +102,20 @@ module tcc_bank_tags
   assign new_row = allocate_way[0] ? {allocate_entry, chosen_row[WAY_ENTRY_W-1:0]}
                                    : {chosen_row[ROW_W-1:WAY_ENTRY_W], allocate_entry};
 
+  // Replace one way's spare bits, which hold its owed-update count, and keep the rest of the
+  // forwarded row. The update stage asks for this only in its own compare cycle with no row
+  // pending, so it never meets an allocation.
+  for (genvar w = 0; w < WAYS; w++) begin : g_count
+    assign counted_ways[w] = {ways[w][WAY_ENTRY_W-1:5], count_way == 2'(w) ? count_value : ways[w][4:0]};
+  end
+
+  assign count_row = count_way[1] ? {counted_ways[3], counted_ways[2]} : {counted_ways[1], counted_ways[0]};
+
   // hold the last row written until it lands
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
       pending <= 1'b0;
-    end else if (allocate) begin
+    end else if (allocate || count_write) begin
       pending <= 1'b1;
     end else if (write != 2'b00) begin
       pending <= 1'b0;
@@ -110,7 +127,13 @@ module tcc_bank_tags
       pending_set <= read_set;
       pending_half <= allocate_way[1];
       pending_row <= new_row;
+    end else if (count_write) begin
+      pending_set <= read_set;
+      pending_half <= count_way[1];
+      pending_row <= count_row;
     end
   end
+
+  assign row_pending = pending;
 
 endmodule

@@ -34,28 +34,48 @@ module tcc_bank_update
   input  logic [WAYS-1:0] way_pinned,
   input  logic [WAYS-1:0] way_resync,
   input  logic [WAYS-1:0] way_waiting,
+  input  logic [WAYS-1:0][4:0] way_pins,
+  input  logic [WAYS-1:0][4:0] way_owed,
   input  logic fill_busy,
   output logic [1:0] decide_way,
   output logic pin_decrement,
   output logic make_dirty,
-  output logic confirm,
   output logic restart,
+
+  // owed-update count in the tag row
+  input  logic row_pending,
+  output logic count_write,
+  output logic [1:0] count_way,
+  output logic [4:0] count_value,
+
+  // lookups of the held line in flight
+  input  logic compare_valid,
+  input  logic result_hit,
+  input  logic [LINE_W-1:0] result_line,
+  input  logic [SEQ_W-1:0] result_next,
+  input  logic wait_end,
+  input  logic [LINE_W-1:0] wait_line,
 
   // state SRAM access
   input  logic port_free,
+  input  logic expected_free,
   output logic state_read,
+  output logic state_read_expected,
   output logic state_write,
   output logic state_record,
   output logic state_ghash,
   output logic [LINE_W-1:0] state_line,
   output logic [3:0][63:0] state_data,
   input  logic [31:0] word3_header,
+  input  logic [SEQ_W-1:0] word7_expected,
 
-  // commit held until its write
+  // confirmation or commit held until it acts
   input  logic holding_waiting,
   output logic holding,
   output logic [LINE_W-1:0] holding_line,
   output logic finished,
+  output logic confirm,
+  output logic confirm_restart,
   output logic commit_done,
 
   output logic ev_upd_drop
@@ -97,15 +117,32 @@ module tcc_bank_update
   logic resident;
   logic [1:0] resident_way;
   logic apply;
+  logic taken;
   logic write_now;
   logic engine_write;
   logic load;
+  logic [WAYS-1:0] way_owing;
+  logic [WAYS-1:0][4:0] owed_less;
+  logic owing;
+  logic count_wait;
+  logic count_down;
 
   hold_state_t hold_state;
   logic hold_clk;
+  logic hold_confirmation;
   logic [RSEQ_W-1:0] hold_rec_seq;
   logic [SEQ_W-1:0] hold_next_hdr;
+  logic hold_request;
+  logic hold_read;
+  logic hold_compare;
+  logic hold_act;
   logic hold_write;
+  logic line_quiet;
+  logic still_waiting;
+  logic result_seen;
+  logic [SEQ_W-1:0] expected;
+  logic [SEQ_W-1:0] expected_distance;
+  logic hold_passed;
   logic commit_match;
   logic commit_refused;
 
@@ -155,9 +192,10 @@ module tcc_bank_update
   assign head_commit = head_confirm && head_kind[1];
   assign head_confirmation = head_confirm && head_kind == 2'd0;
 
-  // read the set's tags when the port is free and no commit is held
-  assign tag_request = count != 2'd0 && !comparing && !holding;
-  assign tag_set = head_conn[6:2];
+  // read the set's tags when the port is free, for the head or for the held message
+  assign hold_request = hold_state == HOLD_WRITE && !comparing;
+  assign tag_request = (count != 2'd0 && !comparing && !holding) || hold_request;
+  assign tag_set = holding ? holding_line[LINE_W-1:2] : head_conn[6:2];
   assign compare_key = {head_conn[CONN_W-1:7], head_dir};
 
   always_ff @(posedge clk) begin
@@ -170,7 +208,8 @@ module tcc_bank_update
 
   // Apply an engine update to a pinned line, a confirmation to a line in resync, a restart
   // to any resident line and a commit to a waiting line. A fill word for state SRAMs 2 to 5
-  // in the fill register voids the compare, and the message reads its tags again.
+  // in the fill register voids the compare, and the message reads its tags again, as does
+  // an update that owes a tag row write while an allocation's row is still pending.
   assign resident_ways = match & way_valid & ~way_filling;
   assign resident = resident_ways != '0;
   assign resident_way = {resident_ways[3] | resident_ways[2], resident_ways[3] | resident_ways[1]};
@@ -185,31 +224,48 @@ module tcc_bank_update
     end
   end
 
-  assign pop = comparing && !fill_busy;
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      way_owing[w] = way_owed[w] != 5'd0;
+      owed_less[w] = way_owed[w] - 5'd1;
+    end
+  end
+
+  assign owing = !head_confirm && way_owing[resident_way];
+  assign count_wait = apply && owing && row_pending;
+  assign taken = comparing && !holding && !fill_busy;
+  assign pop = taken && !count_wait;
 
   assign decide_way = resident_way;
   assign pin_decrement = pop && apply && !head_confirm;
-  assign confirm = pop && apply && head_confirmation;
   assign restart = pop && apply && head_restart;
-  assign load = pop && apply && head_commit;
+  assign load = pop && apply && (head_commit || head_confirmation);
 
-  // Write an update or a confirmation at the end of its compare, on the state SRAM edge
-  // between two lookup reads. An update to an RX line in resync only releases its pin, so
-  // that an update held back from an earlier hit cannot overwrite a confirmed position.
-  assign engine_write = !head_confirm && head_write && !(!head_dir && way_resync[resident_way]);
-  assign write_now = pop && apply && (head_confirmation || engine_write);
+  // Write an update at the end of its compare, on the state SRAM edge between two lookup
+  // reads. An update to an RX line in resync only releases its pin, so that an update held
+  // back from an earlier hit cannot overwrite a confirmed position. So does an update while
+  // its line's owed count, the pins that the line held when its commit was written, is not
+  // zero, and it lowers the count by one.
+  assign engine_write = !head_confirm && head_write && !(!head_dir && way_resync[resident_way]) && !way_owing[resident_way];
+  assign write_now = taken && apply && engine_write;
   assign make_dirty = write_now || load;
+
+  // write the owed count back into the tag row, lowered by an update or set by a commit
+  assign count_down = pop && apply && owing;
+  assign count_write = count_down || commit_done;
+  assign count_way = holding ? holding_line[1:0] : resident_way;
+  assign count_value = holding ? way_pins[holding_line[1:0]] : owed_less[resident_way];
 
   // count what is dropped; a restart that finds nothing to do is not a drop
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
       ev_upd_drop <= 1'b0;
     end else begin
-      ev_upd_drop <= (pop && !apply && !head_restart) || commit_refused;
+      ev_upd_drop <= (pop && !apply && !head_restart) || commit_refused || confirm_restart;
     end
   end
 
-  // hold a commit's line and fields until its write
+  // hold a confirmation's or commit's line and fields until it acts
   tcc_clock_gate u_hold_gate (
     .clk(clk),
     .enable(load),
@@ -219,20 +275,57 @@ module tcc_bank_update
 
   always_ff @(posedge hold_clk) begin
     holding_line <= {set, resident_way};
+    hold_confirmation <= head_confirmation;
     hold_rec_seq <= head_rec_seq;
     hold_next_hdr <= head_next_hdr;
   end
 
-  // A commit reads state SRAM 3 in a free cycle, compares the stored next header in the
-  // next one and writes in a later free cycle, to keep the comparison off the SRAM enables.
-  // It is refused when the line has stopped waiting or waits for another position.
+  // A commit reads state SRAM 3 in a free cycle and compares the stored next header in the
+  // next one. A confirmation reads the expected sequence number from SRAM 7 in a cycle with
+  // no lookup read or write of it, and registers whether that has passed its position. Both
+  // compare off the SRAM enables and act in a later cycle, after a tag read of their own.
   assign holding = hold_state != HOLD_IDLE;
-  assign state_read = hold_state == HOLD_READ && port_free;
-  assign hold_write = hold_state == HOLD_WRITE && port_free;
+  assign state_read = hold_state == HOLD_READ && !hold_confirmation && port_free;
+  assign state_read_expected = hold_state == HOLD_READ && hold_confirmation && expected_free;
+  assign hold_read = state_read || state_read_expected;
   assign commit_match = word3_header == hold_next_hdr && holding_waiting;
-  assign commit_refused = hold_state == HOLD_MERGE && !commit_match;
-  assign commit_done = hold_write;
-  assign finished = hold_write || commit_refused;
+
+  // Watch the held line for lookups between the read and the act. A lookup of its set in
+  // its compare cycle, or of the line in its result cycle, holds the act back by a cycle,
+  // because its wait end or its expected sequence number lands after that edge.
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
+      line_quiet <= 1'b0;
+      still_waiting <= 1'b0;
+    end else begin
+      line_quiet <= !(compare_valid && set == holding_line[LINE_W-1:2]) && !(result_hit && result_line == holding_line);
+      still_waiting <= holding_waiting && !(wait_end && wait_line == holding_line);
+    end
+  end
+
+  // track the expected sequence number from the read, then from each RX result of the line
+  assign result_seen = hold_state == HOLD_WRITE && result_hit && result_line == holding_line;
+  assign expected = hold_state == HOLD_MERGE ? word7_expected : result_next;
+  assign expected_distance = expected - hold_next_hdr;
+
+  always_ff @(posedge clk) begin
+    if (hold_state == HOLD_MERGE || result_seen) begin
+      hold_passed <= !expected_distance[SEQ_W-1] && expected_distance != '0;
+    end
+  end
+
+  // A confirmation whose flow has passed its position ends as a restart and is counted.
+  // A commit writes only on a line still waiting, and its tag row write of the owed count
+  // needs the row register free.
+  assign hold_compare = comparing && holding;
+  assign hold_act = hold_compare && port_free && line_quiet && (hold_confirmation || (still_waiting && !row_pending));
+  assign commit_done = hold_act && !hold_confirmation;
+  assign confirm = hold_act && hold_confirmation && !hold_passed;
+  assign confirm_restart = hold_act && hold_confirmation && hold_passed;
+  assign hold_write = commit_done || confirm;
+  assign commit_refused = (hold_state == HOLD_MERGE && !hold_confirmation && !commit_match)
+                          || (hold_compare && !hold_confirmation && !still_waiting);
+  assign finished = hold_act || commit_refused;
 
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
@@ -245,15 +338,15 @@ module tcc_bank_update
           end
         end
         HOLD_READ: begin
-          if (port_free) begin
+          if (hold_read) begin
             hold_state <= HOLD_MERGE;
           end
         end
         HOLD_MERGE: begin
-          hold_state <= commit_match ? HOLD_WRITE : HOLD_IDLE;
+          hold_state <= hold_confirmation || commit_match ? HOLD_WRITE : HOLD_IDLE;
         end
         default: begin
-          if (port_free) begin
+          if (finished) begin
             hold_state <= HOLD_IDLE;
           end
         end
@@ -263,7 +356,7 @@ module tcc_bank_update
 
   // write SRAM 3 always, SRAM 2 for a record number and SRAMs 4 and 5 for an update
   assign state_write = write_now || hold_write;
-  assign state_record = holding || !head_confirm;
+  assign state_record = holding ? !hold_confirmation : !head_confirm;
   assign state_ghash = !holding && !head_confirm;
   assign state_line = holding ? holding_line : {set, resident_way};
 
