@@ -48,8 +48,9 @@ A core reset alone (``rst_n`` low, ``apb_presetn`` high):
 * keeps the APB configuration registers. Their values are sent to the core
   again after the reset ends, before ``ctx_link_up`` rises;
 * ends any APB access to a counter that is waiting for the core: it completes
-  with ``apb_pslverr`` high. Counter reads during the reset complete with
-  ``apb_pslverr`` high and ``apb_prdata`` zero.
+  with ``apb_pslverr`` high. Counter reads and COUNTER_CLEAR writes during
+  the reset complete with ``apb_pslverr`` high, and the reads return
+  ``apb_prdata`` zero.
 
 An APB reset alone returns the configuration registers to their reset values,
 drops an access in progress, and sends the reset values to the core. Lookups,
@@ -61,6 +62,13 @@ No port accepts a transfer while the logic behind it is in reset:
 low, ``ctx_link_up`` is low, no credit is sent, payload words are ignored and
 ``apb_pready`` is low while ``apb_presetn`` is low. The first transfer may be
 made in the first cycle in which the ready (or ``ctx_link_up``) is high again.
+
+Outputs launched before ``rst_n`` falls can still be seen after it. A
+response beat already under way can be sampled at the first two rising edges
+of ``clk`` after the fall, and a link message launched before the fall can be
+sampled at the first edge, with ``ctx_link_up`` already low. The engines,
+which are in reset, and context memory, which is dropping its link state, may
+ignore both.
 
 Lookups
 -------
@@ -161,7 +169,8 @@ AES-128 context has round keys 0 to 10, and the places of 11 to 14 are zero.
    * - 208
      - Key size: 1 for AES-256, 0 for AES-128
    * - 209
-     - Resync flag after this lookup
+     - Resync flag after this lookup. For a TX context it is the flag as
+       filled, which has no effect.
    * - 255:210
      - Zero
 
@@ -201,16 +210,23 @@ Latency and order
 Call the edge of ``clk`` that ends the cycle in which a lookup is accepted E1,
 so the engine launched it at E0. A hit's beat 0 is valid in the cycle that
 E5 starts, so the engine captures it at E6, or at E7 when the lookup waited
-one cycle for its engine's issue slot. This holds whenever the lookup finds
-its bank's queue empty and the bank free. Each port issues at most one
-lookup in two cycles, in either parity, and a bank takes at most one lookup
-in two cycles. When both engines have lookups queued for one bank, they take
-it in turn, so that bank still takes one lookup every two cycles.
+one cycle for its engine's issue slot. This holds when the lookup finds its
+bank's queue empty and the bank free, and no earlier lookup of its engine is
+still waiting to issue. A bank is not free while its miss table is nearly
+full, or while it applies a confirmation or a commit. Each port issues at most one lookup in two cycles, in
+either parity, and a bank takes at most one lookup in two cycles. Three
+lookups of one engine accepted in consecutive cycles for three idle banks
+therefore get beat 0 at E6, E7 and E8, each counted from its own acceptance.
+When both engines have lookups queued for one bank, they take it in turn, so
+that bank still takes one lookup every two cycles.
 
 With both engines offering a lookup every cycle, every lookup a hit, and the
 RX and TX lookups in different banks, the block delivers one hit a cycle (one
-beat 0 a cycle over both response ports). With random banks the rate is lower
-only by bank conflicts.
+beat 0 a cycle over both response ports). Bank conflicts lower the rate, as
+a full bank queue stops its port (:doc:`spec`, "Dispatch and the response
+buses"). For random traffic with both engines spread over the four banks, the
+block delivers about 0.94 hits a cycle, and with both engines spread evenly
+over the same two banks about 0.89.
 
 Responses to one engine stay in acceptance order for lookups of the same
 context, and may return in any order across contexts. A miss is answered once
@@ -222,7 +238,8 @@ Pins
 Every hit pins its context: the pin count rises by one when the hit's
 response is sent. Every record-advance update that is applied releases one
 pin. A pinned context is never evicted. The engine must send exactly one
-update for every hit response, and may send it at any time after beat 0.
+update for every hit response, and may send it at any time after beat 0, in
+the order that "Record-advance updates" gives.
 
 The pin count is five bits wide. An engine must keep, for each context, at
 most 24 lookups that are outstanding or answered and not yet released by an
@@ -263,13 +280,18 @@ Record-advance updates
 
 An update to a context that is resident and pinned releases one pin and, with
 flag bit 0 set, writes the record sequence number, offset, next header and
-partial GHASH, unless the context is an RX context in resync: then it
-releases the pin and writes nothing, so that an update held back from an
-earlier hit cannot overwrite a confirmed position. Each bank
-applies one update every two cycles while it takes a lookup every two
-cycles, so an engine that sends one update for each hit is never held back
-by its pins. An update to a context that is not resident, or that has no
-pin, is dropped and counted. An update never changes the expected sequence
+partial GHASH. An RX update releases its pin and writes nothing while the
+context is in resync, and also when the pin that it releases is one that the
+context held when its record number was committed. Such an update is applied
+and not counted as dropped. Both cases stop an update that an earlier hit
+owes from overwriting a confirmed position or a committed record. The RX
+engine must send the updates of each context in the order of the hit
+responses that pinned it. Each bank applies one update every two cycles
+while it takes a lookup every two cycles, so an engine that sends one update
+for each hit is never held back by its pins. An update that releases a pin
+held at a commit takes two cycles more, and a bank applies no update while it
+applies a confirmation or a commit. An update to a context that is not
+resident, or that has no pin, is dropped and counted. An update never changes the expected sequence
 number or the resync flag.
 
 A lookup accepted 16 or more cycles after an update of its context, on the
@@ -311,7 +333,9 @@ Context link
    * - ``ctx_out_line``
      - 7
      - out
-     - Cache line of the fill request, to be returned with the fill.
+     - Cache line, with the set in bits 6:2 and the way in bits 1:0. For a
+       fill request it is the line to be returned with the fill, and for a
+       write-back the line that the context leaves.
    * - ``ctx_out_data``
      - 512
      - out
@@ -408,9 +432,11 @@ Replacement
 Each bank has 32 sets of four ways. A miss takes the least recently used way
 (three-bit tree LRU, updated by every hit and fill) that is unpinned, has no
 lookup waiting in the bank's miss table and no fill in flight. A miss that
-finds no such way waits in the miss table and tries again. A lookup of a
-context whose fill is in flight waits behind it and is answered after the
-fill, in order.
+finds no such way waits in the miss table and tries again. When the way
+found holds a context that must be written back and the bank's write-back
+buffer is full, the miss also waits, takes no other way, and chooses again
+once an entry has left the buffer. A lookup of a context whose fill is in
+flight waits behind it and is answered after the fill, in order.
 
 Payload tap and resync
 ----------------------
@@ -476,14 +502,25 @@ The scanner keeps one chain for each slot:
 * When the chain reaches *N* headers (register SCAN_CHAIN), the scanner
   confirms a boundary at the next-header position and frees the slot.
 
-A confirmation sets the flow's next record header to the confirmed position
-and its offset to zero, if the context is resident and in resync, and the
-flow then waits for its record number. Otherwise the confirmation is dropped
-and counted as a dropped update (a late confirmation must not rewrite a flow
-that is back in sequence after an eviction and fill); it still enters the
-confirmation queue, and the host's commit for it is then dropped. The confirmation reaches the context within 32 cycles of the
-payload word that completed the chain; the order between it and a lookup of
-the same flow within that time is free. A TLS header carries no record
+A sequence number *E* has passed a position *P* when *E* - *P*, modulo
+2\ :sup:`32`, lies in 1 to 2\ :sup:`31` - 1. *E* equal to *P* has not passed
+it.
+
+A confirmation at position *P* of a resident RX context in resync sets the
+flow's next record header to *P* and its offset to zero, and the flow then
+waits for its record number. When the context's expected sequence number has
+passed *P*, the confirmation acts as a restart instead (below). The flow does
+not wait, stays in resync and sends a new start on its next RX lookup, and
+the confirmation is counted as a dropped update. A confirmation of a context
+that is not resident, or not in resync, is dropped and counted as well, so
+that a late confirmation cannot rewrite a flow that is back in sequence
+after an eviction and fill. A dropped confirmation is still entered into the
+confirmation queue (step 1 below), and the host's commit for it is then
+dropped. The confirmation reaches the context within 32 cycles of the payload
+word that completed the chain. The order between it and a lookup of the same
+flow within that time is free, and both orders give the same result: the flow
+does not wait for a position that its expected sequence number has passed,
+and sends a new start on its next RX lookup. A TLS header carries no record
 number, and the scanner cannot count records in bytes that were lost, so the
 host supplies it:
 
@@ -501,16 +538,25 @@ host supplies it:
    then gets status *hit*, and its sideband gives the number of the record
    at the next-header position. The engine passes bytes ahead of that
    position on without decryption. Any other commit is dropped and counted
-   as a dropped update. A commit and an RX lookup of the same flow within 16
-   cycles of each other may take effect in either order, so the host
-   commits well before the flow's data reaches the confirmed position.
+   as a dropped update.
 
 While a flow waits for its record number, its RX lookups get status
-*resync*. An RX lookup of a waiting flow whose segment ends beyond the
-confirmed position (its ``seq + len`` is past it, modulo 2\ :sup:`32`)
-ends the wait, since the record at that position has begun without its
-number, and the flow sends a new start on its next RX lookup. A fill of the
-context also ends the wait, as the flow then sends a new start.
+*resync*. An RX lookup of a waiting flow whose ``seq + len`` has passed the
+confirmed position ends the wait, since the record at that position has
+begun without its number, and the flow sends a new start on its next RX
+lookup. A fill of the context also ends the wait, as the flow then sends a
+new start.
+
+A commit and an RX lookup of the same flow within 16 cycles of each other
+may take effect in either order, but each sees the whole effect of the
+other. When the commit comes first, the lookup is answered as for a
+committed context (status *hit* with the committed record, when it is in
+sequence). When the lookup comes first and ends the wait (its status is then
+*resync*), the commit is dropped and counted as a dropped update, and the
+flow stays in resync and sends a new start on its next RX lookup. A lookup
+that ends the wait and an applied commit never occur together. The host
+should therefore commit well before the flow's data reaches the confirmed
+position.
 
 When the confirmation queue is full, a confirmation is not entered. The bank
 then treats it as a restart (below) and counts it in RESYNC_RETRIED, so that
@@ -526,19 +572,27 @@ These details are fixed as follows:
   payload word, start or restart, where *T* is SCAN_IDLE times 256 cycles. At
   most one slot is freed in a cycle, and none while a freed slot's restart
   waits for the confirmation port, which can delay a freeing beyond
-  9\ *T*/8.
+  9\ *T*/8. The restart reaches its bank within 32 cycles of the freeing, as
+  a confirmation does.
 * While SCAN_IDLE is 0, slots do not age. The idle time that a slot had
   counted before is kept, and counting goes on once a non-zero value is
-  written, so the time spent at 0 does not count towards *T*.
+  written, so the time spent at 0 does not count towards *T*. When SCAN_IDLE
+  changes from one non-zero value to another, a slot keeps the eighths of
+  the old *T* that it has counted and counts the rest in eighths of the new
+  *T*.
 * When the previous word held fewer than four bytes, only its own bytes count
   for a header across the two words.
 * Lowering SCAN_CHAIN below a chain's current length makes the chain confirm
-  at its next header.
+  once its next header has been checked and is plausible, at the position
+  that header points to. A next header that is not plausible breaks the
+  chain as usual.
 * A start is answered two cycles after it is taken. A restart is answered
   *taken*. Payload words that reach the scanner within three cycles before a
   cancel or restart of their flow are dropped by a cancel, and count only for
   the byte history after a restart. A new slot sees the words from the cycle
-  after its start.
+  after its start. The scanner therefore sees a flow's payload words from 8
+  cycles after its out-of-order lookup is accepted when the bank has no other
+  start queued, and later otherwise.
 * ``bytes`` of 0 or above 64 is not allowed.
 * When the idle time frees a slot, the scanner reports it to the flow's bank
   as a restart. A restart of a resident context in resync makes the flow
@@ -593,7 +647,8 @@ cycles of ``apb_pclk``.
      - MISSES
      - RO
      - 0
-     - Lookups that missed (counted once each)
+     - Lookups that entered the miss table, those that joined a fill in
+       flight included (counted once each)
    * - 0x018
      - EVICTIONS
      - RO
@@ -628,7 +683,8 @@ cycles of ``apb_pclk``.
      - RESYNC_CONFIRMED
      - RO
      - 0
-     - Boundaries confirmed
+     - Boundaries confirmed, those turned into restarts by a full
+       confirmation queue included (also counted in RESYNC_RETRIED)
    * - 0x034
      - RESYNC_TIMEOUTS
      - RO
@@ -689,11 +745,22 @@ cycles of ``apb_pclk``.
      - Writing sends a commit of RECORD_HI, RECORD_LO and RECORD_POS for the
        RX context of the connection ID in bits 23:0
 
-RESYNC_CONN, RESYNC_POS, RESYNC_POP and RESYNC_COMMIT act in the core, so
-their accesses wait for the crossing as counter reads do, and complete with
-``apb_pslverr`` high, changing nothing, while the core is in reset. A core
-reset empties the confirmation queue. RECORD_LO, RECORD_HI and RECORD_POS
-are APB-domain registers; an APB reset clears them.
+Bits that a register does not list read as zero and are ignored on write
+(SCAN_CHAIN bits 31:3, SCAN_IDLE bits 31:16 and RESYNC_COMMIT bits 31:24,
+for example).
+
+A counter read samples the counter in the core while the access waits,
+before ``apb_pready`` rises, and a COUNTER_CLEAR write clears the counters
+there in the same way. Reads of RESYNC_CONN and RESYNC_POS and writes of
+RESYNC_POP and RESYNC_COMMIT act in the core too. They wait for the crossing,
+and complete with ``apb_pslverr`` high, changing nothing, while the core is
+in reset. A queue read samples the queue and a RESYNC_POP write removes the
+entry before ``apb_pready`` rises. A RESYNC_COMMIT write completes once the
+core has taken the commit for its bank. Reads of COUNTER_CLEAR, RESYNC_POP
+and RESYNC_COMMIT return zero without an error and do not wait for the core,
+also during a core reset. A core reset empties the confirmation queue.
+RECORD_LO, RECORD_HI and RECORD_POS are APB-domain registers, and an APB
+reset clears them.
 
 A write to a read-only register, and any access to an address not listed,
 completes with ``apb_pslverr`` high and changes nothing. Reads of unlisted
