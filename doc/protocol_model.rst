@@ -42,7 +42,7 @@ one rule of the design, and must fail with the message named in the
 Makefile. They show that every check can fail, and their counterexamples are
 the testbench cases below.
 
-.. list-table:: Runs as specified, from one ``make model`` (Rumur 2025.02.02, two threads, 6 min 45 s for all 20 runs)
+.. list-table:: Runs as specified, from one ``make model`` (Rumur 2025.02.02, two threads, 8 min 41 s for all 25 runs)
    :header-rows: 1
 
    * - Run
@@ -54,27 +54,32 @@ the testbench cases below.
      - message model, up to two core resets
      - 264,981
      - 1,513,679
-     - 10 s
+     - 9 s
    * - ``protocol_no_reset``
      - message model, ``RESETS`` = 0
      - 87,172
      - 442,594
-     - 4 s
+     - 3 s
    * - ``protocol_resync``
      - message model with resync, ``RESETS`` = 0, one lookup a context
-     - 2,794,444
-     - 21,198,623
-     - 110 s
+     - 3,821,254
+     - 29,781,926
+     - 144 s
    * - ``bank_pipeline``
      - bank model, oldest ready entry replays
-     - 131,272
-     - 1,631,679
-     - 59 s
+     - 138,302
+     - 1,696,867
+     - 80 s
    * - ``bank_head_replay``
      - bank model, the head entry replays, ``MISS_ENTRIES`` = 2
-     - 6,775
-     - 75,745
-     - 2 s
+     - 7,291
+     - 79,777
+     - 4 s
+   * - ``bank_commit``
+     - bank model with one commit, ``MISS_ENTRIES`` = 2
+     - 56,464
+     - 632,993
+     - 36 s
 
 The link part of the message model is run twice because a reset reaches a
 quiescent state from anywhere, so with resets allowed the liveness properties
@@ -98,11 +103,14 @@ lookups outstanding.
    * - Engines
      - Lookups with a per-context order number, updates owed per context.
        A lookup is accepted only while the miss table has a free entry.
+       An engine sends the updates of a context in the order of the hit
+       responses that pinned it.
    * - Bank
      - The line (invalid, filling or valid, with pins, dirty bit and keys
        written), a four-entry miss table, and the ordered queue of fill
        requests and write-backs. A write-back holds the write-back buffer
-       entry until it leaves the bank.
+       entry until it leaves the bank, and a miss whose victim is dirty
+       waits while the buffer is full.
    * - Outbound link
      - Three outbound credits (15 in the design), credits in flight, and
        messages in context memory's buffer.
@@ -170,7 +178,9 @@ Resync
 With ``RESYNC`` set, context A (the RX context) can go out of order, and
 the model adds the scanner and the host. An RX hit of A chooses whether its
 segment jumps: out of order when A is not in resync, or past the confirmed
-position when A waits for its record number.
+position when A waits for its record number. When a confirmation reaches A
+in resync, the model chooses whether A's expected sequence number has
+already passed the confirmed position.
 
 .. list-table:: Resync part of the message model
    :header-rows: 1
@@ -179,7 +189,8 @@ position when A waits for its record number.
      - What the model holds
    * - Line
      - The resync flag, the wait flag, the start-needed mark and, while the
-       line waits, the position it waits for (one of two).
+       line waits, the position it waits for (one of two). The count of pins
+       that the line held when its record number was committed.
    * - Bank to scanner
      - One ordered channel of starts and cancels (two places). A lookup or
        replay waits while it is full. An eviction of A sends a cancel.
@@ -194,7 +205,8 @@ position when A waits for its record number.
        restart. An idle-time event becomes a restart.
    * - Host
      - Takes the oldest entry and sends one commit of its position at a
-       time.
+       time. A commit and an RX lookup of A are each one step, so each sees
+       the whole effect of the other.
    * - Context memory
      - A's resync flag, written back with the record state and loaded by a
        fill, which also sets the start-needed mark and ends the wait.
@@ -211,6 +223,16 @@ position when A waits for its record number.
        for its own position.
    * - Commit position
      - A commit is applied only to a position that a confirmation set.
+   * - Passed position
+     - No flow waits for a position that its expected sequence number has
+       passed.
+   * - Commit and lookup
+     - A commit is never applied after an RX lookup ended the wait for its
+       position (and was answered *resync*).
+   * - Updates after a commit
+     - An update owed by a hit answered before a commit never writes after
+       the commit. The engine counts the updates it owes at each applied
+       commit, and sends them first.
    * - Unexpected message
      - A confirmation that would rewrite a resident flow in sequence is an
        error. With decision 11 below it is dropped instead.
@@ -219,8 +241,10 @@ position when A waits for its record number.
        reached.
    * - Coverage
      - A confirmation, a commit and A's refill in flight together, the same
-       with an idle restart in place of the confirmation, and a waiting flow
-       that sends a new start.
+       with an idle restart in place of the confirmation, a waiting flow
+       that sends a new start, a commit on its way to a flow whose wait a
+       lookup ended, and an update owed from before the commit of a flow
+       back in sequence.
 
 The resync run is cut down to stay within the time limit. Each context has
 one lookup outstanding, the pin limit is two, there are two outbound
@@ -230,12 +254,17 @@ event. The link part of the model is unchanged by resync (``protocol`` and
 The resync part leaves out:
 
 * record-number values and sequence numbers, which are reduced to a choice
-  of two positions and a choice of jump on each RX hit;
+  of two positions, a choice of jump on each RX hit and a choice, for each
+  confirmation, of whether the flow has passed its position. The model
+  cannot tell an expected number equal to the position from one short of
+  it, which the reference model checks;
 * the scanner's chain and payload words, so a slot may confirm at any time;
 * other flows, except that they may fill the confirmation queue or every
   slot;
-* timing, in particular the 32-cycle bound on a confirmation and the idle
-  time, so a stale confirmation may arrive after any number of steps;
+* timing, in particular the 32-cycle bound on a confirmation, the 16 cycles
+  within which a commit and a lookup may take effect in either order, and
+  the idle time, so a stale confirmation may arrive after any number of
+  steps;
 * core resets together with resync. One run of the resync model with
   ``RESETS`` = 1 passed in 226 s on two threads, too close to the time
   limit to be kept in ``make model``.
@@ -352,7 +381,8 @@ Broken variants
    * - ``protocol_short_reset``
      - ``RESET_WAITS``
      - The reset may end before context memory has seen the link go down.
-     - outbound credits conserved
+     - outbound credits conserved, or inbound credit overflow on the link,
+       whichever the two threads reach first
    * - ``protocol_credit_apart``
      - ``CREDITS_WITH_LINK``
      - Context memory samples credits apart from ``ctx_link_up``.
@@ -362,11 +392,26 @@ Broken variants
      - A confirmation is applied to a resident context whatever its resync
        flag.
      - confirmation rewrites a flow that is in sequence
+   * - ``protocol_confirm_passed``
+     - ``PASSED_CONFIRM_RESTARTS``
+     - A confirmation makes the flow wait even when its expected sequence
+       number has passed the position.
+     - no flow waits for a position that it has passed
    * - ``protocol_update_in_resync``
      - ``UPDATE_WRITES_IN_RESYNC``
      - An update with flag bit 0 writes the next header of a line that
        waits for its record number.
      - a flow in resync is never stranded
+   * - ``protocol_update_after_commit``
+     - ``COMMIT_COUNTS_PINS``
+     - The bank keeps no count of the pins held at a commit, so updates
+       owed from before it write once the flow is in sequence.
+     - update owed from before the commit writes after it
+   * - ``protocol_commit_race``
+     - ``COMMIT_SEES_LOOKUP``
+     - A commit compares the line as it was before an RX lookup that ended
+       the wait, so both take effect.
+     - commit applied after a lookup ended its wait
    * - ``protocol_start_after_cancel``
      - ``STARTS_WITH_CANCELS``
      - The scanner may take a start ahead of an earlier cancel of its flow.
@@ -460,34 +505,58 @@ Context link, Pins and Replacement, and in the bank's own specification.
    sees stop can still reach its compare, so one free entry is enough. The
    plan's two never lets the fourth entry be used.
 9. For a granted replay, the bank replays the oldest entry of that engine
-   that can proceed: its line is valid, or it has no line and its set has an
-   eligible way and the write-back buffer has room. ``req_replay`` is raised
-   while such an entry exists and no replay is in flight. A replay granted
-   when none can proceed replays the oldest entry, which keeps its entry
-   and sends no response.
-10. A victim is an invalid way if there is one, otherwise the least
-    recently used way among the valid ways with no pins, no miss-table entry
-    and no fill in flight, whose write-back (if dirty) fits in the write-back
-    buffer. A miss whose context is still in the write-back buffer waits.
+   that can proceed: its line is valid, or it has no line and its set offers
+   a victim (decision 10) that is clean or finds room in the write-back
+   buffer. ``req_replay`` is raised while such an entry exists and no replay
+   is in flight. A replay granted when none can proceed replays the oldest
+   entry, which keeps its entry and sends no response.
+10. A miss takes the way that the tree LRU points to among the eligible
+    ways, valid or not. A way is eligible when it has no pins, no miss-table
+    entry and no fill in flight. When that way is dirty and the write-back
+    buffer is full, the miss keeps its entry, takes no other way, and
+    chooses again once an entry has left the buffer. A miss whose context is
+    still in the write-back buffer waits.
 
-The RTL takes the way that the tree LRU points to among the eligible ways,
-valid or not, where the model takes an invalid way first; the model does not
-cover the RTL's choice in that respect.
+The message model has one way, where decision 10 is the model's own rule. The
+bank pipeline model differs from it in two respects, which it therefore does
+not cover. It takes an invalid way before the least recently used one, and
+it counts a dirty way as not eligible while the write-back buffer is full,
+so a miss can take the other way instead of waiting.
 
-The resync part of the message model needed three more rules, which the
-interface specification states under Payload tap and resync and
+The resync part of the message model needed six more rules, which the
+interface specification states under Payload tap and resync, Pins and
 Record-advance updates.
 
 11. A confirmation is applied only to a resident context whose resync flag
-    is set. Any other confirmation is dropped and counted in
-    UPDATES_DROPPED. It is still entered into the confirmation queue,
-    because the top does not know the line's state.
+    is set and whose expected sequence number has not passed the position
+    (an expected number equal to the position has not passed it). A
+    confirmation of a flow in resync that has passed the position acts as a
+    restart, so the flow stays in resync, does not wait and sends a new
+    start on its next RX lookup. It is counted in UPDATES_DROPPED, as is
+    any other confirmation that is not applied. Every confirmation is still
+    entered into the confirmation queue, because the top does not know the
+    line's state, and the host's commit for a confirmation that was not
+    applied is dropped.
 12. An update of an RX context whose resync flag is set releases its pin
     and writes nothing. An engine may send the update of an earlier
     in-sequence hit after the flow has gone into resync and been
     confirmed, and its next header would replace the confirmed position.
 13. Starts and cancels reach the scanner in the order in which the bank
     sent them.
+14. A commit records the line's pin count. Each later update of the line
+    releases its pin and, while that count is non-zero, lowers it and
+    writes nothing. A fill or an allocation of the line clears the count.
+    The engine sends the updates of a context in the order of the hit
+    responses that pinned it, so these updates are exactly those owed by
+    hits answered before the commit, whose record state the commit has
+    replaced.
+15. A commit and an RX lookup of the same flow take effect in one order or
+    the other, and each sees the whole effect of the other. A commit that
+    comes after the lookup that ended the wait is dropped and counted, and
+    the flow stays in resync.
+16. An RX lookup whose ``seq + len`` has passed the position that its flow
+    waits for ends the wait, also when it finds the start-needed mark. The
+    start then goes out on the next RX lookup.
 
 Findings on the plan
 --------------------
@@ -602,6 +671,10 @@ and the testbench case that covers it.
      - A flow evicted in resync and refilled at once is taken by the
        scanner again and confirmed.
 
+The counterexamples of ``protocol_confirm_passed``,
+``protocol_update_after_commit`` and ``protocol_commit_race`` have no case
+file in ``tests/cases``, so no testbench case is bound to them here.
+
 Reference model
 ---------------
 
@@ -647,6 +720,15 @@ those words and must end in FAIL.
      - Confirmation, queue registers, commit and the record number on the
        next hit, dropped commits, the wait ended by a lookup past the
        position
+   * - ``confirmation_behind_the_flow``
+     - A confirmation at a position that the flow has passed acts as a
+       restart and is counted as dropped, in both orders with the lookup,
+       the commit for it is dropped, an expected number equal to the
+       position still waits, and a lookup past the position ends the wait
+       with a start pending
+   * - ``update_owed_before_commit``
+     - Updates owed by hits answered before a commit release their pins and
+       write nothing, and the next hit's update writes
    * - ``idle_restart``, ``full_confirmation_queue``, ``refused_start``,
        ``eviction_in_resync``
      - New starts after an idle restart, a full queue, a refusal and a
@@ -658,9 +740,11 @@ those words and must end in FAIL.
      - Header plausibility, headers across words, chain breaks, register
        access and reset values
 
-The reference model follows the interface specification as it stands, so
-decisions 11 and 12 above are not in it yet. Where the specification left
-a choice, the model takes these: a start refused or a restart sets the mark
-on the line only, an RX lookup that finds both the mark and a wait sends
-the start and keeps the wait, a commit also clears the mark, and reads of
-the write-only registers return zero without an error.
+The reference model follows the interface specification, decisions 11, 12,
+14 and 16 above included. Decision 15 holds in it by construction, because
+it handles a commit and a lookup one after the other. Where the
+specification left a choice, the model takes these: a start refused or a
+restart sets the mark on the line only, an RX lookup that finds both the
+mark and a wait that it does not pass sends the start and keeps the wait, a
+commit also clears the mark, and reads of the write-only registers return
+zero without an error.

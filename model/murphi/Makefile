@@ -10,7 +10,8 @@ RUN := ./run_model.sh
 
 PASSING := protocol protocol_no_reset protocol_resync bank_pipeline bank_head_replay bank_commit
 FAILING := protocol_memory_order protocol_short_reset protocol_credit_apart \
-  protocol_confirm_in_sequence protocol_update_in_resync protocol_start_after_cancel \
+  protocol_confirm_in_sequence protocol_confirm_passed protocol_update_in_resync \
+  protocol_update_after_commit protocol_commit_race protocol_start_after_cancel \
   bank_no_row_bypass bank_row_landing bank_no_entry_pins bank_waiting_entry_way \
   bank_stop_late bank_stop_planned bank_update_no_hold \
   bank_update_uncounted bank_head_replay_four bank_commit_unkept
@@ -69,8 +70,17 @@ protocol_credit_apart:
 protocol_confirm_in_sequence:
 	@$(RUN) $@ protocol "confirmation rewrites a flow that is in sequence" $(RESYNC_SIZE) CONFIRM_NEEDS_RESYNC=false
 
+protocol_confirm_passed:
+	@$(RUN) $@ protocol 'waits for a position that it has passed" failed' $(RESYNC_SIZE) PASSED_CONFIRM_RESTARTS=false
+
 protocol_update_in_resync:
 	@$(RUN) $@ protocol 'never stranded" failed|no confirmation set' $(RESYNC_SIZE) UPDATE_WRITES_IN_RESYNC=true
+
+protocol_update_after_commit:
+	@$(RUN) $@ protocol "update owed from before the commit writes after it" $(RESYNC_SIZE) COMMIT_COUNTS_PINS=false
+
+protocol_commit_race:
+	@$(RUN) $@ protocol "commit applied after a lookup ended its wait" $(RESYNC_SIZE) COMMIT_SEES_LOOKUP=false
 
 protocol_start_after_cancel:
 	@$(RUN) $@ protocol 'never stranded" failed' $(RESYNC_SIZE) STARTS_WITH_CANCELS=false

@@ -21,7 +21,10 @@ const
   QUEUE_ENTRIES: 2;
   SCANNER_MESSAGES: 3;
   CONFIRM_NEEDS_RESYNC: true;
+  PASSED_CONFIRM_RESTARTS: true;
   UPDATE_WRITES_IN_RESYNC: false;
+  COMMIT_COUNTS_PINS: true;
+  COMMIT_SEES_LOOKUP: true;
   STARTS_WITH_CANCELS: true;
 
 type
@@ -69,6 +72,7 @@ var
   issued: array [context_t] of order_t;
   answered: array [context_t] of order_t;
   owed: array [context_t] of pin_t;
+  owed_before_commit: pin_t;
 
   -- one set of one way
   line: record
@@ -83,6 +87,10 @@ var
     start_needed: boolean;
     position: position_t;
     confirmed: boolean;
+    passed: boolean;
+    ended: boolean;
+    ended_position: position_t;
+    committed_pins: pin_t;
   end;
 
   -- miss table, oldest first
@@ -249,6 +257,7 @@ begin
   line.waiting := false;
   undefine line.position;
   undefine line.confirmed;
+  undefine line.passed;
 end;
 
 procedure clear_resync();
@@ -258,22 +267,37 @@ begin
   undefine line.start_needed;
   undefine line.position;
   undefine line.confirmed;
+  undefine line.passed;
+  undefine line.ended;
+  undefine line.ended_position;
 end;
 
 -- resync rules of an RX hit (jump: out of order, or past the position)
 procedure resync_lookup(jump: boolean);
 begin
-  if line.resync then
+  if !line.resync then
+    if jump then
+      line.resync := true;
+      send_scanner(START);
+    end;
+  elsif line.waiting & jump then
+    -- Mark the wait as ended by this lookup while a commit for its position
+    -- can still reach the line.
+    if entry_for(line.position) | commit_pending & commit_position = line.position then
+      line.ended := true;
+      line.ended_position := line.position;
+    end;
+    end_wait();
+    line.start_needed := true;
+  else
+    -- the new expected number falls short of the position
+    if line.waiting then
+      line.passed := false;
+    end;
     if line.start_needed then
       line.start_needed := false;
       send_scanner(START);
-    elsif line.waiting & jump then
-      end_wait();
-      line.start_needed := true;
     end;
-  elsif jump then
-    line.resync := true;
-    send_scanner(START);
   end;
 end;
 
@@ -407,8 +431,13 @@ begin
   in_ungranted := in_ungranted + 1;
 end;
 
+-- The channel has room for every credit and link change that can be in
+-- flight, so only surplus credits overflow it.
 procedure push_signal(event: signal_t);
 begin
+  if signal_count = SIGNALS then
+    error "inbound credit overflow on the link";
+  end;
   signals[signal_count] := event;
   signal_count := signal_count + 1;
 end;
@@ -505,6 +534,7 @@ begin
   line.context := c;
   line.keys := false;
   line.pins := 0;
+  line.committed_pins := 0;
   line.dirty := false;
   undefine line.fresh;
   push_queue(false, c, false);
@@ -516,6 +546,7 @@ begin
   undefine line.context;
   undefine line.keys;
   line.pins := 0;
+  line.committed_pins := 0;
   undefine line.dirty;
   undefine line.fresh;
   clear_resync();
@@ -532,6 +563,7 @@ begin
     answered[c] := 0;
     owed[c] := 0;
   end;
+  owed_before_commit := 0;
   undefine to_scanner;
   to_scanner_count := 0;
   slot := false;
@@ -604,13 +636,29 @@ ruleset c: context_t; write: boolean; position: position_t do
       !in_reset & owed[c] > 0
       & (position != 0 -> write & RESYNC & is_rx(c) & UPDATE_WRITES_IN_RESYNC & rx_resident() & line.waiting)
     ==>
+    var earlier: boolean;
+    var held: boolean;
     begin
+      -- The engine sends the updates of a context in the order of the hit
+      -- responses, so those owed at a commit arrive first after it.
+      earlier := is_rx(c) & owed_before_commit > 0;
+      if earlier then
+        owed_before_commit := owed_before_commit - 1;
+      end;
       owed[c] := owed[c] - 1;
+
       if line.state = VALID & line.context = c & line.pins > 0 then
         line.pins := line.pins - 1;
+        held := line.committed_pins > 0;
+        if held then
+          line.committed_pins := line.committed_pins - 1;
+        end;
+
         -- An update of a line in resync writes nothing, or it could replace the
-        -- position that the line waits for.
-        if write & !(RESYNC & is_rx(c) & line.resync & !UPDATE_WRITES_IN_RESYNC) then
+        -- position that the line waits for. One that releases a pin held at the
+        -- commit carries a record from before it, so it writes nothing either.
+        if write & !held & !(RESYNC & is_rx(c) & line.resync & !UPDATE_WRITES_IN_RESYNC) then
+          assert !earlier "update owed from before the commit writes after it";
           line.dirty := true;
           write_line();
           if RESYNC & is_rx(c) & line.waiting then
@@ -787,6 +835,7 @@ begin
     line.resync := fill_buffer[0].resync;
     line.start_needed := fill_buffer[0].resync;
     line.waiting := false;
+    line.ended := false;
   end;
   pop_fill_buffer();
 end;
@@ -852,10 +901,13 @@ end;
 
 -- Other flows can fill the confirmation queue, so the top may find it full
 -- whatever this flow holds in it.
-ruleset full: boolean do
+-- The environment also chooses whether the flow's expected sequence number
+-- has passed the confirmed position.
+ruleset full: boolean; passed: boolean do
   rule "top passes a scanner event to the bank"
     event_pending & (queue_entries = QUEUE_ENTRIES -> full)
     & (event.kind = TIMEOUT -> !full)
+    & (passed -> event.kind = CONFIRM & !full & rx_resident() & line.resync)
   ==>
   begin
     event_pending := false;
@@ -869,10 +921,15 @@ ruleset full: boolean do
           if !CONFIRM_NEEDS_RESYNC then
             error "confirmation rewrites a flow that is in sequence";
           end;
+        elsif passed & PASSED_CONFIRM_RESTARTS then
+          restart();
         else
           line.waiting := true;
           line.position := event.position;
           line.confirmed := true;
+          line.passed := passed;
+          line.ended := false;
+          undefine line.ended_position;
           line.dirty := true;
           write_line();
         end;
@@ -900,14 +957,33 @@ end;
 rule "commit reaches the bank"
   commit_pending
 ==>
+var applied: boolean;
+var raced: boolean;
 begin
-  if rx_resident() & line.resync & line.waiting & line.position = commit_position then
-    assert line.confirmed "commit applies to a position that no confirmation set";
-    line.resync := false;
-    line.start_needed := false;
-    end_wait();
-    line.dirty := true;
-    write_line();
+  if rx_resident() & line.resync then
+    applied := line.waiting & line.position = commit_position;
+    raced := line.ended & line.ended_position = commit_position;
+
+    -- a commit that compares the line as it was before the lookup
+    if !COMMIT_SEES_LOOKUP & raced then
+      applied := true;
+    end;
+
+    if applied then
+      assert !line.waiting | line.confirmed "commit applies to a position that no confirmation set";
+      assert !raced "commit applied after a lookup ended its wait";
+      line.resync := false;
+      line.start_needed := false;
+      end_wait();
+      if COMMIT_COUNTS_PINS then
+        line.committed_pins := line.pins;
+      end;
+      owed_before_commit := owed[0];
+      line.dirty := true;
+      write_line();
+    end;
+    line.ended := false;
+    undefine line.ended_position;
   end;
   commit_pending := false;
   undefine commit_position;
@@ -1090,6 +1166,16 @@ cover "restart, commit and refill of the flow in flight together"
 
 cover "waiting flow sends a new start"
   !RESYNC | rx_resident() & line.waiting & scanner_holds(START);
+
+invariant "no flow waits for a position that it has passed"
+  (RESYNC & rx_resident() & line.resync & line.waiting) -> !line.passed;
+
+cover "commit on its way to a flow whose wait a lookup ended"
+  !RESYNC | rx_resident() & line.resync & line.ended & commit_pending
+  & commit_position = line.ended_position;
+
+cover "update owed from before the commit of a flow in sequence"
+  !RESYNC | owed_before_commit > 0 & rx_resident() & !line.resync;
 
 liveness "flow leaves resync"
   !(RESYNC & rx_resident() & line.resync);

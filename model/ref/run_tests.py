@@ -428,6 +428,116 @@ def commit_rules(checks):
 
 
 @scenario
+def confirmation_behind_the_flow(checks):
+    """A confirmation at a position the flow has passed restarts it, and one at the expected number waits."""
+    cache, memory = bench()
+    write(cache, "SCAN_CHAIN", 1)
+
+    # confirmation after the lookup that passed the position
+    conn = 0x000041
+    resync_flow(cache, memory, conn)
+    stream, positions = record_stream(5000, [40], lead=10)
+    feed(cache, conn, 5000, stream)
+    confirmed = positions[0] + 45
+    checks.expect("position inside the looked-up segment", confirmed, 5055)
+    checks.expect("RESYNC_CONFIRMED", read(cache, "RESYNC_CONFIRMED"), 1)
+    checks.expect("confirmation counted as dropped", read(cache, "UPDATES_DROPPED"), 1)
+    checks.expect("it still enters the queue", read(cache, "RESYNC_POS"), confirmed)
+    checks.expect("flow does not wait", cache.line_of((conn, RX)).waiting, False)
+    write(cache, "RECORD_LO", 42)
+    write(cache, "RECORD_POS", confirmed)
+    write(cache, "RESYNC_COMMIT", conn)
+    write(cache, "RESYNC_POP", 1)
+    checks.expect("commit for the passed position dropped", read(cache, "UPDATES_DROPPED"), 2)
+    response = rx_hit_and_release(cache, conn, 5100, 100)
+    checks.expect("next lookup is resync", response["status"], RESYNC)
+    checks.expect("and sends a new start", read(cache, "RESYNC_STARTS"), 2)
+
+    # the same confirmation ahead of the lookup that passes it
+    other = 0x000045
+    resync_flow(cache, memory, other)
+    cache.confirmation(other, 5150)
+    checks.expect("flow waits for a position ahead", cache.line_of((other, RX)).waiting, True)
+    rx_hit_and_release(cache, other, 5100, 100)
+    checks.expect("lookup past it ends the wait", cache.line_of((other, RX)).waiting, False)
+    write(cache, "RECORD_POS", 5150)
+    write(cache, "RESYNC_COMMIT", other)
+    write(cache, "RESYNC_POP", 1)
+    checks.expect("commit for it dropped as well", read(cache, "UPDATES_DROPPED"), 3)
+    response = rx_hit_and_release(cache, other, 5200, 100)
+    checks.expect("next lookup is resync in this order too", response["status"], RESYNC)
+    checks.expect("and sends a new start in this order too", read(cache, "RESYNC_STARTS"), 4)
+
+    # expected number equal to the position
+    third = 0x000049
+    resync_flow(cache, memory, third)
+    stream, positions = record_stream(5000, [85], lead=10)
+    feed(cache, third, 5000, stream)
+    checks.expect("position at the expected number", positions[0] + 90, 5100)
+    checks.expect("flow at its position waits", cache.line_of((third, RX)).waiting, True)
+    checks.expect("that confirmation not dropped", read(cache, "UPDATES_DROPPED"), 3)
+    write(cache, "RECORD_POS", 5100)
+    write(cache, "RESYNC_COMMIT", third)
+    response = rx_hit_and_release(cache, third, 5100, 100)
+    checks.expect("commit applied at the expected number", response["status"], HIT)
+    checks.expect("record number from the commit", side0(response)["rec_seq"], 42)
+
+    # a lookup past the position ends the wait also with a start pending
+    for k in range(64):
+        cache.scanner.start(0x100000 + k)
+    fourth = 0x00004D
+    resync_flow(cache, memory, fourth)
+    checks.expect("start refused", read(cache, "RESYNC_REFUSED"), 1)
+    cache.confirmation(fourth, 5150)
+    starts = read(cache, "RESYNC_STARTS")
+    rx_hit_and_release(cache, fourth, 5100, 100)
+    checks.expect("wait ended with a start pending", cache.line_of((fourth, RX)).waiting, False)
+    checks.expect("start kept for the next lookup", read(cache, "RESYNC_STARTS"), starts)
+    write(cache, "RECORD_POS", 5150)
+    write(cache, "RESYNC_COMMIT", fourth)
+    checks.expect("commit for the passed position dropped again", read(cache, "UPDATES_DROPPED"), 4)
+
+
+@scenario
+def update_owed_before_commit(checks):
+    """Updates owed by hits answered before a commit release their pins and write nothing."""
+    cache, memory = bench()
+    conn = 0x000051
+    memory.provision(conn, RX, KEY_128, GHASH_KEY, record_state(expected=1000, rec_seq=7))
+    cache.lookup(RX, conn, 1000, 100, 0)
+    memory.serve(cache)
+    checks.expect("first lookup in sequence", last(cache, RX)["status"], HIT)
+    cache.lookup(RX, conn, 5000, 100, 1)
+    checks.expect("second lookup out of order", last(cache, RX)["status"], OUT_OF_ORDER)
+
+    write(cache, "SCAN_CHAIN", 1)
+    stream, positions = record_stream(5100, [40], lead=10)
+    feed(cache, conn, 5100, stream)
+    confirmed = positions[0] + 45
+    write(cache, "RECORD_LO", 42)
+    write(cache, "RECORD_POS", confirmed)
+    write(cache, "RESYNC_COMMIT", conn)
+    line = cache.line_of((conn, RX))
+    checks.expect("commit applied with two updates owed", (line.waiting, line.pins), (False, 2))
+
+    cache.update(RX, conn, 8, 1100, 0, 0x111, 1)
+    checks.expect("update of the in-sequence hit keeps the record number", field(line.state, REC_SEQ), 42)
+    checks.expect("and the next header", field(line.state, NEXT_HDR), confirmed)
+    checks.expect("and the partial GHASH", field(line.state, GHASH), 0)
+    cache.update(RX, conn, 9, 5100, 0, 0x222, 1)
+    checks.expect("update of the resync hit keeps the record number", field(line.state, REC_SEQ), 42)
+    checks.expect("both pins released", line.pins, 0)
+    checks.expect("neither counted as dropped", read(cache, "UPDATES_DROPPED"), 0)
+
+    response = rx_hit_and_release(cache, conn, 5100, 100)
+    checks.expect("next lookup hits", response["status"], HIT)
+    checks.expect("with the committed record number", side0(response)["rec_seq"], 42)
+    cache.lookup(RX, conn, 5200, 100, 3)
+    cache.update(RX, conn, 43, confirmed + 45, 0, 0x333, 1)
+    checks.expect("update of a hit after the commit writes", field(line.state, REC_SEQ), 43)
+
+
+@scenario
 def idle_restart(checks):
     """A slot freed by the idle time restarts the search on the next RX lookup."""
     cache, memory = bench()

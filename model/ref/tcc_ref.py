@@ -92,6 +92,7 @@ class Line:
         self.filling = False
         self.context = None
         self.pins = 0
+        self.committed_pins = 0
         self.dirty = False
         self.waiting = False
         self.start_needed = False
@@ -295,12 +296,12 @@ class ContextCache:
             end = (request["seq"] + request["length"]) & MASK32
             if field(state, RESYNC_FLAG):
                 status = RESYNC
-                if line.start_needed:
-                    line.start_needed = False
-                    send_start = True
-                elif line.waiting and past(end, field(state, NEXT_HDR)):
+                if line.waiting and past(end, field(state, NEXT_HDR)):
                     line.waiting = False
                     line.start_needed = True
+                elif line.start_needed:
+                    line.start_needed = False
+                    send_start = True
             elif request["seq"] != field(state, EXPECTED):
                 status = OUT_OF_ORDER
                 send_start = True
@@ -415,7 +416,12 @@ class ContextCache:
             self.count("UPDATES_DROPPED")
             return True
         line.pins -= 1
-        if flags & 1 and not (engine == RX and field(line.state, RESYNC_FLAG)):
+
+        # the first updates after a commit release the pins held at it
+        held = line.committed_pins > 0
+        if held:
+            line.committed_pins -= 1
+        if flags & 1 and not held and not (engine == RX and field(line.state, RESYNC_FLAG)):
             state = line.state
             for place, value in ((REC_SEQ, rec_seq), (NEXT_HDR, next_hdr), (OFFSET, offset), (GHASH, ghash)):
                 state = with_field(state, place, value)
@@ -462,6 +468,12 @@ class ContextCache:
         if line is None or not field(line.state, RESYNC_FLAG):
             self.count("UPDATES_DROPPED")
             return
+
+        # a flow already past the position restarts instead of waiting
+        if past(field(line.state, EXPECTED), position):
+            self.count("UPDATES_DROPPED")
+            self.restart(conn)
+            return
         line.state = with_field(with_field(line.state, NEXT_HDR, position), OFFSET, 0)
         line.waiting = True
         line.dirty = True
@@ -482,6 +494,7 @@ class ContextCache:
         line.state = with_field(state, RESYNC_FLAG, 0)
         line.waiting = False
         line.start_needed = False
+        line.committed_pins = line.pins
         line.dirty = True
 
     # registers
