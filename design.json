@@ -89,7 +89,7 @@
       "+test=workload",
       "+test=misses",
       "+test=tag_race,held_update",
-      "+test=resync",
+      "+test=resync,two_waiting_flows",
       "+test=slots",
       "+test=fairness,commit_race",
       "+test=registers,late_confirmation",

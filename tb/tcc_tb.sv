@@ -4495,6 +4495,90 @@ module tcc_tb;
     check_counters("saturated confirmation end");
   endtask
 
+  // ---------------------------------------------------------------- two waiting flows
+
+  // Two RX flows of bank 0 wait for their record numbers at once. A lookup of
+  // the first past its position ends its own wait only, so the commit of the
+  // second is applied and the late commit of the first is dropped. The
+  // second flow takes each way of a fresh set in turn, with the first flow in
+  // another set and then in the next way of the same set.
+  task automatic test_two_waiting_flows();
+    logic [CONN_W-1:0] by_way[4];
+    logic [CONN_W-1:0] flows[2];
+    logic [SEQ_W-1:0] resumes[2];
+    logic [SEQ_W-1:0] positions[2];
+    logic [RSEQ_W-1:0] records[2];
+    logic [31:0] dropped_before;
+    logic [31:0] dropped_after;
+    logic [31:0] starts_before;
+    logic [31:0] starts_after;
+    context_entry ctx;
+    string name;
+
+    set_scan_chain(1);
+    set_scan_idle(0);
+    fill_fresh_set(23, 80, by_way);
+    for (int round = 0; round < 8; round++) begin
+      flows[0] = round % 2 ? by_way[(round / 2 + 1) % 4] : make_conn(0, 7, 90);
+      flows[1] = by_way[round / 2];
+      name = $sformatf("two waiting flows, way %0d, %s", round / 2, round % 2 ? "same set" : "other set");
+
+      // confirm both flows
+      foreach (flows[i]) begin
+        resync_at(flows[i], resumes[i], name);
+        payload.queue_word(flows[i], resumes[i], 64, single_header_word());
+        while (!payload.idle()) wait_cycles(1);
+        positions[i] = resumes[i] + SEQ_W'(115);
+        wait_cycles(CONFIRM_CYCLES + 8);
+        take_expected(flows[i], positions[i], name);
+        records[i] = random64();
+      end
+      read_counter(UPDATES_DROPPED, dropped_before);
+      read_counter(RESYNC_STARTS, starts_before);
+
+      // end the first wait by a lookup past its position
+      rx_segment(flows[0], resumes[0], LEN_W'(positions[0] + SEQ_W'(50) - resumes[0]), name);
+      ctx = model.entry(flows[0], 1'b0);
+      if (ctx.last_status != ST_RESYNC) begin
+        report_error($sformatf("%s: the lookup of conn 0x%06h past 0x%08h gets status %0d, expected 2", name,
+                               flows[0], positions[0], ctx.last_status));
+      end
+
+      // commit the second flow and look it up in sequence
+      commit_record(flows[1], records[1], positions[1]);
+      rx_segment(flows[1], resumes[1], 16'd200, name);
+      ctx = model.entry(flows[1], 1'b0);
+      if (ctx.last_status != ST_HIT || ctx.last_side[159:96] != records[1] || ctx.last_side[207:176] != positions[1]
+          || ctx.last_side[175:160] != 0) begin
+        report_error($sformatf("%s: after its commit, conn 0x%06h on line %0d gets status %0d record 0x%016h next header 0x%08h offset %0d, expected 0 with 0x%016h at 0x%08h offset 0: the other flow's lookup ended its wait",
+                               name, flows[1], ctx.line, ctx.last_status, ctx.last_side[159:96],
+                               ctx.last_side[207:176], ctx.last_side[175:160], records[1], positions[1]));
+      end
+
+      // commit the first flow too late
+      commit_record(flows[0], records[0], positions[0]);
+      rx_in_order(flows[0], 16'd100);
+      wait_quiet(name);
+      ctx = model.entry(flows[0], 1'b0);
+      if (ctx.last_status != ST_RESYNC) begin
+        report_error($sformatf("%s: after its late commit, conn 0x%06h gets status %0d record 0x%016h, expected 2",
+                               name, flows[0], ctx.last_status, ctx.last_side[159:96]));
+      end
+      read_counter(UPDATES_DROPPED, dropped_after);
+      read_counter(RESYNC_STARTS, starts_after);
+      if (dropped_after - dropped_before != 1) begin
+        report_error($sformatf("%s: UPDATES_DROPPED rose by %0d, expected 1 for the late commit", name,
+                               dropped_after - dropped_before));
+      end
+      if (starts_after - starts_before != 1) begin
+        report_error($sformatf("%s: RESYNC_STARTS rose by %0d, expected 1 for the first flow's next lookup", name,
+                               starts_after - starts_before));
+      end
+      $display("[%0d] %s: second flow committed, first commit dropped", cycle, name);
+    end
+    check_counters("two waiting flows end");
+  endtask
+
   // ---------------------------------------------------------------- run control
 
   task automatic finish_run();
@@ -4635,6 +4719,7 @@ module tcc_tb;
       "held_update": fork test_held_update(); join
       "idle_pause_phase": fork test_idle_pause_phase(); join
       "saturated_confirmation": fork test_saturated_confirmation(); join
+      "two_waiting_flows": fork test_two_waiting_flows(); join
       default: report_error($sformatf("unknown test %s", name));
     endcase
   endtask
