@@ -22,13 +22,10 @@ repair, the clock tree and the hold buffers add to the synthesized cell area,
 scripts count that growth in before they divide by 0.56. The partitions are
 therefore placed at about 48% and 51% and end at 54.4% and 55.6%.
 
-In the fifth round the bank ended at 53.4%, below the project's window of 54%
-to 58%, because the tag SRAMs' own straps left it fewer hold buffers (3,957.7
-um2 of cells on 3,290.6 um2 synthesized, 20% of growth with the port buffers).
-The sixth round counts 16% of growth instead of 21%: the bank's core is
-158.004 x 134.730 um (was 137.160 um high, north strip 28.170 um), and its
-layout at the sixth round's RTL ends at 57.5% (4,041.0 um2 of cells, from the
-router's final report).
+The bank counts 19% of growth: its core is 158.004 x 136.890 um, and its
+layout ends at 56.2% (4,143.2 um2 of cells on 3,330.8 um2 synthesized, from
+the router's final report), with a die of 21,949 um2 against the goal of
+22,000 um2.
 
 Cache bank
 ----------
