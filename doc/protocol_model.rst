@@ -10,7 +10,8 @@ starts, cancels, confirmations and idle restarts, the confirmation queue and
 the host's record-number commits.
 The bank pipeline model follows one bank cycle by cycle, with its tag SRAM
 row, the tag row register, the per-way flops, the miss table, the write-back
-buffer, stop, replays, fill pairs and updates. Both run at the smallest size
+buffer, stop, replays, fill pairs, updates, and the commits and
+confirmations held in the update stage. Both run at the smallest size
 at which requests collide, with one write-back buffer entry (``WB_DEPTH`` = 1).
 
 The models are in ``model/murphi``. What they found is listed as decisions
@@ -42,7 +43,7 @@ one rule of the design, and must fail with the message named in the
 Makefile. They show that every check can fail, and their counterexamples are
 the testbench cases below.
 
-.. list-table:: Runs as specified, from one ``make model`` (Rumur 2025.02.02, two threads, 8 min 41 s for all 25 runs)
+.. list-table:: Runs as specified, from one ``make model`` (Rumur 2025.02.02, two threads, 13 min 28 s for all 30 runs)
    :header-rows: 1
 
    * - Run
@@ -59,27 +60,28 @@ the testbench cases below.
      - message model, ``RESETS`` = 0
      - 87,172
      - 442,594
-     - 3 s
+     - 4 s
    * - ``protocol_resync``
      - message model with resync, ``RESETS`` = 0, one lookup a context
      - 3,821,254
      - 29,781,926
-     - 144 s
+     - 152 s
    * - ``bank_pipeline``
      - bank model, oldest ready entry replays
      - 138,302
      - 1,696,867
-     - 80 s
+     - 126 s
    * - ``bank_head_replay``
      - bank model, the head entry replays, ``MISS_ENTRIES`` = 2
      - 7,291
      - 79,777
-     - 4 s
+     - 6 s
    * - ``bank_commit``
-     - bank model with one commit, ``MISS_ENTRIES`` = 2
-     - 56,464
-     - 632,993
-     - 36 s
+     - bank model with one confirmation and one commit, three contexts,
+       ``MISS_ENTRIES`` = 2, one update owed a context
+     - 149,594
+     - 1,209,482
+     - 79 s
 
 The link part of the message model is run twice because a reset reaches a
 quiescent state from anywhere, so with resets allowed the liveness properties
@@ -304,13 +306,45 @@ An update is taken when ``upd_ready`` (registered) is high, reads its tags in
 a later cycle without an issue or a landing row, and releases its pin and
 writes state SRAMs 2 to 5 in the next cycle, on the state SRAM edge between
 two lookup reads. A fill word 17 or 18 in the bank's fill register voids
-that compare, and the update reads its tags again. A commit (``COMMITS``)
-reads state SRAM 3 when the port is free, compares in the next cycle, writes
-state SRAMs 2 and 3 when the port is free, and keeps its line from victim
-selection meanwhile; no other update reads its tags until it is done. Stop is computed
-from the miss table, registered at the bank and again at the dispatcher, and
-bars new lookups only. ``req_replay`` is registered and is low while a replay
-is in flight.
+that compare, and the update reads its tags again.
+
+A commit from the host (``COMMITS``) or a confirmation from the scanner
+(``CONFIRMS``) is loaded into the update stage's hold at the end of its
+compare cycle if it applies: a commit to a resident line that waits for its
+record number, a confirmation to any resident line. While a message is
+held, no update reads its tags, its line is never chosen as a victim, and
+the bank raises stop. A commit reads state SRAM 3 in a cycle without a
+lookup read or fill word 17 and is refused in the next cycle if its line no
+longer waits. A confirmation reads state SRAM 7 in a cycle without a lookup
+read, an RX result or fill word 19, and registers whether the flow has
+passed its position. Each later result of the line renews that comparison.
+The held message then reads its own tags in a free cycle and acts at the
+end of that compare cycle X, provided that:
+
+* X has no fill word 17;
+* in cycle X-1 no lookup was in its compare cycle and no result of the line
+  was in flight (``line_quiet``);
+* for a commit, the line waited in X-1 without a wait end
+  (``still_waiting``), and no tag row write is pending.
+
+A commit whose line stopped waiting is refused at X. Otherwise a message
+that cannot act reads its tags again. A commit writes the record, ends the
+wait and writes the line's pin count into the owed count, the spare bits of
+its tag entry, through the tag row register. A confirmation whose flow has
+not passed its position makes the line wait, and one whose flow has passed
+it restarts the flow. An update whose line has a non-zero owed count
+releases its pin, writes no state and lowers the count through the tag row
+register. If a row write is already pending, it reads its tags again.
+
+Sequence numbers are reduced to choices. While a confirmation is held or a
+line waits, each lookup chooses whether its segment runs past the line's
+position, and a confirmation chooses whether the flow had already passed
+its position when it is loaded. The scanner sends one confirmation at a
+time, and only while no line waits.
+
+Stop is computed from the miss table and the hold, registered at the bank
+and again at the dispatcher, and bars new lookups only. ``req_replay`` is
+registered and is low while a replay is in flight.
 
 .. list-table:: Bank pipeline model checks
    :header-rows: 1
@@ -330,20 +364,50 @@ is in flight.
        SRAM in a cycle.
    * - Pins
      - No pin count passes its limit, and no update finds its line unpinned.
-   * - Commits
-     - A commit writes only a line that it holds.
+   * - Held messages
+     - A commit or confirmation writes only a line that it holds. A commit
+       is never applied after a lookup compared before its act ended the
+       wait. A confirmation never makes a line wait for a position that its
+       flow has passed, counting every lookup compared before the act. An
+       update owed by a hit compared before a commit never writes state
+       after the commit.
+   * - Hold bound
+     - A held message acts or is refused within ``HOLD_LIMIT`` (11) cycles
+       of its load.
    * - Lost lookups and deadlock
      - From every state, a state with an empty miss table and no lookup in
        its compare can be reached, and no state is stuck.
    * - Coverage
      - A ``cover`` property for each of: full miss table, stop seen by the
        dispatcher, compare through the row register, update waiting beside
-       a fill pair, a commit's read and its write, miss waiting for the write-back buffer, every way pinned,
-       filled line kept for its waiting lookups.
+       a fill pair, miss waiting for the write-back buffer, every way
+       pinned, filled line kept for its waiting lookups. With held messages
+       also: a commit ready to act, a lookup beside a held message's read,
+       an act held back by a lookup, a commit refused at its act, a
+       confirmation renewed by a result, a waiting line, a wait ended by a
+       lookup, an owed count in a tag entry, and an update that waits for
+       the tag row register to lower it.
 
-Order is not checked as a separate property in this model, because the rule
-that a lookup joins behind every entry of its context is what keeps it. The
-message model checks order.
+The checks of held messages follow the flow in ghost state that changes at
+a lookup's compare, so that a lookup counts from the cycle in which it
+compares, however late its result lands. The engine's count of the updates
+it owes is taken at each commit. Order is not checked as a separate
+property in this model, because the rule that a lookup joins behind every
+entry of its context is what keeps it. The message model checks order.
+
+A held message needs at least four cycles: its state read, the compare of
+that read, its tag read and its tag compare. Stop reaches the dispatcher
+three cycles after the load, so new lookups end there, but the entries
+already in the miss table can still replay, and fill pairs still run. In
+the longest wait the model finds, fill word 17 takes the read cycle once,
+and each of the two entries replays after the hold is ready to act. A
+replay takes the tag port in its issue cycle, and its compare and its
+result each keep the line from being quiet in the next cycle, so each costs
+the hold three cycles. That gives 3 + 2 × 3 + 2 = 11 cycles. The bound is
+exact at the run's size, because a run with ``HOLD_LIMIT`` = 10 fails. The
+bound for the design's four entries is not established. Without stop while
+held, new lookups keep the line busy and the bound fails
+(``bank_hold_no_stop``).
 
 The bank pipeline model leaves out:
 
@@ -359,9 +423,15 @@ The bank pipeline model leaves out:
   fill requests, and the order of write-backs and fill requests, which the
   message model covers;
 * TX hits (every context writes state SRAM 7 on a hit), the response beats
-  after the key reads, resync, confirmations, restarts, the resync and
-  waiting flags and the event outputs;
-* pin counts above two and more than two updates owed for a context.
+  after the key reads, the resync flag (a confirmation applies to any
+  resident line), the scanner's slot flag, restarts other than a passed
+  confirmation, the commit's compare of the next header (a commit fails
+  only for a line that no longer waits), the event outputs and the second
+  place of the update queue;
+* sequence numbers, reduced to the choices described above;
+* pin counts above two and more than two updates owed for a context. The
+  held-message runs have three contexts, two miss-table entries and at most
+  one update owed for a context, to stay within the time limit.
 
 Broken variants
 ---------------
@@ -446,10 +516,35 @@ Broken variants
      - A fill word in the fill register does not void an update's compare.
      - state SRAM port conflict
    * - ``bank_commit_unkept``
-     - ``COMMIT_KEEPS_LINE``, with ``COMMITS`` = 1
-     - A commit's line can be taken as a victim between its read and its
-       write.
-     - commit writes a line it does not hold
+     - ``COMMIT_KEEPS_LINE``
+     - A held message's line can be taken as a victim between its load and
+       its act.
+     - held message writes a line it does not hold
+   * - ``bank_hold_no_quiet``
+     - ``LINE_QUIET``
+     - A held message acts without waiting for a cycle with no lookup in
+       its compare cycle and no result of its line before the act.
+     - confirmation waits for a position that its flow has passed, or
+       commit applied after a lookup ended its wait, whichever the two
+       threads reach first
+   * - ``bank_hold_no_still_waiting``
+     - ``STILL_WAITING``
+     - A commit acts without checking that its line still waited in the
+       cycle before.
+     - commit applied after a lookup ended its wait
+   * - ``bank_hold_no_stop``
+     - ``STOP_WHILE_HELD``
+     - Stop does not rise while a message is held.
+     - held message waits past its bound
+   * - ``bank_commit_no_owed_count``
+     - ``OWED_COUNT``
+     - A commit writes no owed count, so every later update writes.
+     - update owed from before the commit writes after it
+   * - ``bank_confirm_not_renewed``
+     - ``RENEW_PASSED``
+     - A held confirmation keeps the comparison of its SRAM 7 read and
+       ignores later results of its line.
+     - confirmation waits for a position that its flow has passed
    * - ``bank_update_uncounted``
      - ``UPDATE_COUNTED``
      - The engine counts an update as applied once the bank has taken it.
@@ -518,10 +613,11 @@ Context link, Pins and Replacement, and in the bank's own specification.
     still in the write-back buffer waits.
 
 The message model has one way, where decision 10 is the model's own rule. The
-bank pipeline model differs from it in two respects, which it therefore does
-not cover. It takes an invalid way before the least recently used one, and
-it counts a dirty way as not eligible while the write-back buffer is full,
-so a miss can take the other way instead of waiting.
+bank pipeline model follows decision 10 with its two ways and one LRU bit.
+At the model's size it reaches the same states as a rule that takes an
+invalid way first and passes over a dirty way while the buffer is full, but
+its steps differ: a miss whose least recently used way is dirty waits for
+the buffer even when the other way is eligible.
 
 The resync part of the message model needed six more rules, which the
 interface specification states under Payload tap and resync, Pins and

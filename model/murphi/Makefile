@@ -14,7 +14,9 @@ FAILING := protocol_memory_order protocol_short_reset protocol_credit_apart \
   protocol_update_after_commit protocol_commit_race protocol_start_after_cancel \
   bank_no_row_bypass bank_row_landing bank_no_entry_pins bank_waiting_entry_way \
   bank_stop_late bank_stop_planned bank_update_no_hold \
-  bank_update_uncounted bank_head_replay_four bank_commit_unkept
+  bank_update_uncounted bank_head_replay_four bank_commit_unkept \
+  bank_hold_no_quiet bank_hold_no_still_waiting bank_hold_no_stop \
+  bank_commit_no_owed_count bank_confirm_not_renewed
 
 .PHONY: model check faults clean $(PASSING) $(FAILING)
 
@@ -54,8 +56,13 @@ bank_pipeline:
 bank_head_replay:
 	@$(RUN) $@ bank_pipeline pass HEAD_REPLAY=true MISS_ENTRIES=2
 
+# The held-message runs have one commit and one confirmation, and are cut down to
+# three contexts, two entries and one owed update a context to stay within the
+# time limit.
+HOLD_SIZE := COMMITS=1 CONFIRMS=1 MISS_ENTRIES=2 CONTEXTS=3 OWED_LIMIT=1 PIN_LIMIT=1
+
 bank_commit:
-	@$(RUN) $@ bank_pipeline pass COMMITS=1 MISS_ENTRIES=2
+	@$(RUN) $@ bank_pipeline pass $(HOLD_SIZE)
 
 # broken variants, each with the failure it must show
 protocol_memory_order:
@@ -113,7 +120,22 @@ bank_head_replay_four:
 	@$(RUN) $@ bank_pipeline 'liveness property "every lookup answered" violated' HEAD_REPLAY=true
 
 bank_commit_unkept:
-	@$(RUN) $@ bank_pipeline "commit writes a line it does not hold" COMMITS=1 MISS_ENTRIES=2 COMMIT_KEEPS_LINE=false
+	@$(RUN) $@ bank_pipeline "held message writes a line it does not hold" $(HOLD_SIZE) COMMIT_KEEPS_LINE=false
+
+bank_hold_no_quiet:
+	@$(RUN) $@ bank_pipeline 'commit applied after a lookup ended its wait|waits for a position that its flow has passed' $(HOLD_SIZE) LINE_QUIET=false
+
+bank_hold_no_still_waiting:
+	@$(RUN) $@ bank_pipeline "commit applied after a lookup ended its wait" $(HOLD_SIZE) STILL_WAITING=false
+
+bank_hold_no_stop:
+	@$(RUN) $@ bank_pipeline "held message waits past its bound" $(HOLD_SIZE) STOP_WHILE_HELD=false
+
+bank_commit_no_owed_count:
+	@$(RUN) $@ bank_pipeline "update owed from before the commit writes after it" $(HOLD_SIZE) OWED_COUNT=false
+
+bank_confirm_not_renewed:
+	@$(RUN) $@ bank_pipeline "waits for a position that its flow has passed" $(HOLD_SIZE) RENEW_PASSED=false
 
 clean:
 	rm -rf $(OUT)
