@@ -174,12 +174,11 @@ the design now does and the test that shows it.
      - ``+test=workload`` prints ``FIGURE shared_bank_hits_per_cycle``
        (0.500); ``+test=fairness``.
 
-Findings of the fifth and sixth rounds
---------------------------------------
+Findings after the review
+-------------------------
 
-Two differences between the RTL and the specification were found while the
-directed tests of the fifth round were written. The first is fixed; the
-second is open.
+These differences between the RTL and its rules were found after the
+review, each with the test that covers it now. All are fixed.
 
 .. list-table::
    :header-rows: 1
@@ -190,29 +189,52 @@ second is open.
    * - The bank replayed only the oldest miss-table entry of each engine. The
        specification and the bank pipeline model replay the oldest entry
        that can proceed, so a miss whose fill had landed waited behind an
-       older one that could not. Fixed in the sixth round: the miss table
-       picks the oldest entry of the engine whose fill is in, or which may
-       retry for a victim, and keeps that choice from its request to the
-       grant. A first version chose again at the grant, when a new lookup
-       that found no victim could have taken the retry's turn; it then
-       replayed an entry whose fill was still in flight, which allocated a
-       second line for the same context (``+test=misses`` caught it as a
-       fill request for a cached context).
+       older one that could not. The miss table now picks the oldest entry
+       of the engine whose fill is in, or which may retry for a victim, and
+       keeps that choice from its request to the grant.
      - Trace of the waiting-miss case in ``+test=misses``.
      - ``+test=misses``, case "a way held only by a waiting miss": the miss
        whose fill has landed must be answered within 100 cycles while the
-       older miss in the pinned set waits. On the RTL before the fix it
-       failed ("not answered 100 cycles after its fill landed"). The top's
-       whole run at ``349a796`` left one mutant of the new choice alive: an
-       older entry of the other engine that can proceed holds an engine
-       back, which delays a replay by a few cycles and changes no answer. A
-       checker bound into the miss table caught it in the simulator, but
-       sign-off's design check refuses a bench that reaches inside the
-       design, and its mutants run on a netlist where no such binding
-       applies, so the checker was taken out again. No test catches the
-       mutant; one would have to time a replay across engines to the cycle.
-   * - Writing ``SCAN_IDLE`` = 0 clears the scanner's idle tick counter, so
-       the part of a tick counted before the pause is lost and a slot can be
-       freed up to *T*/8 after 9\ *T*/8 of counted idle time.
-     - Reasoning on the RTL, not a test.
-     - ``+test=slots`` checks only that no slot is freed early.
+       older miss in the pinned set waits. One mutant of the choice is not
+       caught: an older entry of the other engine that can proceed holds an
+       engine back, which delays a replay by a few cycles and changes no
+       answer. One would have to time a replay across engines to the cycle.
+   * - Writing ``SCAN_IDLE`` = 0 cleared the scanner's idle tick counter, so
+       the part of a tick counted before the pause was lost and a slot could
+       be freed up to *T*/8 after 9\ *T*/8 of counted idle time.
+     - Reasoning on the RTL.
+     - ``+test=idle_pause_phase`` (five tick phases, four rounds).
+   * - An APB transfer whose setup phase fell in the two ``apb_pclk`` cycles
+       after the APB reset, while the slave's synchronized reset was still
+       low, never completed.
+     - A directed case at the ports.
+     - ``+test=early_apb_transfer`` (40 transfers over ten release phases).
+   * - A commit compared the line's waiting flag in one cycle and wrote in a
+       later one, so a lookup that ended the wait in between was followed by
+       an applied commit.
+     - A directed case at the ports.
+     - ``+test=commit_race`` (a lookup in every cycle around the commit's
+       arrival); the protocol model's ``protocol_commit_race``.
+   * - A confirmation that reached its flow after a lookup had passed its
+       position made the flow wait for a header that its data had passed.
+     - A directed case at the ports.
+     - ``+test=late_confirmation`` (the lookup 0 to 15 cycles after the
+       confirming word); ``protocol_confirm_passed``.
+   * - An update owed by a hit answered before a resync wrote its stale
+       record after the commit.
+     - A directed case at the ports.
+     - ``+test=held_update`` (one to three held updates);
+       ``protocol_update_after_commit``.
+   * - ``counter_valid`` could change under a core reset while the APB side
+       sampled it after the acknowledge.
+     - Reasoning on the RTL; a two-state simulation cannot show it.
+     - The crossing check's qualified scheme, whose reason states that the
+       flag changes only at the acknowledge edge.
+   * - A held confirmation or commit could wait without bound while a
+       saturated bank left it no free state or tag cycle.
+     - Reasoning on the mended RTL.
+     - ``+test=saturated_confirmation``.
+   * - No test had two flows of one bank waiting at once, so a wait end that
+       also cleared another line's wait went unseen (a surviving mutant).
+     - The bank's mutation check.
+     - ``+test=two_waiting_flows``.
