@@ -8,7 +8,7 @@ revision is the layout that ``make`` builds from the frozen RTL and scripts.
 The revised one is made by a script on the routed base database, so the base
 stays as it is and can always be rebuilt.
 
-Release 1.0 ships both revisions; the README names its commit and the release
+Release 1.1 ships both revisions; the README names its commit and the release
 record under ``runs/`` gives the ECO's sign-off run in it.
 
 What changes
@@ -33,11 +33,10 @@ What changes
      - as built
      - unchanged
 
-The link's port registers and credit logic were planned for the middle third
-of the band, about halfway between both revisions' pins, so that the ECO only
-has to move pins and port buffers. The response registers were planned for the
-587 ps budget from the start, so the tighter budget needs no change if the base
-meets it.
+The link's port registers and credit logic are placed in the middle of the
+band's north side, about halfway between both revisions' pins, so that the ECO
+only has to move pins and port buffers. The response registers stay where the
+base placed them, and the ECO's repair holds their paths to the 587 ps budget.
 
 Limits
 ------
@@ -58,8 +57,9 @@ held.
        dont_touch. The script stops if a clock cell differs from the base, and
        sign-off compares the clock tree with the base (``[frozen]``).
    * - At most 12% of the top's instances are added or moved
-     - The script counts both against the base and stops above 12%. Sign-off
-       computes the same share as the goal ``eco_changed_pct``.
+     - The script counts both against the base's instances and stops above
+       12%. Sign-off's goal ``eco_changed_pct`` counts them on the final
+       layout, with the repair stage's cells, over the ECO's standard cells.
    * - At most 2% of a partition's instances are added or moved
      - The ECO does not touch the partitions. The top reads their base views
        and layouts.
@@ -76,13 +76,13 @@ snapped to a track of its own layer, so the pins keep their layers and
 spacing, the west third maps onto the east third, and every bit keeps the
 distance from the middle third that it has in the base. The order of the link
 pins along the edge is therefore reversed. The thirds are those of the die.
-The base floorplan counts them on the core, so its easternmost link pins stand
-up to 0.14 um inside the middle third, and their mirror images would too. The
-script then shifts the whole group east by the least multiple of 0.192 um (a
-whole number of M5 and M7 tracks) that clears the east third's edge, which
-was 0.192 um in the run under Results. It stops if a pin would still land outside the
-east third, or closer to its neighbour on the same layer than any pair of the
-base.
+Pins snap to their tracks, so a link pin near the end of the west third can
+mirror to just west of the east third. The script then shifts the whole group
+east by the least multiple of 0.192 um (a whole number of M5 and M7 tracks)
+that clears the east third's edge. It stops if a pin would still land
+outside the east third, or closer to its neighbour on the same layer than any
+pair of the base. In release 1.1 the mirrored link pins (x 457.040 to 676.432)
+land in the east third without a shift.
 
 .. list-table::
    :header-rows: 1
@@ -161,9 +161,7 @@ on lines that begin with ``eco:``.
    that gives a register's QN the port's polarity), were placed for the base's
    pins too. The script moves each such chain onto the straight line from the
    logic to the port's cell: the cell next to the logic beside it, the others
-   evenly spaced towards the port. On the sixth round's base, one such
-   inverter stood 160 um west of its register beside the base's pin, and the
-   link outputs ended 45.3 ps short after repair without this step.
+   evenly spaced towards the port.
 6. It legalizes the moved buffers and chains with every other cell locked,
    drops the wires of the nets that changed, closes the incremental route and
    routes in detail.
@@ -238,77 +236,10 @@ because port buffers move and buffers are added and taken out.
 Results
 -------
 
-In the sixth round (``runs/signoff-6.rst``) the ECO was built by ``make eco``
-at ``39038de`` on the base of that round, and ran whole at ``09140d8``:
-SIGNOFF PASS with 30 checks passed.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Base
-     - After the move
-     - Kept round (3 of 8)
-     - After the repair stage
-   * - Worst setup slack, link and response ports (router)
-     - -13.2 ps
-     - -221.9 ps
-     - +10.4 ps
-     - +24.1 ps (whole top)
-   * - Worst hold slack, link and response ports (router)
-     - 25.6 ps
-     - -61.3 ps
-     - 17.1 ps
-     - +3.2 ps (whole top)
-   * - Slew and load violations
-     - 0, 0
-     - 1,012, 66
-     - 0, 0
-     - 0, 0
-
-The move took out 2,562 buffers behind the moved ports and moved 839 cells
-of chains onto the line from their logic to the port. The kept round left 12
-scan-input hold ends outside the ECO's paths at -3.4 ps, which the repair
-stage mended in its two rounds (226 cells added, 343 resized).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check of the whole run at ``09140d8``
-     - Result
-   * - ``frozen``
-     - pass: ports, clock tree, logic and outline unchanged
-   * - ``goals``
-     - pass: ``eco_changed_pct`` 5.03 of at most 12
-   * - ``slack``
-     - pass: setup +32.7 ps at SS (``tx_lkp_valid`` into the TX
-       dispatcher), hold +3.0 ps at FF (a scan input of the link's
-       registers), +69.9 ps to ``rx_rsp_side[190]`` with the 587 ps budget
-   * - ``ir``, ``power``
-     - pass: 0.555% on VDD and 0.680% on VSS, as in the base; 313.6 mW
-   * - ``mutants``, ``coverage``
-     - pass: 29 of 30 and 20 of 20; 99.9% of lines and 99.2% of branches
-   * - every other check
-     - pass
-   * - ``make eco-checks``
-     - pass: link pins in the east third, flat timing setup +5.0 ps at SS
-       and hold +3.0 ps at FF, IR sum at most 1.71%
-
-The rest of this section gives the fourth and fifth rounds' figures, on
-earlier bases. In the fifth round the ECO was rebuilt on the top
-with the scanner 50 um above bank 3. Its move took out 1,104 buffers and its
-six repair rounds ended at +10.4 ps on the link and response ports (3.54% of
-instances added or moved by the script's count); the repair stage then ran
-five rounds to +25.4 ps with no slew or load violation. Sign-off's equiv,
-frozen, electrical and slack checks passed on it (setup +26.2 ps at SS from
-``ctx_in_data[511]`` into the fill buffer, hold +1.6 ps); it did not run
-whole.
-
-The figures come from the ECO run of 26 December at 17:12 (``make
-handoff``) on the base top of 17:03, with ``WB_DEPTH`` = 1 and the partition
-views of 15:28. Slack is the router's own timing of its extraction, with the
-revised constraints, so the base column already has the 587 ps response
-budget.
+The ECO of release 1.1 was built by ``make eco`` in the release's ``make
+signoff``, on that release's base (:doc:`../runs/release-1.1`). Slack in the
+first table is the router's own timing of its extraction, with the revised
+constraints, so the base column already has the 587 ps response budget.
 
 .. list-table::
    :header-rows: 1
@@ -318,85 +249,61 @@ budget.
      - After the move
      - Kept round (5 of 5)
      - After the repair stage
-   * - Worst setup slack, link and response ports
-     - -5.1 ps
-     - -482.6 ps
-     - +10.8 ps
-     - +29.0 ps (whole top)
-   * - Worst hold slack, link and response ports
-     - 16.1 ps
-     - -60.0 ps
-     - 21.7 ps
-     - +6.6 ps (whole top)
+   * - Worst setup slack, link and response ports (router)
+     - -51.0 ps
+     - -295.7 ps
+     - +14.9 ps
+     - +31.5 ps (whole top)
+   * - Worst hold slack, link and response ports (router)
+     - +16.5 ps
+     - -60.6 ps
+     - +30.7 ps
+     - +3.4 ps (whole top)
    * - Slew and load violations
      - 0, 0
-     - 1,177, 190
+     - 1,030, 112
      - 0, 0
      - 0, 0
-   * - Routing violations
-     - 0
-     - 0
-     - 0
-     - 0
 
-The finishing stage read the kept round at +3.0 ps. The repair stage then ran
-four rounds, the first on sign-off's extraction and the others on the
-router's own: round 1 added 78 cells and left -36.6 ps, and rounds 2 to 4
-reached +8.3, +15.3 and +29.0 ps with no slew or load violation (126 cells
-added over all rounds, 344 resized). The two extractions disagree on the long
-link nets in both directions, so the router's figures for them are a guide
-only; sign-off's, which decides, are in the run record. A repair stage with
-30% of slew in hand instead of 10% was tried on the second round's ECO and
-made it worse (1,192 cells added, setup -49.3 ps), so it was dropped.
+The move took out 2,321 buffers behind the moved ports and
+moved 671 cells of chains onto the line from their logic
+to the port. The repair stage then ran three rounds and added
+5,030 cells and resized 3,863. Sign-off's
+extraction and the router's disagree on the long link nets, so the router's
+figures above are a guide only, and sign-off's slack below decides. The link's
+registers, fill buffer and expander stand in the middle of the north side, so
+the moved link inputs and outputs cross about half the die. The repeaters
+taken out are only those between each moved port's cell and the logic.
+
+The whole sign-off run of ``signoff/tcc_top_eco.toml`` says SIGNOFF PASS (30
+checks passed), and ``make eco-checks`` ran after it in ``make checks``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Change against the base (78,075 instances), counted by sign-off
-     - Figure
-   * - Added or moved (limit 12%)
-     - 3.90%
-   * - Ports, clock tree, logic and outline
-     - unchanged
-
-The whole sign-off run of the ECO configuration (commit ``d948ea5``, 26
-December 19:07 to 20:42) is SIGNOFF OPEN with 29 checks passed, open only on
-levels, because both partitions' runs are OPEN on the power table that the
-command refuses.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
+   * - Check of the whole run
      - Result
    * - ``frozen``
      - pass: ports, clock tree, logic and outline unchanged
-   * - ``slack``
-     - pass: setup +26.8 ps at SS (``ctx_in_line[5]`` into the fill
-       buffer), hold +4.5 ps at FF, both modes, with the 587 ps response
-       budget
-   * - ``drc``, ``routing``, ``lvs``
-     - pass, no marker
-   * - ``ir``, ``power``
-     - pass: 0.26% on VDD and 0.24% on VSS; 19.1 mW
    * - ``goals``
-     - pass, ``eco_changed_pct`` 3.90 of at most 12
-   * - ``bench``, ``coverage``, ``mutants``
-     - pass: 99.9% and 99.2%, 30 of 30 and 20 of 20
-   * - ``equiv``, ``rtl``, ``gatesim``, ``electrical``, ``clocks``, ``sdc``,
-       ``constrained``, ``exceptions``, ``corners``, ``parasitics``,
-       ``grid``, ``macros``, ``placement``, ``structure``, ``crossings``,
-       ``size``, ``lock``, ``design``
-     - pass
-   * - ``levels``
-     - open (``tool:`` row)
-
-The base misses the revised 587 ps response budget by 26.3 ps, since its
-response registers were placed for 480 ps; the ECO's repair rounds mend that
-together with the link paths. The link's registers, fill buffer and expander
-stand in the middle of the north side, so the moved link inputs and outputs
-cross about half the die. The repeaters taken out are only those between each
-moved port's cell and the logic.
+     - pass: ``eco_changed_pct`` 11.62%, at most 12% (7,781 cells added and
+       1,928 moved, over the ECO's 83,558 standard cells)
+   * - ``slack``
+     - pass: setup at SS +13.4 ps (``tx_lkp_valid`` into
+       ``u_tx_dispatch.replay_choice[3]``), hold at FF +3.0 ps, setup to an
+       output +89.4 ps (to ``tx_rsp_data[1010]``) with the 587 ps budget
+   * - ``ir``, ``power``
+     - pass: 0.534% on ``VDD`` and 0.654% on ``VSS``, 315.0 mW
+   * - ``mutants``, ``coverage``
+     - pass: 29 of 30 and 19 of 20; 99.9% of lines and 99.4% of branches
+   * - every other check
+     - pass, except four that do not apply: ``antenna`` (the kit has no
+       antenna rules), ``rebuilt`` and ``faults`` (none is listed) and
+       ``record`` (the run wrote its figures, and compared none)
+   * - ``make eco-checks``
+     - pass: pin sides pass (link in the east third), scan shift pass, flat
+       timing setup +23.3 ps at SS and hold +3.0 ps at FF, IR sum at most
+       1.70%
 
 Known limits
 ------------
@@ -406,7 +313,9 @@ Known limits
   stops the script.
 * The script only repairs the ECO's own paths. If the base misses timing
   elsewhere, the revised top misses it too until the base is mended.
-* The repair converges slowly and unevenly (slack moved by up to 60 ps
-  between rounds), because every round reroutes long nets across the crowded
-  band. Eight rounds take about 12 minutes on four threads.
+* The repair can converge slowly and unevenly, because every round
+  reroutes long nets across the crowded band. In release 1.1 the setup slack
+  of the link and response ports moved by at most 9.3 ps from one
+  repair round to the next, and the move with its five rounds
+  took about 4 minutes on four threads.
 

@@ -13,14 +13,14 @@ ports, registers and resets are specified in :doc:`interface` and the
 structure in :doc:`spec`. This guide gives what you need to place, supply,
 time and test the block, and says which of its figures are estimates.
 
-Each figure below names the run or file that it comes from. The outlines,
-pins, clock arrivals, base slacks, supplies, drop, power and scan chains are
-those of the sixth round (``runs/signoff-6.rst``): the bank signed off at
-``9b7afd6``, the scanner at ``5a8fb1d``, the base top's whole run at
-``349a796`` (every check passes; the verdict fails on a stale pending row of
-its ir check) and the project checks on those layouts. The I/O ECO's
-figures come from the ECO of ``39038de`` and its whole run at ``09140d8``. Where
-a table names an earlier run, its figures were not taken again.
+The figures below are those of release 1.1, signed off by one ``make
+signoff`` from a clean checkout of ``1022b2c`` (:doc:`../runs/release-1.1`).
+Each comes from one of its whole sign-off runs, of the bank, the scanner,
+the base top and the I/O ECO, or from the project checks that followed on
+the same layouts. The bank's run says SIGNOFF PASS (28 checks passed), the
+scanner's SIGNOFF PASS (28 checks passed), the base top's SIGNOFF PASS (29
+checks passed) and the I/O ECO's SIGNOFF PASS (30 checks passed), and ``make
+checks`` ends ``checks: PASS``.
 
 Outline and pins
 ----------------
@@ -34,34 +34,33 @@ Outline and pins
      - Origin in the top (um)
      - Signal pin layers
    * - ``tcc_top``
-     - 677.430 x 385.560
+     - 677.430 x 387.720
      - 265,000
      -
      - M5 and M7 on the north edge, M4 and M6 on the east and west edges
    * - ``tcc_bank``
-     - 159.084 x 135.810
+     - 159.084 x 137.970
      - 22,000
-     - (5.616, 5.568), (174.672, 5.568), (343.728, 5.568) and
-       (512.928, 5.568), all N
+     - (5.616, 5.568), (174.672, 5.568), (343.728, 5.568) and (512.928, 5.568), all N
      - M3 and M5
    * - ``tcc_scanner``
-     - 95.040 x 95.040
+     - 94.986 x 95.040
      - 9,100
-     - (577.008, 191.616), N
+     - (577.008, 193.728), N
      - M4
 
 The core lies 0.54 um inside the die on all four sides at all three
-levels. The
-outline, the partitions and their places are the same in both revisions.
+levels. The outline, the partitions and their places are the same in both
+revisions.
 The banks stand along the south edge of the top, which has no pins, and the
 scanner stands against the east edge above bank 3.
 
 The top's pins are placed in groups. A group may use a span of one edge,
 and the pin placer puts each pin within it, at least two tracks from its
 neighbour on the same layer. The exact places are in the abstract and the
-DEF. The spans below are those of the committed pin orders (``doc/pins/``),
-with x counted from the west edge and y from the south edge. The thirds of
-the north edge are those of the die.
+DEF. The spans below are those of the layouts' pin orders (see "Pin
+orders"), with x counted from the west edge and y from the south edge. The
+thirds of the north edge are those of the die.
 
 .. list-table:: Pin groups of ``tcc_top``
    :header-rows: 1
@@ -74,27 +73,28 @@ the north edge are those of the die.
    * - TX engine
      - ``tx_lkp_*``, ``tx_upd_*``, ``tx_rsp_*``
      - 1,636
-     - west edge, y 151.350 to 385.020
+     - west edge, y 153.510 to 387.180
      - as in the base
    * - RX lookups and updates
      - ``rx_lkp_*``, ``rx_upd_*``
      - 348
-     - east edge, y 151.350 to 191.430
+     - east edge, y 153.510 to 193.590
      - as in the base
    * - Payload tap
      - ``rx_pay_*``
      - 578
-     - east edge, y 191.430 to 286.470
+     - east edge, y 193.590 to 288.630
      - as in the base
    * - RX responses
      - ``rx_rsp_*``
      - 1,288
-     - east edge, y 296.470 to 385.020
+     - east edge, y 298.630 to 387.180
      - as in the base
    * - Context link
      - ``ctx_*``
      - 1,096
-     - north edge, west third, x 0.540 to 225.310, shared with the APB pins
+     - north edge, west third, x 0.540 to 225.310, shared with the APB
+       pins
      - north edge, east third, x 451.620 to 676.890
    * - APB
      - ``apb_*``, with ``apb_pclk`` and ``apb_presetn``
@@ -152,8 +152,7 @@ Balance the chip's clock tree so that the registers
 at the other end of each port see the clock edge when the block's registers
 do. The timing models give ``clk`` and ``apb_pclk`` the insertion delay of
 the tree inside, so a clock tree tool can balance to them, as the top's
-tree does with each partition's clock pin (:doc:`floorplan`, "Top"). The
-ECO's clock tree is the base's, which sign-off's frozen check confirms.
+tree does with each partition's clock pin (:doc:`floorplan`, "Top").
 
 .. list-table:: Clock arrival inside the block, base revision
    :header-rows: 1
@@ -165,32 +164,32 @@ ECO's clock tree is the base's, which sign-off's frozen check confirms.
      - Skew
    * - ``core_clk``
      - SS
-     - 510.8 ps
-     - 559.2 ps
-     - 77.6 ps
+     - 483.4 ps
+     - 527.4 ps
+     - 64.8 ps
    * - ``core_clk``
      - FF
-     - 325.2 ps
-     - 358.4 ps
-     - 56.2 ps
+     - 306.0 ps
+     - 341.9 ps
+     - 52.0 ps
    * - ``apb_clk``
      - SS
-     - 145.4 ps
-     - 154.4 ps
-     - 8.6 ps
+     - 126.4 ps
+     - 133.3 ps
+     - 5.2 ps
    * - ``apb_clk``
      - FF
-     - 95.6 ps
-     - 102.8 ps
-     - 9.3 ps
+     - 82.8 ps
+     - 88.3 ps
+     - 6.4 ps
 
-The mean arrivals come from the clocks check of the top's whole sign-off run
-at ``349a796``, which reads the partitions' Liberty models, and the latest
-arrivals and the skew from the flat timing check on that run's netlist and
-extraction with the partitions' own, which reads the partitions' netlists
-too. The specification holds ``core_clk`` to 100 ps of skew and 595 ps of
-insertion delay across the hierarchy. The ECO keeps the base's clock tree,
-which its frozen check confirms.
+The mean arrivals come from the clocks check of the top's whole sign-off
+run, which reads the partitions' Liberty models. The latest arrivals and the
+skew come from the project's flat timing check, which reads that run's
+netlist and extraction with the partitions' own. The specification holds
+``core_clk`` to 100 ps of skew and 595 ps of insertion delay across the
+hierarchy. The I/O ECO keeps the base's clock tree, and sign-off's frozen
+check compares it with the base's (see "Revisions").
 
 ``rst_n`` resets the core domain and ``apb_presetn`` the APB domain. Both
 are active low. You may assert either asynchronously, alone or with the
@@ -299,24 +298,23 @@ partition alone.
      - Base revision
      - I/O ECO revision
    * - Setup, function mode, SS
-     - +33.6 ps, ``u_counters.bank_seen[9]`` into ``u_counters.count[95]``
-     - +32.7 ps, ``tx_lkp_valid`` into the TX dispatcher
+     - +21.5 ps (``tx_lkp_valid`` into ``u_tx_dispatch.replay_choice[3]``)
+     - +13.4 ps (``tx_lkp_valid`` into ``u_tx_dispatch.replay_choice[3]``)
    * - Setup to an output pin, function mode, SS
-     - +123.6 ps, ``u_tx_dispatch.lookup_ready`` to ``tx_lkp_ready``
-     - +69.9 ps, to ``rx_rsp_side[190]``, with the 587 ps budget
-   * - Hold, FF
-     - +6.8 ps
+     - +95.9 ps (``u_tx_response.g_payload[7].slice[85]`` to ``tx_rsp_data[981]``)
+     - +89.4 ps (to ``tx_rsp_data[1010]``), with the 587 ps budget
+   * - Hold, FF, both modes
+     - +8.3 ps
      - +3.0 ps
    * - Flat timing of the top with the partitions' netlists
-     - setup +32.9 ps at SS, hold +6.4 ps at FF
-     - setup +5.0 ps at SS, hold +3.0 ps at FF
+     - setup +27.6 ps at SS, hold +4.8 ps at FF
+     - setup +23.3 ps at SS, hold +3.0 ps at FF
 
-The base figures come from the top's whole sign-off run at ``349a796``, the
-ECO's from its whole run at ``09140d8`` (SIGNOFF PASS), and the flat figures
-from ``make check-flat-timing`` and ``make eco-checks`` on those runs. The sign-off
-figures time the partitions through their Liberty models, and all figures
-take the SRAM paths from one typical view, so they are estimates (see
-"Estimates and open items").
+Each revision's sign-off figures come from its own whole run, and the flat
+figures from ``make check-flat-timing`` and ``make eco-checks`` on those runs'
+netlists and extractions. The sign-off figures time the partitions through
+their Liberty models, and all figures take the SRAM paths from one typical
+view, so they are estimates (see "Estimates and open items").
 
 Reading the constraints
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -335,13 +333,11 @@ Supplies
 
 The block has one supply pair, ``VDD`` and ``VSS``. The top's supply pins
 are its M7 straps, 0.544 um wide, a ``VDD`` and ``VSS`` pair every 5.4 um
-from 2.6 um in, which run north to south over the whole die (375 pin shapes
-of each net in sign-off's ir check). The pitch was 10.8 um until the fifth
-round, whose drop on ``VSS`` (1.42% at a bank) it halved. Connect the chip's grid to them from
-M8. Inside the block, the M7 straps join each partition's supply pins, which
-are the partition's M6 straps (0.288 um, a pair every 5.4 um). The vias
-between M6 and M7 are spaced 0.34 by 0.08 um, because the default arrays
-break the via spacing rule there.
+from 2.6 um in, which run north to south over the whole die
+(375 pin shapes of each net in sign-off's ir check). Connect the chip's grid to them from M8. Inside the block, the M7 straps join each
+partition's supply pins, which are the partition's M6 straps (0.288 um, a
+pair every 5.4 um). The vias between M6 and M7 are spaced 0.34 by 0.08 um,
+because the default arrays break the via spacing rule there.
 
 The block takes 2% of the supply for its static drop, counted from its M7
 pins. The locked limits give 0.8% to the top and 1.2% to each partition, and
@@ -361,34 +357,34 @@ figures. The block's documents do not give the chip's whole budget.
      - Run
    * - ``tcc_top``, base
      - 0.8%
-     - 0.555%, at ``u_bank0``
-     - 0.680%, at ``u_bank2``
-     - whole run at ``349a796``
+     - 0.534%, at ``u_bank0``
+     - 0.654%, at ``u_bank2``
+     - the top's whole run
    * - ``tcc_bank``
      - 1.2%
-     - 0.463%
-     - 0.535%
-     - whole run at ``9b7afd6``
+     - 0.593%
+     - 0.602%
+     - the bank's whole run
    * - ``tcc_scanner``
      - 1.2%
-     - 1.130%
-     - 1.028%
-     - whole run at ``5a8fb1d``
+     - 1.149%
+     - 1.045%
+     - the scanner's whole run
    * - top and bank
      - 2%
-     - 1.018%
-     - 1.215%
+     - 1.127%
+     - 1.256%
      - ``make check-ir-sum`` on these reports
    * - top and scanner
      - 2%
-     - 1.685%
-     - 1.707%
+     - 1.683%
+     - 1.699%
      - ``make check-ir-sum`` on these reports
 
 The top's drop includes each partition's power, which sign-off takes from
 that partition's own run and draws at the partition's middle. The I/O ECO
-keeps the base's grid, and its whole run at ``09140d8`` reads the same drop
-(0.555% and 0.680%).
+keeps the base's grid, and its whole run reads 0.534% on ``VDD`` and 0.654%
+on ``VSS``.
 
 .. list-table:: Power on the testbench's workload at TT
    :header-rows: 1
@@ -397,17 +393,18 @@ keeps the base's grid, and its whole run at ``09140d8`` reads the same drop
      - Power
      - Run
    * - ``tcc_top``
-     - 313.6 mW with the partitions, 18.4 mW of it in the top's own cells
-     - whole run at ``349a796``
+     - 314.3 mW with the partitions, 19.0 mW of it in the
+       top's own cells
+     - the top's whole run
    * - ``tcc_bank``
      - 71.9 mW with the activity of ``u_bank0``
-     - whole run at ``9b7afd6``
+     - the bank's whole run
    * - ``tcc_scanner``
-     - 7.70 mW
-     - whole run at ``5a8fb1d``
+     - 7.69 mW
+     - the scanner's whole run
 
 Sign-off counts each bank with the activity of the bank's own run, so the
-block's 313.6 mW assumes that all four banks draw what ``u_bank0`` does.
+block's figure assumes that all four banks draw what ``u_bank0`` does.
 The power and drop figures rest on the SRAMs' estimated power (see
 "Estimates and open items").
 
@@ -415,24 +412,24 @@ Layers over the block
 ---------------------
 
 The partitions route on M1 to M6 and the top on M1 to M7, as the locked
-routing limits require, and sign-off's routing check finds no net above
-those layers. The top's signal wires use M2 to M7 and its clock wires M4 to
-M7. The top keeps signal wires off M7 over each partition, because the
-partitions' timing views count on nothing above them, so only the top's M7
-supply straps cross the partitions. The flow
-does this by closing M7 over the partitions to the global router. No check
-holds a layout to it, but the final DEFs of both revisions were read once
-for it, outside the project's checks, and have no signal wire on M7 over a
-partition.
+routing limits require, and sign-off's routing check holds each level to
+them. The top's signal wires use M2 to M7 and its clock wires M4 to M7. The
+top keeps signal wires off M7 over each partition, because the partitions'
+timing views count on nothing above them, so that only the top's M7 supply
+straps cross the partitions. The flow does this by closing M7 over the partitions
+to the global router. No check of the project holds a layout to it. Read
+outside the checks, the final DEFs of both revisions have one signal wire on
+M7 over a partition: the scanner's ``scan_in[6]`` net runs on M7 along the
+scanner's west edge, 0.032 um inside its outline, from y 192.976 to 288.912
+um. It carries data only in scan shift mode.
 
 The top's abstract blocks M1 to M7 over the whole outline and leaves M8 and
-M9 free, in both revisions (read in the abstracts ``tcc_top.lef`` of
-``build/handoff/base`` and ``build/handoff/eco`` that the clean-checkout
-``make signoff`` of ``352f926`` wrote). The chip's grid must cross the block on M8 to reach the M7 supply
-pins. The abstract also lets the chip route signals on M8 and M9 over the
-block, but the block was extracted with nothing above M7, and the coupling
-of such wires onto the top's M7 wires is in none of the figures here. If you
-route chip signals over the block, extract and time the top again with them.
+M9 free, in both revisions. The chip's grid must
+cross the block on M8 to reach the M7 supply pins. The abstract also lets
+the chip route signals on M8 and M9 over the block, but the block was
+extracted with nothing above M7, and the coupling of such wires onto the
+top's M7 wires is in none of the figures here. If you route chip signals
+over the block, extract and time the top again with them.
 
 Scan and test
 -------------
@@ -455,12 +452,12 @@ Scan and test
 
 Both test controls are low in function mode. All flops are mux-D scan flops
 except the 16 flops of the top's two-flop synchronizers, which are on no
-chain. Chains 0 to 7 run through the top's core flops and then through
-the matching chain of each partition, from ``u_bank0`` to ``u_bank3`` and on
+chain. Chains 0 to 7 run through the top's core flops and then through the
+matching chain of each partition, from ``u_bank0`` to ``u_bank3`` and on
 to ``u_scanner``. Chain 8 holds the APB domain and is shifted by
 ``apb_pclk``.
 
-.. list-table:: Chains of the base revision (``make check-scan-tcc_top`` in the ``make signoff`` of release 1.0)
+.. list-table:: Chains of the base revision (``make check-scan-tcc_top`` in the ``make signoff`` of release 1.1)
    :header-rows: 1
 
    * - Chain
@@ -469,36 +466,36 @@ to ``u_scanner``. Chain 8 holds the APB domain and is shifted by
      - Inversions
    * - 0
      - ``clk``
-     - 4,204
-     - 4,550
+     - 4,208
+     - 5,218
    * - 1
      - ``clk``
      - 4,209
-     - 4,271
+     - 4,423
    * - 2
      - ``clk``
      - 4,209
-     - 4,333
+     - 4,367
    * - 3
      - ``clk``
-     - 4,209
-     - 4,369
+     - 4,213
+     - 4,323
    * - 4
      - ``clk``
-     - 4,205
-     - 4,507
+     - 4,209
+     - 4,479
    * - 5
      - ``clk``
      - 4,209
-     - 4,379
+     - 4,347
    * - 6
      - ``clk``
      - 4,209
-     - 4,341
+     - 4,337
    * - 7
      - ``clk``
-     - 4,210
-     - 4,258
+     - 4,214
+     - 4,276
    * - 8
      - ``apb_pclk``
      - 300
@@ -506,14 +503,13 @@ to ``u_scanner``. Chain 8 holds the APB domain and is shifted by
 
 Each flop inverts, because the kit's scan flop has only an inverted output,
 and inverters on a chain add more. Chains 0, 7 and 8 of the base invert an
-even number of times and chains 1 to 6 an odd number, so after as many shift
-cycles as the chain has flops ``scan_out`` gives back the bits shifted in,
-inverted on chains 1 to 6. The count depends on the layout's repair, so take
-it from the table of the revision that you test. The ECO keeps the same
-chains, with the same flop and inversion counts: the scan-shift check on the
-ECO's netlist, now part of ``make eco-checks``, shifted every chain through
-and passed on the layouts of release 1.0 (27 December; the release's own
-``make signoff`` ran the ECO's checks without it).
+even number of times and chains 1 to 6 an odd number. After as many shift cycles as a chain has flops, ``scan_out`` gives
+back the bits shifted in, inverted on a chain with an odd count. The count
+depends on the layout's repair, so take it from the revision that you test.
+The ECO keeps the base's chains, and ``make eco-checks`` shifts every chain
+of the ECO's netlist through. The ECO's flop and inversion counts are
+those of the table above, except that chain 0 inverts 5,226 times,
+chain 5 4,357 times and chain 6 4,343 times, each with the base's parity.
 
 The block is constrained in function mode and scan shift mode only. Capture
 with ``test_mode`` high and ``scan_en`` low has no constraints, and the
@@ -526,9 +522,9 @@ Revisions
 ---------
 
 Use the base revision with the current chip floorplan and the I/O ECO
-revision with the revised one. The base's response registers were placed
-for the base budget, and its layout does not meet the revised one
-(:doc:`eco`, "Results").
+revision with the revised one. The base is laid out and signed off for the
+base budget only. Its slack against the revised budget is given in
+:doc:`eco`, "Results".
 
 .. list-table::
    :header-rows: 1
@@ -548,7 +544,7 @@ for the base budget, and its layout does not meet the revised one
      - beside the east-third pins
    * - Top's instances added or moved against the base
      -
-     - 3.90% (limit 12%), by sign-off's goal check
+     - 11.62% (limit 12%), by sign-off's goal check
    * - Ports, clock tree, logic and outline
      -
      - unchanged, by sign-off's frozen check
@@ -642,7 +638,8 @@ estimates:
   all corners use with a 10% derate. Paths through them, in the partitions'
   sign-off and in their timing models, are estimates.
 * The top's sign-off times the partitions through their Liberty models, not
-  flat. Only the base has been timed flat, by the project's check.
+  flat. Only the project's flat timing check reads the partitions' netlists,
+  for both revisions.
 * The three SPEF corners of a level hold one extraction, and the top's
   timing models can be tighter than its constraints (see "Hand-off views").
 * Power and static drop take the SRAMs' power from the kit's SRAM Liberty
@@ -656,16 +653,17 @@ estimates:
 
 These items are open:
 
-* Nothing is signed off. The partitions' whole runs at ``084a252`` are
-  SIGNOFF OPEN on power and ir, which the command refused with the power
-  table of that time, and the top and the ECO are SIGNOFF OPEN on levels
-  because of them (:doc:`../runs/signoff-4`). Run alone with the present
-  locked limits, both partitions pass the power check, the scanner passes
-  the ir check and the bank of 15:28 fails it.
-* The bank's whole sign-off run on the grid of 21:52 has no recorded
-  verdict, and the top has not been laid out on that bank's views (see
-  "Supplies").
-* The ECO's flat timing and IR sum have no recorded result.
+* The ``make signoff`` of release 1.1 exited with status 1, although all
+  four whole runs and ``make checks`` passed, because its ``make handoff``
+  stopped at ``make check-pins``. The committed pin orders were those of
+  release 1.0. They were regenerated with ``make pins`` and committed, and a
+  second ``make handoff`` in the same checkout passed and wrote both hand-off
+  folders.
+* The release runs (``make release``) of release 1.1 are recorded in the
+  README ("Status") and in :doc:`../runs/release-1.1`.
+* The top's signal wire on M7 over the scanner (``scan_in[6]``, see "Layers
+  over the block") is held by no check, and its coupling onto the scanner's
+  wires is in neither level's extraction.
 * The coupling of chip wires on M8 and M9 over the block, the capture mode
   and the settling of the test controls have not been analysed (see "Layers
   over the block" and "Scan and test").
