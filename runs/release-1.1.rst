@@ -238,7 +238,12 @@ of growth gives. The expected text now follows the bank's 19%
 What this record does not hold
 ------------------------------
 
-* The release runs (``make release``) of 1.1 were not made in this round.
+* The release run of ``tcc_top_eco``. The release runs of the other three
+  followed in the same clone and build, at ``4e78618`` (the recorded
+  ``runs/signoff.csv`` committed), one at a time with 13 jobs:
+  ``tcc_bank`` 04:17 to 04:31, SIGNOFF PASS, 29 checks, record 18 of 18;
+  ``tcc_scanner`` 04:31 to 04:40, SIGNOFF PASS, 29 checks, record 18 of 18;
+  ``tcc_top`` 04:40 to 05:35, SIGNOFF PASS, 30 checks, record 19 of 19.
   The release run of the ECO of 1.0, which was left, was not made either:
   1.1 replaces that layout.
 * Mutants not caught: the top's replay choice (described in the README),
