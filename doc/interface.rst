@@ -64,11 +64,11 @@ low, ``ctx_link_up`` is low, no credit is sent, payload words are ignored and
 made in the first cycle in which the ready (or ``ctx_link_up``) is high again.
 
 Outputs launched before ``rst_n`` falls can still be seen after it. A
-response beat already under way can be sampled at the first two rising edges
-of ``clk`` after the fall, and a link message launched before the fall can be
-sampled at the first edge, with ``ctx_link_up`` already low. The engines,
-which are in reset, and context memory, which is dropping its link state, may
-ignore both.
+response beat can be sampled at the first three rising edges of ``clk`` after
+the fall, and a beat 0 sampled there may have no beat 1. A link message
+launched before the fall can be sampled at the first edge, with
+``ctx_link_up`` already low. The engines, which are in reset, and context
+memory, which is dropping its link state, may ignore both.
 
 Lookups
 -------
@@ -225,8 +225,9 @@ RX and TX lookups in different banks, the block delivers one hit a cycle (one
 beat 0 a cycle over both response ports). Bank conflicts lower the rate, as
 a full bank queue stops its port (:doc:`spec`, "Dispatch and the response
 buses"). For random traffic with both engines spread over the four banks, the
-block delivers about 0.94 hits a cycle, and with both engines spread evenly
-over the same two banks about 0.89.
+block delivers about 0.94 hits a cycle. With both engines over the same two
+banks it delivers about 0.89 when each takes them in turn, and about 0.80 when
+each chooses between them at random.
 
 Responses to one engine stay in acceptance order for lookups of the same
 context, and may return in any order across contexts. A miss is answered once

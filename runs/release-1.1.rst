@@ -235,6 +235,32 @@ negative case for a placed bank's utilization expected the window that 16%
 of growth gives. The expected text now follows the bank's 19%
 (``09fa46d``).
 
+Interface corrections after the release
+---------------------------------------
+
+Two sentences of the interface document were not true of release 1.1 and
+were corrected after it. The design and its layouts are unchanged.
+
+The document said that a response beat under way when ``rst_n`` falls can
+be sampled at the first two rising edges of ``clk`` after the fall. A
+simulation of the released RTL outside the project's testbench, with both
+engines loading all four banks and ``rst_n`` pulled low for 40 ns at 24
+random points, saw ``rx_rsp_valid`` or ``tx_rsp_valid`` high at the third
+edge every time, sometimes with a beat 0 whose beat 1 never followed, and
+never at the fourth. The bank registers its synchronized reset once more
+(``rst_delayed_n``), so its output register can load a beat at the first
+edge and is cleared at the second, and the top's response register, which
+has no reset, follows one edge later. The interface now says three edges,
+and that a beat 0 seen there may have no beat 1.
+
+The document gave about 0.89 hits a cycle for both engines spread evenly
+over the same two banks. The same outside simulation measured 0.871 to
+0.904 when each engine takes the two banks in turn (12 measurements of 4,000
+cycles) and 0.795 to 0.820 when each chooses one of them at random for
+every lookup (10 measurements), against 0.942 to 0.945 over all four banks.
+Under random choice, runs of lookups for one bank fill its queue, which
+stops the port. The interface now names both patterns.
+
 What this record does not hold
 ------------------------------
 
@@ -258,6 +284,9 @@ What this record does not hold
 * ``two_waiting_flows`` puts the second flow on every way of one set of bank
   0 and the first in one other set; a wait end that also cleared a line of
   another set or bank, other than all lines at once, would not be seen.
+* The project's testbench has no test that measures the hit rates of the
+  interface or samples the response ports after a core reset falls; the
+  corrected figures come from the outside simulation described above.
 * The 16-cycle window of the commit against a lookup and the interface's
   32-cycle bound on a confirmation are checked by the bench at the offsets
   its tests sweep, not proved. No bound on a commit write's completion is
