@@ -235,6 +235,46 @@ negative case for a placed bank's utilization expected the window that 16%
 of growth gives. The expected text now follows the bank's 19%
 (``09fa46d``).
 
+Release runs
+------------
+
+The release runs (``--release``, which compares the main figures with the
+recorded ``runs/signoff.csv``) followed in the same clone and build, one at
+a time with 13 jobs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Commit
+     - Time (28 December)
+     - Result
+   * - ``tcc_bank``
+     - ``4e78618``
+     - 04:17 to 04:31
+     - SIGNOFF PASS, 29 checks, record 18 of 18
+   * - ``tcc_scanner``
+     - ``4e78618``
+     - 04:31 to 04:40
+     - SIGNOFF PASS, 29 checks, record 18 of 18
+   * - ``tcc_top``
+     - ``4e78618``
+     - 04:40 to 05:35
+     - SIGNOFF PASS, 30 checks, record 19 of 19
+   * - ``tcc_top_eco``
+     - ``49499cc``
+     - 06:40 to 07:47
+     - SIGNOFF PASS, 31 checks, record 20 of 20
+
+The commits after ``1022b2c`` change no design file, so each release run
+read the layouts of the clean checkout. The ECO's run ended with::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tcc_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The release run of the ECO of 1.0, which was left open, was not made: 1.1
+replaces that layout.
+
 Interface corrections after the release
 ---------------------------------------
 
@@ -264,14 +304,6 @@ stops the port. The interface now names both patterns.
 What this record does not hold
 ------------------------------
 
-* The release run of ``tcc_top_eco``. The release runs of the other three
-  followed in the same clone and build, at ``4e78618`` (the recorded
-  ``runs/signoff.csv`` committed), one at a time with 13 jobs:
-  ``tcc_bank`` 04:17 to 04:31, SIGNOFF PASS, 29 checks, record 18 of 18;
-  ``tcc_scanner`` 04:31 to 04:40, SIGNOFF PASS, 29 checks, record 18 of 18;
-  ``tcc_top`` 04:40 to 05:35, SIGNOFF PASS, 30 checks, record 19 of 19.
-  The release run of the ECO of 1.0, which was left, was not made either:
-  1.1 replaces that layout.
 * Mutants not caught: the top's replay choice (described in the README),
   the top's mutant 95 above, whose only effect is the cycle at which a
   refused commit is counted and the bank's stop falls, and the scanner's
