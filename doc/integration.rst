@@ -651,16 +651,13 @@ estimates:
 * The SRAMs have no layout. They are black boxes in the GDS, and DRC and LVS
   take them as their LEF pins.
 
+A ``make signoff`` with ``SIGNOFF_FLAGS=--release`` from a fresh clone
+with the regenerated pin orders passed: every level and both revisions were
+laid out again, each release run passed, and ``check-pins`` matched the
+committed pin orders (README, "Status", and :doc:`../runs/release-1.1`).
+
 These items are open:
 
-* The ``make signoff`` of release 1.1 exited with status 1, although all
-  four whole runs and ``make checks`` passed, because its ``make handoff``
-  stopped at ``make check-pins``. The committed pin orders were those of
-  release 1.0. They were regenerated with ``make pins`` and committed, and a
-  second ``make handoff`` in the same checkout passed and wrote both hand-off
-  folders.
-* The release runs (``make release``) of release 1.1 are recorded in the
-  README ("Status") and in :doc:`../runs/release-1.1`.
 * The top's signal wire on M7 over the scanner (``scan_in[6]``, see "Layers
   over the block") is held by no check, and its coupling onto the scanner's
   wires is in neither level's extraction.

@@ -352,3 +352,39 @@ standard-cell area of the level.
      -
      - 0
      - 10,455
+   * - :doc:`release-1.1` (clean checkout of ``49499cc``, release bars)
+     - tcc_bank
+     - sign-off, PASS
+     - +9.3
+     - 0
+     - +8.7
+     -
+     - 0
+     - 4,143
+   * - :doc:`release-1.1`
+     - tcc_scanner
+     - sign-off, PASS
+     - +32.0
+     - 0
+     - +4.8
+     -
+     - 0
+     - 4,770
+   * - :doc:`release-1.1`
+     - tcc_top
+     - sign-off, PASS
+     - +21.5
+     - 0
+     - +8.3
+     -
+     - 0
+     - 9,833
+   * - :doc:`release-1.1`
+     - tcc_top_eco
+     - sign-off, PASS
+     - +13.4
+     - 0
+     - +3.0
+     -
+     - 0
+     - 10,455

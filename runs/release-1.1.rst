@@ -275,6 +275,33 @@ read the layouts of the clean checkout. The ECO's run ended with::
 The release run of the ECO of 1.0, which was left open, was not made: 1.1
 replaces that layout.
 
+Second clean checkout with the release bars
+-------------------------------------------
+
+A second fresh clone, of ``49499cc`` (the regenerated pin orders and the
+corrected interface committed, no design file changed since ``1022b2c``),
+ran ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12`` with an empty
+``build/`` from 07:47 to 11:00 on 28 December, with nothing beside it. It
+laid out every level and both revisions again, ran each configuration's
+sign-off as a release run against the recorded ``runs/signoff.csv``, wrote
+both hand-off folders and exited 0::
+
+   pins: PASS
+   SIGNOFF PASS tcc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tcc_scanner: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tcc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS tcc_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   eco-checks: PASS
+   checks: PASS
+
+The record check passed at every level (18, 18, 19 and 20 figures). Every
+figure that the runs print equals the recorded one at the printed precision
+(five significant digits): setup and hold slack +9.273 / +8.692 ps for the
+bank, +32.039 / +4.772 for the scanner, +21.484 / +8.338 for the top and
++13.424 / +3.045 for the ECO, 11.619% of the ECO's instances changed. The
+flat timing of the ECO again read +23.3 ps of setup at SS and +3.0 ps of
+hold at FF, and the summed static drop 1.683% (VDD) and 1.699% (VSS).
+
 Interface corrections after the release
 ---------------------------------------
 
